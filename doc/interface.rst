@@ -1,0 +1,572 @@
+Jawfish-CIU interface
+=====================
+
+Jawfish-CIU takes posted-write headers from four PCIe stacks, splits each write into 64-byte lines, steers each line to a cache slice and class, and issues one command per line to the mesh stop. This document states what is seen at the ports and registers of the top level, ``jawfish_ciu``, and of its two partitions. Every rule that a testbench needs is given here once.
+
+All core ports are sampled and driven on the rising edge of ``clk``. The register port runs on ``reg_clk``. All bit positions are little-endian, with bit 0 the least significant.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - west
+     - core clock, 1.00 GHz (0.9615 ns in the second revision), 10 ns in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low, asserted asynchronously
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - west
+     - register-port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - register-port reset, active low
+   * - ``hdrN_valid``, N = 0..3
+     - in
+     - 1
+     - ``clk``
+     - south
+     - header of stack N is valid
+   * - ``hdrN_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - lane N takes the header in this cycle if ``hdrN_valid`` is high
+   * - ``hdrN_data``
+     - in
+     - 160
+     - ``clk``
+     - south
+     - header, see `Header`_
+   * - ``cmdN_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - command on channel N
+   * - ``cmdN_data``
+     - out
+     - 136
+     - ``clk``
+     - north
+     - command, see `Command`_
+   * - ``cmdN_credit``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - one credit returned to channel N
+   * - ``cpl_valid``
+     - in
+     - 4
+     - ``clk``
+     - north
+     - completion slot valid, one bit a slot
+   * - ``cpl_lane``
+     - in
+     - 8
+     - ``clk``
+     - north
+     - lane of slot s in bits [2s+1:2s]
+   * - ``cpl_entry``
+     - in
+     - 28
+     - ``clk``
+     - north
+     - hazard entry of slot s in bits [7s+6:7s]
+   * - ``evict_kind``
+     - in
+     - 2
+     - ``clk``
+     - north
+     - 0 none, 1 clean eviction, 2 dirty eviction, 3 writeback done
+   * - ``evict_slice``
+     - in
+     - 5
+     - ``clk``
+     - north
+     - slice of an evicted line
+   * - ``evict_class``
+     - in
+     - 3
+     - ``clk``
+     - north
+     - class of an evicted line
+   * - ``evict_line``
+     - in
+     - 38
+     - ``clk``
+     - north
+     - line address (physical address bits [43:6])
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - west
+     - register request, one ``reg_clk`` cycle
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - west
+     - 1 for a write, sampled with ``reg_req``
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - west
+     - byte address, bits [1:0] ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - west
+     - access complete, one ``reg_clk`` cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - west
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 25
+     - ``clk``, ``reg_clk``
+     - west
+     - scan chain inputs, see `Scan`_
+   * - ``scan_out``
+     - out
+     - 25
+     - ``clk``, ``reg_clk``
+     - west
+     - scan chain outputs
+
+The completion and notice group is 40 + 48 = 88 bits.
+
+Header
+------
+
+A header is taken in a cycle in which ``hdrN_valid`` and ``hdrN_ready`` are both high. ``hdrN_data`` may change freely in any other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - [43:0]
+     - address
+     - byte address of the first byte written
+   * - [55:44]
+     - count
+     - bytes written, 1 to 4,095, with 0 meaning 4,096
+   * - [56]
+     - TH
+     - 1 when the steering tag is valid
+   * - [58:57]
+     - PH
+     - processing hint, selects the allocate bit of the tag-map entry
+   * - [66:59]
+     - tag
+     - steering tag, the tag-map index
+   * - [82:67]
+     - requester ID
+     - not read by the unit
+   * - [85:83]
+     - attributes
+     - copied to every command of the write
+   * - [159:86]
+     - reserved
+     - not read by the unit
+
+The write covers lines ``address[43:6]`` to ``(address + count - 1)[43:6]``, so a 4,096-byte write that is not aligned covers 65 lines. A write may cross a 4 KB boundary, and the address wraps at 2^44 bytes.
+
+When TH is 0, the steering tag is taken from the lane's ``DEFAULT_TAG`` register and PH is used as given.
+
+Command
+-------
+
+One command is issued for every line of every write, in the order of the lines within a write and in the order of the writes within a lane, except that a line parked behind an earlier write to the same line waits for it (see `Ordering`_). ``cmdN_valid`` is high for one cycle a command. A channel issues a command only while it holds a credit, and each command spends one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - [37:0]
+     - line
+     - line address
+   * - [43:38]
+     - offset
+     - first byte written within the line
+   * - [50:44]
+     - count
+     - bytes written within the line, 1 to 64
+   * - [55:51]
+     - slice
+     - cache slice, from the tag map
+   * - [58:56]
+     - class
+     - class, from the tag map
+   * - [59]
+     - allocate
+     - 1 when the line is to be placed in the cache
+   * - [75:60]
+     - way mask
+     - the class's ``WAY_MASK`` register when the line reached the arbiter
+   * - [77:76]
+     - lane
+     - lane that took the header
+   * - [84:78]
+     - entry
+     - hazard entry that the completion must name
+   * - [87:85]
+     - attributes
+     - from the header
+   * - [88]
+     - metered
+     - 1 when the class meter cleared allocate
+   * - [135:89]
+     - reserved
+     - driven 0
+
+Allocate is the tag-map entry's allocate bit for the header's PH, cleared when the class's bucket in the lane holds less than one line (``metered`` is then 1), and cleared when the class's occupancy in the slice has reached its ``OCC_LIMIT`` (see `Occupancy`_). A line that is not allocated is still issued, and the mesh stop writes it to memory.
+
+Channel and bank
+~~~~~~~~~~~~~~~~
+
+A line goes to bank ``slice[1:0]``. Bank k issues on channel k while channel k holds a credit. A command whose own channel has no credit may leave on another channel that holds a credit and has no command of its own bank in that cycle, the lowest such channel first. The channel says nothing about the line, and the mesh stop routes each command by its slice field.
+
+Credits
+~~~~~~~
+
+The unit's credit counters are 0 after a core reset. The mesh stop returns the channel's credits as one-cycle pulses on ``cmdN_credit``, up to 16 a channel. The first credit after a core reset may arrive no earlier than the ``CREDIT_START`` = 8th rising edge of ``clk`` after ``rst_n`` rises; a pulse before then may be lost. After that, a credit is returned each time the mesh stop frees a command slot, and a pulse is never lost.
+
+Completions
+-----------
+
+A completion names the lane and hazard entry of an issued command. The mesh stop sends exactly one completion for each command, once the line's write is globally visible, and never before the command is issued. Up to four completions arrive in one cycle, in slots 0 to 3, and two slots of one cycle never name the same lane and entry. The round trip from command to completion is M cycles; the unit reaches its full rate while M + 14 is at most ``OUTSTANDING`` = 64.
+
+A completion frees its hazard entry, and releases the line (if any) that is parked on that entry, in the cycle after it is sampled.
+
+Eviction notices
+----------------
+
+One notice may arrive in a cycle. The mesh stop sends:
+
+* a clean eviction (1) when a line that the unit allocated leaves the cache clean, and when an allocating command hits a line that is already resident, for the old copy's slice and class;
+* a dirty eviction (2) when such a line leaves the cache dirty, before its writeback starts;
+* a writeback done (3) when that writeback has completed; its slice and class fields are ignored.
+
+The rule for hits keeps every class's occupancy equal to its resident lines, because each allocating command adds one line and each old copy that it replaces is reported as evicted.
+
+A dirty eviction is followed by exactly one writeback done for the same line, at most ``WRITEBACK_MAX`` = 1,000 cycles later. At most 128 writebacks are pending at once.
+
+Occupancy
+---------
+
+Each bank holds, for every slice of its own and every class, the occupancy (20 bits, lines) and the injected byte count (44 bits). An allocated line adds 1 to the occupancy and its count to the byte count. A clean or dirty eviction subtracts 1 from the occupancy of its slice and class. The occupancy never goes below 0 and the byte count wraps. A line is allocated only while the occupancy before it is below the class's ``OCC_LIMIT``.
+
+A notice and a line can meet on one occupancy entry. A notice that reaches the pins no later than the cycle in which the line reaches the top's crossbar is counted before the line is compared with the limit. A notice that reaches the pins after the line's command has left the top is counted after the line's own update. In between, the order is free, and both orders give the same count once both have been applied.
+
+Decrements wait in the bank's pending table in flops until the entry's next update or a drain cycle. A register read of ``OCCUPANCY`` returns the count with the pending decrements already subtracted, so it is exact at any time.
+
+The order of two lines to one entry is the order in which the bank takes them, and every line's update is seen by the next one.
+
+Dirty victims
+-------------
+
+A line whose address matches a dirty eviction whose writeback done has not yet arrived is held in its bank and issued only after that writeback done. This holds in every bank, whatever bank the victim's slice belongs to. A line that arrives at its bank in the cycle of the writeback done, or later, is not held. A line that is taken by its bank in the cycle after a dirty eviction of its address, or later, is held.
+
+Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``. An entry holds a valid bit and ``line[37:7]``. A dirty eviction whose set is full marks the set as overflowed and counts in the bank's overflow counter; while a set is overflowed every line of that set is held, and the mark is cleared when the overflow counter returns to 0, each writeback done that finds no entry counting one down. When the counter would pass 15 the sticky error ``VICTIM_OVERFLOW`` is raised and the counter stays at 15, so that every line in an overflowed set is held until the next core reset. A held line waits in the bank's four-entry hold buffer, and a bank whose hold buffer is full takes no further line.
+
+Ordering
+--------
+
+Writes to one line from one lane leave in the order in which their headers were taken. The hazard table keeps the order: a line whose address matches an outstanding or parked line of its lane is parked on the youngest such line, and is issued after that line's completion. A completion that arrives while the new line is between its compare and its park is applied to it, so it is never parked on an entry that is already free.
+
+Writes to one line from two lanes are not ordered by the unit; their order is free.
+
+A register write to the tag map and lookups in the same lane are ordered by the cycle in which the write reaches the SRAM. A header decoded in that cycle or later sees the new entry. The register write is acknowledged once it is in the SRAM, so a header taken after the register port's acknowledge always sees it.
+
+Registers
+---------
+
+Register accesses are 32 bits wide. Reads have no side effect. A write to a read-only register, or any access to an unlisted address, is acknowledged and does nothing, and its read data are 0.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4A43_0001
+     - identification
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] initialization done, [4:1] ``VICTIM_OVERFLOW`` of banks 0 to 3
+   * - 0x0100 + 16c
+     - ``WAY_MASK`` of class c
+     - RW
+     - 0xFFFF
+     - [15:0]
+   * - 0x0104 + 16c
+     - ``OCC_LIMIT`` of class c
+     - RW
+     - 0xFFFFF
+     - [19:0], lines per slice
+   * - 0x0108 + 16c
+     - ``METER_RATE`` of class c
+     - RW
+     - 0x0100
+     - [15:0], tokens added to each lane's bucket every cycle, in 1/256 line
+   * - 0x010C + 16c
+     - ``METER_BURST`` of class c
+     - RW
+     - 0x0040
+     - [15:0], bucket size in lines
+
+A write to ``OCC_LIMIT`` is copied into the directory, and a write to ``METER_RATE`` or ``METER_BURST`` into all four lanes, before it is acknowledged.
+
+Lane N (base 0x1000 + 0x1000 N)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000 + 4t
+     - ``TAG_MAP`` entry t
+     - RW
+     - 0
+     - [4:0] slice, [7:5] class, [11:8] allocate for PH = 0 to 3, [31:12] stored and read back
+   * - 0x400
+     - ``DEFAULT_TAG``
+     - RW
+     - 0
+     - [7:0], tag for headers with TH = 0
+   * - 0x500 + 8c
+     - ``METER_RATE`` copy of class c
+     - RO
+     - 0x0100
+     - [15:0]
+   * - 0x504 + 8c
+     - ``METER_BURST`` copy of class c
+     - RO
+     - 0x0040
+     - [15:0]
+
+Directory (base 0x5000)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000 + 8(8s + c)
+     - ``OCCUPANCY`` of slice s, class c
+     - RO
+     - 0
+     - [19:0] occupancy, [31:20] injected bytes [43:32]
+   * - 0x004 + 8(8s + c)
+     - ``INJECTED`` of slice s, class c
+     - RO
+     - 0
+     - injected bytes [31:0]
+   * - 0x800 + 4c
+     - ``OCC_LIMIT`` copy of class c
+     - RO
+     - 0xFFFFF
+     - [19:0]
+   * - 0x840
+     - ``VICTIM_STATUS``
+     - RO
+     - 0
+     - [3:0] ``VICTIM_OVERFLOW`` of banks 0 to 3, [23:8] overflow counters of banks 0 to 3, four bits each
+
+Register port
+-------------
+
+The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers, and takes about 12 ``reg_clk`` cycles. An access to a tag map waits for the lane's initialization sweep.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through reset synchronizers. Each must be held low for at least ``RESET_MIN`` = 4 cycles of its own clock, and the clock must run meanwhile.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears everything on ``clk``. After it:
+
+* ``hdrN_ready`` is 0 until each lane has swept its tag map to 0 (256 cycles) and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose;
+* the occupancy and dirty-victim tables are empty, and notices are taken from the first cycle after the reset;
+* the class registers, ``DEFAULT_TAG`` and the lanes' and directory's copies return to their reset values;
+* the register port's current access, if any, is carried out again by the core once it leaves reset, since no register has a side effect on read.
+
+The mesh stop must, on a core reset, drop every command that it has not completed, so that no completion of a command issued before the reset arrives after it, and then evict every line that the unit allocated, sending the usual notices, so that every class's occupancy is zero again. Both must be finished, writebacks included, within ``RESET_QUIET`` - 96 = 4,000 cycles of the rise of ``rst_n``. It returns its credits from ``CREDIT_START`` on.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+A register-port reset clears the front end on ``reg_clk``. An access in progress is abandoned, and its ``reg_ack`` is never given. After the reset the front end takes a new request no earlier than the first ``reg_clk`` cycle in which the synchronized core acknowledge is low, and ``reg_req`` is ignored until then. The core domain keeps running, and finishes the abandoned access, which has no side effect on read.
+
+Throughput and latency
+----------------------
+
+A lane takes one line per cycle while no other lane sends lines to the same bank in that cycle, the mesh stop returns credits at the rate of its commands, and M + 14 is at most ``OUTSTANDING``. Lanes that send to one bank share that bank's one line a cycle. A line's command leaves at most 14 cycles after its header is taken, when no other line competes for its bank or channel.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1, and ``clk`` and ``reg_clk`` run at 10 ns. Chains are numbered as below, and each starts at ``scan_in[k]`` and ends at ``scan_out[k]``. The scan flops have only an inverting output, so a bit may arrive inverted: a bit shifted in at ``scan_in[k]`` leaves ``scan_out[k]`` after the chain's length in cycles, inverted when the chain has an odd number of inversions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - where
+   * - 0 to 15
+     - ``clk``
+     - lane N's chains 0 to 3 on 4N to 4N + 3
+   * - 16 to 19
+     - ``clk``
+     - directory
+   * - 20 to 23
+     - ``clk``
+     - top
+   * - 24
+     - ``reg_clk``
+     - top, register front end
+
+Partition ports
+---------------
+
+Both partitions take ``clk``, the synchronized ``rst_n``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``. Every partition output comes from a register, and every partition input is registered inside before any logic.
+
+Lane (``ciu_lane``)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``hdr_valid``, ``hdr_ready``, ``hdr_data``
+     - in, out, in
+     - 1, 1, 160
+     - the stack's header port, straight from the top's pins
+   * - ``line_valid``, ``line_data``
+     - out
+     - 1, 71
+     - one line record a cycle to the crossbar, ``ciu_pkg::line_t``
+   * - ``bank_credit``
+     - in
+     - 4
+     - one crossbar buffer freed for bank k
+   * - ``cpl_valid``, ``cpl_entry``
+     - in
+     - 4, 28
+     - completion slots, already filtered to this lane
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - configuration request, one cycle
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - configuration acknowledge, one cycle
+
+Directory (``ciu_directory``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``line_valid``, ``line_data``
+     - in
+     - 4, 4 x 73
+     - one line record with its lane for each bank, ``ciu_pkg::bank_line_t``
+   * - ``line_credit``
+     - out
+     - 4
+     - one entry of bank k's input queue freed
+   * - ``cmd_valid``, ``cmd_data``
+     - out
+     - 4, 4 x 73
+     - decided line of bank k, allocate final
+   * - ``cmd_credit``
+     - in
+     - 4
+     - one entry of the arbiter's queue for bank k freed
+   * - ``evict_kind``, ``evict_slice``, ``evict_class``, ``evict_line``
+     - in
+     - 2, 5, 3, 38
+     - notices, registered once in the top
+   * - ``cfg_*``
+     - 
+     - 
+     - as in the lane
+   * - ``victim_overflow``
+     - out
+     - 4
+     - sticky ``VICTIM_OVERFLOW`` of each bank
