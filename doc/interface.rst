@@ -219,7 +219,7 @@ When TH is 0, the steering tag is taken from the lane's ``DEFAULT_TAG`` register
 Command
 -------
 
-One command is issued for every line of every write, in the order of the lines within a write and in the order of the writes within a lane, except that a line parked behind an earlier write to the same line waits for it (see `Ordering`_). ``cmdN_valid`` is high for one cycle a command. A channel issues a command only while it holds a credit, and each command spends one.
+One command is issued for every line of every write. Lines of one lane to one bank leave in the order of the lines within a write and of the writes within the lane, except that a line parked behind an earlier write to the same line waits for it (see `Ordering`_). Lines to different banks, and lines that a bank holds for a victim, may leave in any order. ``cmdN_valid`` is high for one cycle a command. A channel issues a command only while it holds a credit, and each command spends one.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ Occupancy
 
 Each bank holds, for every slice of its own and every class, the occupancy (20 bits, lines) and the injected byte count (44 bits). An allocated line adds 1 to the occupancy and its count to the byte count. A clean or dirty eviction subtracts 1 from the occupancy of its slice and class. The occupancy never goes below 0 and the byte count wraps. A line is allocated only while the occupancy before it is below the class's ``OCC_LIMIT``.
 
-A notice and a line can meet on one occupancy entry. A notice that reaches the pins no later than the cycle in which the line reaches the top's crossbar is counted before the line is compared with the limit. A notice that reaches the pins after the line's command has left the top is counted after the line's own update. In between, the order is free, and both orders give the same count once both have been applied.
+A notice and a line can meet on one occupancy entry. A notice sampled at the pins before the cycle in which the line's header was taken is counted before the line is compared with the limit. A notice sampled after the line's command has left is counted after the line's own update. In between, the order is free, and both orders give the same count once both have been applied.
 
 Decrements wait in the bank's pending table in flops until the entry's next update or a drain cycle. A register read of ``OCCUPANCY`` returns the count with the pending decrements already subtracted, so it is exact at any time.
 
@@ -310,9 +310,14 @@ The order of two lines to one entry is the order in which the bank takes them, a
 Dirty victims
 -------------
 
-A line whose address matches a dirty eviction whose writeback done has not yet arrived is held in its bank and issued only after that writeback done. This holds in every bank, whatever bank the victim's slice belongs to. A line that arrives at its bank in the cycle of the writeback done, or later, is not held. A line that is taken by its bank in the cycle after a dirty eviction of its address, or later, is held.
+A line must not leave while a dirty eviction of its address is pending, that is, sampled at the pins with no writeback done of that address sampled since. This holds in every bank, whatever bank the victim's slice belongs to. Exactly:
 
-Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``. An entry holds a valid bit and ``line[37:7]``. A dirty eviction whose set is full marks the set as overflowed and counts in the bank's overflow counter; while a set is overflowed every line of that set is held, and the mark is cleared when the overflow counter returns to 0, each writeback done that finds no entry counting one down. When the counter would pass 15 the sticky error ``VICTIM_OVERFLOW`` is raised and the counter stays at 15, so that every line in an overflowed set is held until the next core reset. A held line waits in the bank's four-entry hold buffer, and a bank whose hold buffer is full takes no further line.
+* a line whose header was taken after a dirty eviction of its address was sampled leaves only after the matching writeback done was sampled;
+* a line whose command left before the dirty eviction was sampled is not affected;
+* a line whose header was taken before the dirty eviction and whose command had not left when it was sampled may be held or not, but if it is held it is released by the writeback done;
+* a line whose header was taken after the writeback done was sampled is not held for that victim.
+
+Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``. An entry holds a valid bit and ``line[37:7]``. A dirty eviction whose set is full marks the set as overflowed and counts in the bank's 8-bit overflow counter. While a set is overflowed every line of that set is held. Each writeback done that finds no entry counts the counter down, never below 0, and the marks are cleared when it returns to 0. With at most 128 writebacks pending the counter never passes 128. When it would, the mesh stop has broken its bound: the sticky error ``VICTIM_OVERFLOW`` is raised, the counter stays at 128, and every line in an overflowed set is held until the next core reset. A held line waits in the bank's four-entry hold buffer, and a bank whose hold buffer is full takes no further line.
 
 Ordering
 --------
@@ -434,7 +439,12 @@ Directory (base 0x5000)
      - ``VICTIM_STATUS``
      - RO
      - 0
-     - [3:0] ``VICTIM_OVERFLOW`` of banks 0 to 3, [23:8] overflow counters of banks 0 to 3, four bits each
+     - [3:0] ``VICTIM_OVERFLOW`` of banks 0 to 3
+   * - 0x844 + 4b
+     - ``OVERFLOW_COUNT`` of bank b
+     - RO
+     - 0
+     - [7:0]
 
 Register port
 -------------
@@ -461,7 +471,7 @@ The mesh stop must, on a core reset, drop every command that it has not complete
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-A register-port reset clears the front end on ``reg_clk``. An access in progress is abandoned, and its ``reg_ack`` is never given. After the reset the front end takes a new request no earlier than the first ``reg_clk`` cycle in which the synchronized core acknowledge is low, and ``reg_req`` is ignored until then. The core domain keeps running, and finishes the abandoned access, which has no side effect on read.
+A register-port reset clears the front end on ``reg_clk``. An access in progress is abandoned, and its ``reg_ack`` is never given. A request is taken from the first ``reg_clk`` cycle after the reset ends, but the front end passes it to the core only once the synchronized core acknowledge of the abandoned access is low, so that acknowledge can never complete the new access. The new access then takes longer than usual. The core domain keeps running, and finishes the abandoned access, which has no side effect on read.
 
 Throughput and latency
 ----------------------

@@ -1,0 +1,94 @@
+Jawfish-CIU design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A line evicted dirty from slice 5 is recorded in bank 1. A write to the same line steered to slice 6 reaches bank 2, whose table is empty, and passes its victim.
+     - high
+     - Every dirty eviction and writeback done is written into all four banks' tables, and each table is sized for the whole unit's pending victims.
+     - ``+test=victims``, message model
+   * - DR-2
+     - Two lanes writing 4 KB each to slices 3 and 7 share bank 3 and get 0.5 line per cycle each. With random steering a lane averages about 0.68.
+     - high
+     - None in structure, because the occupancy table allows one read-modify-write per cycle as required. The specification states the condition for one line per cycle per lane.
+     - ``+test=workload`` (at least 985 lines per 1,000 cycles), ``+test=random_steering`` (shared rate reported)
+   * - DR-3
+     - Writes W1, W2 and W3 to one line arrive on consecutive cycles, and W3 parks on W1 because W2 is not yet outstanding. W1's completion releases both, and W3 can land before W2.
+     - high
+     - A new line parks on the youngest match, parked lines included, and is also compared with the line one stage ahead.
+     - ``+test=hazard``, pipeline model
+   * - DR-4
+     - A line compares against entry 3 in the cycle before entry 3's completion is consumed and parks on it at the same edge. Nothing frees entry 3 again, and the lane stops when its table fills.
+     - high
+     - A completion is also applied to a line between its compare and its park.
+     - ``+test=hazard``, pipeline model
+   * - DR-5
+     - A bank line reads its victim set at cycle t, the writeback done for its line clears the entry at t+1, and the line is held at t+2 and never released. In the reverse order a dirty eviction at t+1 is missed and the line passes its victim.
+     - high
+     - Notices applied between a line's table read and its hold decision are compared with the line in both directions, and occupancy forwarding covers every stage up to the SRAM write.
+     - ``+test=victims``, pipeline model
+   * - DR-6
+     - A core reset held for 20 cycles under full traffic leaves gated hazard entries valid, and the lane never takes another line. A configuration write or notice to an idle partition is never captured, and a gated meter bucket stops refilling.
+     - high
+     - Every clock gate is enabled during reset and initialization. Inputs that carry a valid land in free-running registers and wake their partition, and a lane is idle only with every bucket full.
+     - ``+test=core_reset``, ``+test=idle``
+   * - DR-7
+     - A class holding 1,000 lines is cleared by a core reset, and its next eviction wraps the count to 1,048,575, so the class never allocates again. A victim evicted just before the reset is forgotten and a later write passes it.
+     - high
+     - Decrements stop at zero, the tables are emptied in one cycle through valid and presence bits, headers are held off for ``RESET_QUIET`` cycles, and the mesh stop drops its in-flight commands with the core reset.
+     - ``+test=core_reset``
+   * - DR-8
+     - A core reset clears the acknowledge and read data after the front end has captured the acknowledge, so the host reads 0. A register-port reset during a long core access lets the old acknowledge complete the next access.
+     - high
+     - The data and capture registers take no reset. The core side acknowledges only while the request is still high and starts again if it fell, and the front end keeps its request low after its reset until the acknowledge is low.
+     - ``+test=reg_reset``, ``+test=core_reset``, message model
+   * - DR-9
+     - With ``OUTSTANDING`` = 64 and a mesh round trip of 60 cycles, an entry lives about 73 cycles and a lane takes 877 lines per 1,000 cycles.
+     - high
+     - The entry lifetime is about 13 + M cycles, and full rate needs M <= ``OUTSTANDING`` - 14 = 50. The workload runs at M = 50.
+     - ``+test=workload``
+   * - DR-10
+     - Sixteen crossbar buffers of five 64-bit entries add about 5,100 flops to a top estimated at 9,000 cells.
+     - medium
+     - The buffer depth follows the credit loop (six entries of 71 bits), and the top's estimate is corrected to about 15,800 cells, within its ceiling of 18,000.
+     - first synthesis cell counts (runs/)
+   * - DR-11
+     - The directory's eight SRAMs at 2 mW put 1.34 W/mm2 into 230 x 52 um, and feeding the top's grid from one point per bump 50 um apart reads about 2.3% in the top.
+     - medium
+     - The IR limit is split as 0.4% per partition and 1.6% for the top, and each bump feeds the M9 straps over its pad's footprint, at most 50 um apart.
+     - ir check at every level
+   * - DR-12
+     - The stack of 108 + 12 + 52 + 20 = 192 um exceeded the 190 um outline, and lanes on the die edge left no top-level rows for buffers at the 648 header ports.
+     - medium
+     - A band of about 5 um is placed under the lanes, and the outline becomes about 315 x 197 um, derived again at the first synthesis.
+     - floorplan check in CI
+   * - DR-13
+     - A lane at 54% before the scan swap reaches about 59% after it, and five hold buffers at each register-file input would add about 4,400 cells to the directory.
+     - medium
+     - Outlines are derived with scan flops and hold buffers counted, and the SRAM clock pins are tapped early instead of buffering their inputs.
+     - placed utilization, hold-buffer count (runs/)
+   * - R2-1
+     - Two unaligned writes share a boundary line, and the second allocating command hits the copy that the first one placed. The class counts two lines for one resident line, and the leak grows until the class stops allocating.
+     - medium
+     - The mesh stop reports an allocating command that hits a resident line as a clean eviction of the old copy's slice and class, so every class's occupancy equals its resident lines.
+     - ``+test=occupancy``, message model
+   * - R2-2
+     - The mesh stop returns its credits in the first cycles after ``rst_n`` rises, while the unit's counters are still in their internal reset. The pulses are lost and the channel never regains them.
+     - high
+     - The first credit may arrive no earlier than the ``CREDIT_START`` = 8th ``clk`` edge after ``rst_n`` rises, and the unit's credit counters are out of reset by then.
+     - ``+test=credits``, message model
+   * - R2-3
+     - After a core reset, evictions of lines allocated before it arrive after new lines have been counted and cancel their counts. The count then stays below the class's resident lines, so the class keeps more lines than its limit.
+     - high
+     - After a core reset the mesh stop drops its in-flight commands and evicts every line the unit allocated within ``RESET_QUIET`` - 96 = 4,000 cycles, so old notices meet counts of zero. Headers stay held off for ``RESET_QUIET``.
+     - ``+test=core_reset``, message model

@@ -1,0 +1,465 @@
+Jawfish-CIU plan
+================
+
+Jawfish-CIU is the steering-tag cache injection unit of a server processor's I/O hub. It takes posted-write headers from four PCIe x16 stacks, splits each write into 64-byte lines, maps each line's 8-bit steering tag to one of 32 cache slices and one of eight classes, and sends one command per line to the mesh stop. The block is built in ASAP7 at 1.00 GHz (SS, 0.63 V, 100 C), and a second revision reaches 1.04 GHz by timing ECO on the routed database.
+
+This plan is the block's specification below the ports. What is seen at the ports and registers is stated in the Interface specification, and is not repeated here except where the plan adds to it.
+
+Levels and names
+----------------
+
+The block is built in three levels. Both partitions are hardened once and placed as macros in the top, and the lane is tested where it stands by the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``jawfish_ciu``
+     - 1
+     - crossbar, command arbiter, class registers, register port, completion and notice distribution, reset synchronizers
+   * - lane partition
+     - ``ciu_lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - input and decode, tag map, splitter, hazard table, class meter, egress
+   * - directory partition
+     - ``ciu_directory``
+     - 1 (``u_directory``)
+     - four banks, each with occupancy, pending decrements, dirty victims and hold buffer
+
+Lane N serves stack N and drives scan chains 4N to 4N + 3. Bank k serves the slices with ``slice[1:0]`` = k and issues on channel k.
+
+The size of the lane follows ``OUTSTANDING``, the number of hazard entries per lane. It is 64, within the accepted range of 48 to 96, and is set once after the first synthesis to bring the lane nearest 22,000 cells. Shared sizes and records are kept in the package ``ciu_pkg``.
+
+Pipeline
+--------
+
+Lane
+~~~~
+
+A header is taken into the input register, which has a skid entry because ``hdr_ready`` comes from a register. The next stage selects the tag (``DEFAULT_TAG`` when TH is 0) and reads the tag map. The splitter issues one line per cycle, up to 65 lines for an unaligned 4,096-byte write. The hazard stage compares each new line address with all outstanding and parked entries and with the line one stage ahead. A matching line is parked on the youngest match, so writes to one line form a chain in arrival order. A completion frees its entry in the cycle after it is sampled and releases the line parked on it. A completion that arrives while a line is between its compare and its park is applied to that line as well, so a line is never parked on a free entry. The meter then clears allocate when the class's bucket holds less than one line, and the egress sends the line to the crossbar when its bank has a credit. When a released line and a new line wait together, the egress takes them in turn, and released lines leave in round-robin order. The lane stalls only when no hazard entry is free or the bank has no credit.
+
+Crossbar and arbiter
+~~~~~~~~~~~~~~~~~~~~
+
+Every lane line is registered once in the top and written into the buffer of its lane and bank. Each bank takes one line per cycle from its four buffers in round-robin order and returns a credit to the lane for each entry freed. The decided lines come back from the directory into a queue per bank, and the arbiter issues bank k on channel k while that channel holds a credit. A command whose channel has no credit may take another channel, as the Interface specification states under Channel and bank. The class's ``WAY_MASK`` is inserted into the command at the arbiter. Completions and notices are registered at the north pins, and each lane receives the completion slots that name it.
+
+Directory bank
+~~~~~~~~~~~~~~
+
+A bank takes a line into its input register and reads the occupancy word (index ``{slice[4:2], class}``) and, when the presence bit of the victim set is 1, the victim set. The update stage folds in the entry's pending decrements, which stop at zero, then compares the occupancy with ``OCC_LIMIT`` and adds the line. Decrements are applied before the increment, so a decrement that meets a count of zero is lost rather than taken from a later line. Results of every stage between the read and the write landing in the SRAM are forwarded, so back-to-back lines to one index see each other's updates. Clean and dirty evictions never take a line's slot. They count into the pending-decrement table in flops, which holds up to 15 decrements for each of the bank's 64 entries. An entry that reaches 8 forces a drain cycle, in which the bank folds that entry into the SRAM instead of taking a line, the lowest entry first. A register read of ``OCCUPANCY`` or ``INJECTED`` takes a slot after any drain and ahead of lines.
+
+A line that matches a pending victim, or that falls in an overflowed set, enters the bank's four-entry hold buffer and is released by the matching writeback done. Notices applied between a line's table read and its hold decision are compared with that line in both directions. Every dirty eviction and writeback done is written into all four banks' tables, because the slice comes from the steering tag and a later write to the victim's line may reach any bank.
+
+The tight loop of the bank is the 20-bit add with its forwarding select. The index compare and the select are taken from registers, so only the add and one multiplexer are in the loop.
+
+Register path
+~~~~~~~~~~~~~
+
+The register front end runs on ``reg_clk`` and passes each access to the core side by a four-phase level handshake through two-stage synchronizers. The core side performs the access, over a configuration bus to a partition where the register lives, and raises its acknowledge only while the synchronized request is still high. An access whose request fell meanwhile is started again. After its own reset the front end keeps its request low for at least one ``reg_clk`` cycle and until the acknowledge is low. The core side's read-data register and the front end's address and write-data registers take no reset, so a reset of one side never corrupts the data of an access that the other side completes.
+
+Header-to-command budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget holds without contention for the bank or the channel. The limit is 14 cycles, so one cycle is spare, and at most one unit may take it if its timing needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - stages
+     - cycles
+   * - lane
+     - input register, tag select and map read, split, hazard compare, meter and egress register
+     - 5
+   * - crossbar
+     - pipeline register, buffer
+     - 2
+   * - bank
+     - input register, SRAM read, update and decision, output register
+     - 4
+   * - arbiter
+     - queue and arbitration, output register
+     - 2
+   * - total
+     -
+     - 13 planned, 14 at most
+
+Sizes and margins
+-----------------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+Every flop is counted as its scan twin (``SDFHx1``, 0.365 um2 against 0.292 um2 for ``DFFHQNx1``), and a logic cell is taken at 0.116 um2 on average. Five ``BUFx2`` (0.073 um2) are reserved at each SRAM data and control input, although the early SRAM clock tap described under Clocks is meant to leave them unused. The occupancy file writes whole words, so its write mask is tied and needs none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - cell area
+     - hold-buffer reserve
+     - measured cells
+   * - lane
+     - 22,000
+     - 4,100
+     - 4,100 x 0.365 + 17,900 x 0.116 = 3,573 um2
+     - 42 x 5 x 0.073 = 15 um2
+     - (to be measured)
+   * - directory
+     - 22,000
+     - 6,500
+     - 6,500 x 0.365 + 15,500 x 0.116 = 4,171 um2
+     - 4 x (78 + 144) x 5 x 0.073 = 324 um2
+     - (to be measured)
+   * - top
+     - 15,800
+     - 9,400
+     - 9,400 x 0.365 + 6,400 x 0.116 = 4,173 um2
+     - none
+     - (to be measured)
+
+The lane's flops are mostly the hazard table (64 entries of about 50 bits). The swap to scan flops alone adds 4,100 x 0.073 = 299 um2 to the lane, which takes a lane laid out at 54% before the swap to about 59%, so the outlines are derived after it. The directory's flops are the pending tables, presence and overflow bits, queues, hold buffers and forwarding stages.
+
+The top's own logic was estimated at 9,000 cells before the crossbar buffers were sized. The buffers hold 16 x ``XBAR_DEPTH`` x 71 = 16 x 6 x 71 = 6,816 flops, so the top comes to about 9,000 + 6,800 = 15,800 cells, within its ceiling of 18,000. The placed total is then 4 x 22,000 + 22,000 + 15,800 = 125,800 cells before port, hold and repair buffers (to be measured), of which 59,800 are unique.
+
+Outlines
+~~~~~~~~
+
+A partition's outline is its cell area divided by its utilization, plus its macros with a 2.16 um halo on the sides that face logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rows at target utilization
+     - macros with halo
+     - area
+     - outline
+   * - lane
+     - (3,573 + 15) / 0.54 = 6,644 um2
+     - (8.36 + 2.16) x (42.0 + 4.32) = 487 um2
+     - 7,131 um2
+     - 66 x 108 um
+   * - directory
+     - (4,171 + 324) / 0.52 = 8,644 um2
+     - 4 x 12.68 x (30.16 + 35.76) = 3,343 um2
+     - 11,987 um2
+     - 230 x 52 um
+
+The lane's width is set so that four lanes and three 12 um channels fit the die (4 x 66 + 3 x 12 = 300 um), and its height follows from its area (7,131 / 66 = 108 um). The directory's height is set by the tallest register file, its halo and the rows that the tap cells need above it (33.6 + 2.16 + 14.0 = 49.8 um, rounded to 52 um, which leaves 16.2 um of rows). Its width follows from its area (11,987 / 52 = 230 um).
+
+The die stacks from south to north as the header buffer band, the lanes, the channel above them, the directory and the north strip. The stack is 5 + 108 + 12 + 52 + 20 = 197 um, and a 1.6:1 outline is 1.6 x 197 = 315 um wide. The earlier stack without the band (108 + 12 + 52 + 20 = 192 um) did not fit its 190 um outline and left no rows for the 648 header port buffers. The width holds the lanes with 7.5 um at each side, and the directory (230 um) with an 85 um west region beside it.
+
+The top's cells use the area that the partitions leave, 315 x 197 - 4 x 66 x 108 - 230 x 52 = 21,583 um2, about 19% of it. The densest top region is the north strip (315 x 20 = 6,300 um2), which holds the crossbar buffers (6,816 x 0.365 = 2,488 um2), the arbiter queues of six entries and the channel registers (2,300 x 0.365 = 840 um2) and their multiplexers (about 400 um2), about 60% (to be measured).
+
+Credit loops
+~~~~~~~~~~~~
+
+A queue behind a credit passes one entry per cycle only when it is at least as deep as its credit loop. A loop that crosses a partition boundary has a register on both sides, so the loop from the lane's egress register to the crossbar is six cycles: the top's pipeline register, the buffer entry, the pop and credit register in the top, the lane's credit input register, the lane's credit counter, and the egress register that spends the credit again. ``XBAR_DEPTH`` is therefore 6. The loops into the directory's input queue and back into the arbiter's queue cross the boundary in the same way and must also be at least six entries deep (``DIR_INPUT_DEPTH``, ``CMD_QUEUE_DEPTH``). A depth of 4 would hold a bank to 4 / 6 = 0.67 line per cycle. Each depth is given once in ``ciu_pkg``, because the queue on one side and the reset value of the counter on the other must agree. The exact loops are counted in the RTL (to be measured). The mesh channel's 16 credits cover a loop of up to 16 cycles.
+
+Outstanding lines and the round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hazard entry lives from its allocation in the lane until its completion has freed it. That is about 13 cycles inside the unit plus the mesh stop's round trip M from command to completion. A lane keeps one line per cycle while the entries cover that lifetime, that is while 13 + M < ``OUTSTANDING``, or M <= ``OUTSTANDING`` - 14 = 50. Beyond it the lane runs at ``OUTSTANDING`` / (13 + M) lines per cycle. With M = 60 an entry lives 73 cycles, and a lane takes 64 / 73 = 0.877 line per cycle, below the goal of 985 lines per 1,000 cycles. The sustained workload therefore runs at M = 50.
+
+Bank sharing
+~~~~~~~~~~~~
+
+A bank takes one line per cycle, because its occupancy table allows one read-modify-write per cycle, and all lines of a write go to the bank of its slice. A lane therefore takes one line per cycle only while no other lane sends to the same bank in the same cycle. Lanes that share a bank share its rate (two lanes writing to slices 3 and 7 get 0.5 line per cycle each). With random steering and four busy lanes, a bank is idle in a cycle with probability (3/4)^4 = 0.316, so the four banks take 4 x (1 - 0.316) = 2.73 lines per cycle, or 0.68 per lane. The sustained workload gives each lane a bank of its own, and the random-steering run reports the shared rate as a separate figure.
+
+Timing target
+~~~~~~~~~~~~~
+
+The second revision runs at 1 / 1.04 GHz = 0.9615 ns with the frozen RTL, so the pipeline is designed for 0.96 ns at SS. The 1.00 GHz layout is closed with the margin of 40 ps that this leaves where it costs nothing. Port budgets stay percentages of the period in the second revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - at 1.000 ns
+     - at 0.9615 ns
+   * - lane headers
+     - 40% in and out
+     - 400 ps
+     - 385 ps
+   * - command channels, completions, notices
+     - 50% in and out
+     - 500 ps
+     - 481 ps
+   * - register port
+     - 5 ns on ``reg_clk``
+     - 5 ns
+     - 5 ns
+   * - scan (``shift``)
+     - 40% of 10 ns
+     - 4 ns
+     - 4 ns
+
+SLVT cells may make up at most 35% of the cells of each level, in both revisions.
+
+IR drop
+~~~~~~~
+
+A cell in a partition sees the drop of the top's grid and of its partition's grid in series, so the 2% limit per rail is shared as 1.6% for the top and 0.4% for each partition. Each SRAM is taken at 2 mW. The directory's eight register files put 8 x 2 mW = 16 mW into 230 x 52 um = 0.01196 mm2, or 1.34 W/mm2. Fed from one point per bump at a 50 um pitch, that load gave about 2.3% in the top's grid. The top's M9 straps are therefore fed over each pad's whole footprint, with bumps at most 50 um apart.
+
+ECO room
+~~~~~~~~
+
+The ECO may add or move at most 2% of each level's cells, about 440 in each partition and 320 in the top, counted against the frozen routed database (to be measured). At 54% utilization, 2% more cells raise a lane to about 55%.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - levels
+   * - ``clk``
+     - 1.000 ns (0.9615 ns in the second revision)
+     - 10 ns
+     - all
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - top only
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both modes. Setup is checked at SS and hold at SS and FF, with 5% OCV early and late on cells and nets and 10% on the SRAMs, whose views are typical only.
+
+``clk`` enters at the west edge. The top drives its registers and each partition's ``clk`` pin, which is placed at the middle of the partition's north edge, and balances them against the partitions' insertion delays. Skew over the whole hierarchy must be at most 100 ps, measured by flat timing. The SRAM clock pins hang on the register tree and are tapped early enough to meet the SRAMs' 50 ps input hold at FF without chains of hold buffers. The only crossings between ``clk`` and ``reg_clk`` are the register handshake's two-stage synchronizers.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain. Each is asserted asynchronously and released through a reset synchronizer in the top. Each must be held low for at least ``RESET_MIN`` = 4 cycles of its own clock while that clock runs. All other registers take a synchronous reset, because the kit has no scan flop with an asynchronous reset. The partitions receive the synchronized core reset on their ``rst_n``, through plain registers where the fan-out needs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - core (``rst_n``)
+     - Everything on ``clk`` is reset, including the mesh stop's side of the channels. The occupancy and victim tables are emptied in one cycle through valid and presence bits in flops, and notices are taken from the first cycle after the reset. The lanes sweep their tag maps to 0 in 256 cycles. ``hdrN_ready`` stays low until the sweep has ended and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose. The register domain keeps running, and an access that the reset interrupted is performed again.
+   * - register port (``reg_rst_n``)
+     - The front end on ``reg_clk`` is reset and its access in progress is abandoned without ``reg_ack``. It takes no new request until the synchronized acknowledge is low. The core domain keeps running and finishes the abandoned access, which has no side effect.
+
+Three rules of the mesh stop keep the unit's counts and credits right, the last two across a core reset.
+
+* The mesh stop reports an allocating command that hits a resident line as a clean eviction of the old copy's slice and class. Each allocating command adds one line and each old copy that it replaces is counted out, so each class's occupancy equals its resident lines. Two unaligned writes that share a boundary line no longer leave a count behind.
+* The first credit after a core reset may arrive no earlier than the ``CREDIT_START`` = 8th ``clk`` edge after ``rst_n`` rises, and the unit's channel credit counters are out of reset by then. The reset synchronizer releases within three edges, which leaves four edges for the reset's fan-out registers in the top. The internal credit loops restart from their reset values, and no internal credit moves before the first header.
+* After a core reset, the mesh stop drops its in-flight commands and evicts every line that the unit allocated, with the usual notices and writebacks, within ``RESET_QUIET`` - 96 = 4,000 cycles of the rise of ``rst_n``. The notices of old lines then meet counts of zero, where they stop, and cannot cancel the counts of new lines. Headers stay held off for ``RESET_QUIET``.
+
+``RESET_QUIET`` covers the mesh stop's post-reset flush together with its longest writeback (``WRITEBACK_MAX`` = 1,000 cycles), since the flush must include the writebacks that it starts. The remaining 96 cycles cover the reset synchronizer and the notice path from the pins into the banks' pending tables, which is a few cycles. A line of the first header after the hold-off reaches its bank several cycles later still. A victim evicted before the reset is thus written back before any new line can reach its bank, and no write passes a victim that the reset forgot.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each level has a root gate that stops its tree when it is empty and idle, and fine gates cover register groups such as each hazard entry, each crossbar buffer, each arbiter queue and each hold-buffer entry. Clock gates are wrappers around ``ICGx*`` cells with their test enable on ``scan_en``. Every gate is enabled while its reset is asserted and during initialization, so a reset reaches every register. The inputs that wake a level land in registers on its free-running branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - root gate closes when
+     - woken by
+   * - lane
+     - no header or line in the pipeline, hazard table empty, every meter bucket full, no configuration access
+     - ``hdr_valid``, ``cpl_valid``, ``cfg_req``, ``bank_credit``
+   * - directory
+     - every bank's queues, pipeline, hold buffer and notice queue empty, no configuration access
+     - ``line_valid``, ``evict_kind``, ``cfg_req``, ``cmd_credit``
+   * - top
+     - crossbar buffers and arbiter queues empty, no register access in progress
+     - lane and directory outputs, ``cmdN_credit``, ``cpl_valid``, ``evict_kind``, the synchronized register request
+
+A lane counts as idle only with every bucket full, so that a bucket keeps refilling while its clock runs. Credit returns wake a level like the valids, because credits keep arriving after the last line has left and a pulse that a closed gate misses is lost. Idle standard-cell power, clock tree included, must be at most 15% of the sustained workload's (to be measured).
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Scan is full scan. Flops are swapped to ``SDFH*`` after the floorplan and stitched by location after a first global placement. ``SDFH`` has only a QN output, so chains invert. The reset synchronizers' asynchronous-reset flops are the only flops left out of the chains, and no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - level
+     - flops per chain
+   * - 0 to 15
+     - ``clk``
+     - lane N on 4N to 4N + 3
+     - about 1,025 (to be measured)
+   * - 16 to 19
+     - ``clk``
+     - directory
+     - about 1,625 (to be measured)
+   * - 20 to 23
+     - ``clk``
+     - top
+     - about 2,310 (to be measured)
+   * - 24
+     - ``reg_clk``
+     - top, register front end
+     - (to be measured)
+
+At 100 MHz the longest chain loads in about 23 us.
+
+Dirty victims
+-------------
+
+The victim table's set index, entry and overflow rule are given in the Interface specification, Dirty victims. Each 64-bit word of ``ciu_regfile_128x64`` holds the set's two ways of ``{valid, line[37:7]}``, and the write mask selects the way. Because the set index is ``line[6:0] ^ line[13:7]``, the stored ``line[37:7]`` and the set give back the whole line, so a match is exact and only an overflowed set holds lines that have no victim. The presence bit and the overflow mark of each set are kept in flops beside the table (128 of each per bank), with the bank's 8-bit overflow counter.
+
+Each bank's table has 256 entries and must hold the whole unit's pending victims, at most 128. With n victims at random addresses in S = 128 sets, the expected number that find their set full is S (L - 2 + (2 + L) e^(-L)), with L = n / S. That is about 2 at n = 64 and about 13 at n = 128. The overflow counter has 8 bits and counts up to 128, the most victims that can be pending, so an overflow within the mesh stop's bound is always tracked and only delays writes. ``VICTIM_OVERFLOW`` is raised only when the mesh stop breaks that bound. After the error every line in an overflowed set is held until the next core reset. The bank stops once its hold buffer is full of such lines, which delays writes but never lets one pass its victim. A writeback done that finds no entry leaves a counter of 0 at 0. This happens after a core reset, when the writebacks of victims evicted before it still arrive.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - kit macro
+     - size
+     - per level
+     - wrapper
+     - word
+   * - tag map
+     - ``fakeram7_256x32``, single port
+     - 8.36 x 42.0 um
+     - 1 in each lane
+     - ``ciu_sram_256x32``
+     - slice, class, four allocate bits, 20 stored bits
+   * - occupancy
+     - ``fakeregfile_64x64``, 1R1W
+     - 8.36 x 28.0 um
+     - 4 in the directory
+     - ``ciu_regfile_64x64``
+     - occupancy [19:0], injected bytes [63:20]
+   * - dirty victims
+     - ``fakeregfile_128x64``, 1R1W with write mask
+     - 8.36 x 33.6 um
+     - 4 in the directory
+     - ``ciu_regfile_128x64``
+     - two ways of valid and ``line[37:7]``
+
+The block holds twelve SRAMs. Register-port writes to a tag map take one cycle from the lane's lookups. The simulation models of the two register files are the project's own, written from the pins of the kit's LEF, and the project also keeps a model of ``fakeram7_256x32`` in which a write replaces the word. The SRAM views are typical only (TT, 0.7 V, 25 C, with a clock-to-output of 218 ps and 50 ps of setup and hold), so the figures that rest on them are estimates. That includes the SRAM paths' slack, the hold margin at their inputs and their 2 mW.
+
+Floorplan
+---------
+
+Data flows from south to north. All sizes below are derived under Outlines, and the floorplan check in CI holds the placed design to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - south band
+     - 315 x 5 um
+     - port buffers of the 648 header pins
+   * - lanes
+     - four of 66 x 108 um, 12 um apart
+     - ``u_lane0`` at the west to ``u_lane3`` at the east, each above its stack's pins
+   * - channel above the lanes
+     - 315 x 12 um
+     - repeaters, the clock trunk, completion distribution
+   * - directory
+     - 230 x 52 um, against the east edge
+     - ``u_directory``
+   * - west region
+     - 85 x 52 um
+     - register port, class registers, reset synchronizers
+   * - north strip
+     - 315 x 20 um
+     - crossbar buffers, command arbiter, channel registers
+
+In a lane the header pins are on the south edge and all other signal pins are on the north edge. The tag-map SRAM stands flush with a side edge with its pins facing the logic. In the directory every signal pin is on the north edge, and each bank's two register files stand flush with the south edge below the bank's logic. The lane buses run north on M7 over the channel and the directory into the north strip, and the bank inputs return to the directory's north edge from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - die edge
+     - pins
+     - count
+   * - south
+     - ``hdrN_valid``, ``hdrN_ready``, ``hdrN_data``, each under lane N
+     - 4 x 162 = 648
+   * - north
+     - ``cmdN_*`` (4 x 138), completions and notices (88)
+     - 640
+   * - west
+     - clocks, resets, register port, ``scan_en``, ``scan_in``, ``scan_out``
+     - 4 + 83 + 51 = 138
+
+A lane's 162 header pins lie 66 / 162 = 0.41 um apart, and the north edge's pins 315 / 640 = 0.49 um apart, both several routing tracks.
+
+Partitions route on M1 to M6. The top routes signals on M1 to M7 and may run M7 over the partitions.
+
+Power grid
+----------
+
+The partitions have M1 and M2 rails on their rows, straps on M5 and M6 and supply pins on M6. The SRAMs' supply pins are on M4 and join the M5 straps over a 2.16 um halo. The top's grid runs on M7 to M9, joins the partitions' M6 pins from M7, and is fed on its M9 straps under the hub's bumps. Only the top uses M8 and M9. The top's own rows (the south band, the channels, the west region and the north strip) carry the same M1 to M6 pattern as the partitions, joined to M7.
+
+Late change
+-----------
+
+The 1.00 GHz revision is signed off and delivered first. The 1.04 GHz revision is a timing ECO on each level's routed database, and its RTL, floorplan, pins, macros, power grid and clock tree stay frozen. Data-path cells may be resized or change threshold voltage, and at most 2% of each level's cells may be added or moved. Every other target holds, and the port budgets keep their percentages.
+
+Each round is qualified against a stored baseline of the frozen database for each corner and mode, and the endpoint counts must equal the baseline's. After any hold repair, setup is measured again. The revision is done when it signs off within four rounds.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+   * - lines per 1,000 cycles, least of the four lanes, sustained workload (M = 50)
+     - at least 985
+     - (to be measured)
+   * - header to command without contention
+     - at most 14 cycles
+     - (to be measured)
+   * - lines per 1,000 cycles per lane, random steering
+     - reported
+     - (to be measured)
+   * - cells, lane, directory, top
+     - 44,000, 44,000, 18,000
+     - (to be measured)
+   * - utilization, lane and directory
+     - 54%, 52%
+     - (to be measured)
+   * - channels between partitions
+     - at most 12 um
+     - (to be measured)
+   * - core-clock skew over the hierarchy
+     - at most 100 ps
+     - (to be measured)
+   * - SLVT share per level
+     - at most 35%
+     - (to be measured)
+   * - idle standard-cell power against the workload
+     - at most 15%
+     - (to be measured)
+   * - static IR drop, partition and top
+     - 0.4%, 1.6%
+     - (to be measured)
+   * - hold buffers at SRAM inputs
+     - none planned
+     - (to be measured)
