@@ -16,6 +16,10 @@ package ciu_pkg;
   // crossbar buffer depth per lane and bank, from the credit loop
   localparam int XBAR_DEPTH = 6;
 
+  // directory input queue and arbiter queue per bank, each at least the credit loop
+  localparam int DIR_INPUT_DEPTH = 6;
+  localparam int CMD_QUEUE_DEPTH = 6;
+
   // header fields
   localparam int HDR_BITS = 160;
   localparam int HDR_ADDR_LSB = 0;
