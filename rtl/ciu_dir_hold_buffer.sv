@@ -1,0 +1,118 @@
+module ciu_dir_hold_buffer
+  import ciu_pkg::*;
+#(
+  parameter int ENTRIES = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic insert_possible,
+  input  logic insert,
+  input  bank_line_t insert_record,
+  input  logic insert_victim,
+  input  logic insert_overflow,
+  input  logic notice_done,
+  input  logic [LINE_BITS-1:0] notice_line,
+  input  logic overflow_clear,
+  input  logic issue,
+  output logic [2:0] free_count,
+  output logic ready,
+  output bank_line_t ready_record,
+  output logic busy
+);
+
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] waiting_victim;
+  logic [ENTRIES-1:0] waiting_overflow;
+  logic [ENTRIES-1:0] released;
+  logic [ENTRIES-1:0] load;
+  logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] unload;
+  logic [ENTRIES-1:0] entry_clk;
+  logic [ENTRIES-1:0] overflow_cleared;
+  bank_line_t record [ENTRIES];
+
+  // lowest free entry takes the line
+  always_comb begin
+    first_free = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        first_free = '0;
+        first_free[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign load = first_free & {ENTRIES{insert}};
+
+  // lowest released entry leaves first
+  assign released = valid & ~waiting_victim & ~waiting_overflow;
+  assign ready = |released;
+
+  always_comb begin
+    unload = '0;
+    ready_record = record[0];
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (released[entry]) begin
+        unload = '0;
+        unload[entry] = issue;
+        ready_record = record[entry];
+      end
+    end
+  end
+
+  always_comb begin
+    free_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_count = free_count + 3'(!valid[entry]);
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic done_match;
+    bank_line_t stored;
+
+    assign done_match = notice_done && notice_line == record[entry].body.line;
+    assign overflow_cleared[entry] = valid[entry] && waiting_overflow[entry] && overflow_clear;
+
+    ciu_clock_gate u_gate (
+      .clk(clk),
+      .enable((first_free[entry] && insert_possible) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      stored <= insert_record;
+    end
+
+    assign record[entry] = stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[entry] <= 1'b0;
+        waiting_victim[entry] <= 1'b0;
+        waiting_overflow[entry] <= 1'b0;
+      end else if (load[entry]) begin
+        valid[entry] <= 1'b1;
+        waiting_victim[entry] <= insert_victim;
+        waiting_overflow[entry] <= insert_overflow && !overflow_clear;
+      end else begin
+        if (unload[entry]) begin
+          valid[entry] <= 1'b0;
+        end
+        if (done_match) begin
+          waiting_victim[entry] <= 1'b0;
+        end
+        if (overflow_cleared[entry]) begin
+          waiting_overflow[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // release every entry held for an overflowed set when the counter is zero, because the
+  // marks are only ever cleared together as it returns to zero
+  assign busy = |overflow_cleared;
+
+endmodule
