@@ -55,7 +55,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - DR-9
      - With ``OUTSTANDING`` = 64 and a mesh round trip of 60 cycles, an entry lives about 73 cycles and a lane takes 877 lines per 1,000 cycles.
      - high
-     - The entry lifetime is about 13 + M cycles, and full rate needs M <= ``OUTSTANDING`` - 14 = 50. The workload runs at M = 50.
+     - The entry lifetime is about 13 + M cycles, and full rate needs M <= ``OUTSTANDING`` - 14 = 52. The workload runs at M = 52.
      - ``+test=workload``
    * - DR-10
      - Sixteen crossbar buffers of five 64-bit entries add about 5,100 flops to a top estimated at 9,000 cells.

@@ -279,7 +279,7 @@ The unit's credit counters are 0 after a core reset. The mesh stop returns the c
 Completions
 -----------
 
-A completion names the lane and hazard entry of an issued command. The mesh stop sends exactly one completion for each command, once the line's write is globally visible, and never before the command is issued. Up to four completions arrive in one cycle, in slots 0 to 3, and two slots of one cycle never name the same lane and entry. The round trip from command to completion is M cycles; the unit reaches its full rate while M + 14 is at most ``OUTSTANDING`` = 64.
+A completion names the lane and hazard entry of an issued command. The mesh stop sends exactly one completion for each command, once the line's write is globally visible, and never before the command is issued. Up to four completions arrive in one cycle, in slots 0 to 3, and two slots of one cycle never name the same lane and entry. The round trip from command to completion is M cycles; the unit reaches its full rate while M + 14 is at most ``OUTSTANDING`` = 66.
 
 A completion frees its hazard entry, and releases the line (if any) that is parked on that entry, in the cycle after it is sampled.
 

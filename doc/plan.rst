@@ -32,7 +32,7 @@ The block is built in three levels. Both partitions are hardened once and placed
 
 Lane N serves stack N and drives scan chains 4N to 4N + 3. Bank k serves the slices with ``slice[1:0]`` = k and issues on channel k.
 
-The size of the lane follows ``OUTSTANDING``, the number of hazard entries per lane. It is 64, within the accepted range of 48 to 96, and is set once after the first synthesis to bring the lane nearest 22,000 cells. Shared sizes and records are kept in the package ``ciu_pkg``.
+The size of the lane follows ``OUTSTANDING``, the number of hazard entries per lane. It is 66, within the accepted range of 48 to 96, set after the first synthesis to bring the lane nearest 22,000 cells. The first synthesis at SS gave 19,425 cells at 56, 21,154 at 64, 22,355 at 65, 22,205 at 66 and 22,706 at 67, so 66 is the nearest. Shared sizes and records are kept in the package ``ciu_pkg``.
 
 Pipeline
 --------
@@ -124,7 +124,7 @@ Every flop is counted as its scan twin (``SDFHx1``, 0.365 um2 against 0.292 um2 
      - none
      - (to be measured)
 
-The lane's flops are mostly the hazard table (64 entries of about 50 bits). The swap to scan flops alone adds 4,100 x 0.073 = 299 um2 to the lane, which takes a lane laid out at 54% before the swap to about 59%, so the outlines are derived after it. The directory's flops are the pending tables, presence and overflow bits, queues, hold buffers and forwarding stages.
+The lane's flops are mostly the hazard table (66 entries of about 50 bits). The swap to scan flops alone adds 4,100 x 0.073 = 299 um2 to the lane, which takes a lane laid out at 54% before the swap to about 59%, so the outlines are derived after it. The directory's flops are the pending tables, presence and overflow bits, queues, hold buffers and forwarding stages.
 
 The top's own logic was estimated at 9,000 cells before the crossbar buffers were sized. The buffers hold 16 x ``XBAR_DEPTH`` x 71 = 16 x 6 x 71 = 6,816 flops, so the top comes to about 9,000 + 6,800 = 15,800 cells, within its ceiling of 18,000. The placed total is then 4 x 22,000 + 22,000 + 15,800 = 125,800 cells before port, hold and repair buffers (to be measured), of which 59,800 are unique.
 
@@ -166,7 +166,7 @@ A queue behind a credit passes one entry per cycle only when it is at least as d
 Outstanding lines and the round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hazard entry lives from its allocation in the lane until its completion has freed it. That is about 13 cycles inside the unit plus the mesh stop's round trip M from command to completion. A lane keeps one line per cycle while the entries cover that lifetime, that is while 13 + M < ``OUTSTANDING``, or M <= ``OUTSTANDING`` - 14 = 50. Beyond it the lane runs at ``OUTSTANDING`` / (13 + M) lines per cycle. With M = 60 an entry lives 73 cycles, and a lane takes 64 / 73 = 0.877 line per cycle, below the goal of 985 lines per 1,000 cycles. The sustained workload therefore runs at M = 50.
+A hazard entry lives from its allocation in the lane until its completion has freed it. That is about 13 cycles inside the unit plus the mesh stop's round trip M from command to completion. A lane keeps one line per cycle while the entries cover that lifetime, that is while 13 + M < ``OUTSTANDING``, or M <= ``OUTSTANDING`` - 14 = 52. Beyond it the lane runs at ``OUTSTANDING`` / (13 + M) lines per cycle. With 64 entries and M = 60, an entry lives 73 cycles and a lane takes 64 / 73 = 0.877 line per cycle, below the goal of 985 lines per 1,000 cycles. The sustained workload therefore runs at M = ``OUTSTANDING`` - 14 = 52.
 
 Bank sharing
 ~~~~~~~~~~~~
@@ -430,7 +430,7 @@ Targets and results
    * - target
      - limit
      - result
-   * - lines per 1,000 cycles, least of the four lanes, sustained workload (M = 50)
+   * - lines per 1,000 cycles, least of the four lanes, sustained workload (M = 52)
      - at least 985
      - (to be measured)
    * - header to command without contention

@@ -1,7 +1,7 @@
 package ciu_pkg;
 
   // sizes
-  localparam int OUTSTANDING = 64;
+  localparam int OUTSTANDING = 66;
   localparam int ENTRY_BITS = 7;
   localparam int LINE_BITS = 38;
   localparam int ADDR_BITS = 44;
