@@ -36,9 +36,10 @@ module ciu_lane_egress
     end
   end
 
+  // a credit that has just landed is spent in the same cycle, which keeps the loop at four
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      has_credit[b] = credit[b] != '0;
+      has_credit[b] = credit[b] != '0 || returned[b];
       full[b] = credit[b] == CREDIT_BITS'(XBAR_DEPTH);
     end
   end

@@ -14,10 +14,10 @@ package ciu_pkg;
   localparam int RESET_QUIET = 4096;
 
   // crossbar buffer depth per lane and bank, from the credit loop
-  localparam int XBAR_DEPTH = 6;
+  localparam int XBAR_DEPTH = 4;
 
   // directory input queue and arbiter queue per bank, each at least the credit loop
-  localparam int DIR_INPUT_DEPTH = 6;
+  localparam int DIR_INPUT_DEPTH = 4;
   localparam int CMD_QUEUE_DEPTH = 6;
 
   // header fields

@@ -1,0 +1,155 @@
+module ciu_top_arbiter
+  import ciu_pkg::*;
+#(
+  parameter int CHANNEL_CREDITS = 16
+) (
+  input  logic clk,
+  input  logic gated_clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [BANKS-1:0] cmd_valid_in,
+  input  bank_line_t cmd_data_in [BANKS],
+  output logic [BANKS-1:0] cmd_credit,
+  input  logic [BANKS-1:0] channel_credit_in,
+  input  logic [15:0] way_mask [CLASSES],
+  output logic [BANKS-1:0] channel_valid,
+  output command_t channel_command [BANKS],
+  output logic wake
+);
+
+  localparam int CREDIT_BITS = $clog2(CHANNEL_CREDITS + 1);
+
+  logic [BANKS-1:0] channel_credit;
+  logic [BANKS-1:0] waiting;
+  bank_line_t head [BANKS];
+  logic [15:0] head_mask [BANKS];
+  logic [CREDIT_BITS-1:0] credit_count [BANKS];
+  logic [BANKS-1:0] credit_available;
+  logic [BANKS-1:0] issue;
+  logic [BANKS-1:0] channel_used;
+  logic [BANKS-1:0] channel_source [BANKS];
+  bank_line_t selected [BANKS];
+  logic [15:0] selected_mask [BANKS];
+
+  // credit pulses from the mesh stop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_credit <= '0;
+    end else begin
+      channel_credit <= channel_credit_in;
+    end
+  end
+
+  // bank queues, written straight from the directory outputs
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
+    ciu_top_fifo #(
+      .WIDTH(BANK_REC_BITS),
+      .DEPTH(CMD_QUEUE_DEPTH)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(cmd_valid_in[bank]),
+      .push_data(cmd_data_in[bank]),
+      .pop(issue[bank]),
+      .head_enable(1'b1),
+      .not_empty(waiting[bank]),
+      .head(head[bank])
+    );
+  end
+
+  // channel credits, a returning credit usable at once
+  always_comb begin
+    for (int channel = 0; channel < BANKS; channel++) begin
+      credit_available[channel] = credit_count[channel] != '0 || channel_credit[channel];
+    end
+  end
+
+  // own channel first, then the lowest free channel, banks in order
+  always_comb begin
+    logic [BANKS-1:0] free;
+    issue = '0;
+    channel_used = '0;
+    for (int channel = 0; channel < BANKS; channel++) begin
+      channel_source[channel] = '0;
+      if (waiting[channel] && credit_available[channel]) begin
+        issue[channel] = 1'b1;
+        channel_used[channel] = 1'b1;
+        channel_source[channel][channel] = 1'b1;
+      end
+    end
+    free = credit_available & ~waiting;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (waiting[bank] && !credit_available[bank]) begin
+        for (int channel = 0; channel < BANKS; channel++) begin
+          if (!issue[bank] && free[channel]) begin
+            issue[bank] = 1'b1;
+            channel_used[channel] = 1'b1;
+            channel_source[channel][bank] = 1'b1;
+            free[channel] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int channel = 0; channel < BANKS; channel++) begin
+        credit_count[channel] <= '0;
+      end
+    end else begin
+      for (int channel = 0; channel < BANKS; channel++) begin
+        if (channel_used[channel] && !channel_credit[channel]) begin
+          credit_count[channel] <= credit_count[channel] - 1'b1;
+        end else if (channel_credit[channel] && !channel_used[channel]) begin
+          credit_count[channel] <= credit_count[channel] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // channel output registers
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      head_mask[bank] = way_mask[head[bank].body.cls];
+    end
+    for (int channel = 0; channel < BANKS; channel++) begin
+      selected[channel] = '0;
+      selected_mask[channel] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        selected[channel] = selected[channel] | (head[bank] & {BANK_REC_BITS{channel_source[channel][bank]}});
+        selected_mask[channel] = selected_mask[channel] | (head_mask[bank] & {16{channel_source[channel][bank]}});
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      channel_valid <= '0;
+      cmd_credit <= '0;
+    end else begin
+      channel_valid <= channel_used;
+      cmd_credit <= issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int channel = 0; channel < BANKS; channel++) begin
+      channel_command[channel].metered <= selected[channel].body.metered;
+      channel_command[channel].attr <= selected[channel].body.attr;
+      channel_command[channel].entry <= selected[channel].body.entry;
+      channel_command[channel].lane <= selected[channel].lane;
+      channel_command[channel].way_mask <= selected_mask[channel];
+      channel_command[channel].allocate <= selected[channel].body.allocate;
+      channel_command[channel].cls <= selected[channel].body.cls;
+      channel_command[channel].slice <= selected[channel].body.slice;
+      channel_command[channel].count <= selected[channel].body.count;
+      channel_command[channel].offset <= selected[channel].body.offset;
+      channel_command[channel].line <= selected[channel].body.line;
+    end
+  end
+
+  assign wake = |channel_credit || |waiting || |channel_valid || |cmd_credit;
+
+endmodule
