@@ -331,7 +331,7 @@ A register write to the tag map and lookups in the same lane are ordered by the 
 Registers
 ---------
 
-Register accesses are 32 bits wide. Reads have no side effect. A write to a read-only register, or any access to an unlisted address, is acknowledged and does nothing, and its read data are 0.
+Register accesses are 32 bits wide. Reads have no side effect. The copies of class registers in the lanes and the directory are written only by the top when its own class register is written, and a register-port write to a copy does nothing. A write to a read-only register, or any access to an unlisted address, is acknowledged and does nothing, and its read data are 0.
 
 Top
 ~~~
@@ -446,6 +446,8 @@ Directory (base 0x5000)
      - 0
      - [7:0]
 
+The four banks' victim tables always hold the same victims, because every dirty eviction and writeback done reaches all of them. Their valid bits, overflow marks and overflow counter are therefore kept once for the directory, and the four ``VICTIM_OVERFLOW`` bits and the four ``OVERFLOW_COUNT`` registers always read alike.
+
 Register port
 -------------
 
@@ -454,7 +456,7 @@ The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through reset synchronizers. Each must be held low for at least ``RESET_MIN`` = 4 cycles of its own clock, and the clock must run meanwhile.
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through two-stage reset synchronizers, so the logic behind each leaves reset at the 2nd rising edge of its clock after the pin rises. A reset ends at that edge. Each must be held low for at least ``RESET_MIN`` = 4 cycles of its own clock, and the clock must run meanwhile.
 
 Core reset
 ~~~~~~~~~~
@@ -471,7 +473,7 @@ The mesh stop must, on a core reset, drop every command that it has not complete
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-A register-port reset clears the front end on ``reg_clk``. An access in progress is abandoned, and its ``reg_ack`` is never given. A request is taken from the first ``reg_clk`` cycle after the reset ends, but the front end passes it to the core only once the synchronized core acknowledge of the abandoned access is low, so that acknowledge can never complete the new access. The new access then takes longer than usual. The core domain keeps running, and finishes the abandoned access, which has no side effect on read.
+A register-port reset clears the front end on ``reg_clk``. An access in progress is abandoned, and its ``reg_ack`` is never given. The front end leaves reset at the 2nd rising edge of ``reg_clk`` after ``reg_rst_n`` rises, when its reset synchronizer releases it, and a request is taken from the 3rd edge on. The front end passes it to the core only once the synchronized core acknowledge of the abandoned access is low, so that acknowledge can never complete the new access. The new access then takes longer than usual. The core domain keeps running, and finishes the abandoned access, which has no side effect on read.
 
 Throughput and latency
 ----------------------

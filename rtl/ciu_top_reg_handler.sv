@@ -48,6 +48,7 @@ module ciu_top_reg_handler
   logic abandoned;
   logic write;
   logic [15:2] addr;
+  logic copy_space;
   logic [31:0] wdata;
   logic [LANES:0] ack_in;
   logic [31:0] returned;
@@ -77,6 +78,8 @@ module ciu_top_reg_handler
   assign lane_index = 3'(addr[15:12] - 4'h1);
   assign target_class = addr[6:4];
   assign target_select = addr[3:2];
+  // the partitions' copies of class registers are read-only from the register port
+  assign copy_space = (lane_space && addr[11:8] == 4'h5) || (directory_space && addr[11:5] == 7'h40);
   assign forward_occ_limit = write && class_space && target_select == 2'd1;
   assign forward_meter = write && class_space && target_select[1];
 
@@ -211,7 +214,7 @@ module ciu_top_reg_handler
   // configuration bus
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
-      cfg_write <= write;
+      cfg_write <= write && !copy_space;
       cfg_addr <= {addr[11:2], 2'b00};
     end else if (state == FORWARD) begin
       cfg_write <= 1'b1;
