@@ -1,0 +1,216 @@
+Protocol models
+===============
+
+The ordering rules of Jawfish-CIU are checked with two Murphi models before their RTL is written. The message model follows lines, commands, credits, completions, eviction notices and the register handshake as messages between the lanes, the banks, the mesh stop and the register front end. The pipeline model follows the lane's hazard stage and the bank's victim and occupancy pipeline cycle by cycle, with their tables and only the stalls and bypasses that the interface specification and the architecture state. Both are explicit-state models checked by rumur at the smallest sizes at which requests collide.
+
+The models are in ``model/``. ``make model`` at the top level, or ``make -C model``, builds and runs every configuration below and fails on any error, violated invariant, deadlock or time-out. Each configuration is generated from its model file by replacing constants, compiled with ``-O2 -mcx16`` and run with two threads and a limit of 300 s. Logs and counterexample traces are written to ``build/model/``.
+
+Message model
+-------------
+
+``model/message.m`` holds two lanes, one or two line addresses, two banks with one slice each and one class, the channels with their credit counters, the mesh stop with its cache and writebacks, the notice wires, and the register front end and core side. A lane takes a one-line write for any line, bank and allocate bit, parks it on the youngest outstanding or parked write to the same line, and releases it when that write completes. A bank decides allocate against ``OCC_LIMIT`` and holds a line whose address is in its dirty-victim table. A decided line leaves on its own channel, or on another one while its own channel has no credit. The mesh stop performs a command, returns its credit, sends its completion, and evicts any resident line, clean or dirty, at any time. An allocating command that hits a resident line reports the old copy as a clean eviction. Every dirty eviction and writeback done is written into both banks' tables (DR-1).
+
+A core reset empties the lanes, the tables and the occupancy counts, sets the unit's credit counters to 0 and loses the notices on the wires. The mesh stop drops every command that it has not completed, returns its credits only after the reset ends (``CREDIT_START``), flushes the lines that the unit placed and finishes its writebacks. Headers are held off until the flush and the writebacks are done, which stands for ``RESET_QUIET``. The register handshake is the four-phase handshake of the interface specification (Register port, Resets), with a core reset and a register-port reset possible in every phase.
+
+Each check below is an invariant or an error raised by the rule that receives an unexpected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - check
+   * - order
+     - no write is performed while an earlier write from the same lane to the same line is still outstanding or parked
+   * - order
+     - no command leaves for a line between the unit's sampling of its dirty eviction and of its writeback done
+   * - ownership
+     - a credit never arrives at a full counter, and credits held, credits owed and commands in flight add up to the channel depth outside reset
+   * - ownership
+     - a completion is taken only for an issued command, and a writeback done that finds no victim in any bank is an error unless a core reset forgot the victim
+   * - data
+     - once the unit is quiet after the hold-off, every bank's occupancy equals the lines resident in its slice, and a counted line is never evicted with its count at zero
+   * - data
+     - a register read returns the value that the register held when the core side performed it, and an acknowledge completes only the access in progress
+   * - deadlock
+     - a parked line waits on a live, older write to its line, a held line waits on a victim whose writeback is still pending, and no state is left without a transition
+
+The full model is too large to run within the limit in one piece, so it is run in three configurations that share the file. Its register handshake and its line traffic meet only at the core reset, so they are checked apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - size
+     - states
+     - rules fired
+     - run time
+     - result
+   * - ``message_traffic``
+     - 2 lanes of 2 entries, 1 line, 2 banks, one core reset
+     - 2,148,634
+     - 12,432,699
+     - 61 s
+     - no error
+   * - ``message_lines``
+     - 1 lane of 2 entries, 2 lines, 2 banks, one core reset
+     - 1,013,392
+     - 5,256,326
+     - 16 s
+     - no error
+   * - ``message_registers``
+     - register port only, two core resets, two register-port resets
+     - 206,496
+     - 947,120
+     - 7 s
+     - no error
+
+The message model leaves out the following. Channels hold 2 credits instead of 16, so that a channel can run dry with the few commands in the model, and the bound is checked at 2. The crossbar, bank and arbiter queues are taken in any order, and the arbiter may pick any waiting line. A command's write and its completion are one step. The victim table is exact, so aliasing, overflow and ``VICTIM_OVERFLOW`` are not modelled. The pending decrements are applied at once, which the pipeline model covers. The hold-off stands for ``RESET_QUIET`` by waiting for the mesh stop's flush, so the 4,000-cycle bound itself is not checked. Deadlock is checked by the waiting invariants and by the absence of a stuck state. The liveness check of rumur was tried and took too long for these sizes.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` has a lane part and a bank part, each run as a configuration of its own. One rule is one clock cycle. Its inputs are the new line, the completions or the notice of that cycle.
+
+The lane part holds the hazard table of ``ENTRIES`` slots, the compare stage, the park stage and the completion register. A new line takes a free slot and enters the compare stage. There it is compared with every outstanding or parked slot, as the table stood at the start of the cycle, and with the line in the park stage, which is younger than every slot. It is parked on the youngest match (DR-3). Completions are registered at the pins and applied in the next cycle, where they free their slots and issue the lines parked on them. A completion applied in the compare cycle or in the park cycle of a new line that matched its slot issues that line instead of parking it (DR-4). Slots are reused as soon as they are free.
+
+The bank part holds one occupancy entry, the read, decide and write stages, a register that keeps the value written in the previous cycle, the pending-decrement counter, the dirty-victim table for ``BANK_LINES`` lines, the hold buffer and the notice input. A line reads the SRAM and the victim table in the read stage and decides in the decide stage. The occupancy that it reads is replaced by the write stage's value or by the value that landed in the previous cycle, so that every update between the read and the write landing is seen (DR-5). The pending count is folded into the value before the compare with the limit. A notice applied in the read cycle, or arriving in the decide cycle, is compared with the line in both directions (DR-5). A writeback done releases the held lines of its address. The bank takes no line while its hold buffer could not take every line in flight, and it inserts a drain cycle when the pending count reaches ``NEARLY_FULL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - check
+   * - order
+     - no write is issued while an earlier write to its line is outstanding or parked, so the chain releases in order
+   * - order
+     - no line is issued while a dirty eviction of its line, sampled before the cycle in which its bank took it, has no writeback done
+   * - data
+     - the occupancy used by every decision equals the count of a sequential reference, and with the pipeline empty the SRAM value equals the reference count plus the pending decrements
+   * - data
+     - no decrement is lost from the pending counter, and the occupancy never falls below 0
+   * - deadlock
+     - no line waits on a freed or reused slot, no held line waits without a pending writeback, and the hold buffer never overflows
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - size
+     - states
+     - rules fired
+     - run time
+     - result
+   * - ``pipeline_lane``
+     - 5 slots, 2 lines, up to 5 completions a cycle
+     - 93,121
+     - 377,341
+     - 6 s
+     - no error
+   * - ``pipeline_bank``
+     - 3 victim lines, 1 occupancy entry, limit 5, pending counter of 0 to 3, hold buffer of 3
+     - 349,891
+     - 6,339,444
+     - 20 s
+     - no error
+
+The pipeline model leaves out the splitter, the meter, the crossbar and the arbiter. The bank part has one occupancy entry, so the index compare of the forwarding is not exercised, and one victim set, so the hash, the presence bits, the notice queue and the read-port contention between lines and notices are left out. A notice is written into the victim table at the end of the cycle in which it reaches the bank. Completions and notices are free to arrive in any cycle after their command or eviction, and the mesh stop's bounds are not used.
+
+Decisions
+---------
+
+The models needed the following decisions, which the specification must state.
+
+* A line that has passed its bank's victim check but has not yet left on a channel is compared with every dirty eviction and goes back to its bank's hold buffer on a match. The commands already in the arbiter's output register when the notice arrives leave, and the mesh stop must order them behind its writeback.
+* A held line keeps the allocate decision and the occupancy update made when its bank took it, and is not counted again on its release.
+* An allocating command that hits a resident line reports the old copy even when the old copy was counted in the same slice. A command that is not allocated and hits a resident line updates it in place with no notice.
+* The mesh stop does not evict a line dirty again while its earlier writeback is pending, so at most one victim per line is pending.
+* A bank stops taking lines while its hold buffer lacks a free entry for every line between its input and its decision, because each of them may still be held. The interface specification states only that a full hold buffer stops the bank.
+* A drain cycle is requested when the pending count is at least its maximum less 2, because two more decrements can arrive before the drain's fold in the decide stage.
+* The register handshake relies on a ``reg_clk`` cycle, and on ``RESET_MIN`` of ``reg_rst_n``, being longer than the core side needs to see the request fall and drop its acknowledge (about 3 ``clk`` cycles against 10 per ``reg_clk`` cycle). With this, the front end's wait for a low acknowledge after its own reset is never needed, and the model keeps it because the specification states it.
+* After a core reset the core side's request synchronizer restarts from 0, and an access whose acknowledge the front end has already taken may be performed once more. No register has a side effect on read, so this is harmless, and a replayed write writes the same value.
+
+Counterexamples
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - counterexample
+     - fix
+     - case
+   * - message
+     - Lane 1's write to line X passed bank 1 and waited for a channel credit. Lane 0's write to X was placed, then evicted dirty, and lane 1's command left after the dirty eviction, before its writeback done.
+     - A line that waits between its bank and a channel is compared with dirty evictions and goes back to the hold buffer on a match (``HOLD_DECIDED_LINES``).
+     - ``tests/cases/model_victim_after_bank.txt``
+   * - message
+     - With a register-port reset and a ``reg_clk`` cycle shorter than the core side's reaction, the core had not seen the request fall when the front end left reset and raised it for the next access. The core performed the abandoned access, and its acknowledge completed the new one.
+     - None in the design. The stated clocks and ``RESET_MIN`` rule it out, and the specification states the dependence (``PORT_CLOCK_SLOW``).
+     - ``tests/cases/model_port_reset_ack.txt``
+   * - pipeline
+     - With the drain requested at the maximum less 1, four evictions on consecutive cycles, with no line folding the count in time, overflowed the pending counter before the drain's fold, and one decrement was lost.
+     - The drain is requested at the maximum less 2 (``NEARLY_FULL``).
+     - ``tests/cases/model_pending_drain.txt``
+
+Broken rules
+------------
+
+``make -C model broken`` runs each model with one rule broken and expects the verifier to report an error. It fails on purpose once every break has been caught, and it names any break that was not caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - broken rule
+     - finding
+     - error reported
+   * - ``dr1_one_bank``
+     - notices written only into the victim's own bank
+     - DR-1
+     - command to a line between its dirty eviction and its writeback done
+   * - ``dr7_no_holdoff``
+     - no header hold-off after a core reset
+     - DR-7
+     - occupancy differs from the resident lines when quiet
+   * - ``arbiter_no_hold``
+     - lines waiting for a channel not compared with dirty evictions
+     - first counterexample above
+     - command to a line between its dirty eviction and its writeback done
+   * - ``dr8_rdata_reset``
+     - core read-data register reset by the core reset
+     - DR-8, case A
+     - read returns data other than the register held
+   * - ``dr8_no_restart``
+     - core side acknowledges although the request fell during the access
+     - DR-8, case B
+     - acknowledge completes an access that is not in progress
+   * - ``port_fast_clock``
+     - front end does not wait for the core side to settle
+     - second counterexample above
+     - acknowledge completes an access that is not in progress
+   * - ``dr3_oldest``
+     - parking on the oldest match
+     - DR-3
+     - write issued while an earlier write to its line is outstanding
+   * - ``dr3_no_ahead``
+     - no compare with the line one stage ahead
+     - DR-3
+     - write issued while an earlier write to its line is outstanding
+   * - ``dr4_no_window``
+     - completions not applied between compare and park
+     - DR-4
+     - parked line waits on a freed slot
+   * - ``dr5_no_window``
+     - notices between table read and hold decision not compared
+     - DR-5
+     - held line without a pending writeback
+   * - ``dr5_short_forward``
+     - forwarding from the write stage only
+     - DR-5
+     - occupancy read misses an earlier update
+   * - ``late_drain``
+     - drain requested at the maximum less 1
+     - third counterexample above
+     - pending decrement lost
+
+Parking on the oldest match is not caught by the message model, because two entries per lane cannot form a chain of three. The front end's wait for a low acknowledge after its reset (``PORT_WAIT_LOW``) can be removed without an error, as the decisions above explain.
