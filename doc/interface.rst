@@ -292,7 +292,7 @@ One notice may arrive in a cycle. The mesh stop sends:
 * a dirty eviction (2) when such a line leaves the cache dirty, before its writeback starts;
 * a writeback done (3) when that writeback has completed; its slice and class fields are ignored.
 
-The rule for hits keeps every class's occupancy equal to its resident lines, because each allocating command adds one line and each old copy that it replaces is reported as evicted.
+The rule for hits keeps every class's occupancy equal to its resident lines, because each allocating command adds one line and each old copy that it replaces is reported as evicted. A command with allocate 0 that hits a resident line updates it in place and is not reported. The mesh stop never reports a dirty eviction of a line whose writeback is still pending.
 
 A dirty eviction is followed by exactly one writeback done for the same line, at most ``WRITEBACK_MAX`` = 1,000 cycles later. At most 128 writebacks are pending at once.
 
@@ -317,7 +317,7 @@ A line must not leave while a dirty eviction of its address is pending, that is,
 * a line whose header was taken before the dirty eviction and whose command had not left when it was sampled may be held or not, but if it is held it is released by the writeback done;
 * a line whose header was taken after the writeback done was sampled is not held for that victim.
 
-Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``. An entry holds a valid bit and ``line[37:7]``. A dirty eviction whose set is full marks the set as overflowed and counts in the bank's 8-bit overflow counter. While a set is overflowed every line of that set is held. Each writeback done that finds no entry counts the counter down, never below 0, and the marks are cleared when it returns to 0. With at most 128 writebacks pending the counter never passes 128. When it would, the mesh stop has broken its bound: the sticky error ``VICTIM_OVERFLOW`` is raised, the counter stays at 128, and every line in an overflowed set is held until the next core reset. A held line waits in the bank's four-entry hold buffer, and a bank whose hold buffer is full takes no further line.
+Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``. An entry holds a valid bit and ``line[37:7]``. A dirty eviction whose set is full marks the set as overflowed and counts in the bank's 8-bit overflow counter. While a set is overflowed every line of that set is held. Each writeback done that finds no entry counts the counter down, never below 0, and the marks are cleared when it returns to 0. With at most 128 writebacks pending the counter never passes 128. When it would, the mesh stop has broken its bound: the sticky error ``VICTIM_OVERFLOW`` is raised, the counter stays at 128, and every line in an overflowed set is held until the next core reset. A held line waits in the bank's four-entry hold buffer, and a bank takes a line only while its hold buffer has room for every line in flight between its take and its hold decision. A held line keeps the allocate and occupancy decision made when its bank took it, and is not counted again when it is released.
 
 Ordering
 --------
@@ -451,7 +451,7 @@ The four banks' victim tables always hold the same victims, because every dirty 
 Register port
 -------------
 
-The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers, and takes about 12 ``reg_clk`` cycles. An access to a tag map waits for the lane's initialization sweep.
+The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The handshake relies on the stated clocks: a ``reg_clk`` cycle (10 ns) is longer than the few ``clk`` cycles that the core side takes to see the request fall and drop its acknowledge, and a reset lasts at least ``RESET_MIN`` cycles. A core reset can make the core side carry out again an access that the front end has already completed, which is harmless because no register has a side effect on read and a repeated write writes the same value. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers, and takes about 12 ``reg_clk`` cycles. An access to a tag map waits for the lane's initialization sweep.
 
 Resets
 ------
