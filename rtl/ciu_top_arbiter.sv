@@ -11,6 +11,8 @@ module ciu_top_arbiter
   input  bank_line_t cmd_data_in [BANKS],
   output logic [BANKS-1:0] cmd_credit,
   input  logic [BANKS-1:0] channel_credit_in,
+  input  logic [1:0] notice_kind,
+  input  logic [LINE_BITS-1:0] notice_line,
   input  logic [15:0] way_mask [CLASSES],
   output logic [BANKS-1:0] channel_valid,
   output command_t channel_command [BANKS],
@@ -20,10 +22,16 @@ module ciu_top_arbiter
   localparam int CREDIT_BITS = $clog2(CHANNEL_CREDITS + 1);
 
   logic [BANKS-1:0] channel_credit;
+  logic [BANKS-1:0] queued;
   logic [BANKS-1:0] waiting;
+  logic notice_dirty;
+  logic notice_done;
+  logic previous_dirty;
+  logic [LINE_BITS-1:0] previous_line;
   bank_line_t head [BANKS];
   logic [15:0] head_mask [BANKS];
   logic [CREDIT_BITS-1:0] credit_count [BANKS];
+  logic [BANKS-1:0] credit_nonzero;
   logic [BANKS-1:0] credit_available;
   logic [BANKS-1:0] issue;
   logic [BANKS-1:0] channel_used;
@@ -40,10 +48,28 @@ module ciu_top_arbiter
     end
   end
 
+  // victim notices from the pin registers
+  assign notice_dirty = notice_kind == EVICT_DIRTY;
+  assign notice_done = notice_kind == EVICT_WRITEBACK_DONE;
+
+  // dirty eviction of the cycle before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_dirty <= 1'b0;
+    end else begin
+      previous_dirty <= notice_dirty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_line <= notice_line;
+  end
+
   // bank queues, written straight from the directory outputs
+  // A head held for a victim stops its queue, which keeps the bank's order and only adds delay until the
+  // writeback done.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
-    ciu_top_fifo #(
-      .WIDTH(BANK_REC_BITS),
+    ciu_top_cmd_queue #(
       .DEPTH(CMD_QUEUE_DEPTH)
     ) u_queue (
       .clk(clk),
@@ -52,8 +78,13 @@ module ciu_top_arbiter
       .push(cmd_valid_in[bank]),
       .push_data(cmd_data_in[bank]),
       .pop(issue[bank]),
-      .head_enable(1'b1),
-      .not_empty(waiting[bank]),
+      .notice_dirty(notice_dirty),
+      .notice_done(notice_done),
+      .notice_line(notice_line),
+      .previous_dirty(previous_dirty),
+      .previous_line(previous_line),
+      .not_empty(queued[bank]),
+      .head_ready(waiting[bank]),
       .head(head[bank])
     );
   end
@@ -61,7 +92,7 @@ module ciu_top_arbiter
   // channel credits, a returning credit usable at once
   always_comb begin
     for (int channel = 0; channel < BANKS; channel++) begin
-      credit_available[channel] = credit_count[channel] != '0 || channel_credit[channel];
+      credit_available[channel] = credit_nonzero[channel] || channel_credit[channel];
     end
   end
 
@@ -93,8 +124,11 @@ module ciu_top_arbiter
     end
   end
 
+  // A nonzero flag is kept beside each counter so that the channel choice does not wait for a
+  // compare of the count.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
+      credit_nonzero <= '0;
       for (int channel = 0; channel < BANKS; channel++) begin
         credit_count[channel] <= '0;
       end
@@ -102,8 +136,10 @@ module ciu_top_arbiter
       for (int channel = 0; channel < BANKS; channel++) begin
         if (channel_used[channel] && !channel_credit[channel]) begin
           credit_count[channel] <= credit_count[channel] - 1'b1;
+          credit_nonzero[channel] <= credit_count[channel] > CREDIT_BITS'(1);
         end else if (channel_credit[channel] && !channel_used[channel]) begin
           credit_count[channel] <= credit_count[channel] + 1'b1;
+          credit_nonzero[channel] <= 1'b1;
         end
       end
     end
@@ -150,6 +186,6 @@ module ciu_top_arbiter
     end
   end
 
-  assign wake = |channel_credit || |waiting || |channel_valid || |cmd_credit;
+  assign wake = |channel_credit || |queued || |channel_valid || |cmd_credit;
 
 endmodule

@@ -322,6 +322,8 @@ module jawfish_ciu
     .cmd_data_in(dir_cmd),
     .cmd_credit(dir_cmd_credit),
     .channel_credit_in(channel_credit_in),
+    .notice_kind(notice_kind),
+    .notice_line(notice_line),
     .way_mask(way_mask),
     .channel_valid(channel_valid),
     .channel_command(channel_command),
