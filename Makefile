@@ -1,0 +1,158 @@
+DESIGN ?= ciu_lane
+THREADS ?= 8
+LEVELS := ciu_lane ciu_directory jawfish_ciu
+BUILD_DIR := build/$(DESIGN)
+
+include tools/tools.mk
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan pdn scan_swap global_place gpl scan_stitch detail_place place partitions abstract picture flow_checks \
+	floorplan_check equiv equiv_placed early bench ci xstate model signoff clean FORCE
+
+# design sources
+DESIGN_JSON ?= designs/$(DESIGN).json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2> /dev/null)
+
+# per-level settings
+BLACKBOXES_jawfish_ciu := ciu_lane ciu_directory
+PARTITIONS_jawfish_ciu := ciu_lane ciu_directory
+CLOCKS_jawfish_ciu := clk reg_clk
+CLOCKS = $(or $(CLOCKS_$(DESIGN)),clk)
+EARLY_ciu_lane := 3_3_dpl.def
+
+# A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes, so stages rerun on
+# content and never on dates alone.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ echo '$(TOOL_VERSIONS) $(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/$(DESIGN)_func.sdc tools/synth.tcl tools/tools.mk
+
+$(BUILD_DIR)/1_synth.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(BLACKBOXES_$(DESIGN)))
+
+# The layout's copy of the constraints leaves scan_en free, so that placement and repair also see the scan paths.
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sha
+	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files listed in $(DESIGN_JSON)"; exit 1; }
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC=constraints/$(DESIGN)_func.sdc SYNTH_BLACKBOXES="$(BLACKBOXES_$(DESIGN))" \
+	$(SYNTH) > $(BUILD_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/1_synth.log; exit 1; }
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' constraints/$(DESIGN)_func.sdc > $(BUILD_DIR)/1_synth.sdc
+	@grep -h 'FLOW-040' $(BUILD_DIR)/logs/1_synth.log
+	@cat $(BUILD_DIR)/reports/1_synth_vt.txt
+
+$(BUILD_DIR)/1_synth.sdc: $(BUILD_DIR)/1_synth.v
+	@test -f $@
+
+synth: $(BUILD_DIR)/1_synth.v
+
+# partition views for the top
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS_$(DESIGN)), \
+	build/$(partition)/$(partition).lef build/$(partition)/$(partition)_slow.lib build/$(partition)/$(partition)_fast.lib)
+
+$(PARTITION_VIEWS): partitions ;
+
+partitions:
+	@for partition in $(PARTITIONS_$(DESIGN)); do \
+	  $(MAKE) abstract DESIGN=$$partition DESIGN_JSON=$(dir $(DESIGN_JSON))$$partition.json THREADS=$(THREADS) || exit 1; \
+	done
+
+# layout stages: output, script, input
+FLOW_COMMON = flow/common.tcl flow/settings/$(DESIGN).tcl $(BUILD_DIR)/1_synth.sdc $(PARTITION_VIEWS)
+
+define layout_stage
+$(BUILD_DIR)/$(1).sha: $(BUILD_DIR)/$(3) flow/$(2).tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sha
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
+	$$(PNR) flow/$(2).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+
+$(2): $(BUILD_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan,1_synth.v))
+$(eval $(call layout_stage,2_2_pdn,pdn,2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_scan_swap,scan_swap,2_2_pdn.odb))
+$(eval $(call layout_stage,3_1_gpl,global_place,2_3_scan_swap.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,3_1_gpl.odb))
+$(eval $(call layout_stage,3_3_dpl,detail_place,3_2_scan_stitch.odb))
+
+gpl: global_place
+
+$(BUILD_DIR)/3_3_dpl.def $(BUILD_DIR)/3_3_dpl.v: $(BUILD_DIR)/3_3_dpl.odb
+	@test -f $@ || { echo "$@ was not written by the placement stage"; exit 1; }
+
+place: $(BUILD_DIR)/3_3_dpl.def
+
+# abstract and timing views of a placed partition, one session a corner
+$(BUILD_DIR)/3_4_abstract.sha: $(BUILD_DIR)/3_3_dpl.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib: $(BUILD_DIR)/3_4_abstract.sha
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) CORNER=$(lastword $(subst _, ,$(basename $@))) \
+	$(PNR) flow/abstract.tcl > $(BUILD_DIR)/logs/$(notdir $(basename $@)).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(notdir $(basename $@)).log; exit 1; }
+
+$(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib
+	@test -f $@
+
+abstract: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
+
+# picture of the placed level
+picture: $(BUILD_DIR)/3_3_dpl.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) IMAGE=doc/images/$(DESIGN).png \
+	openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/picture.log; exit 1; }
+
+# checks on the placed design
+flow_checks: $(BUILD_DIR)/3_3_dpl.odb
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) CHECK_DB=$(BUILD_DIR)/3_3_dpl.odb \
+	$(PNR) flow/flow_checks.tcl > $(BUILD_DIR)/logs/flow_checks.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/flow_checks.log; exit 1; }
+
+floorplan_check: $(BUILD_DIR)/3_3_dpl.def
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(BUILD_DIR)/3_3_dpl.def
+
+# equivalence of the synthesized and the placed netlist with the RTL
+equiv: $(BUILD_DIR)/1_synth.v
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) EQUIV_RTL="$(RTL_FILES)" EQUIV_CLOCKS="$(CLOCKS)" EQUIV_BLACKBOXES="$(BLACKBOXES_$(DESIGN))" \
+	$(EQUIV) $(DESIGN) $(BUILD_DIR)/1_synth.v synth
+
+equiv_placed: $(BUILD_DIR)/3_3_dpl.v
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) EQUIV_RTL="$(RTL_FILES)" EQUIV_CLOCKS="$(CLOCKS)" EQUIV_BLACKBOXES="$(BLACKBOXES_$(DESIGN))" \
+	$(EQUIV) $(DESIGN) $(BUILD_DIR)/3_3_dpl.v placed
+
+# sign-off
+# The early check reads the placed DEF of the level that CI places, and the synthesized netlist of the others.
+EARLY_INPUT ?= $(BUILD_DIR)/$(or $(EARLY_$(DESIGN)),1_synth.v)
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_INPUT) --out build/signoff_$(DESIGN)_early
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_$${level}_bench || status=1; \
+	done; exit $$status
+
+signoff:
+	@echo "signoff: not built yet, since no level reaches GDS" >&2
+	@exit 1
+
+ci:
+	THREADS=$(THREADS) BENCH_CHECKS=$(BENCH_CHECKS) scripts/ci_suite.sh
+
+xstate:
+	SIM="$(SIM)" scripts/xstate_reset.sh
+
+model:
+	$(MAKE) -C model all
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,63 @@
+source [file dirname [info script]]/corners.tcl
+start_log 5_1_grt
+read_layout 4_1_cts
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set report $report_dir/5_1_grt.rpt
+file delete $report
+
+# routing resources
+set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) -clock $settings(clock_layers)
+foreach {layer adjustment} $settings(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# congestion table
+proc record_congestion {route_log report label} {
+  set kept {}
+  set final 0
+  foreach line [split $route_log "\n"] {
+    if {[string match "*Final congestion report*" $line]} {
+      set final 1
+    }
+    if {$final && [regexp {^(Layer|M\d|Total)} $line]} {
+      lappend kept $line
+    }
+  }
+  set channel [open $report a]
+  puts $channel "$label"
+  puts $channel [join $kept "\n"]
+  close $channel
+}
+
+tee -variable route_log [list global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose]
+record_congestion $route_log $report "global route"
+
+estimate_parasitics -global_routing
+report_corner_timing $report "global route"
+
+# antennas
+set antenna_count [check_antennas]
+if {$antenna_count} {
+  repair_antennas -ratio_margin $settings(antenna_margin)
+}
+
+# repair on routed estimates
+repair_design
+repair_timing -setup -hold -hold_margin $settings(grt_hold_margin)
+
+# routes again in full, so the final overflow is stated
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/5_1_grt_placement.rpt
+tee -variable route_log [list global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose]
+record_congestion $route_log $report "global route, after repair"
+
+estimate_parasitics -global_routing
+report_corner_timing $report "global route, repaired"
+set antenna_count [check_antennas -report_file $report_dir/5_1_grt_antenna.rpt]
+tee -file $report -append -quiet [list puts "antenna violations on global routes: $antenna_count"]
+report_paths $report
+
+write_stage 5_1_grt
+write_guides $build_dir/5_1_grt.guide

@@ -1,0 +1,120 @@
+source [file dirname [info script]]/common.tcl
+start_log 3_2_scan_stitch
+read_stage 3_1_gpl
+
+set block [ord::get_db_block]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# scan flops by clock
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
+  set clock [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "none"}]
+  dict lappend flops $clock $inst
+}
+
+# order by location
+# the core is cut into bands at right angles to the edge that holds the scan pins, each walked from
+# that edge and back in turn, and the walk is cut into equal chains, so each chain covers a strip
+# of the core with short hops and starts near the pins.
+set band_width [ord::microns_to_dbu $settings(scan_band_width)]
+set across [expr {$settings(scan_band_direction) eq "horizontal"}]
+proc serpentine {a b} {
+  global band_width across
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  if {$across} {
+    lassign [list [expr {-$ay}] [expr {-$ax}] [expr {-$by}] [expr {-$bx}]] ax ay bx by
+  }
+  set aband [expr {$ax / $band_width}]
+  set bband [expr {$bx / $band_width}]
+  if {$aband != $bband} {
+    return [expr {$aband - $bband}]
+  }
+  if {$aband % 2} {
+    return [expr {$ay - $by}]
+  }
+  return [expr {$by - $ay}]
+}
+
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc sync_first_stage {inst} {
+  global settings
+  return [string match $settings(sync_first_stage) [$inst getName]]
+}
+
+set chain_file [open $build_dir/scan_chains.txt w]
+foreach {clock chains} $settings(scan_chains) {
+  if {![dict exists $flops $clock]} {
+    error "scan: no scan flop on clock $clock"
+  }
+  set ordered [lsort -command serpentine [dict get $flops $clock]]
+  set count [llength $ordered]
+  set chain_count [llength $chains]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set first [expr {$index * $count / $chain_count}]
+    set last [expr {($index + 1) * $count / $chain_count - 1}]
+    set members [lrange $ordered $first $last]
+
+    # a synchronizer's first stage never drives a scan output
+    if {[sync_first_stage [lindex $members end]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [net_of $inst QN]
+    }
+
+    # scan output off its tie cell and onto the last flop
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$output getNet]
+    $output connect $previous
+    if {$old_net ne "NULL" && $old_net ne $previous && [llength [$old_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$old_net getITerms] {
+          set driver [$iterm getInst]
+          if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+          }
+        }
+        odb::dbNet_destroy $old_net
+      }
+    }
+
+    puts "scan: chain $chain on $clock, [llength $members] flops"
+    puts $chain_file "chain $chain clock $clock length [llength $members]"
+    foreach inst $members {
+      puts $chain_file "  [$inst getName]"
+    }
+  }
+}
+close $chain_file
+
+write_stage 3_2_scan_stitch 1

@@ -1,0 +1,58 @@
+set settings(sram_masters) {}
+set settings(partitions) {ciu_lane ciu_directory}
+
+# floorplan
+set settings(aspect_ratio) 0.625
+set settings(south_band) 5.0
+set settings(lane_channel) 12.0
+set settings(channel_above_lanes) 12.0
+set settings(north_strip) 20.0
+set settings(least_edge_margin) 4.0
+set settings(core_margin) 0.0
+set settings(macro_halo) {1.08 1.08}
+
+# pins
+set settings(pin_sides) {
+  left  {clk rst_n reg_clk reg_rst_n reg_* scan_en scan_in* scan_out*}
+  top   {cmd* cpl_* evict_*}
+}
+set settings(clock_pin) ""
+set settings(pin_layers) {M4 M5}
+
+# power grid
+set settings(pdn_straps) {
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.288 0.096 5.4 0.513}
+  M7 {0.544 0.192 10.8 2.0}
+  M8 {1.6 1.0 40.0 5.0}
+  M9 {1.6 1.0 40.0 5.0}
+}
+set settings(pdn_connects) {
+  {M1 M2} {}
+  {M2 M5} {}
+  {M5 M6} {}
+  {M6 M7} {0.34 0.08}
+  {M7 M8} {}
+  {M8 M9} 0.114
+}
+set settings(pdn_macro_connects) {
+  {M6 M7} {0.34 0.08}
+}
+set settings(pdn_pin_layer) M9
+
+# scan
+set settings(scan_chains) {clk {20 21 22 23} reg_clk {24}}
+set settings(sync_first_stage) {*first_stage*}
+set settings(scan_band_width) 20.0
+set settings(scan_band_direction) horizontal
+
+# placement
+# the top's cells are packed, because spread at 0.5 they drifted into every channel and left 3.3 ns of
+# negative slack against 0.6 ns at 0.85, while the horizontal routing estimate rose from 1.21 to 1.32.
+set settings(place_density) 0.85
+set settings(place_seed) 42
+set settings(tap_distance) 25
+
+# routing
+set settings(min_routing_layer) M2
+set settings(max_routing_layer) M7

@@ -1,0 +1,52 @@
+#!/bin/bash
+set -u
+
+threads=${THREADS:-8}
+bench_checks=${BENCH_CHECKS:-lock,design,bench}
+logs=build/ci
+mkdir -p $logs
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > $logs/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log"
+    tail -5 $logs/$name.log | sed 's/^/  /'
+  fi
+}
+
+# testbench on the RTL
+for level in ciu_lane ciu_directory jawfish_ciu; do
+  step bench_$level signoff run signoff/$level.toml -j $threads --only $bench_checks --out build/signoff_${level}_bench
+done
+
+# synthesis of every level
+for level in ciu_lane ciu_directory jawfish_ciu; do
+  step synth_$level make synth DESIGN=$level THREADS=$threads
+done
+
+# the lane through placement, with its checks
+step place_ciu_lane make place DESIGN=ciu_lane THREADS=$threads
+step flow_checks_ciu_lane make flow_checks DESIGN=ciu_lane THREADS=$threads
+step floorplan_check_ciu_lane make floorplan_check DESIGN=ciu_lane THREADS=$threads
+step equiv_ciu_lane make equiv_placed DESIGN=ciu_lane THREADS=$threads
+
+# constraints and taps before routing
+step early_ciu_lane make early DESIGN=ciu_lane THREADS=$threads EARLY_INPUT=build/ciu_lane/3_3_dpl.def
+step early_ciu_directory make early DESIGN=ciu_directory THREADS=$threads
+step early_jawfish_ciu make early DESIGN=jawfish_ciu THREADS=$threads
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
