@@ -72,7 +72,7 @@
       "+test=credits"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/plan.rst",
   "model": "tb/ciu_ref_model.sv",
   "macros": [
     "fakeregfile_64x64",
@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/ciu_directory.tcl",
     "sdc": [
       "constraints/ciu_directory_func.sdc"
     ]

@@ -72,14 +72,14 @@
       "+test=credits"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/plan.rst",
   "model": "tb/ciu_ref_model.sv",
   "macros": [
     "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/ciu_lane.tcl",
     "sdc": [
       "constraints/ciu_lane_func.sdc"
     ]

@@ -83,16 +83,18 @@
       "+test=credits"
     ]
   },
-  "spec": "doc/interface.rst",
+  "spec": "doc/plan.rst",
   "model": "tb/ciu_ref_model.sv",
   "macros": [
+    "ciu_lane",
+    "ciu_directory",
     "fakeram7_256x32",
     "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/jawfish_ciu.tcl",
     "sdc": [
       "constraints/jawfish_ciu_func.sdc"
     ]
