@@ -1,0 +1,1515 @@
+`timescale 1ns/1ps
+
+module jawfish_ciu_tb;
+
+  import ciu_pkg::*;
+  import ciu_ref_model::*;
+  import ciu_mesh_stop::*;
+
+  localparam int VICTIM_GRACE = 2;
+  localparam int VICTIM_RELEASE = 3;
+  // cycles after RESET_QUIET within which hdr_ready must rise
+  localparam int READY_SLACK = 64;
+  localparam int REG_TIMEOUT = 60;
+  localparam int LOOKUP_WINDOW = 8;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts at an odd phase so that its edges never line up with clk's
+  initial begin
+    #3.37;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // ports
+  logic [3:0] hdr_valid = 0;
+  logic [3:0] hdr_ready;
+  logic [159:0] hdr_data [4];
+  logic [3:0] cmd_valid;
+  logic [135:0] cmd_data [4];
+  logic [3:0] cmd_credit = 0;
+  logic [3:0] cpl_valid = 0;
+  logic [7:0] cpl_lane = 0;
+  logic [27:0] cpl_entry = 0;
+  logic [1:0] evict_kind = 0;
+  logic [4:0] evict_slice = 0;
+  logic [2:0] evict_class = 0;
+  logic [37:0] evict_line = 0;
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [15:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 0;
+  logic [24:0] scan_in = 0;
+  logic [24:0] scan_out;
+
+  initial for (int lane = 0; lane < LANES; lane++) hdr_data[lane] = 0;
+
+  jawfish_ciu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .hdr0_valid(hdr_valid[0]),
+    .hdr0_ready(hdr_ready[0]),
+    .hdr0_data(hdr_data[0]),
+    .hdr1_valid(hdr_valid[1]),
+    .hdr1_ready(hdr_ready[1]),
+    .hdr1_data(hdr_data[1]),
+    .hdr2_valid(hdr_valid[2]),
+    .hdr2_ready(hdr_ready[2]),
+    .hdr2_data(hdr_data[2]),
+    .hdr3_valid(hdr_valid[3]),
+    .hdr3_ready(hdr_ready[3]),
+    .hdr3_data(hdr_data[3]),
+    .cmd0_valid(cmd_valid[0]),
+    .cmd0_data(cmd_data[0]),
+    .cmd0_credit(cmd_credit[0]),
+    .cmd1_valid(cmd_valid[1]),
+    .cmd1_data(cmd_data[1]),
+    .cmd1_credit(cmd_credit[1]),
+    .cmd2_valid(cmd_valid[2]),
+    .cmd2_data(cmd_data[2]),
+    .cmd2_credit(cmd_credit[2]),
+    .cmd3_valid(cmd_valid[3]),
+    .cmd3_data(cmd_data[3]),
+    .cmd3_credit(cmd_credit[3]),
+    .cpl_valid(cpl_valid),
+    .cpl_lane(cpl_lane),
+    .cpl_entry(cpl_entry),
+    .evict_kind(evict_kind),
+    .evict_slice(evict_slice),
+    .evict_class(evict_class),
+    .evict_line(evict_line),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  string test_name;
+  int seed;
+  ciu_ref_model model;
+  mesh_stop mesh;
+  ciu_random random;
+
+  longint cycle = 0;
+  int error_count = 0;
+  bit trace = 0;
+  bit finished = 0;
+
+  bit core_in_reset = 1;
+  bit core_started = 0;
+  longint reset_fall_cycle;
+  longint first_edge;
+  longint ready_seen_cycle [LANES];
+  int core_resets = 0;
+
+  int credits_given [BANKS];
+  int credits_used [BANKS];
+
+  bit entry_busy [LANES][OUTSTANDING];
+  logic [37:0] entry_line [LANES][OUTSTANDING];
+  bit line_busy [LANES][logic [37:0]];
+  longint completion_cycle [LANES][logic [37:0]];
+  longint victim_open [logic [37:0]];
+  longint victim_dirty [logic [37:0]];
+  longint victim_closed [logic [37:0]];
+  longint command_cycle_of [logic [37:0]];
+  longint overflow_seen_cycle = -1;
+
+  // header sources
+  logic [159:0] header_queue [LANES][$];
+  longint header_not_before [LANES][$];
+  int header_gap_percent = 0;
+  int headers_taken [LANES];
+  longint last_take_cycle [LANES];
+  longint first_take_cycle [LANES];
+
+  // measurement
+  realtime window_start_ns;
+  realtime window_stop_ns;
+  longint window_start = -1;
+  longint window_stop = -1;
+  int window_lines [LANES];
+  int header_waits [LANES];
+  int latency_max = 0;
+  int latency_samples = 0;
+  bit latency_on = 0;
+  int commands_seen = 0;
+  int metered_seen = 0;
+  int channel_order [$];
+  bit channel_order_on = 0;
+  int metered_by_class [CLASSES];
+  int unmetered_by_class [CLASSES];
+
+  // errors and finish
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 30) $display("ERROR %0d: cycle %0d: %s", error_count, cycle, text);
+  endfunction
+
+  function automatic void drain_model_errors();
+    while (model.errors.size() > 0) fail(model.errors.pop_front());
+  endfunction
+
+  task automatic finish_run();
+    drain_model_errors();
+    if (finished) return;
+    finished = 1;
+    $display("summary: test %s, %0d cycles, %0d commands, %0d metered, %0d core resets", test_name, cycle,
+             commands_seen, metered_seen, core_resets);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #(1.0);
+    #(60_000.0 * period_ns);
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  // reg_clk monitor
+
+  bit access_open = 0;
+  int ack_count = 0;
+  logic [31:0] ack_data;
+  longint ack_cycle;
+  bit ack_previous = 0;
+  int reg_reset_edges = 0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+      if (reg_reset_edges > 3 && reg_ack === 1'b1) fail("reg_ack high during register-port reset");
+    end else begin
+      reg_reset_edges = 0;
+      if (reg_ack === 1'b1) begin
+        if (ack_previous) fail("reg_ack high for more than one reg_clk cycle");
+        if (!access_open) begin
+          fail("reg_ack with no access in progress");
+        end else begin
+          access_open = 0;
+          ack_data = reg_rdata;
+          ack_cycle = cycle;
+          ack_count++;
+        end
+      end
+      ack_previous = (reg_ack === 1'b1);
+    end
+  end
+
+  // register access
+
+  bit host_busy = 0;
+  bit quiet_reads = 0;
+  int abandon_serial = 0;
+
+  task automatic register_access(input bit write, input int address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit acked, input bit check = 1,
+                                 input int retries = 0);
+    longint request_cycle;
+    int start_count;
+    int waited;
+    int my_abandon;
+    bit [31:0] options[$];
+    bit dynamic;
+    bit match;
+    logic [31:0] expected;
+
+    while (host_busy) @(posedge reg_clk);
+    host_busy = 1;
+    acked = 0;
+    read_data = 0;
+    my_abandon = abandon_serial;
+    for (int attempt = 0; attempt <= retries && !acked; attempt++) begin
+      @(negedge reg_clk);
+      if (my_abandon != abandon_serial || !reg_rst_n) break;
+      reg_req = 1;
+      reg_write = write;
+      reg_addr = 16'(address);
+      reg_wdata = data;
+      request_cycle = cycle;
+      start_count = ack_count;
+      access_open = 1;
+      if (write && attempt == 0) model.write_begin(address & 16'hFFFC, data, cycle);
+      @(negedge reg_clk);
+      reg_req = 0;
+      reg_write = random.chance(50);
+      reg_addr = 16'(random.next());
+      reg_wdata = 32'(random.next());
+      waited = 0;
+      while (ack_count == start_count && waited < REG_TIMEOUT && my_abandon == abandon_serial) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      if (ack_count != start_count) acked = 1;
+      if (trace) $display("trace: cycle %0d register %s %h data %h: %s %h", cycle, write ? "write" : "read", address, data,
+                          acked ? "ack" : "no ack", ack_data);
+    end
+    if (my_abandon != abandon_serial) begin
+      host_busy = 0;
+      return;
+    end
+    if (!acked) begin
+      fail($sformatf("register %s of %h got no acknowledge", write ? "write" : "read", address));
+      access_open = 0;
+      if (write) model.write_abandon();
+      host_busy = 0;
+      return;
+    end
+    read_data = ack_data;
+    if (write) begin
+      model.write_end(ack_cycle);
+    end else if (check) begin
+      dynamic = model.read_options(address, request_cycle, ack_cycle, options);
+      if (!dynamic) begin
+        match = 0;
+        foreach (options[i]) if (options[i] == read_data) match = 1;
+        if (!match) fail($sformatf("read of %h gave %h, expected one of %p", address, read_data, options));
+      end else if (quiet_reads) begin
+        expected = model.dynamic_value(address);
+        if ((address & 16'hFFFC) == ADDR_STATUS) begin
+          if (read_data[4:1] != expected[4:1] || (ready_seen_cycle[0] > first_edge && read_data[0] !== 1'b1))
+            fail($sformatf("STATUS read %h, expected %h", read_data, expected));
+        end else if (read_data != expected) begin
+          fail($sformatf("read of %h gave %h, model has %h", address, read_data, expected));
+        end
+      end
+    end
+    host_busy = 0;
+  endtask
+
+  task automatic write_register(input int address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    register_access(1, address, data, unused, acked);
+  endtask
+
+  task automatic read_register(input int address, output logic [31:0] data);
+    bit acked;
+    register_access(0, address, 0, data, acked);
+  endtask
+
+  task automatic check_register(input int address);
+    logic [31:0] data;
+    read_register(address, data);
+  endtask
+
+  // core clock: monitor then drive
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (!finished) begin
+      monitor_outputs();
+      drive_inputs();
+      drain_model_errors();
+    end
+  end
+
+  function automatic void monitor_outputs();
+    if (core_in_reset) begin
+      if (core_started && cycle > reset_fall_cycle + 2) begin
+        if (hdr_ready !== 4'b0) fail("hdr_ready high during core reset");
+        if (cmd_valid !== 4'b0) fail("command during core reset");
+      end
+      if (evict_kind == EVICT_WRITEBACK_DONE) begin
+        victim_open.delete(evict_line);
+        victim_closed[evict_line] = cycle;
+      end
+      return;
+    end
+    for (int ch = 0; ch < BANKS; ch++) if (cmd_valid[ch] === 1'b1) take_command(ch, cmd_data[ch]);
+    if ($isunknown(cmd_valid)) fail("cmd_valid unknown");
+    if (cycle == first_edge + FLUSH_LIMIT && (mesh.flushing || mesh.writebacks.size() > 0))
+      fail("bench mesh stop did not finish its flush within RESET_QUIET - 96 cycles");
+    for (int ch = 0; ch < BANKS; ch++) begin
+      if (cmd_credit[ch]) begin
+        if (cycle < first_edge + CREDIT_START - 1) fail("bench sent a credit before CREDIT_START");
+        credits_given[ch]++;
+        if (credits_given[ch] - credits_used[ch] > CHANNEL_CREDITS) fail($sformatf("channel %0d over 16 credits", ch));
+      end
+    end
+    for (int slot = 0; slot < 4; slot++) if (cpl_valid[slot]) take_completion(int'(cpl_lane[2 * slot +: 2]), int'(cpl_entry[7 * slot +: 7]));
+    if (evict_kind != EVICT_NONE) take_notice();
+    for (int lane = 0; lane < LANES; lane++) check_header(lane);
+  endfunction
+
+  function automatic void take_command(int channel, logic [135:0] data);
+    command_t command;
+    expected_line expected;
+    int lane;
+    int bank;
+    int latency;
+    bit unlimited;
+    bit [31:0] rates[$];
+    bit [31:0] bursts[$];
+    expected_line passed[$];
+
+    command = command_t'(data[CMD_USED_BITS-1:0]);
+    lane = int'(command.lane);
+    bank = int'(command.slice[1:0]);
+    commands_seen++;
+    if ($isunknown(data[CMD_USED_BITS-1:0])) fail($sformatf("channel %0d command has unknown bits", channel));
+    if (data[CMD_BITS-1:CMD_USED_BITS] != 0) fail($sformatf("channel %0d reserved command bits set", channel));
+
+    // credits and channel
+    if (credits_given[channel] - credits_used[channel] <= 0)
+      fail($sformatf("command on channel %0d without a credit (%0d given, %0d used)", channel,
+                     credits_given[channel], credits_used[channel]));
+    credits_used[channel]++;
+    if (channel_order_on) channel_order.push_back(channel);
+    if (channel != bank && credits_given[bank] - credits_used[bank] >= 4)
+      fail($sformatf("bank %0d line left on channel %0d while its own channel had %0d credits", bank, channel,
+                     credits_given[bank] - credits_used[bank]));
+
+    // hazard entry and per-line order
+    if (command.entry >= OUTSTANDING) fail($sformatf("entry %0d out of range", command.entry));
+    else if (entry_busy[lane][command.entry])
+      fail($sformatf("lane %0d entry %0d reused before its completion", lane, command.entry));
+    if (line_busy[lane].exists(command.line))
+      fail($sformatf("lane %0d line %h issued before the earlier write to it completed", lane, command.line));
+
+    // dirty victim hold
+    if (victim_open.exists(command.line) && cycle > victim_open[command.line] + VICTIM_GRACE)
+      fail($sformatf("line %h issued %0d cycles after its dirty eviction, before the writeback done", command.line,
+                     cycle - victim_open[command.line]));
+    else if (!victim_open.exists(command.line) && victim_closed.exists(command.line)
+             && victim_dirty[command.line] + VICTIM_GRACE < cycle && cycle < victim_closed[command.line] + VICTIM_RELEASE)
+      fail($sformatf("line %h issued %0d cycles after its writeback done", command.line,
+                     cycle - victim_closed[command.line]));
+
+    // reference model
+    model.values_between(meter_rate_address(int'(command.cls)), model.reset_cycle, cycle, rates);
+    model.values_between(meter_burst_address(int'(command.cls)), model.reset_cycle, cycle, bursts);
+    unlimited = 1;
+    foreach (rates[i]) if (rates[i] < 256) unlimited = 0;
+    foreach (bursts[i]) if (bursts[i] == 0) unlimited = 0;
+    expected = model.take_command(channel, command, cycle, unlimited);
+    if (command.metered) begin
+      metered_seen++;
+      metered_by_class[command.cls]++;
+    end else if (command.allocate) begin
+      unmetered_by_class[command.cls]++;
+    end
+    if (expected != null) begin
+      model.overtaken(expected, bank, cycle, passed);
+      foreach (passed[i]) begin
+        if (!victim_hold_possible(passed[i].piece.line, passed[i].take_cycle)) begin
+          fail($sformatf("lane %0d line %h overtook line %h of the same lane and bank", lane, command.line,
+                         passed[i].piece.line));
+          break;
+        end
+      end
+      latency = int'(cycle - expected.take_cycle);
+      if (latency_on && expected.index == 0) begin
+        latency_samples++;
+        if (latency > latency_max) latency_max = latency;
+      end
+    end
+    if (cycle >= window_start && cycle < window_stop) window_lines[lane]++;
+
+    if (command.entry < OUTSTANDING) begin
+      entry_busy[lane][command.entry] = 1;
+      entry_line[lane][command.entry] = command.line;
+    end
+    line_busy[lane][command.line] = 1;
+    command_cycle_of[command.line] = cycle;
+    mesh.take_command(channel, command, cycle);
+  endfunction
+
+  // a line that a bank may hold for a victim or an overflowed set since its header was taken
+  function automatic bit victim_hold_possible(logic [37:0] line, longint take);
+    if (victim_open.exists(line)) return 1;
+    if (victim_closed.exists(line) && victim_closed[line] + VICTIM_RELEASE >= take) return 1;
+    if (overflow_seen_cycle >= take) return 1;
+    return 0;
+  endfunction
+
+  function automatic void take_completion(int lane, int entry);
+    if (!entry_busy[lane][entry]) begin
+      fail($sformatf("bench completed lane %0d entry %0d that is not outstanding", lane, entry));
+      return;
+    end
+    entry_busy[lane][entry] = 0;
+    line_busy[lane].delete(entry_line[lane][entry]);
+    model.complete(lane, entry_line[lane][entry]);
+    completion_cycle[lane][entry_line[lane][entry]] = cycle;
+  endfunction
+
+  function automatic void take_notice();
+    model.notice(evict_kind, int'(evict_slice), int'(evict_class), evict_line, cycle);
+    if (model.victims.overflow_count > 0 || model.victims.sticky) overflow_seen_cycle = cycle;
+    if (evict_kind == EVICT_DIRTY) begin
+      victim_open[evict_line] = cycle;
+      victim_dirty[evict_line] = cycle;
+    end
+    if (evict_kind == EVICT_WRITEBACK_DONE) begin
+      victim_open.delete(evict_line);
+      victim_closed[evict_line] = cycle;
+    end
+  endfunction
+
+  function automatic void check_header(int lane);
+    if (hdr_ready[lane] === 1'b1 && ready_seen_cycle[lane] < first_edge) begin
+      ready_seen_cycle[lane] = cycle;
+      if (cycle - first_edge + 1 < RESET_QUIET)
+        fail($sformatf("hdr%0d_ready high %0d cycles after reset, before RESET_QUIET", lane, cycle - first_edge + 1));
+    end
+    if ($isunknown(hdr_ready[lane])) fail($sformatf("hdr%0d_ready unknown", lane));
+    if (ready_seen_cycle[lane] < first_edge && cycle - first_edge + 1 == RESET_QUIET + READY_SLACK)
+      fail($sformatf("hdr%0d_ready still low %0d cycles after reset", lane, RESET_QUIET + READY_SLACK));
+    if (hdr_valid[lane] && hdr_ready[lane] !== 1'b1 && cycle >= window_start && cycle < window_stop) header_waits[lane]++;
+    if (hdr_valid[lane] && hdr_ready[lane] === 1'b1) begin
+      model.header_taken(lane, hdr_data[lane], cycle, LOOKUP_WINDOW);
+      void'(header_queue[lane].pop_front());
+      void'(header_not_before[lane].pop_front());
+      headers_taken[lane]++;
+      if (last_take_cycle[lane] < first_edge) first_take_cycle[lane] = cycle;
+      last_take_cycle[lane] = cycle;
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    logic [3:0] next_valid;
+    mesh.step(cycle);
+    cmd_credit <= mesh.credit;
+    cpl_valid <= mesh.cpl_valid;
+    cpl_lane <= mesh.cpl_lane;
+    cpl_entry <= mesh.cpl_entry;
+    evict_kind <= mesh.notice.kind;
+    evict_slice <= mesh.notice.slice;
+    evict_class <= mesh.notice.cls;
+    evict_line <= mesh.notice.line;
+
+    // a header stays valid until it is taken; between headers the data lines carry noise
+    next_valid = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (header_queue[lane].size() > 0 && header_not_before[lane][0] <= cycle + 1) begin
+        if (hdr_valid[lane] && !(hdr_ready[lane] === 1'b1)) next_valid[lane] = 1;
+        else if (!random.chance(header_gap_percent)) next_valid[lane] = 1;
+      end
+      if (next_valid[lane]) hdr_data[lane] <= header_queue[lane][0];
+      else hdr_data[lane] <= {5{random.next()[31:0]}};
+    end
+    hdr_valid <= next_valid;
+  endfunction
+
+  // resets
+
+  task automatic core_reset_pulse(int length);
+    bit replay;
+    int replay_address;
+    bit [31:0] replay_data;
+    @(negedge clk);
+    rst_n = 0;
+    core_in_reset = 1;
+    core_started = 1;
+    core_resets++;
+    reset_fall_cycle = cycle;
+    mesh.reset_assert();
+    replay = access_open && model.write_pending;
+    if (replay) begin
+      replay_address = model.pending_write_address;
+      replay_data = model.spans[replay_address][$].value;
+    end
+    model.reset(cycle);
+    if (replay) model.replay_write(replay_address, replay_data, cycle);
+    for (int ch = 0; ch < BANKS; ch++) begin
+      credits_given[ch] = 0;
+      credits_used[ch] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int e = 0; e < OUTSTANDING; e++) entry_busy[lane][e] = 0;
+      line_busy[lane].delete();
+      completion_cycle[lane].delete();
+    end
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+    core_in_reset = 0;
+    first_edge = cycle + 1;
+    mesh.reset_release(first_edge, 1);
+  endtask
+
+  task automatic register_reset_pulse(int length, real offset = 2.1);
+    @(posedge reg_clk);
+    #(offset);
+    reg_rst_n = 0;
+    abandon_serial++;
+    if (access_open) begin
+      access_open = 0;
+      if (model.write_pending) model.write_abandon();
+    end
+    reg_req = 0;
+    repeat (length) @(posedge reg_clk);
+    #(4.3);
+    reg_rst_n = 1;
+
+    // the front end takes a request from the 3rd rising edge after the release
+    repeat (2) @(posedge reg_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!(hdr_ready === 4'hF) && waited < RESET_QUIET + 2 * READY_SLACK) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (hdr_ready !== 4'hF) fail("hdr_ready did not rise on every lane after reset");
+  endtask
+
+  task automatic power_on();
+    reg_rst_n = 0;
+    rst_n = 0;
+    core_started = 0;
+    repeat (6) @(posedge reg_clk);
+    #(1.7);
+    reg_rst_n = 1;
+    core_reset_pulse(12);
+    repeat (4) @(posedge reg_clk);
+  endtask
+
+  // traffic helpers
+
+  function automatic logic [159:0] make_header(logic [43:0] address, int bytes, bit th, int ph, int tag, int attr);
+    logic [159:0] header;
+    header = {random.next(), random.next(), random.next()};
+    header[HDR_ADDR_LSB +: ADDR_BITS] = address;
+    header[HDR_COUNT_LSB +: 12] = 12'(bytes);
+    header[HDR_TH] = th;
+    header[HDR_PH_LSB +: 2] = 2'(ph);
+    header[HDR_TAG_LSB +: 8] = 8'(tag);
+    header[HDR_ATTR_LSB +: 3] = 3'(attr);
+    return header;
+  endfunction
+
+  function automatic void offer(int lane, logic [159:0] header, longint not_before = 0);
+    header_queue[lane].push_back(header);
+    header_not_before[lane].push_back(not_before);
+  endfunction
+
+  function automatic bit [31:0] map_word(int slice, int class_index, int allocate_bits);
+    bit [31:0] word;
+    word = 32'(random.next()) & 32'hFFFF_F000;
+    word[4:0] = 5'(slice);
+    word[7:5] = 3'(class_index);
+    word[11:8] = 4'(allocate_bits);
+    return word;
+  endfunction
+
+  task automatic wait_headers_taken(int limit);
+    int waited;
+    waited = 0;
+    while ((header_queue[0].size() + header_queue[1].size() + header_queue[2].size() + header_queue[3].size()) > 0
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail("headers still waiting to be taken");
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    wait_headers_taken(limit);
+
+    // evictions stop for good, so that the counts read afterwards stand still
+    mesh.evict_percent = 0;
+    waited = 0;
+    while ((model.lines_pending() > 0 || !mesh.idle()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.lines_pending() > 0) fail($sformatf("%0d lines never issued", model.lines_pending()));
+    if (!mesh.idle()) fail("mesh stop did not go idle");
+    wait_cycles(40);
+  endtask
+
+  task automatic check_occupancy(int slice, int class_index);
+    logic [31:0] data;
+    quiet_reads = 1;
+    read_register(occupancy_address(slice, class_index), data);
+    if (int'(data[19:0]) != mesh.resident_count[slice][class_index])
+      fail($sformatf("OCCUPANCY slice %0d class %0d reads %0d, %0d lines resident", slice, class_index, data[19:0],
+                     mesh.resident_count[slice][class_index]));
+    quiet_reads = 0;
+  endtask
+
+  task automatic check_injected(int slice, int class_index);
+    logic [31:0] data;
+    quiet_reads = 1;
+    read_register(injected_address(slice, class_index), data);
+    quiet_reads = 0;
+  endtask
+
+  task automatic check_quiet_status();
+    logic [31:0] data;
+    quiet_reads = 1;
+    read_register(ADDR_STATUS, data);
+    read_register(ADDR_DIRECTORY + DIR_VICTIM_STATUS, data);
+    for (int bank = 0; bank < BANKS; bank++) read_register(ADDR_DIRECTORY + DIR_OVERFLOW_COUNT + 4 * bank, data);
+    quiet_reads = 0;
+  endtask
+
+  // occupancy of every entry that a lane's tag map can reach, read once each
+  task automatic check_entries(ref bit used [SLICES][CLASSES]);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (used[s][c] || mesh.resident_count[s][c] != 0 || model.occupancy[s][c] != 0) check_occupancy(s, c);
+      end
+    end
+  endtask
+
+  function automatic void start_window(int length);
+    window_start = cycle + 1;
+    window_stop = cycle + 1 + length;
+    for (int lane = 0; lane < LANES; lane++) begin
+      window_lines[lane] = 0;
+      header_waits[lane] = 0;
+    end
+  endfunction
+
+  function automatic int lane_rate(int lane);
+    return int'((longint'(window_lines[lane]) * 1000) / (window_stop - window_start));
+  endfunction
+
+  // stimulus shared by several runs
+
+  task automatic program_map(int lane, int tag, bit [31:0] word, ref bit used [SLICES][CLASSES]);
+    write_register(tag_map_address(lane, tag), word);
+    used[word[4:0]][word[7:5]] = 1;
+  endtask
+
+  function automatic void offer_stream(int lane, logic [43:0] base, int lines, int tags, int tag_first = 0);
+    logic [43:0] address;
+    int bytes;
+    int total;
+    int pick;
+    address = base;
+    total = 0;
+    while (total < lines) begin
+      pick = random.range(0, 9);
+      if (pick < 6) bytes = 4096;
+      else if (pick < 8) bytes = 2048;
+      else bytes = 4096 - random.range(0, 63);
+      if (pick == 9) address = address + 44'(random.range(1, 63));
+      offer(lane, make_header(address, bytes % 4096, random.chance(90), random.range(0, 3),
+                              tag_first + random.range(0, tags - 1), random.range(0, 7)));
+      total += (bytes + 63) / 64;
+      address = address + 44'(bytes);
+    end
+  endfunction
+
+  task automatic wait_command(logic [37:0] line, longint after, int limit, output longint seen);
+    int waited;
+    waited = 0;
+    while (!(command_cycle_of.exists(line) && command_cycle_of[line] > after) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = (command_cycle_of.exists(line) && command_cycle_of[line] > after) ? command_cycle_of[line] : -1;
+  endtask
+
+  function automatic logic [159:0] line_header(logic [37:0] line, int tag, int attr = 0);
+    int offset;
+    offset = random.range(0, 63);
+    return make_header({line, 6'(offset)}, random.range(1, 64 - offset), 1, 0, tag, attr);
+  endfunction
+
+  // sustained workload, each lane on a bank of its own
+
+  task automatic test_workload();
+    bit used [SLICES][CLASSES];
+    int least;
+    mesh.round_trip = OUTSTANDING - 14;
+    mesh.evict_percent = 70;
+    mesh.dirty_percent = 10;
+    mesh.writeback_min = 50;
+    mesh.writeback_max = 400;
+    mesh.resident_floor = 300;
+    void'($value$plusargs("round_trip=%d", mesh.round_trip));
+    void'($value$plusargs("evict_percent=%d", mesh.evict_percent));
+    void'($value$plusargs("dirty_percent=%d", mesh.dirty_percent));
+    power_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tag = 0; tag < 4; tag++) program_map(lane, tag, map_word(4 * tag + lane, tag, 4'b0111), used);
+      write_register(default_tag_address(lane), 1);
+    end
+    wait_ready();
+    for (int lane = 0; lane < LANES; lane++) offer_stream(lane, {2'(lane), 42'h0_1000_0000} + 44'(lane * 4096 * 7), 3300, 4);
+    wait_cycles(500);
+    start_window(2500);
+    window_start_ns = $realtime;
+    wait_cycles(2500);
+    window_stop_ns = $realtime;
+    least = 1000000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d lines in %0d cycles, a header waited in %0d of them", lane, window_lines[lane],
+               window_stop - window_start, header_waits[lane]);
+      if (lane_rate(lane) < least) least = lane_rate(lane);
+    end
+    drain(4000);
+    check_entries(used);
+    check_quiet_status();
+    $display("FIGURE window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE window_stop_ns %0d", longint'(window_stop_ns));
+    $display("FIGURE lane_lines_per_kcycle %0d", least);
+    if (least < 985) fail($sformatf("sustained rate %0d lines per 1,000 cycles is below 985", least));
+  endtask
+
+  // uncontended header-to-command latency
+
+  task automatic test_latency();
+    bit used [SLICES][CLASSES];
+    logic [37:0] line;
+    mesh.round_trip = 30;
+    power_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) program_map(lane, bank, map_word(4 * lane + bank, bank, 4'b1111), used);
+      write_register(default_tag_address(lane), 2);
+    end
+    wait_ready();
+    latency_on = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          line = {2'(lane), 4'(bank), 8'(round), 24'h123456};
+          offer(lane, line_header(line, bank, random.range(0, 7)));
+          wait_cycles(40);
+        end
+        offer(lane, make_header({2'(lane), 42'h3_0000_0000} + 44'(round * 8192 + 7), 3000, 0, 1, 0, 5));
+        wait_cycles(120);
+      end
+    end
+    latency_on = 0;
+    drain(2000);
+    check_entries(used);
+    $display("FIGURE header_to_command_cycles %0d", latency_max);
+    $display("latency samples %0d", latency_samples);
+    if (latency_samples < 40) fail("too few latency samples");
+    if (latency_max > 14) fail($sformatf("header-to-command latency %0d cycles exceeds 14", latency_max));
+  endtask
+
+  // random steering, then random traffic with register changes during lookups
+
+  task automatic random_registers(int accesses, ref bit used [SLICES][CLASSES]);
+    int pick;
+    int lane;
+    int address;
+    logic [31:0] data;
+    int unlisted [8] = '{16'h0008, 16'h0180, 16'h1404, 16'h1540, 16'h5844, 16'h6000, 16'hFFFC, 16'h2408};
+    for (int i = 0; i < accesses; i++) begin
+      pick = random.range(0, 9);
+      lane = random.range(0, 3);
+      case (pick)
+        0, 1: program_map(lane, random.range(0, 7), map_word(random.range(0, 31), random.range(0, 7), random.range(0, 15)), used);
+        2: write_register(way_mask_address(random.range(0, 7)), 32'(random.next()));
+        3: write_register(default_tag_address(lane), random.range(0, 7));
+        4: check_register(tag_map_address(lane, random.range(0, 7)));
+        5: check_register(unlisted[random.range(0, 7)]);
+        6: check_register(ADDR_LANE_BASE + 16'h1000 * lane + LANE_METER_COPY + 4 * random.range(0, 15));
+        7: check_register(ADDR_DIRECTORY + DIR_LIMIT_COPY + 4 * random.range(0, 7));
+        8: check_register(way_mask_address(random.range(0, 7)));
+        default: begin
+          address = random.chance(50) ? ADDR_ID : occupancy_address(random.range(0, 31), random.range(0, 7));
+          write_register(address, 32'(random.next()));
+          check_register(ADDR_ID);
+        end
+      endcase
+    end
+  endtask
+
+  function automatic void offer_random(int lane, int headers, int tags);
+    logic [43:0] address;
+    int bytes;
+    for (int i = 0; i < headers; i++) begin
+      address = {30'h2A5, 8'(random.range(0, 3)), 6'(random.range(0, 63))} + 44'(64 * random.range(0, 40));
+      if (random.chance(15)) address = {2'(lane), 42'(random.next())};
+      bytes = random.chance(70) ? random.range(1, 256) : random.range(1, 4096);
+      offer(lane, make_header(address, bytes % 4096, random.chance(80), random.range(0, 3), random.range(0, tags - 1),
+                              random.range(0, 7)));
+    end
+  endfunction
+
+  task automatic test_random();
+    bit used [SLICES][CLASSES];
+    int total;
+    mesh.round_trip = 40;
+    mesh.round_trip_spread = 40;
+    mesh.slot_hold_min = 1;
+    mesh.slot_hold_max = 4;
+    mesh.evict_percent = 0;
+    mesh.dirty_percent = 30;
+    mesh.writeback_min = 20;
+    mesh.writeback_max = 500;
+    mesh.resident_floor = 40;
+    power_on();
+    // every bank behind two tags of each lane, so that a random tag is a random bank
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tag = 0; tag < 8; tag++)
+        program_map(lane, tag, map_word(4 * random.range(0, 7) + tag % 4, random.range(0, 7), random.range(1, 15)), used);
+      write_register(default_tag_address(lane), random.range(0, 7));
+    end
+    wait_ready();
+
+    // random steering
+    for (int lane = 0; lane < LANES; lane++) offer_stream(lane, {2'(lane), 42'h0_2000_0000}, 1600, 8);
+    wait_cycles(300);
+    start_window(1200);
+    wait_cycles(1200);
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: %0d lines in %0d cycles", lane, window_lines[lane], window_stop - window_start);
+      total += lane_rate(lane);
+    end
+    $display("FIGURE shared_lines_per_kcycle %0d", total / LANES);
+    wait_headers_taken(4000);
+
+    // random traffic with evictions
+    mesh.evict_percent = 40;
+    header_gap_percent = 30;
+    for (int lane = 0; lane < LANES; lane++) offer_random(lane, 60, 8);
+    random_registers(24, used);
+    drain(6000);
+    header_gap_percent = 0;
+    check_entries(used);
+    check_quiet_status();
+  endtask
+
+  // core reset during register accesses, then in mid-traffic
+
+  task automatic test_core_reset();
+    bit used [SLICES][CLASSES];
+    logic [31:0] data;
+    bit acked;
+    logic [37:0] victims [$];
+    int delay;
+    power_on();
+    wait_cycles(300);
+
+    // a core reset in each phase of the register handshake
+    for (int phase = 0; phase < 16; phase++) begin
+      delay = 3 + 8 * phase;
+      fork
+        begin
+          if (phase % 2 == 0) begin
+            register_access(0, ADDR_ID, 0, data, acked, 1, 0);
+          end else begin
+            register_access(1, way_mask_address(2), 32'h0000_1000 + phase, data, acked, 1, 0);
+            check_register(way_mask_address(2));
+          end
+        end
+        begin
+          wait_cycles(delay);
+          core_reset_pulse(phase % 2 == 0 ? 4 : 6);
+        end
+      join
+      wait_cycles(100);
+    end
+
+    // traffic with resident lines and pending victims
+    mesh.round_trip = 60;
+    mesh.evict_percent = 50;
+    mesh.dirty_percent = 40;
+    mesh.writeback_min = 300;
+    mesh.writeback_max = 800;
+    mesh.resident_floor = 20;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int tag = 0; tag < 4; tag++) program_map(lane, tag, map_word(random.range(0, 31), tag, 4'b1111), used);
+    write_register(way_mask_address(0), 32'h0000_00F0);
+    wait_ready();
+    for (int lane = 0; lane < LANES; lane++) offer_stream(lane, {2'(lane), 42'h0_3000_0000}, 1200, 4);
+    wait_cycles(1500);
+    foreach (victim_open[line]) victims.push_back(line);
+    $display("core reset with %0d resident lines, %0d pending victims, %0d lines in flight", mesh.resident_lines.size(),
+             victims.size(), model.lines_pending());
+    if (victims.size() == 0) fail("no pending victim at the core reset");
+    for (int lane = 0; lane < LANES; lane++) begin
+      header_queue[lane].delete();
+      header_not_before[lane].delete();
+    end
+    for (int i = 0; i < victims.size() && i < 40; i++) offer(i % LANES, line_header(victims[i], i % 4));
+    for (int lane = 0; lane < LANES; lane++) offer(lane, line_header({2'(lane), 36'h0_4000_0000}, 3));
+    fork
+      core_reset_pulse(60);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        register_access(1, tag_map_address(0, 3), map_word(9, 6, 4'b1111), data, acked);
+        check_register(way_mask_address(0));
+        check_register(tag_map_address(0, 3));
+      end
+    join
+    wait_ready();
+    wait_cycles(4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_take_cycle[lane] != ready_seen_cycle[lane])
+        fail($sformatf("lane %0d first took a header at cycle %0d, its hdr_ready rose at %0d", lane,
+                       first_take_cycle[lane], ready_seen_cycle[lane]));
+    end
+    used[0][0] = 1;
+    used[9][6] = 1;
+    for (int lane = 0; lane < LANES; lane++) offer(lane, line_header({2'(lane), 36'h0_5000_0000}, 3));
+    drain(6000);
+    check_entries(used);
+    check_quiet_status();
+  endtask
+
+  // register-port reset in each phase of the handshake
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    bit acked;
+    bit used [SLICES][CLASSES];
+    mesh.round_trip = 30;
+    power_on();
+    wait_cycles(300);
+    write_register(way_mask_address(1), 32'h0000_1234);
+    write_register(way_mask_address(3), 32'h0000_5678);
+    program_map(0, 0, map_word(3, 1, 4'b1111), used);
+    for (int phase = 0; phase < 64; phase++) begin
+      offer(0, line_header({2'd0, 36'h0_6000_0000} + 38'(phase), 0));
+      fork
+        begin
+          if (phase % 3 == 2) register_access(1, way_mask_address(7), 32'(random.next()), data, acked, 1, 0);
+          else register_access(0, ADDR_ID, 0, data, acked, 1, 0);
+        end
+        begin
+          repeat (phase / 4) @(posedge reg_clk);
+          register_reset_pulse(phase % 2 == 0 ? 4 : 5, 0.6 + 1.0 * (phase % 4));
+        end
+      join
+      register_access(0, way_mask_address(phase % 2 == 0 ? 1 : 3), 0, data, acked, 1, 0);
+      if (!acked) fail($sformatf("no access completed after register-port reset in phase %0d", phase));
+      else if (data[15:0] != (phase % 2 == 0 ? 16'h1234 : 16'h5678))
+        fail($sformatf("access after register-port reset in phase %0d returned %h", phase, data));
+    end
+    drain(2000);
+    check_entries(used);
+  endtask
+
+  // hazard chain: back-to-back writes to one line, completions delayed and moved across the park window
+
+  task automatic test_hazard();
+    bit used [SLICES][CLASSES];
+    logic [37:0] line;
+    longint take;
+    longint first_seen;
+    longint second_seen;
+    int spacing;
+    mesh.round_trip = 30;
+    mesh.round_trip_spread = 60;
+    power_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_map(lane, 0, map_word(4 * lane + 1, 1, 4'b1111), used);
+      program_map(lane, 1, map_word(4 * lane + 6, 2, 4'b1111), used);
+    end
+    wait_ready();
+
+    // chains of four with every spacing, and overlapping multi-line writes, on every lane
+    for (int round = 0; round < 48; round++) begin
+      spacing = round % 4;
+      line = {2'd0, 36'h0_7000_0000} + 38'(16 * round);
+      take = cycle + 4;
+      for (int lane = 0; lane < LANES; lane++) begin
+        offer(lane, line_header(line, 0, 1), take);
+        offer(lane, line_header(line, round % 2, 2), take + 1 + spacing);
+        offer(lane, line_header(line, 0, 3), take + 2 + 2 * spacing);
+        offer(lane, line_header(line, 1, 4), take + 3 + 3 * spacing);
+        offer(lane, make_header({line + 38'd1, 6'd0}, 256, 1, 0, round % 2, 5), take + 4 + 3 * spacing);
+        offer(lane, make_header({line + 38'd3, 6'd8}, 64, 1, 0, 0, 6), take + 5 + 3 * spacing);
+        offer(lane, make_header({line + 38'd4, 6'd0}, 1, 1, 0, 1, 7), take + 6 + 3 * spacing);
+      end
+      wait_cycles(30);
+    end
+    drain(3000);
+
+    // a completion moved across the compare-to-park window of the next write to its line
+    mesh.round_trip_spread = 0;
+    for (int step = -3; step <= 16; step++) begin
+      line = {2'd0, 36'h0_7100_0000} + 38'(4 * (step + 3));
+      mesh.hold_completion(line);
+      offer(0, line_header(line, 0, 1));
+      wait_command(line, 0, 200, first_seen);
+      if (first_seen < 0) begin
+        fail($sformatf("first write of step %0d never issued", step));
+        continue;
+      end
+      take = cycle + 6;
+      offer(0, line_header(line, step % 2, 2), take);
+      if (!mesh.release_completion(line, take + step - 1)) fail("held completion not found");
+      wait_command(line, first_seen, 300, second_seen);
+      if (second_seen < 0) fail($sformatf("second write never issued with its completion %0d cycles after its take", step));
+      else if (second_seen > (take + step > take ? take + step : take) + 40)
+        fail($sformatf("second write issued %0d cycles late with the completion at step %0d", second_seen - take, step));
+      wait_cycles(50);
+    end
+    drain(2000);
+    check_entries(used);
+  endtask
+
+  // dirty victims: another bank before the writeback, and notices moved across the bank's window
+
+  task automatic make_resident(logic [37:0] line, int lane, int tag);
+    longint seen;
+    longint start_cycle;
+    start_cycle = cycle;
+    offer(lane, line_header(line, tag, 0));
+    wait_command(line, start_cycle, 200, seen);
+    wait_cycles(mesh.round_trip + 10);
+    if (!mesh.resident.exists(line)) fail($sformatf("line %h did not become resident", line));
+  endtask
+
+  task automatic test_victim();
+    bit used [SLICES][CLASSES];
+    logic [37:0] line;
+    longint take;
+    longint seen;
+    longint start_cycle;
+    int first_passed;
+    logic [37:0] set_lines [$];
+    mesh.round_trip = 30;
+    power_on();
+    program_map(0, 0, map_word(5, 2, 4'b1111), used);
+    program_map(1, 0, map_word(6, 2, 4'b1111), used);
+    program_map(2, 0, map_word(8, 3, 4'b1111), used);
+    program_map(3, 0, map_word(11, 2, 4'b1111), used);
+    wait_ready();
+
+    // second write to a victim's line through another bank
+    for (int round = 0; round < 9; round++) begin
+      line = {2'd1, 36'h0_8000_0000} + 38'(round);
+      make_resident(line, 0, 0);
+      start_cycle = cycle;
+      void'(mesh.evict_directed(line, 1, cycle, 300));
+      wait_cycles(20 + 5 * round);
+      offer(1 + round % 3, line_header(line, 0, 1));
+      if (round % 4 == 3) offer(0, line_header(line, 0, 2));
+      wait_command(line, start_cycle, 600, seen);
+      if (seen < 0) fail($sformatf("write to victim line %h never issued", line));
+      else if (!victim_closed.exists(line) || seen <= victim_closed[line])
+        fail($sformatf("write to victim line %h passed its writeback", line));
+      else if (seen > victim_closed[line] + 40) fail($sformatf("write to line %h released late", line));
+      wait_cycles(60);
+    end
+
+    // dirty eviction moved across the window, one cycle at a time
+    first_passed = -100;
+    for (int step = -4; step <= 20; step++) begin
+      line = {2'd1, 36'h0_8100_0000} + 38'(8 * (step + 4));
+      make_resident(line, 0, 0);
+      start_cycle = cycle;
+      take = cycle + 8;
+      offer(step % 2 == 0 ? 0 : 1, line_header(line, 0, 3), take);
+      mesh.schedule_eviction(line, 1, take + step - 1, 150);
+      wait_command(line, start_cycle, 400, seen);
+      if (seen < 0) begin
+        fail($sformatf("write at dirty step %0d never issued", step));
+      end else if (victim_closed.exists(line) && seen > victim_closed[line]) begin
+        if (seen > victim_closed[line] + 40) fail($sformatf("write at dirty step %0d released late", step));
+        if (first_passed > -100) fail($sformatf("held at dirty step %0d after passing at step %0d", step, first_passed));
+      end else begin
+        if (first_passed == -100) first_passed = step;
+      end
+      wait_cycles(200);
+    end
+    $display("dirty eviction window: lines pass from step %0d", first_passed);
+
+    // writeback done moved across the window
+    for (int step = -4; step <= 20; step++) begin
+      line = {2'd1, 36'h0_8200_0000} + 38'(8 * (step + 4));
+      make_resident(line, 0, 0);
+      start_cycle = cycle;
+      take = cycle + 30;
+      void'(mesh.evict_directed(line, 1, cycle, int'(take + step - 1 - cycle)));
+      offer((step + 4) % 4, line_header(line, 0, 3), take);
+      wait_command(line, start_cycle, 400, seen);
+      if (seen < 0) fail($sformatf("write at writeback step %0d never issued", step));
+      else if (seen > take + step + 40) fail($sformatf("write at writeback step %0d released late", step));
+      wait_cycles(40);
+    end
+    drain(2000);
+
+    // four victims in one two-way set overflow it, and another line of the set waits for the count to fall
+    for (int k = 0; k < 24; k++) set_lines.push_back({2'd1, 22'h2_9A00, 7'(k), 7'(37 ^ k)});
+    for (int i = 0; i < 4; i++) make_resident(set_lines[i], 0, 0);
+    for (int i = 0; i < 4; i++) void'(mesh.evict_directed(set_lines[i], 1, cycle, 700 + 20 * i));
+    wait_cycles(20);
+    check_quiet_status();
+    start_cycle = cycle;
+    offer(0, line_header(set_lines[4], 0, 4));
+    wait_command(set_lines[4], start_cycle, 800, seen);
+    if (seen < 0) fail("line of an overflowed set never issued");
+    else if (!victim_closed.exists(set_lines[3]) || seen <= victim_closed[set_lines[3]])
+      fail("line of an overflowed set issued before the overflow count returned to zero");
+    else if (seen > victim_closed[set_lines[3]] + 40) fail("line of an overflowed set released late");
+    drain(2000);
+    check_quiet_status();
+
+    // sixteen overflows in one set, and a line of the set held until every one has been counted down
+    for (int i = 5; i < 23; i++) make_resident(set_lines[i], 0, 0);
+    for (int i = 5; i < 23; i++) void'(mesh.evict_directed(set_lines[i], 1, cycle, 500 + 10 * i));
+    wait_cycles(40);
+    check_quiet_status();
+    start_cycle = cycle;
+    offer(0, line_header(set_lines[23], 0, 5));
+    wait_command(set_lines[23], start_cycle, 1200, seen);
+    if (seen < 0) fail("line of a set with sixteen overflows never issued");
+    else if (!victim_closed.exists(set_lines[22]) || seen <= victim_closed[set_lines[22]])
+      fail("line of a set with sixteen overflows issued before the count returned to zero");
+    drain(2000);
+    check_entries(used);
+    check_quiet_status();
+  endtask
+
+  // idle partitions, notices into an idle directory, meter refill
+
+  task automatic idle_access(int address, logic [31:0] data, bit write);
+    wait_cycles(300);
+    if (write) write_register(address, data);
+    else check_register(address);
+  endtask
+
+  task automatic meter_burst(int lines, output int allocated, output int metered);
+    int before_allocated;
+    int before_metered;
+    before_allocated = unmetered_by_class[6];
+    before_metered = metered_by_class[6];
+    for (int done = 0; done < lines; done += 40)
+      offer(2, make_header({2'd2, 36'h0_9000_0000, 6'd0} + 44'(64 * (random.range(0, 1000) * 128 + done)),
+                           64 * ((lines - done) < 40 ? (lines - done) : 40), 1, 0, 9, 0));
+    drain(2000);
+    allocated = unmetered_by_class[6] - before_allocated;
+    metered = metered_by_class[6] - before_metered;
+  endtask
+
+  task automatic test_idle();
+    bit used [SLICES][CLASSES];
+    logic [37:0] line;
+    longint seen;
+    int allocated;
+    int metered;
+    mesh.round_trip = 30;
+    power_on();
+    wait_ready();
+
+    // register accesses to each partition while all are idle
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_access(tag_map_address(lane, 9), map_word(lane == 2 ? 7 : 3, lane == 2 ? 6 : 4, 4'b1111), 1);
+      used[lane == 2 ? 7 : 3][lane == 2 ? 6 : 4] = 1;
+      idle_access(tag_map_address(lane, 9), 0, 0);
+      idle_access(ADDR_LANE_BASE + 16'h1000 * lane + LANE_METER_COPY + 8 * lane, 0, 0);
+    end
+    idle_access(occ_limit_address(5), 32'h0000_0ABC, 1);
+    idle_access(ADDR_DIRECTORY + DIR_LIMIT_COPY + 4 * 5, 0, 0);
+    idle_access(ADDR_DIRECTORY + DIR_LIMIT_COPY + 4 * 4, 0, 0);
+    idle_access(ADDR_ID, 0, 0);
+
+    // notices into an idle directory
+    line = {2'd0, 36'h0_9100_0000};
+    make_resident(line, 0, 9);
+    wait_cycles(400);
+    void'(mesh.evict_directed(line, 0, cycle, 0));
+    wait_cycles(400);
+    check_occupancy(3, 4);
+    line = line + 38'd1;
+    make_resident(line, 0, 9);
+    wait_cycles(400);
+    void'(mesh.evict_directed(line, 1, cycle, 400));
+    wait_cycles(100);
+    offer(1, line_header(line, 9, 1));
+    wait_command(line, cycle, 800, seen);
+    if (seen < 0 || !victim_closed.exists(line) || seen <= victim_closed[line])
+      fail("write held by a notice to an idle directory was not held until its writeback");
+
+    // meter refill after a long idle time
+    write_register(meter_rate_address(6), 1);
+    write_register(meter_burst_address(6), 8);
+    check_register(ADDR_LANE_BASE + 16'h3000 + LANE_METER_COPY + 8 * 6);
+    check_register(ADDR_LANE_BASE + 16'h3000 + LANE_METER_COPY + 8 * 6 + 4);
+    meter_burst(80, allocated, metered);
+    $display("meter: %0d allocated, %0d metered while emptying the bucket", allocated, metered);
+    if (metered == 0) fail("class meter never cleared allocate");
+    meter_burst(10, allocated, metered);
+    if (allocated > 1) fail($sformatf("meter allowed %0d lines with an empty bucket", allocated));
+    wait_cycles(10000);
+    meter_burst(24, allocated, metered);
+    $display("meter after 10,000 idle cycles: %0d allocated, %0d metered", allocated, metered);
+    if (allocated < 8 || allocated > 9) fail($sformatf("bucket refilled to %0d lines, expected 8", allocated));
+    check_entries(used);
+  endtask
+
+  // occupancy limits, hits and decrements at zero
+
+  task automatic allocate_line(logic [37:0] line, int tag, output bit allocated);
+    longint seen;
+    int start_count;
+    start_count = unmetered_by_class[0] + unmetered_by_class[3] + unmetered_by_class[4] + unmetered_by_class[5];
+    offer(0, line_header(line, tag, 0));
+    wait_command(line, cycle, 200, seen);
+    wait_cycles(40);
+    allocated = (unmetered_by_class[0] + unmetered_by_class[3] + unmetered_by_class[4] + unmetered_by_class[5]) != start_count;
+  endtask
+
+  task automatic test_occupancy();
+    bit used [SLICES][CLASSES];
+    logic [37:0] lines [8];
+    logic [37:0] drain_lines [$];
+    bit allocated;
+    mesh.round_trip = 30;
+    power_on();
+    program_map(0, 1, map_word(2, 3, 4'b1111), used);
+    program_map(0, 2, map_word(2, 4, 4'b1111), used);
+    program_map(0, 3, map_word(10, 5, 4'b1111), used);
+    write_register(occ_limit_address(3), 4);
+    write_register(occ_limit_address(5), 20);
+    wait_ready();
+
+    // limit reached
+    for (int i = 0; i < 8; i++) lines[i] = {2'd0, 36'h0_A000_0000} + 38'(3 * i);
+    for (int i = 0; i < 6; i++) begin
+      allocate_line(lines[i], 1, allocated);
+      if (allocated != (i < 4)) fail($sformatf("line %0d at limit 4: allocate %0d", i, allocated));
+    end
+    check_occupancy(2, 3);
+    void'(mesh.evict_directed(lines[1], 0, cycle, 0));
+    wait_cycles(20);
+    allocate_line(lines[6], 1, allocated);
+    if (!allocated) fail("line not allocated after an eviction made room");
+    allocate_line(lines[4], 1, allocated);
+    if (allocated) fail("line allocated over the limit");
+    check_occupancy(2, 3);
+
+    // hits reported as clean evictions
+    write_register(occ_limit_address(3), 8);
+    allocate_line(lines[0], 1, allocated);
+    allocate_line(lines[2], 2, allocated);
+    wait_cycles(40);
+    check_occupancy(2, 3);
+    check_occupancy(2, 4);
+    void'(mesh.evict_directed(lines[3], 1, cycle, 60));
+    wait_cycles(100);
+    check_occupancy(2, 3);
+    check_injected(2, 3);
+    check_injected(2, 4);
+
+    // decrement at zero
+    mesh.notice_directed(EVICT_CLEAN, 9, 1, {2'd0, 36'h0_A100_0000});
+    mesh.notice_directed(EVICT_DIRTY, 9, 1, {2'd0, 36'h0_A100_0001});
+    mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, {2'd0, 36'h0_A100_0001});
+    wait_cycles(20);
+    check_occupancy(9, 1);
+
+    // evictions on consecutive cycles into an idle bank, one entry
+    program_map(0, 4, map_word(2, 0, 4'b1111), used);
+    offer(0, make_header({2'd0, 36'h0_A300_0000, 6'd0}, 0, 1, 0, 4, 0));
+    offer(0, make_header({2'd0, 36'h0_A300_0040, 6'd0}, 16 * 64, 1, 0, 4, 0));
+    drain(2000);
+    check_occupancy(2, 0);
+    wait_cycles(20);
+    for (int i = 0; i < mesh.resident_lines.size(); i++) begin
+      if (mesh.resident[mesh.resident_lines[i]] == {3'd0, 5'd2}) drain_lines.push_back(mesh.resident_lines[i]);
+    end
+    foreach (drain_lines[i]) void'(mesh.evict_directed(drain_lines[i], 0, cycle, 0));
+    wait_cycles(20 + drain_lines.size());
+    check_occupancy(2, 0);
+    allocate_line({2'd0, 36'h0_A400_0000}, 4, allocated);
+    check_occupancy(2, 0);
+
+    // a stream of lines into one entry stops at the limit
+    offer(0, make_header({2'd0, 36'h0_A200_0000, 6'd0}, 40 * 64, 1, 0, 3, 0));
+    drain(2000);
+    if (mesh.resident_count[10][5] != 20)
+      fail($sformatf("stream allocated %0d lines at limit 20", mesh.resident_count[10][5]));
+    check_occupancy(10, 5);
+    check_injected(10, 5);
+    check_entries(used);
+    check_quiet_status();
+  endtask
+
+  // credits from CREDIT_START, none lost; register and tag-map writes during lookups
+
+  task automatic test_credits();
+    bit used [SLICES][CLASSES];
+    logic [43:0] address;
+    logic [37:0] line;
+    longint start_cycle;
+    longint seen;
+    int start_count;
+    logic [31:0] data;
+    bit acked;
+    mesh.round_trip = 30;
+    mesh.credit_freeze = 1;
+    power_on();
+    program_map(0, 0, map_word(0, 0, 4'b1111), used);
+    program_map(1, 0, map_word(4, 0, 4'b1111), used);
+    program_map(1, 1, map_word(1, 0, 4'b1111), used);
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_map(lane, 2, map_word(4 * lane + 2, 1, 4'b0101), used);
+      program_map(lane, 3, map_word(4 * lane + 3, 2, 4'b1010), used);
+    end
+    wait_ready();
+    start_count = commands_seen;
+    channel_order_on = 1;
+    for (int i = 0; i < 5; i++) offer(0, make_header({2'd0, 42'h0_B000_0000} + 44'(i * 1024), 1024, 1, 0, 0, 0));
+    wait_cycles(400);
+    channel_order_on = 0;
+    for (int ch = 0; ch < BANKS; ch++) $display("channel %0d: %0d commands on the first credits", ch, credits_used[ch]);
+    if (commands_seen - start_count != 4 * CHANNEL_CREDITS)
+      fail($sformatf("%0d commands on the first credits, expected %0d", commands_seen - start_count, 4 * CHANNEL_CREDITS));
+
+    // bank 0 alone spends its own channel first, then borrows the lowest channel with credit
+    for (int i = 1; i < channel_order.size(); i++) begin
+      if (channel_order[i] < channel_order[i - 1]) begin
+        fail($sformatf("bank 0 went back from channel %0d to channel %0d", channel_order[i - 1], channel_order[i]));
+        break;
+      end
+    end
+
+    // a line that has passed its bank and waits for a channel when its line is evicted dirty
+    address = {2'd0, 42'h0_B000_0000};
+    line = address[43:6];
+    start_cycle = cycle;
+    offer(1, line_header(line, 1, 2));
+    wait_cycles(30);
+    if (!mesh.evict_directed(line, 1, cycle, 70)) fail("line for the arbiter case is not resident");
+    wait_cycles(20);
+    mesh.grant_credit(1, cycle);
+    wait_cycles(100);
+    mesh.thaw_credits(cycle);
+    wait_command(line, start_cycle, 400, seen);
+    if (seen < 0) fail("write waiting in the arbiter never issued");
+    else if (!victim_closed.exists(line) || seen < victim_closed[line] + VICTIM_RELEASE)
+      fail("write waiting in the arbiter passed its victim");
+    drain(2000);
+
+    // every bank backed up behind frozen credits, with short writes at odd offsets
+    mesh.credit_freeze = 1;
+    for (int i = 0; i < 40; i++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        address = {2'(lane), 42'h0_B080_0000} + 44'(4096 * i + random.range(0, 63));
+        offer(lane, make_header(address, random.range(1, 64 - int'(address[5:0])), 1, random.range(0, 3),
+                                (i + lane) % 4, random.range(0, 7)));
+      end
+    end
+    wait_cycles(600);
+    mesh.thaw_credits(cycle);
+    drain(3000);
+
+    // register and tag-map writes while the lanes look up the same tags
+    mesh.slot_hold_max = 3;
+    for (int lane = 0; lane < LANES; lane++) offer_stream(lane, {2'(lane), 42'h0_B100_0000}, 900, 4);
+    for (int i = 0; i < 10; i++) begin
+      program_map(random.range(0, 3), random.range(0, 3), map_word(random.range(0, 31), random.range(0, 7), random.range(0, 15)), used);
+      write_register(way_mask_address(random.range(0, 7)), 32'(random.next()));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_register(default_tag_address(lane));
+      check_register(ADDR_LANE_BASE + 16'h1000 * lane + LANE_METER_COPY + 4 * lane);
+    end
+    check_register(16'h0008);
+    check_register(16'h6000);
+    check_register(16'h5844);
+    drain(6000);
+
+    // every class register written with a value of its own, then all read back
+    for (int c = 0; c < CLASSES; c++) begin
+      write_register(way_mask_address(c), 32'h0000_A500 + 32'(c));
+      write_register(occ_limit_address(c), 32'h0008_0000 + 32'(16 * c + 1));
+      write_register(meter_rate_address(c), 32'h0000_0300 + 32'(c));
+      write_register(meter_burst_address(c), 32'h0000_0050 + 32'(c));
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      check_register(way_mask_address(c));
+      check_register(occ_limit_address(c));
+      check_register(meter_rate_address(c));
+      check_register(meter_burst_address(c));
+      check_register(ADDR_DIRECTORY + DIR_LIMIT_COPY + 4 * c);
+      check_register(ADDR_LANE_BASE + 16'h1000 * (c % 4) + LANE_METER_COPY + 8 * c);
+      check_register(ADDR_LANE_BASE + 16'h1000 * (c % 4) + LANE_METER_COPY + 8 * c + 4);
+    end
+
+    // writes to read-only registers change nothing
+    write_register(ADDR_ID, 32'hFFFF_FFFF);
+    check_register(ADDR_ID);
+    write_register(ADDR_LANE_BASE + LANE_METER_COPY, 32'h0000_0003);
+    check_register(ADDR_LANE_BASE + LANE_METER_COPY);
+    write_register(ADDR_DIRECTORY + DIR_LIMIT_COPY, 32'h0000_0003);
+    check_register(ADDR_DIRECTORY + DIR_LIMIT_COPY);
+    write_register(occupancy_address(0, 0), 32'h0000_0005);
+    check_entries(used);
+    check_quiet_status();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "hazard": test_hazard();
+      "victim": test_victim();
+      "idle": test_idle();
+      "occupancy": test_occupancy();
+      "credits": test_credits();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    random = new(64'(seed) * 64'd7919 + 64'd17);
+    model = new();
+    mesh = new(64'(seed) * 64'd104729 + 64'd3);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_seen_cycle[lane] = -1;
+      headers_taken[lane] = 0;
+      last_take_cycle[lane] = -1;
+      first_take_cycle[lane] = -1;
+      window_lines[lane] = 0;
+      header_waits[lane] = 0;
+      for (int entry = 0; entry < OUTSTANDING; entry++) entry_busy[lane][entry] = 0;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      metered_by_class[c] = 0;
+      unmetered_by_class[c] = 0;
+    end
+    for (int ch = 0; ch < BANKS; ch++) begin
+      credits_given[ch] = 0;
+      credits_used[ch] = 0;
+    end
+    first_edge = 0;
+    run_test();
+    finish_run();
+  end
+
+endmodule
