@@ -7,7 +7,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan_swap global_place gpl scan_stitch detail_place place partitions abstract picture flow_checks \
+.PHONY: synth floorplan pdn scan_swap global_place gpl scan_stitch detail_place place partitions abstract routed_partitions cts global_route detail_route finish views gds picture flow_checks \
 	floorplan_check equiv equiv_placed early bench ci xstate model signoff clean FORCE
 
 # design sources
@@ -61,11 +61,11 @@ partitions:
 	  $(MAKE) abstract DESIGN=$$partition DESIGN_JSON=$(dir $(DESIGN_JSON))$$partition.json THREADS=$(THREADS) || exit 1; \
 	done
 
-# layout stages: output, script, input
+# layout stages: output, script, input, common inputs
 FLOW_COMMON = flow/common.tcl flow/settings/$(DESIGN).tcl $(BUILD_DIR)/1_synth.sdc $(PARTITION_VIEWS)
 
 define layout_stage
-$(BUILD_DIR)/$(1).sha: $(BUILD_DIR)/$(3) flow/$(2).tcl $(FLOW_COMMON) FORCE
+$(BUILD_DIR)/$(1).sha: $(BUILD_DIR)/$(3) flow/$(2).tcl $(4) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sha
@@ -75,12 +75,12 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sha
 $(2): $(BUILD_DIR)/$(1).odb
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,floorplan,1_synth.v))
-$(eval $(call layout_stage,2_2_pdn,pdn,2_1_floorplan.odb))
-$(eval $(call layout_stage,2_3_scan_swap,scan_swap,2_2_pdn.odb))
-$(eval $(call layout_stage,3_1_gpl,global_place,2_3_scan_swap.odb))
-$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,3_1_gpl.odb))
-$(eval $(call layout_stage,3_3_dpl,detail_place,3_2_scan_stitch.odb))
+$(eval $(call layout_stage,2_1_floorplan,floorplan,1_synth.v,$(FLOW_COMMON)))
+$(eval $(call layout_stage,2_2_pdn,pdn,2_1_floorplan.odb,$(FLOW_COMMON)))
+$(eval $(call layout_stage,2_3_scan_swap,scan_swap,2_2_pdn.odb,$(FLOW_COMMON)))
+$(eval $(call layout_stage,3_1_gpl,global_place,2_3_scan_swap.odb,$(FLOW_COMMON)))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,3_1_gpl.odb,$(FLOW_COMMON)))
+$(eval $(call layout_stage,3_3_dpl,detail_place,3_2_scan_stitch.odb,$(FLOW_COMMON)))
 
 gpl: global_place
 
@@ -88,6 +88,59 @@ $(BUILD_DIR)/3_3_dpl.def $(BUILD_DIR)/3_3_dpl.v: $(BUILD_DIR)/3_3_dpl.odb
 	@test -f $@ || { echo "$@ was not written by the placement stage"; exit 1; }
 
 place: $(BUILD_DIR)/3_3_dpl.def
+
+# clock tree, routing and the final database
+# The top's later stages time its partitions by the views of their routed layouts.
+ROUTED_VIEWS = $(foreach partition,$(PARTITIONS_$(DESIGN)), \
+	$(foreach corner,$(CORNERS),build/$(partition)/views/$(partition)_$(corner).lib) build/$(partition)/views/$(partition).lef)
+CORNERS := SS TT FF
+
+$(ROUTED_VIEWS): routed_partitions ;
+
+routed_partitions:
+	@for partition in $(PARTITIONS_$(DESIGN)); do \
+	  $(MAKE) views gds DESIGN=$$partition DESIGN_JSON=$(dir $(DESIGN_JSON))$$partition.json THREADS=$(THREADS) || exit 1; \
+	done
+
+BACK_COMMON = $(FLOW_COMMON) flow/corners.tcl flow/settings/$(DESIGN)_back.tcl $(ROUTED_VIEWS)
+
+$(eval $(call layout_stage,4_1_cts,cts,3_3_dpl.odb,$(BACK_COMMON)))
+$(eval $(call layout_stage,5_1_grt,global_route,4_1_cts.odb,$(BACK_COMMON)))
+$(eval $(call layout_stage,5_2_route,detail_route,5_1_grt.odb,$(BACK_COMMON)))
+$(eval $(call layout_stage,6_final,finish,5_2_route.odb,$(BACK_COMMON)))
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+# timing views and abstract of a routed level, one session a corner
+$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl
+	@mkdir -p $(@D)
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) VIEW_CORNER=$* \
+	$(PNR) flow/views.tcl > $(BUILD_DIR)/logs/7_views_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/7_views_$*.log; exit 1; }
+
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views/$(DESIGN)_SS.lib
+	@test -f $@
+
+views: $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib) $(BUILD_DIR)/views/$(DESIGN).lef
+
+# GDS with the cells, SRAMs and partitions merged in
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MACROS_ciu_lane := fakeram7_256x32
+MACROS_ciu_directory := fakeregfile_64x64 fakeregfile_128x64
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS_$(DESIGN)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach partition,$(PARTITIONS_$(DESIGN)),build/$(partition)/views/$(partition).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(foreach partition,$(PARTITIONS_$(DESIGN)),build/$(partition)/6_final.gds)
+
+# The kit's SRAMs have no layout, so they stay empty in the GDS.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def scripts/merge_gds.py $(ROUTED_VIEWS)
+	python3 scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $@ > $(BUILD_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_final_gds.log; exit 1; }
+
+gds: $(BUILD_DIR)/6_final.gds
 
 # abstract and timing views of a placed partition, one session a corner
 $(BUILD_DIR)/3_4_abstract.sha: $(BUILD_DIR)/3_3_dpl.odb flow/abstract.tcl $(FLOW_COMMON) FORCE
@@ -139,9 +192,14 @@ bench:
 	  signoff run signoff/$$level.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_$${level}_bench || status=1; \
 	done; exit $$status
 
+# Every level is built to GDS and judged in turn, one sign-off run at a time, then the project's own checks run.
 signoff:
-	@echo "signoff: not built yet, since no level reaches GDS" >&2
-	@exit 1
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) gds DESIGN=$$level THREADS=$(THREADS) && \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff_$$level || status=1; \
+	done; \
+	$(MAKE) xstate || status=1; \
+	exit $$status
 
 ci:
 	THREADS=$(THREADS) BENCH_CHECKS=$(BENCH_CHECKS) scripts/ci_suite.sh

@@ -18,12 +18,18 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# hardened partitions
+# hardened partitions, by the views of their routed layouts
 [[macro]]
 name = "ciu_lane"
+lef = "build/ciu_lane/views/ciu_lane.lef"
+gds = "build/ciu_lane/6_final.gds"
+lib = { slow = "build/ciu_lane/views/ciu_lane_SS.lib", typical = "build/ciu_lane/views/ciu_lane_TT.lib", fast = "build/ciu_lane/views/ciu_lane_FF.lib" }
 
 [[macro]]
 name = "ciu_directory"
+lef = "build/ciu_directory/views/ciu_directory.lef"
+gds = "build/ciu_directory/6_final.gds"
+lib = { slow = "build/ciu_directory/views/ciu_directory_SS.lib", typical = "build/ciu_directory/views/ciu_directory_TT.lib", fast = "build/ciu_directory/views/ciu_directory_FF.lib" }
 
 # clock-domain crossings
 [[crossing]]
