@@ -21,7 +21,7 @@ set settings(cts_setup_margin) 10
 # global route
 set settings(layer_adjustments) {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.25}
 set settings(antenna_margin) 10
-set settings(grt_hold_margin) 12
+set settings(grt_hold_margin) 16
 
 # detailed route
 set settings(route_end_iteration) 64
