@@ -1,0 +1,107 @@
+Runs
+====
+
+Each run that decided something is listed here, with its record beside this file. Slack is at the slow corner (SS) for setup and at the fast corner (FF) for hold, in ps, at the 1.00 GHz period. Figures from the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R1
+     - bf8c6c5
+     - ciu_lane
+     - synthesis
+     - estimate met
+     - 
+     - 
+     - 
+     - 
+     - 3,900 (21,265 cells)
+     - ``r1_first_synthesis.rst``
+   * - R1
+     - 1121e81
+     - ciu_directory
+     - synthesis
+     - estimate met
+     - 
+     - 
+     - 
+     - 
+     - 5,932 (26,137 cells)
+     - ``r1_first_synthesis.rst``
+   * - R1
+     - 8c5338b
+     - jawfish_ciu
+     - synthesis
+     - estimate met
+     - 
+     - 
+     - 
+     - 
+     - 3,469 (17,813 cells)
+     - ``r1_first_synthesis.rst``
+   * - R2
+     - 98aa381
+     - ciu_lane
+     - detailed placement
+     - -6.1
+     - -6.1
+     - -5.1 (before repair)
+     - 
+     - 
+     - 4,593 (56% utilization)
+     - ``r2_first_placement.rst``
+   * - R2
+     - 98aa381
+     - ciu_directory
+     - detailed placement
+     - +66.6
+     - 0
+     - +24.0
+     - 
+     - 
+     - 6,776 (51%)
+     - ``r2_first_placement.rst``
+   * - R2
+     - 98aa381
+     - jawfish_ciu
+     - detailed placement
+     - -88.4
+     - -1,226
+     - +29.3
+     - 
+     - 
+     - 50,825 with partitions (74%)
+     - ``r2_first_placement.rst``
+   * - R3
+     - 0f36162
+     - all
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r3_workload_rate.rst``
+   * - R4
+     - d0e002e
+     - ciu_directory
+     - GDS and full sign-off
+     - +33.7
+     - 0
+     - +6.8
+     - 5
+     - 80 router, 4 deck
+     - 4,877 cells + 2,060 macros (52.8%)
+     - ``r4_directory_first_signoff.rst``
