@@ -90,12 +90,18 @@ module ciu_lane
   logic hazard_busy;
   logic meter_busy;
   logic egress_busy;
+  logic core_rst_n;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // registered reset, to keep its fan-out off the port
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // root gate, open in reset, initialization and whenever work is held anywhere
-  assign root_enable = !rst_n | !quiet_done | head_valid | write_valid | split_busy | hazard_busy | meter_busy | config_busy | egress_busy;
+  assign root_enable = !core_rst_n | !quiet_done | head_valid | write_valid | split_busy | hazard_busy | meter_busy | config_busy | egress_busy;
 
   ciu_clock_gate u_root_gate (
     .clk(clk),
@@ -106,7 +112,7 @@ module ciu_lane
 
   ciu_lane_init u_init (
     .clk(gated_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .sweep_active(sweep_active),
     .sweep_address(sweep_address),
     .quiet_done(quiet_done)
@@ -114,7 +120,7 @@ module ciu_lane
 
   ciu_lane_input u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .open(quiet_done),
     .hdr_valid(hdr_valid),
     .hdr_ready(hdr_ready),
@@ -135,7 +141,7 @@ module ciu_lane
   ) u_config (
     .clk(clk),
     .gated_clk(gated_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
@@ -157,7 +163,7 @@ module ciu_lane
 
   ciu_lane_decode u_decode (
     .clk(gated_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .head_valid(head_valid),
     .head_address(head_address),
     .head_count(head_count),
@@ -202,7 +208,7 @@ module ciu_lane
     .COPIES(COMPARE_COPIES)
   ) u_splitter (
     .clk(gated_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .write_valid(write_valid),
     .write_line(write_line),
     .write_offset(write_offset),
@@ -224,7 +230,7 @@ module ciu_lane
   ) u_hazard (
     .clk(clk),
     .gated_clk(gated_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .cpl_valid(cpl_valid),
     .cpl_entry(cpl_entry),
@@ -248,7 +254,7 @@ module ciu_lane
     .BURST_RESET(BURST_RESET)
   ) u_meter (
     .clk(gated_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .meter_rate(meter_rate),
     .meter_burst(meter_burst),
     .charge_valid(charge_valid),
@@ -260,7 +266,7 @@ module ciu_lane
   ciu_lane_egress u_egress (
     .clk(clk),
     .gated_clk(gated_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .bank_credit(bank_credit),
     .new_valid(new_valid),
     .new_line(new_line),
