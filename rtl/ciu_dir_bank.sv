@@ -41,7 +41,10 @@ module ciu_dir_bank
   output logic busy
 );
 
-  localparam int HOLD_ENTRIES = 4;
+  // Lines held for an overflowed set can wait hundreds of cycles, and every line in flight
+  // reserves an entry, so four entries leave room for two held lines at full rate.
+  localparam int HOLD_ENTRIES = 6;
+  localparam int PENDING_BITS = 5;
   localparam logic [1:0] BANK_ID = 2'(BANK);
 
   // input queue
@@ -69,14 +72,16 @@ module ciu_dir_bank
   logic op_take;
   logic op_possible;
   logic [5:0] op_index;
-  logic [3:0] pending_count;
+  logic [PENDING_BITS-1:0] pending_count;
   logic drain_valid;
   logic [5:0] drain_index;
 
   assign notice_decrement = (notice_kind == EVICT_CLEAN || notice_kind == EVICT_DIRTY)
                             && notice_slice[1:0] == BANK_ID;
 
-  ciu_dir_pending u_pending (
+  ciu_dir_pending #(
+    .PENDING_BITS(PENDING_BITS)
+  ) u_pending (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -114,7 +119,7 @@ module ciu_dir_bank
   logic s1_from_young;
   logic s1_from_old;
   logic s1_from_table;
-  logic [3:0] s1_pending;
+  logic [PENDING_BITS-1:0] s1_pending;
   logic [20:0] s1_limit;
   logic s1_limit_nonzero;
   logic [1:0] s1_ways;
@@ -236,11 +241,11 @@ module ciu_dir_bank
   logic [19:0] occupancy_in;
   logic [ADDR_BITS-1:0] bytes_in;
   logic allocate;
-  logic [4:0] low_less;
-  logic [5:0] low_more;
-  logic [15:0] upper;
-  logic [15:0] upper_down;
-  logic [15:0] upper_up;
+  logic [PENDING_BITS:0] low_less;
+  logic [PENDING_BITS+1:0] low_more;
+  logic [19-PENDING_BITS:0] upper;
+  logic [19-PENDING_BITS:0] upper_down;
+  logic [19-PENDING_BITS:0] upper_up;
   logic occupancy_negative;
   logic [19:0] occupancy_less;
   logic [19:0] occupancy_more;
@@ -262,16 +267,17 @@ module ciu_dir_bank
 
   assign allocate = s1_line && s1_record.body.allocate && s1_limit_nonzero
                     && {1'b0, occupancy_in} < s1_limit;
-  // subtract in the low nibble only and pick the upper bits from three precomputed values,
-  // because the pending count is at most 15 and the loop must stay short
-  assign low_less = {1'b0, occupancy_in[3:0]} - {1'b0, s1_pending};
-  assign low_more = {2'b00, occupancy_in[3:0]} + 6'd1 - {2'b00, s1_pending};
-  assign upper = occupancy_in[19:4];
-  assign upper_down = upper - 16'd1;
-  assign upper_up = upper + 16'd1;
-  assign occupancy_negative = low_less[4] && upper == '0;
-  assign occupancy_less = {low_less[4] ? upper_down : upper, low_less[3:0]};
-  assign occupancy_more = {low_more[5] ? upper_down : low_more[4] ? upper_up : upper, low_more[3:0]};
+  // subtract in the low bits only and pick the upper bits from three precomputed values,
+  // because the pending count fits the low bits and the loop must stay short
+  assign low_less = {1'b0, occupancy_in[PENDING_BITS-1:0]} - {1'b0, s1_pending};
+  assign low_more = {2'b00, occupancy_in[PENDING_BITS-1:0]} + 1'b1 - {2'b00, s1_pending};
+  assign upper = occupancy_in[19:PENDING_BITS];
+  assign upper_down = upper - 1'b1;
+  assign upper_up = upper + 1'b1;
+  assign occupancy_negative = low_less[PENDING_BITS] && upper == '0;
+  assign occupancy_less = {low_less[PENDING_BITS] ? upper_down : upper, low_less[PENDING_BITS-1:0]};
+  assign occupancy_more = {low_more[PENDING_BITS+1] ? upper_down : low_more[PENDING_BITS] ? upper_up : upper,
+                           low_more[PENDING_BITS-1:0]};
 
   // byte count
   assign bytes_low = {1'b0, bytes_in[6:0]} + {1'b0, s1_record.body.count};

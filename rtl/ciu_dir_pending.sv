@@ -1,4 +1,6 @@
-module ciu_dir_pending (
+module ciu_dir_pending #(
+  parameter int PENDING_BITS = 5
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -7,22 +9,26 @@ module ciu_dir_pending (
   input  logic take_possible,
   input  logic take_valid,
   input  logic [5:0] take_index,
-  output logic [3:0] take_count,
+  output logic [PENDING_BITS-1:0] take_count,
   output logic drain_valid,
   output logic [5:0] drain_index
 );
 
-  logic [3:0] count [64];
+  // A drain is requested at two below the largest count, because the request is registered
+  // and a notice can land in that cycle as well as in the drain's own cycle.
+  localparam logic [PENDING_BITS-1:0] DRAIN_LEVEL = PENDING_BITS'((1 << PENDING_BITS) - 3);
+
+  logic [PENDING_BITS-1:0] count [64];
   logic [63:0] nearly_full;
   logic [7:0] group_enable;
   logic [7:0] group_clk;
 
-  logic [3:0] incremented;
+  logic [PENDING_BITS-1:0] incremented;
 
   assign take_count = count[take_index];
 
   // one incrementer for every row, since at most one notice arrives a cycle
-  assign incremented = count[notice_index] + 4'd1;
+  assign incremented = count[notice_index] + 1'b1;
 
   // one gate per slice of eight classes, opened for any slot that might be taken because the
   // take decision settles too late for the gate
@@ -42,7 +48,7 @@ module ciu_dir_pending (
       localparam logic [5:0] INDEX = 6'(8 * group + row);
       logic taken;
       logic counted;
-      logic [3:0] row_count;
+      logic [PENDING_BITS-1:0] row_count;
 
       assign taken = take_valid && take_index == INDEX;
       assign counted = notice_valid && notice_index == INDEX;
@@ -52,7 +58,7 @@ module ciu_dir_pending (
           row_count <= '0;
         end else begin
           if (taken) begin
-            row_count <= 4'(counted);
+            row_count <= PENDING_BITS'(counted);
           end else if (counted) begin
             row_count <= incremented;
           end
@@ -61,7 +67,7 @@ module ciu_dir_pending (
 
       assign count[INDEX] = row_count;
 
-      assign nearly_full[INDEX] = row_count[3];
+      assign nearly_full[INDEX] = row_count >= DRAIN_LEVEL;
     end
   end
 

@@ -159,8 +159,10 @@ module ciu_lane_hazard
   assign ahead = compare_valid && compare_record.line == split_line.line;
 
   // free entry, keeping the one reserved by the compare stage
+  // An entry whose completion lands in this cycle is offered again at once. A parked line holds
+  // its entry for two round trips, and the table has only one entry of slack over one round trip.
   always_comb begin
-    free = ~valid;
+    free = ~valid | freed;
     if (compare_valid) begin
       free[compare_entry] = 1'b0;
     end
