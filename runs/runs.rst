@@ -105,3 +105,14 @@ Each run that decided something is listed here, with its record beside this file
      - 80 router, 4 deck
      - 4,877 cells + 2,060 macros (52.8%)
      - ``r4_directory_first_signoff.rst``
+   * - R5
+     - 1d69fd1
+     - all
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r5_workload_rate_fixed.rst``
