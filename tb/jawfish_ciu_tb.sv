@@ -12,6 +12,9 @@ module jawfish_ciu_tb;
   localparam int READY_SLACK = 64;
   localparam int REG_TIMEOUT = 60;
   localparam int LOOKUP_WINDOW = 8;
+  // The reset reaches every register through the synchronizer and the fan-out and partition input
+  // registers, which together must fit before CREDIT_START, so outputs are judged only after that.
+  localparam int RESET_REACH = CREDIT_START - 1;
 
   // clocks and resets
   real period_ns;
@@ -160,6 +163,11 @@ module jawfish_ciu_tb;
   bit channel_order_on = 0;
   int metered_by_class [CLASSES];
   int unmetered_by_class [CLASSES];
+  int metered_by_lane [LANES][CLASSES];
+  int unmetered_by_lane [LANES][CLASSES];
+  longint meter_mark = 0;
+  longint class_first [LANES][CLASSES];
+  longint class_last [LANES][CLASSES];
 
   // errors and finish
 
@@ -184,9 +192,11 @@ module jawfish_ciu_tb;
   endtask
 
   // watchdog
+  longint watchdog_cycles = 60_000;
+
   initial begin
     #(1.0);
-    #(60_000.0 * period_ns);
+    wait (cycle >= watchdog_cycles);
     fail("watchdog: run did not finish");
     finish_run();
   end
@@ -331,7 +341,7 @@ module jawfish_ciu_tb;
 
   function automatic void monitor_outputs();
     if (core_in_reset) begin
-      if (core_started && cycle > reset_fall_cycle + 2) begin
+      if (core_started && cycle > reset_fall_cycle + RESET_REACH) begin
         if (hdr_ready !== 4'b0) fail("hdr_ready high during core reset");
         if (cmd_valid !== 4'b0) fail("command during core reset");
       end
@@ -411,9 +421,13 @@ module jawfish_ciu_tb;
     if (command.metered) begin
       metered_seen++;
       metered_by_class[command.cls]++;
+      metered_by_lane[lane][command.cls]++;
     end else if (command.allocate) begin
       unmetered_by_class[command.cls]++;
+      unmetered_by_lane[lane][command.cls]++;
     end
+    if (class_last[lane][command.cls] < meter_mark) class_first[lane][command.cls] = cycle;
+    class_last[lane][command.cls] = cycle;
     if (expected != null) begin
       model.overtaken(expected, bank, cycle, passed);
       foreach (passed[i]) begin
@@ -909,6 +923,9 @@ module jawfish_ciu_tb;
     logic [31:0] data;
     bit acked;
     logic [37:0] victims [$];
+    logic [37:0] victim;
+    longint start_cycle;
+    longint seen;
     int delay;
     power_on();
     wait_cycles(300);
@@ -932,6 +949,66 @@ module jawfish_ciu_tb;
       join
       wait_cycles(100);
     end
+
+    // a core reset while every partition is idle must still sweep the tag maps and hold off headers
+    wait_ready();
+    for (int lane = 0; lane < LANES; lane++) program_map(lane, 5, map_word(4 * lane + 1, 7, 4'b1111), used);
+    victim = {2'd2, 36'h0_3800_0000};
+    make_resident(victim, 1, 5);
+    wait_cycles(300);
+    core_reset_pulse(6);
+    wait_ready();
+    for (int lane = 0; lane < LANES; lane++) check_register(tag_map_address(lane, 5));
+
+    // a writeback done that arrives during a core reset, then a write to its line
+    program_map(1, 5, map_word(5, 7, 4'b1111), used);
+    make_resident(victim, 1, 5);
+    void'(mesh.evict_directed(victim, 1, cycle, 30));
+    wait_cycles(8);
+    core_reset_pulse(60);
+    if (!victim_closed.exists(victim)) fail("bench writeback done did not fall within the core reset");
+    wait_ready();
+    start_cycle = cycle;
+    offer(1, line_header(victim, 5, 1));
+    wait_command(victim, start_cycle, 200, seen);
+    if (seen < 0) fail("write held by a victim whose writeback finished during a core reset");
+    drain(2000);
+
+    // writebacks of victims from before a core reset find no entry next to new victims of a full set
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(0, 40));
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(1, 40));
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(2, 80));
+    wait_cycles(10);
+    core_reset_pulse(6);
+    wait_cycles(CREDIT_START + 4);
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(3, 40));
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(4, 40));
+    wait_cycles(10);
+    mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(0, 40));
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(5, 40));
+    wait_cycles(10);
+    mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(1, 40));
+    mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(2, 80));
+    wait_cycles(10);
+    check_quiet_status();
+
+    // the same pairs with the count exact again
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(6, 40));
+    wait_cycles(10);
+    mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(6, 40));
+    mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(7, 40));
+    wait_cycles(10);
+    for (int k = 8; k < 11; k++) mesh.notice_directed(EVICT_DIRTY, 31, 7, stale_line(k, 90));
+    wait_cycles(10);
+    for (int k = 8; k < 10; k++) mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(k, 90));
+    wait_cycles(10);
+    mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(7, 40));
+    mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(10, 90));
+    wait_cycles(10);
+    check_quiet_status();
+    for (int k = 3; k < 6; k++) mesh.notice_directed(EVICT_WRITEBACK_DONE, 0, 0, stale_line(k, 40));
+    wait_cycles(20);
+    check_quiet_status();
 
     // traffic with resident lines and pending victims
     mesh.round_trip = 60;
@@ -981,6 +1058,11 @@ module jawfish_ciu_tb;
     check_quiet_status();
   endtask
 
+  // lines of one victim set, apart from their tag
+  function automatic logic [37:0] stale_line(int index, int set_index);
+    return {2'd3, 22'h1_2340, 7'(index), 7'(set_index ^ index)};
+  endfunction
+
   // register-port reset in each phase of the handshake
 
   task automatic test_reg_reset();
@@ -1011,6 +1093,21 @@ module jawfish_ciu_tb;
         fail($sformatf("access after register-port reset in phase %0d returned %h", phase, data));
     end
     drain(2000);
+
+    // a register-port reset while a tag-map read waits for the sweep after a core reset
+    for (int phase = 0; phase < 4; phase++) begin
+      core_reset_pulse(6);
+      fork
+        register_access(0, tag_map_address(phase, 0), 0, data, acked, 1, 0);
+        begin
+          repeat (6 + 3 * phase) @(posedge reg_clk);
+          register_reset_pulse(4, 1.3);
+        end
+      join
+      register_access(0, tag_map_address(phase, 0), 0, data, acked, 1, 0);
+      if (!acked) fail($sformatf("no tag-map read completed after a register-port reset during the sweep, phase %0d", phase));
+      wait_ready();
+    end
     check_entries(used);
   endtask
 
@@ -1022,6 +1119,7 @@ module jawfish_ciu_tb;
     longint take;
     longint first_seen;
     longint second_seen;
+    longint release_cycle;
     int spacing;
     mesh.round_trip = 30;
     mesh.round_trip_spread = 60;
@@ -1071,6 +1169,29 @@ module jawfish_ciu_tb;
       wait_cycles(50);
     end
     drain(2000);
+
+    // a released line takes turns with a stream of new lines to its bank
+    for (int lane = 0; lane < LANES; lane++) begin
+      line = {2'(lane), 36'h0_7200_0000};
+      mesh.hold_completion(line);
+      offer(lane, line_header(line, 0, 1));
+      wait_command(line, 0, 200, first_seen);
+      if (first_seen < 0) begin
+        fail($sformatf("lane %0d first write of the stream case never issued", lane));
+        continue;
+      end
+      offer(lane, line_header(line, 0, 2));
+      offer(lane, make_header({line + 38'd1, 6'd0}, 0, 1, 0, 0, 3));
+      offer(lane, make_header({line + 38'd65, 6'd0}, 0, 1, 0, 0, 4));
+      wait_cycles(40);
+      release_cycle = cycle + 1;
+      if (!mesh.release_completion(line, cycle)) fail("held completion not found");
+      wait_command(line, first_seen, 400, second_seen);
+      if (second_seen < 0) fail($sformatf("lane %0d released line never issued", lane));
+      else if (second_seen > release_cycle + 40)
+        fail($sformatf("lane %0d released line waited %0d cycles behind new lines", lane, second_seen - release_cycle));
+      drain(2000);
+    end
     check_entries(used);
   endtask
 
@@ -1094,6 +1215,11 @@ module jawfish_ciu_tb;
     longint start_cycle;
     int first_passed;
     logic [37:0] set_lines [$];
+    logic [37:0] held [4];
+    int writeback_delay [4];
+    logic [37:0] bound_lines [$];
+    logic [37:0] bound_line;
+    int resident_wait;
     mesh.round_trip = 30;
     power_on();
     program_map(0, 0, map_word(5, 2, 4'b1111), used);
@@ -1184,6 +1310,54 @@ module jawfish_ciu_tb;
     else if (!victim_closed.exists(set_lines[22]) || seen <= victim_closed[set_lines[22]])
       fail("line of a set with sixteen overflows issued before the count returned to zero");
     drain(2000);
+
+    // four held lines in each bank, released in another order than they were held
+    writeback_delay = '{420, 260, 340, 180};
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 4; i++) begin
+        held[i] = {2'd1, 36'h0_8300_0000} + 38'(64 * lane + 8 * i);
+        make_resident(held[i], lane, 0);
+      end
+      for (int i = 0; i < 4; i++) void'(mesh.evict_directed(held[i], 1, cycle, writeback_delay[i]));
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++) offer(lane, line_header(held[i], 0, 1));
+      offer(lane, line_header({2'd1, 36'h0_8300_0000} + 38'(64 * lane + 40), 0, 2));
+      wait_cycles(520);
+      for (int i = 0; i < 4; i++) begin
+        if (!victim_closed.exists(held[i]) || !command_cycle_of.exists(held[i]) || command_cycle_of[held[i]] <= victim_closed[held[i]])
+          fail($sformatf("held line %h of lane %0d did not leave after its writeback", held[i], lane));
+        else if (command_cycle_of[held[i]] > victim_closed[held[i]] + 40)
+          fail($sformatf("held line %h of lane %0d released late", held[i], lane));
+      end
+      drain(2000);
+    end
+
+    // a mesh stop past its bound: 131 dirty victims in one set raise VICTIM_OVERFLOW
+    for (int k = 0; k < 131; k++) bound_lines.push_back({2'd1, 22'h2_C400 + 22'(k / 128), 7'(k % 128), 7'(11 ^ (k % 128))});
+    foreach (bound_lines[k]) offer(0, line_header(bound_lines[k], 0, 0));
+    resident_wait = 0;
+    while (!mesh.resident.exists(bound_lines[130]) && resident_wait < 2000) begin
+      wait_cycles(1);
+      resident_wait++;
+    end
+    foreach (bound_lines[k]) if (!mesh.evict_directed(bound_lines[k], 1, cycle, 800)) fail($sformatf("line %h not resident", bound_lines[k]));
+    wait_cycles(160);
+    check_quiet_status();
+    if (!model.victims.sticky) fail("bench did not overflow the victim counter");
+    bound_line = {2'd1, 22'h2_C500, 7'd5, 7'(11 ^ 5)};
+    start_cycle = cycle;
+    offer(2, line_header(bound_line, 0, 3));
+    wait_cycles(1200);
+    if (command_cycle_of.exists(bound_line)) fail("line of an overflowed set issued after VICTIM_OVERFLOW");
+    check_quiet_status();
+    core_reset_pulse(8);
+    wait_ready();
+    check_quiet_status();
+    start_cycle = cycle;
+    offer(2, line_header(bound_line, 0, 3));
+    wait_command(bound_line, start_cycle, 300, seen);
+    if (seen < 0) fail("line of a formerly overflowed set held after the core reset");
+    drain(2000);
     check_entries(used);
     check_quiet_status();
   endtask
@@ -1209,12 +1383,28 @@ module jawfish_ciu_tb;
     metered = metered_by_class[6] - before_metered;
   endtask
 
+  task automatic meter_every_class(int lines, int round, output int allocated [LANES][CLASSES]);
+    int earlier [LANES][CLASSES];
+    meter_mark = cycle + 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        earlier[lane][c] = unmetered_by_lane[lane][c];
+        offer(lane, make_header({2'(lane), 36'h0_9400_0000, 6'd0} + 44'(64 * (1024 * round + 64 * c)), 64 * lines, 1, 0, 16 + c, 0));
+      end
+    end
+    drain(3000);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int c = 0; c < CLASSES; c++) allocated[lane][c] = unmetered_by_lane[lane][c] - earlier[lane][c];
+  endtask
+
   task automatic test_idle();
     bit used [SLICES][CLASSES];
     logic [37:0] line;
     longint seen;
     int allocated;
     int metered;
+    int counts [LANES][CLASSES];
+    int refill;
     mesh.round_trip = 30;
     power_on();
     wait_ready();
@@ -1262,6 +1452,26 @@ module jawfish_ciu_tb;
     meter_burst(24, allocated, metered);
     $display("meter after 10,000 idle cycles: %0d allocated, %0d metered", allocated, metered);
     if (allocated < 8 || allocated > 9) fail($sformatf("bucket refilled to %0d lines, expected 8", allocated));
+
+    // every class of every lane, refilled far past its burst size
+    for (int lane = 0; lane < LANES; lane++)
+      for (int c = 0; c < CLASSES; c++) program_map(lane, 16 + c, map_word(4 * c + lane, c, 4'b1111), used);
+    for (int c = 0; c < CLASSES; c++) begin
+      write_register(meter_rate_address(c), 2);
+      write_register(meter_burst_address(c), 4);
+    end
+    meter_every_class(10, 0, counts);
+    wait_cycles(3000);
+    meter_every_class(12, 1, counts);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        // the refill during the burst itself, 2/256 line a cycle, is allowed for with the latency bound as margin
+        refill = int'((class_last[lane][c] - class_first[lane][c] + 14) * 2 / 256);
+        if (counts[lane][c] < 4 || counts[lane][c] > 4 + refill)
+          fail($sformatf("lane %0d class %0d bucket of 4 lines gave %0d allocated lines after 3,000 idle cycles", lane, c,
+                         counts[lane][c]));
+      end
+    end
     check_entries(used);
   endtask
 
@@ -1281,7 +1491,9 @@ module jawfish_ciu_tb;
     bit used [SLICES][CLASSES];
     logic [37:0] lines [8];
     logic [37:0] drain_lines [$];
+    logic [37:0] entry_base;
     bit allocated;
+    watchdog_cycles = 160_000;
     mesh.round_trip = 30;
     power_on();
     program_map(0, 1, map_word(2, 3, 4'b1111), used);
@@ -1349,6 +1561,25 @@ module jawfish_ciu_tb;
       fail($sformatf("stream allocated %0d lines at limit 20", mesh.resident_count[10][5]));
     check_occupancy(10, 5);
     check_injected(10, 5);
+
+    // every entry of every bank with a decrement pending, read in one order and then in the other
+    write_register(occ_limit_address(3), 32'h000F_FFFF);
+    write_register(occ_limit_address(5), 32'h000F_FFFF);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 64; k++) program_map(lane, 64 + k, map_word(8 * lane + k / 8, k % 8, 4'b1111), used);
+    entry_base = {2'd0, 36'h0_A500_0000};
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 64; k++) offer(lane, make_header({entry_base + 38'(256 * lane + 4 * k), 6'd0}, 192, 1, 0, 64 + k, 0));
+    drain(3000);
+    for (int step = 0; step < 2; step++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 64; k++)
+          if (!mesh.evict_directed(entry_base + 38'(256 * lane + 4 * k + step), 0, cycle, 0))
+            fail($sformatf("line of lane %0d tag %0d not resident", lane, 64 + k));
+      wait_cycles(300);
+      for (int s = 0; s < SLICES; s++)
+        for (int c = 0; c < CLASSES; c++) check_occupancy(step == 0 ? s : SLICES - 1 - s, step == 0 ? c : CLASSES - 1 - c);
+    end
     check_entries(used);
     check_quiet_status();
   endtask
@@ -1373,6 +1604,7 @@ module jawfish_ciu_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       program_map(lane, 2, map_word(4 * lane + 2, 1, 4'b0101), used);
       program_map(lane, 3, map_word(4 * lane + 3, 2, 4'b1010), used);
+      for (int bank = 0; bank < BANKS; bank++) program_map(lane, 4 + bank, map_word(4 * lane + bank, 3, 4'b1111), used);
     end
     wait_ready();
     start_count = commands_seen;
@@ -1415,12 +1647,57 @@ module jawfish_ciu_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         address = {2'(lane), 42'h0_B080_0000} + 44'(4096 * i + random.range(0, 63));
         offer(lane, make_header(address, random.range(1, 64 - int'(address[5:0])), 1, random.range(0, 3),
-                                (i + lane) % 4, random.range(0, 7)));
+                                4 + (i + lane) % 4, random.range(0, 7)));
       end
     end
     wait_cycles(600);
     mesh.thaw_credits(cycle);
     drain(3000);
+
+    // a line held in the arbiter for its victim at every depth of every bank's queue, with lines pushed behind it
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int ahead = 0; ahead < CMD_QUEUE_DEPTH; ahead++) begin
+        line = {2'd0, 36'h0_B200_0000} + 38'(256 * bank + 16 * ahead);
+        make_resident(line, 0, 4 + bank);
+
+        // spend every channel credit
+        start_count = commands_seen;
+        mesh.credit_freeze = 1;
+        for (int lane = 0; lane < LANES; lane++)
+          offer(lane, make_header({2'(lane), 42'h0_B300_0000} + 44'(65536 * bank + 4096 * ahead), 1024, 1, 0, 4 + lane, 0));
+        wait_cycles(80);
+        if (commands_seen - start_count != 4 * CHANNEL_CREDITS)
+          fail($sformatf("%0d commands on a full set of credits, expected %0d", commands_seen - start_count, 4 * CHANNEL_CREDITS));
+
+        start_cycle = cycle;
+        for (int i = 0; i < ahead; i++) offer(0, line_header(line + 38'(1 + i), 4 + bank, 0));
+        offer(0, line_header(line, 4 + bank, 1));
+        wait_cycles(40);
+        void'(mesh.evict_directed(line, 1, cycle, 150));
+        wait_cycles(10);
+        for (int i = 0; i < 3; i++) offer(0, line_header(line + 38'(8 + i), 4 + bank, 2));
+        wait_cycles(20);
+        mesh.thaw_credits(cycle);
+        wait_command(line, start_cycle, 400, seen);
+        if (seen < 0) fail($sformatf("bank %0d line with %0d ahead in the arbiter never issued", bank, ahead));
+        else if (!victim_closed.exists(line) || seen < victim_closed[line] + VICTIM_RELEASE)
+          fail($sformatf("bank %0d line with %0d ahead in the arbiter passed its victim", bank, ahead));
+        drain(2000);
+      end
+    end
+
+    // slow credit returns stall every bank again and again, with short writes at every offset
+    mesh.slot_hold_min = 20;
+    mesh.slot_hold_max = 90;
+    for (int i = 0; i < 60; i++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        address = {2'(lane), 42'h0_B400_0000} + 44'(4096 * i + random.range(0, 63));
+        offer(lane, make_header(address, random.range(1, 64 - int'(address[5:0])), 1, random.range(0, 3),
+                                4 + random.range(0, 3), random.range(0, 7)));
+      end
+    end
+    drain(4000);
+    mesh.slot_hold_min = 1;
 
     // register and tag-map writes while the lanes look up the same tags
     mesh.slot_hold_max = 3;
@@ -1428,6 +1705,10 @@ module jawfish_ciu_tb;
     for (int i = 0; i < 10; i++) begin
       program_map(random.range(0, 3), random.range(0, 3), map_word(random.range(0, 31), random.range(0, 7), random.range(0, 15)), used);
       write_register(way_mask_address(random.range(0, 7)), 32'(random.next()));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        check_register(occupancy_address(4 * random.range(0, 7) + bank, random.range(0, 7)));
+        check_register(injected_address(4 * random.range(0, 7) + bank, random.range(0, 7)));
+      end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       check_register(default_tag_address(lane));
@@ -1502,6 +1783,12 @@ module jawfish_ciu_tb;
     for (int c = 0; c < CLASSES; c++) begin
       metered_by_class[c] = 0;
       unmetered_by_class[c] = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        metered_by_lane[lane][c] = 0;
+        unmetered_by_lane[lane][c] = 0;
+        class_first[lane][c] = -1;
+        class_last[lane][c] = -1;
+      end
     end
     for (int ch = 0; ch < BANKS; ch++) begin
       credits_given[ch] = 0;
