@@ -126,7 +126,7 @@ Every flop is counted as its scan twin (``SDFHx1``, 0.365 um2 against 0.292 um2 
 
 The lane's flops are mostly the hazard table (66 entries of about 50 bits). The swap to scan flops alone adds 4,100 x 0.073 = 299 um2 to the lane, which takes a lane laid out at 54% before the swap to about 59%, so the outlines are derived after it. The directory's flops are the pending tables, presence and overflow bits, queues, hold buffers and forwarding stages.
 
-The top's own logic was estimated at 9,000 cells before the crossbar buffers were sized. The buffers hold 16 x ``XBAR_DEPTH`` x 71 = 16 x 6 x 71 = 6,816 flops, so the top comes to about 9,000 + 6,800 = 15,800 cells, within its ceiling of 18,000. The placed total is then 4 x 22,000 + 22,000 + 15,800 = 125,800 cells before port, hold and repair buffers (to be measured), of which 59,800 are unique.
+The top's own logic was estimated at 9,000 cells before the crossbar buffers were sized. The buffers hold 16 x ``XBAR_DEPTH`` x 69 = 16 x 4 x 69 = 4,416 flops (the bank bits of the slice are not stored). Their read multiplexers cost about 2.8 cells per stored bit, which the first estimate did not count, and the arbiter's victim compare of 32 38-bit comparators adds about 2,200 cells, so the top's own synthesis came to 17,813 cells, within its ceiling of 18,000. With the lane at 21,566 and the directory at 29,347 cells after synthesis, the total is 4 x 21,566 + 29,347 + 17,813 = 133,424 cells before port, hold and repair buffers, of which 68,726 are unique.
 
 Outlines
 ~~~~~~~~
@@ -156,12 +156,12 @@ The lane's width is set so that four lanes and three 12 um channels fit the die 
 
 The die stacks from south to north as the header buffer band, the lanes, the channel above them, the directory and the north strip. The stack is 5 + 108 + 12 + 52 + 20 = 197 um, and a 1.6:1 outline is 1.6 x 197 = 315 um wide. The earlier stack without the band (108 + 12 + 52 + 20 = 192 um) did not fit its 190 um outline and left no rows for the 648 header port buffers. The width holds the lanes with 7.5 um at each side, and the directory (230 um) with an 85 um west region beside it.
 
-The top's cells use the area that the partitions leave, 315 x 197 - 4 x 66 x 108 - 230 x 52 = 21,583 um2, about 19% of it. The densest top region is the north strip (315 x 20 = 6,300 um2), which holds the crossbar buffers (6,816 x 0.365 = 2,488 um2), the arbiter queues of six entries and the channel registers (2,300 x 0.365 = 840 um2) and their multiplexers (about 400 um2), about 60% (to be measured).
+The top's cells use the area that the partitions leave, 315 x 197 - 4 x 66 x 108 - 230 x 52 = 21,583 um2, about 19% of it. The densest top region is the north strip (315 x 20 = 6,300 um2), which holds the crossbar buffers (4,416 x 0.365 = 1,612 um2), the arbiter queues of six entries and the channel registers (2,300 x 0.365 = 840 um2) and their multiplexers (about 400 um2), about 60% (to be measured).
 
 Credit loops
 ~~~~~~~~~~~~
 
-A queue behind a credit passes one entry per cycle only when it is at least as deep as its credit loop. A loop that crosses a partition boundary has a register on both sides, so the loop from the lane's egress register to the crossbar is six cycles: the top's pipeline register, the buffer entry, the pop and credit register in the top, the lane's credit input register, the lane's credit counter, and the egress register that spends the credit again. ``XBAR_DEPTH`` is therefore 6. The loops into the directory's input queue and back into the arbiter's queue cross the boundary in the same way and must also be at least six entries deep (``DIR_INPUT_DEPTH``, ``CMD_QUEUE_DEPTH``). A depth of 4 would hold a bank to 4 / 6 = 0.67 line per cycle. Each depth is given once in ``ciu_pkg``, because the queue on one side and the reset value of the counter on the other must agree. The exact loops are counted in the RTL (to be measured). The mesh channel's 16 credits cover a loop of up to 16 cycles.
+A queue behind a credit passes one entry per cycle only when it is at least as deep as its credit loop. The crossbar's loop runs from the lane's egress register into the buffer entry, which is the top's receive register, through the pop to the credit register in the top, and into the lane's credit input register. The lane spends a credit in the cycle it lands there, so the loop is four cycles and ``XBAR_DEPTH`` is 4 (at 3 a lane would reach 750 lines per 1,000 cycles). The loop into the directory's input queue is also four cycles (``DIR_INPUT_DEPTH`` = 4). The loop back into the arbiter's queue is six cycles, four of them in the directory, so ``CMD_QUEUE_DEPTH`` is 6, and at 4 a bank would reach 666 lines per 1,000 cycles. Each depth is given once in ``ciu_pkg``, because the queue on one side and the reset value of the counter on the other must agree. The loops were measured in simulation of the whole unit, which reached 1,000 commands per 1,000 cycles on every channel. The mesh channel's 16 credits cover a loop of up to 16 cycles.
 
 Outstanding lines and the round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
