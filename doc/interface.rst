@@ -460,7 +460,7 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-A core reset clears everything on ``clk``. After it:
+A core reset clears everything on ``clk``. ``hdrN_ready`` and ``cmdN_valid`` are 0 from the 7th rising edge of ``clk`` after ``rst_n`` falls (``CREDIT_START`` - 1), because the reset reaches the partitions through registers. After the reset:
 
 * ``hdrN_ready`` is 0 until each lane has swept its tag map to 0 (256 cycles) and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose;
 * the occupancy and dirty-victim tables are empty, and notices are taken from the first cycle after the reset;
