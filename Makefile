@@ -7,7 +7,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan_swap global_place gpl scan_stitch detail_place place partitions abstract routed_partitions cts global_route detail_route finish views gds picture flow_checks \
+.PHONY: synth floorplan pdn scan_swap global_place gpl scan_stitch detail_place place abstract routed_partitions cts global_route detail_route finish views gds picture flow_checks \
 	floorplan_check equiv equiv_placed early bench ci xstate model signoff clean FORCE
 
 # design sources
@@ -50,19 +50,20 @@ $(BUILD_DIR)/1_synth.sdc: $(BUILD_DIR)/1_synth.v
 
 synth: $(BUILD_DIR)/1_synth.v
 
-# partition views for the top
-PARTITION_VIEWS = $(foreach partition,$(PARTITIONS_$(DESIGN)), \
-	build/$(partition)/$(partition).lef build/$(partition)/$(partition)_slow.lib build/$(partition)/$(partition)_fast.lib)
+# The top reads its partitions by the abstracts and timing views of their routed layouts, from the floorplan on.
+ROUTED_VIEWS = $(foreach partition,$(PARTITIONS_$(DESIGN)), \
+	$(foreach corner,$(CORNERS),build/$(partition)/views/$(partition)_$(corner).lib) build/$(partition)/views/$(partition).lef)
+CORNERS := SS TT FF
 
-$(PARTITION_VIEWS): partitions ;
+$(ROUTED_VIEWS): routed_partitions ;
 
-partitions:
+routed_partitions:
 	@for partition in $(PARTITIONS_$(DESIGN)); do \
-	  $(MAKE) abstract DESIGN=$$partition DESIGN_JSON=$(dir $(DESIGN_JSON))$$partition.json THREADS=$(THREADS) || exit 1; \
+	  $(MAKE) views gds DESIGN=$$partition DESIGN_JSON=$(dir $(DESIGN_JSON))$$partition.json THREADS=$(THREADS) || exit 1; \
 	done
 
 # layout stages: output, script, input, common inputs
-FLOW_COMMON = flow/common.tcl flow/settings/$(DESIGN).tcl $(BUILD_DIR)/1_synth.sdc $(PARTITION_VIEWS)
+FLOW_COMMON = flow/common.tcl flow/settings/$(DESIGN).tcl $(BUILD_DIR)/1_synth.sdc $(ROUTED_VIEWS)
 
 define layout_stage
 $(BUILD_DIR)/$(1).sha: $(BUILD_DIR)/$(3) flow/$(2).tcl $(4) FORCE
@@ -90,18 +91,6 @@ $(BUILD_DIR)/3_3_dpl.def $(BUILD_DIR)/3_3_dpl.v: $(BUILD_DIR)/3_3_dpl.odb
 place: $(BUILD_DIR)/3_3_dpl.def
 
 # clock tree, routing and the final database
-# The top's later stages time its partitions by the views of their routed layouts.
-ROUTED_VIEWS = $(foreach partition,$(PARTITIONS_$(DESIGN)), \
-	$(foreach corner,$(CORNERS),build/$(partition)/views/$(partition)_$(corner).lib) build/$(partition)/views/$(partition).lef)
-CORNERS := SS TT FF
-
-$(ROUTED_VIEWS): routed_partitions ;
-
-routed_partitions:
-	@for partition in $(PARTITIONS_$(DESIGN)); do \
-	  $(MAKE) views gds DESIGN=$$partition DESIGN_JSON=$(dir $(DESIGN_JSON))$$partition.json THREADS=$(THREADS) || exit 1; \
-	done
-
 BACK_COMMON = $(FLOW_COMMON) flow/corners.tcl flow/settings/$(DESIGN)_back.tcl $(ROUTED_VIEWS)
 
 $(eval $(call layout_stage,4_1_cts,cts,3_3_dpl.odb,$(BACK_COMMON)))
@@ -155,8 +144,8 @@ $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib
 
 abstract: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
 
-# picture of the placed level
-picture: $(BUILD_DIR)/3_3_dpl.def
+# picture of the routed level
+picture: $(BUILD_DIR)/6_final.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) IMAGE=doc/images/$(DESIGN).png \
 	openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/picture.log; exit 1; }
@@ -167,7 +156,8 @@ flow_checks: $(BUILD_DIR)/3_3_dpl.odb
 	$(PNR) flow/flow_checks.tcl > $(BUILD_DIR)/logs/flow_checks.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/flow_checks.log; exit 1; }
 
 floorplan_check: $(BUILD_DIR)/3_3_dpl.def
-	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(BUILD_DIR)/3_3_dpl.def
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(BUILD_DIR)/3_3_dpl.def \
+	  $(foreach partition,$(PARTITIONS_$(DESIGN)),--lef build/$(partition)/views/$(partition).lef)
 
 # equivalence of the synthesized and the placed netlist with the RTL
 equiv: $(BUILD_DIR)/1_synth.v
@@ -198,7 +188,7 @@ signoff:
 	  $(MAKE) gds DESIGN=$$level THREADS=$(THREADS) && \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff_$$level || status=1; \
 	done; \
-	$(MAKE) xstate || status=1; \
+	for check in xstate $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 ci:
@@ -207,10 +197,53 @@ ci:
 xstate:
 	SIM="$(SIM)" scripts/xstate_reset.sh
 
+# the models need the Debian package rumur
 model:
+	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model all
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# project's own sign-off checks, each with a bad input that shows it failing
+OWN_CHECKS := own_flat_timing own_slvt own_idle_power own_scan_shift own_floorplan
+
+# The checks read the final netlists. OWN_STAGE=placed tries them before routing, and every check that needs a
+# clock tree then fails.
+OWN_STAGE ?= final
+
+own_flat_timing:
+	PNR="$(PNR)" scripts/own_flat_timing.sh --stage $(OWN_STAGE)
+
+own_flat_timing_bad:
+	PNR="$(PNR)" scripts/own_flat_timing.sh --stage $(OWN_STAGE) --extra-sdc tests/cases/flat_timing_late_lane.sdc
+
+own_slvt:
+	python3 scripts/own_slvt.py --stage $(OWN_STAGE)
+
+own_slvt_bad:
+	python3 scripts/own_slvt.py --stage $(OWN_STAGE) --netlist ciu_lane=tests/cases/slvt_heavy_lane.v
+
+own_idle_power:
+	PNR="$(PNR)" python3 scripts/own_idle_power.py --stage $(OWN_STAGE) --threads $(THREADS)
+
+own_idle_power_bad:
+	PNR="$(PNR)" python3 scripts/own_idle_power.py --stage $(OWN_STAGE) --threads $(THREADS) \
+	  --netlist-patch tests/cases/clock_gates_open.sed --work build/own/idle_power_bad
+
+own_scan_shift:
+	SIM="$(SIM)" python3 scripts/own_scan_shift.py --stage $(OWN_STAGE)
+
+own_scan_shift_bad:
+	SIM="$(SIM)" python3 scripts/own_scan_shift.py --stage $(OWN_STAGE) --level ciu_directory \
+	  --work build/own/scan_shift_bad --chains ciu_directory=tests/cases/scan_chains_directory_wrong.txt
+
+# utilization, channels between partitions and scan chains of every placed level
+own_floorplan:
+	@status=0; for level in $(LEVELS); do \
+	  python3 scripts/check_floorplan.py --design $$level --def build/$$level/3_3_dpl.def || status=1; \
+	done; exit $$status
+
+.PHONY: $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS))

@@ -48,11 +48,11 @@ proc read_libraries {} {
     read_liberty $lib_dir/$macro.lib
   }
 
-  # partitions by their abstracts and timing views
+  # partitions by the abstracts and timing views of their routed layouts
   foreach partition $settings(partitions) {
-    set view_dir [file dirname $build_dir]/$partition
+    set view_dir [file dirname $build_dir]/$partition/views
     read_lef $view_dir/$partition.lef
-    read_liberty $view_dir/${partition}_$corner.lib
+    read_liberty $view_dir/${partition}_$corner_code.lib
   }
 }
 

@@ -187,10 +187,57 @@ foreach entry $macro_clocks {
   $iterm connect $net
   insert_buffer -buffer_cell $settings(macro_clock_buffer) -load_pins [sta::db_to_sta_pin $iterm] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock -net_name macro_clock
-  lappend taps [list $iterm [$net getName] $latency $target $distance]
+  set buffer [[net_driver [$iterm getNet]] getInst]
+  lappend taps [list $iterm [$net getName] $latency $target $distance [lindex $chosen 5] $estimates $buffer]
+}
+
+# partition taps corrected by their measured latency
+# The wire estimate of a long tap was 20 to 60 ps off, and lanes were clocked 70 to 148 ps against a target of
+# about 90. Each partition's tap moves once to the tree net that the measured error puts nearest its target,
+# and stays there only if its pin comes closer.
+proc pin_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_min_rise]
 }
 
 estimate_parasitics -placement
+set corrected {}
+foreach tap $taps {
+  lassign $tap iterm net_name latency target distance estimate estimates buffer
+  if {[lsearch $settings(partitions) [[[$iterm getInst] getMaster] getName]] < 0} {
+    lappend corrected $tap
+    continue
+  }
+  set arrival [pin_arrival $iterm]
+  set error [expr {$arrival - $estimate}]
+  set ranked [lsort -real -index 1 [lmap candidate $estimates {
+    list $candidate [expr {abs([lindex $candidate 5] + $error - $target)}]
+  }]]
+  lassign [lindex $ranked 0 0] net new_latency new_distance x y new_estimate
+  if {[$net getName] eq $net_name} {
+    lappend corrected $tap
+    continue
+  }
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  lassign [$buffer getLocation] old_x old_y
+  $input disconnect
+  $input connect $net
+  $buffer setLocation $x $y
+  estimate_parasitics -placement
+  if {abs([pin_arrival $iterm] - $target) < abs($arrival - $target)} {
+    puts [format "cts: %s moved from %s to %s, %.1f ps to %.1f ps against %.1f ps" [[$iterm getInst] getName] \
+      $net_name [$net getName] $arrival [pin_arrival $iterm] $target]
+    lappend corrected [list $iterm [$net getName] $new_latency $target $new_distance $new_estimate $estimates $buffer]
+  } else {
+    $input disconnect
+    $input connect $old_net
+    $buffer setLocation $old_x $old_y
+    estimate_parasitics -placement
+    lappend corrected $tap
+  }
+}
+set taps $corrected
+
 foreach tap $taps {
   lassign $tap iterm net_name latency target distance
   set line [format "%-40s tap %-28s %6.1f ps, pin %6.1f ps, target %6.1f ps, wire %5.1f um" \

@@ -112,7 +112,9 @@ if {[llength $settings(partitions)] == 0} {
   # lane channels at most the limit, the rest shared by the two edges
   set free_width [expr {$core_width - $lane_count * $lane_width}]
   set lane_channel [expr {min($settings(lane_channel), ($free_width - 2 * $settings(least_edge_margin)) / ($lane_count - 1))}]
-  set lane_channel [expr {floor($lane_channel / $site_width + 1e-6) * $site_width}]
+  # Channels are whole steps of 0.432 um (8 sites, 9 M5 tracks), so every lane needs the same shift
+  # to bring its pins onto the tracks and the channels keep their width.
+  set lane_channel [expr {floor($lane_channel / 0.432 + 1e-6) * 0.432}]
   set edge_margin [expr {floor(($free_width - ($lane_count - 1) * $lane_channel) / 2.0 / $site_width) * $site_width}]
   if {$lane_channel < 2 * $halo_x || $edge_margin < $settings(least_edge_margin) - 1e-6} {
     error "outline: $core_width um leaves no legal channels between the lanes"
@@ -137,9 +139,101 @@ proc snap_to_row {value} {
   return [expr {$margin + round(($value - $margin) / $row_height) * $row_height}]
 }
 
-proc fix_macro {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+# first track of a layer's pattern and its step, in dbu
+proc track_pattern {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+# track axes of a placed macro's signal pins
+# Each pin gives its centre across its own layer's tracks, and across the tracks of the layer above where the
+# pin is narrower than their pitch.
+proc macro_pins {inst} {
+  set tech [[ord::get_db] getTech]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set box [$iterm getBBox]
+    set center(x) [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center(y) [expr {([$box yMin] + [$box yMax]) / 2}]
+    set extent(x) [$box dx]
+    set extent(y) [$box dy]
+    set own [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+    set other [expr {$own eq "y" ? "x" : "y"}]
+    lappend pins [list $layer $own $center($own) own]
+    if {$above ne "NULL"} {
+      lassign [track_pattern $above $other] origin step
+      if {$extent($other) < $step} {
+        lappend pins [list $above $other $center($other) above]
+      }
+    }
+  }
+  return $pins
+}
+
+proc place_at {inst x y orientation} {
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
+}
+
+# Pins must lie on their own layer's tracks, or the router finds no access point (an SRAM at y = 13.5 um left 75
+# pins without one). Across the layer above, a pin is put halfway between two tracks, because register files with
+# an M5 track through their 0.024 um pins got vias against their own rails. The macro moves by the least step that
+# does both, in the direction that keeps it at its edge, and keep leaves an axis alone. Macros are placed by odb,
+# since place_macro keeps them inside the core.
+proc fix_macro {inst x y orientation {move_x nearest} {move_y nearest}} {
+  place_at $inst $x $y $orientation
+  set direction(x) $move_x
+  set direction(y) $move_y
+  set shift [dict create x 0 y 0]
+  set done {}
+  foreach pin [macro_pins $inst] {
+    lassign $pin layer axis center kind
+    if {[lsearch $done $axis] >= 0 || $direction($axis) eq "keep"} {
+      continue
+    }
+    lappend done $axis
+    lassign [track_pattern $layer $axis] origin step
+    set target [expr {$kind eq "own" ? $origin : $origin + $step / 2}]
+    set move [expr {($target - $center) % $step}]
+    if {$move && ($direction($axis) eq "down" || ($direction($axis) eq "nearest" && 2 * $move > $step))} {
+      set move [expr {$move - $step}]
+    }
+    dict set shift $axis $move
+  }
+  set x [expr {$x + [ord::dbu_to_microns [dict get $shift x]]}]
+  set y [expr {$y + [ord::dbu_to_microns [dict get $shift y]]}]
+  place_at $inst $x $y $orientation
+
+  set off_track 0
+  set crossed 0
+  foreach pin [macro_pins $inst] {
+    lassign $pin layer axis center kind
+    lassign [track_pattern $layer $axis] origin step
+    if {$kind eq "own" && ($center - $origin) % $step} {
+      incr off_track
+    } elseif {$kind eq "above" && 2 * (($center - $origin) % $step) != $step} {
+      incr crossed
+    }
+  }
+  if {$off_track} {
+    error "floorplan: [$inst getName] keeps $off_track pins off the routing tracks"
+  }
+  puts [format "floorplan: %s at %.3f %.3f %s, pins on tracks, %d crossed by a track above" \
+    [$inst getName] $x $y $orientation $crossed]
+  return [list $x $y]
 }
 
 set core_left $margin
@@ -149,16 +243,16 @@ set core_top [expr {$margin + $core_height}]
 
 switch $design {
   ciu_lane {
-    # tag map flush with the east edge, pins facing west into the logic
+    # tag map flush with the east die edge, pins facing west into the logic
     # it sits low in the lane because the header decode, which reads it, is near the south pins.
     foreach inst $macros {
       lassign [macro_size $inst] width height
       set y [snap_to_row [expr {$core_bottom + $settings(sram_height_fraction) * $core_height - $height / 2.0}]]
-      fix_macro $inst [expr {$core_right - $width}] $y R0
+      fix_macro $inst [expr {$die_width - $width}] $y R0 keep nearest
     }
   }
   ciu_directory {
-    # each bank's two register files back to back on the south edge, pins facing out
+    # each bank's two register files back to back on the south die edge, pins facing out
     set bank_files [dict create]
     foreach inst $macros {
       dict lappend bank_files [[$inst getMaster] getName] $inst
@@ -170,8 +264,9 @@ switch $design {
       set west_file [lindex [dict get $bank_files fakeregfile_64x64] $bank]
       set east_file [lindex [dict get $bank_files fakeregfile_128x64] $bank]
       lassign [macro_size $west_file] width height
-      fix_macro $west_file [expr {$center - $width}] $core_bottom R0
-      fix_macro $east_file $center $core_bottom MY
+      lassign [fix_macro $west_file [expr {$center - $width}] 0.0 R0 nearest up] west_x
+      # the files stand at least a track apart, since a gap of a few nanometres between them is a spacing fault
+      fix_macro $east_file [expr {$west_x + $width + 0.048}] 0.0 MY up up
     }
   }
   jawfish_ciu {
@@ -180,13 +275,12 @@ switch $design {
     foreach inst $lanes {
       set lane [lsearch $lanes $inst]
       set x [expr {$core_left + $edge_margin + $lane * ($lane_width + $lane_channel)}]
-      fix_macro $inst $x $lane_bottom R0
+      lassign [fix_macro $inst $x $lane_bottom R0 nearest keep] x
       set lane_span($lane) [list $x [expr {$x + $lane_width}]]
     }
     set directory_bottom [snap_to_row [expr {$lane_bottom + $lane_height + $settings(channel_above_lanes)}]]
     set lanes_east [lindex $lane_span([expr {$lane_count - 1}]) 1]
-    set directory_left [expr {round(($lanes_east - $directory_width) / $site_width) * $site_width}]
-    fix_macro $directory $directory_left $directory_bottom R0
+    fix_macro $directory [expr {$lanes_east - $directory_width}] $directory_bottom R0 nearest keep
   }
 }
 

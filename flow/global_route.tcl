@@ -13,6 +13,24 @@ foreach {layer adjustment} $settings(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# signals over the partitions on the top layer alone
+# Wires that the top ran through gaps in a partition's own M4 to M6 wiring left shorts with it that the router
+# could not move. The layers below the top one are closed over each partition but for a band along its edges,
+# where the top reaches the partition's pins.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[lsearch $settings(partitions) [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set reach [ord::microns_to_dbu $settings(partition_pin_reach)]
+  set box [$inst getBBox]
+  set region [lmap value [list [expr {[$box xMin] + $reach}] [expr {[$box yMin] + $reach}] \
+    [expr {[$box xMax] - $reach}] [expr {[$box yMax] - $reach}]] {ord::dbu_to_microns $value}]
+  foreach layer $settings(closed_over_partitions) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+}
+
 # congestion table
 proc record_congestion {route_log report label} {
   set kept {}

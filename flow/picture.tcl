@@ -12,9 +12,9 @@ foreach macro $settings(sram_masters) {
   read_lef $platform_dir/lef/$macro.lef
 }
 foreach partition $settings(partitions) {
-  read_lef [file dirname $build_dir]/$partition/$partition.lef
+  read_lef [file dirname $build_dir]/$partition/views/$partition.lef
 }
-read_def $build_dir/3_3_dpl.def
+read_def $build_dir/6_final.def
 
 # about 640 pixels along the longer side
 set die [[ord::get_db_block] getDieArea]

@@ -54,6 +54,35 @@ proc net_of {inst pin} {
   return $net
 }
 
+# a net without loads goes, with the tie cell or buffer chain that drove it
+proc drop_dead_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    drop_dead_net $input
+  }
+}
+
 proc sync_first_stage {inst} {
   global settings
   return [string match $settings(sync_first_stage) [$inst getName]]
@@ -86,26 +115,24 @@ foreach {clock chains} $settings(scan_chains) {
       set previous [net_of $inst QN]
     }
 
-    # scan output off its tie cell and onto the last flop
+    # scan output off its tie cell and onto a port buffer of its own
+    # The last flop's output also feeds its logic, and repair left some such ports without a buffer.
     set output [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$output getNet]
-    $output connect $previous
-    if {$old_net ne "NULL" && $old_net ne $previous && [llength [$old_net getBTerms]] == 0} {
-      set loads 0
-      foreach iterm [$old_net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach iterm [$old_net getITerms] {
-          set driver [$iterm getInst]
-          if {[string match TIE* [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-          }
-        }
-        odb::dbNet_destroy $old_net
-      }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_${chain}_buffer]
+    set port_net [odb::dbNet_create $block scan_out_${chain}_port]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $output disconnect
+    $output connect $port_net
+    set pin [$output getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$old_net ne "NULL"} {
+      drop_dead_net $old_net
     }
 
     puts "scan: chain $chain on $clock, [llength $members] flops"

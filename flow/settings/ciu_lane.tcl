@@ -6,7 +6,9 @@ set settings(utilization) 0.54
 set settings(aspect_ratio) 1.64
 set settings(hold_buffers_per_sram_input) 5
 set settings(hold_buffer_master) BUFx2_ASAP7_75t_R
-set settings(core_margin) 0.0
+# The rails and straps stop 1.08 um (4 rows, 20 sites) inside the die, so the edge pins on M4 and M5 never
+# meet them. With no margin the north pins sat on the M5 straps and their vias.
+set settings(core_margin) 1.08
 set settings(macro_halo) {2.16 2.16}
 set settings(sram_height_fraction) 0.30
 

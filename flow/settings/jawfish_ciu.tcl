@@ -8,7 +8,9 @@ set settings(lane_channel) 12.0
 set settings(channel_above_lanes) 12.0
 set settings(north_strip) 20.0
 set settings(least_edge_margin) 4.0
-set settings(core_margin) 0.0
+# The rails and straps stop 1.08 um (4 rows, 20 sites) inside the die, so the edge pins on M4 and M5 never
+# meet them. With no margin the north pins sat on the M5 straps and their vias.
+set settings(core_margin) 1.08
 set settings(macro_halo) {1.08 1.08}
 
 # pins
@@ -47,9 +49,14 @@ set settings(scan_band_width) 20.0
 set settings(scan_band_direction) horizontal
 
 # placement
-# the top's cells are packed, because spread at 0.5 they drifted into every channel and left 3.3 ns of
-# negative slack against 0.6 ns at 0.85, while the horizontal routing estimate rose from 1.21 to 1.32.
-set settings(place_density) 0.85
+# fences beside the directory: the north strip and the region west of it
+set settings(fences) {
+  north_strip {north {u_xbar.* u_arbiter.*}}
+  west_region {west {u_class_regs.* u_reg_frontend.* u_reg_handler.* u_reset.*}}
+}
+# The fences keep the crossbar out of the channel, which density 0.85 had been chosen for, and at 0.85 the strip's
+# flops were packed so close that detailed routing met 2,930 violations on M2 there in its first pass.
+set settings(place_density) 0.65
 set settings(place_seed) 42
 set settings(tap_distance) 25
 

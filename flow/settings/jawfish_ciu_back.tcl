@@ -18,8 +18,11 @@ set settings(cts_hold_margin) 8
 set settings(cts_setup_margin) 10
 
 # global route
-# Light adjustments, because the channel above the lanes carries the crossbar and overflowed at the lanes' values.
-set settings(layer_adjustments) {M2 0.15 M3 0.05 M4 0.05 M5 0.0 M6 0.0 M7 0.0}
+# Light adjustments above M2, because the channel above the lanes overflowed at the lanes' values. M2 keeps a third
+# of its tracks for pin access, since most first-pass router violations in the north strip were on M2.
+set settings(layer_adjustments) {M2 0.35 M3 0.05 M4 0.05 M5 0.0 M6 0.0 M7 0.0}
+set settings(closed_over_partitions) {M2 M3 M4 M5 M6}
+set settings(partition_pin_reach) 2.0
 set settings(antenna_margin) 10
 set settings(grt_hold_margin) 12
 
