@@ -156,8 +156,7 @@ flow_checks: $(BUILD_DIR)/3_3_dpl.odb
 	$(PNR) flow/flow_checks.tcl > $(BUILD_DIR)/logs/flow_checks.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/flow_checks.log; exit 1; }
 
 floorplan_check: $(BUILD_DIR)/3_3_dpl.def
-	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(BUILD_DIR)/3_3_dpl.def \
-	  $(foreach partition,$(PARTITIONS_$(DESIGN)),--lef build/$(partition)/views/$(partition).lef)
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(BUILD_DIR)/3_3_dpl.def
 
 # equivalence of the synthesized and the placed netlist with the RTL
 equiv: $(BUILD_DIR)/1_synth.v

@@ -308,7 +308,7 @@ def main():
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, macro + ".lef") for macro in tcl_words(settings.get("sram_masters", ""))]
     build = os.path.dirname(os.path.dirname(os.path.abspath(args.def_file)))
-    lefs += [os.path.join(build, partition, partition + ".lef")
+    lefs += [os.path.join(build, partition, "views", partition + ".lef")
              for partition in tcl_words(settings.get("partitions", ""))]
     lefs += args.lef
     missing = [path for path in lefs if not os.path.exists(path)]
