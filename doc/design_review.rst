@@ -16,12 +16,12 @@ The plan was reviewed against the requirements before design work, by working co
      - A line evicted dirty from slice 5 is recorded in bank 1. A write to the same line steered to slice 6 reaches bank 2, whose table is empty, and passes its victim.
      - high
      - Every dirty eviction and writeback done is written into all four banks' tables, and each table is sized for the whole unit's pending victims.
-     - ``+test=victims``, message model
+     - ``+test=victim``, message model
    * - DR-2
      - Two lanes writing 4 KB each to slices 3 and 7 share bank 3 and get 0.5 line per cycle each. With random steering a lane averages about 0.68.
      - high
      - None in structure, because the occupancy table allows one read-modify-write per cycle as required. The specification states the condition for one line per cycle per lane.
-     - ``+test=workload`` (at least 985 lines per 1,000 cycles), ``+test=random_steering`` (shared rate reported)
+     - ``+test=workload`` (at least 985 lines per 1,000 cycles), ``+test=random (seeds 1 and 2)`` (shared rate reported)
    * - DR-3
      - Writes W1, W2 and W3 to one line arrive on consecutive cycles, and W3 parks on W1 because W2 is not yet outstanding. W1's completion releases both, and W3 can land before W2.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A bank line reads its victim set at cycle t, the writeback done for its line clears the entry at t+1, and the line is held at t+2 and never released. In the reverse order a dirty eviction at t+1 is missed and the line passes its victim.
      - high
      - Notices applied between a line's table read and its hold decision are compared with the line in both directions, and occupancy forwarding covers every stage up to the SRAM write.
-     - ``+test=victims``, pipeline model
+     - ``+test=victim``, pipeline model
    * - DR-6
      - A core reset held for 20 cycles under full traffic leaves gated hazard entries valid, and the lane never takes another line. A configuration write or notice to an idle partition is never captured, and a gated meter bucket stops refilling.
      - high
