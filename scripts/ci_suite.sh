@@ -2,7 +2,7 @@
 set -u
 
 threads=${THREADS:-8}
-bench_checks=${BENCH_CHECKS:-lock,design,bench}
+bench_checks=${BENCH_CHECKS:-lock,design,bench,mutants}
 logs=build/ci
 mkdir -p $logs
 passed=0
@@ -39,6 +39,7 @@ step place_ciu_lane make place DESIGN=ciu_lane THREADS=$threads
 step flow_checks_ciu_lane make flow_checks DESIGN=ciu_lane THREADS=$threads
 step floorplan_check_ciu_lane make floorplan_check DESIGN=ciu_lane THREADS=$threads
 step equiv_ciu_lane make equiv_placed DESIGN=ciu_lane THREADS=$threads
+step floorplan_check_bad_input python3 scripts/check_floorplan.py --design ciu_lane --def tests/cases/floorplan_bad_lane.def --expect-fail
 
 # constraints and taps before routing
 step early_ciu_lane make early DESIGN=ciu_lane THREADS=$threads EARLY_INPUT=build/ciu_lane/3_3_dpl.def
