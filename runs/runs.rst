@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something is listed here, with its record beside this file. Slack is at the slow corner (SS) for setup and at the fast corner (FF) for hold, in ps, at the 1.00 GHz period. Figures from the SRAMs' typical-only views are estimates.
+Each run that decided something is listed here, with its record beside this file. ``signoff.csv`` is written by the sign-off command's ``--record`` option and holds the main figures of the last recorded run of each level. Slack is at the slow corner (SS) for setup and at the fast corner (FF) for hold, in ps, at the 1.00 GHz period. Figures from the SRAMs' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +116,25 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 
      - ``r5_workload_rate_fixed.rst``
+   * - R6
+     - 92a181f
+     - ciu_lane
+     - GDS and full sign-off (PASS)
+     - +23.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,442 cells (59.3%)
+     - ``r6_partitions_signoff.rst``
+   * - R6
+     - 92a181f
+     - ciu_directory
+     - GDS and full sign-off
+     - +28.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 5,625 cells + 2,060 macros (54.0%)
+     - ``r6_partitions_signoff.rst``

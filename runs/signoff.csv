@@ -1,0 +1,35 @@
+name,figure,value
+ciu_directory,bench_header_to_command_cycles,13
+ciu_directory,bench_lane_lines_per_kcycle,993
+ciu_directory,bench_shared_lines_per_kcycle,587
+ciu_directory,bench_window_start_ns,4674
+ciu_directory,bench_window_stop_ns,7174
+ciu_directory,cell_area_um2,5624.89
+ciu_directory,core_area_um2,14348.2
+ciu_directory,die_area_um2,15020
+ciu_directory,excepted_endpoints,0
+ciu_directory,exceptions,2
+ciu_directory,hold_slack_ns,0.010876
+ciu_directory,period_ns,1
+ciu_directory,power_mw,37.7089
+ciu_directory,setup_slack_ns,0.02825
+ciu_directory,synth_cells,29339
+ciu_directory,timed_endpoints,32058
+ciu_directory,wire_length_um,302005
+ciu_lane,bench_header_to_command_cycles,13
+ciu_lane,bench_lane_lines_per_kcycle,993
+ciu_lane,bench_shared_lines_per_kcycle,587
+ciu_lane,bench_window_start_ns,4674
+ciu_lane,bench_window_stop_ns,7174
+ciu_lane,cell_area_um2,4442.04
+ciu_lane,core_area_um2,8148.94
+ciu_lane,die_area_um2,8555.08
+ciu_lane,excepted_endpoints,0
+ciu_lane,exceptions,2
+ciu_lane,hold_slack_ns,0.012281
+ciu_lane,period_ns,1
+ciu_lane,power_mw,7.07349
+ciu_lane,setup_slack_ns,0.023891
+ciu_lane,synth_cells,21461
+ciu_lane,timed_endpoints,25384
+ciu_lane,wire_length_um,185345
