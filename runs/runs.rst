@@ -138,3 +138,14 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 5,625 cells + 2,060 macros (54.0%)
      - ``r6_partitions_signoff.rst``
+   * - R7
+     - 92a181f
+     - jawfish_ciu
+     - GDS and full sign-off
+     - +692 (top only); flat -87.9
+     - 0
+     - -3.5 (top); flat -21.1
+     - 14
+     - 11 router, 73 sign-off
+     - 341.7 x 213.6 um die, 74.6%
+     - ``r7_top_signoff.rst``
