@@ -149,3 +149,14 @@ Each run that decided something is listed here, with its record beside this file
      - 11 router, 73 sign-off
      - 341.7 x 213.6 um die, 74.6%
      - ``r7_top_signoff.rst``
+   * - R8
+     - b739ad9 with strap pitch changed
+     - ciu_directory
+     - GDS, routing, power, IR
+     - pass
+     - 0
+     - pass
+     - 
+     - 0 or 4 shorts
+     - 
+     - ``r8_directory_ir.rst``
