@@ -14,12 +14,12 @@ Placement now fences the crossbar and arbiter into the north strip and the regis
    * - check
      - result
      - figure or cause
-   * - lock, placement, size, design, grid, equiv, crossings, rtl, lvs, bench, coverage, power, parasitics, corners, macros, ir, exceptions, clocks, constrained, sdc, gatesim
+   * - lock, placement, size, design, grid, equiv, crossings, rtl, lvs, bench, coverage, mutants, power, parasitics, corners, macros, ir, exceptions, clocks, constrained, sdc, gatesim, drc, goals
      - pass
-     - IR drop within the top's 1.6%; bench 993 lines per 1,000 cycles
+     - IR drop 0.76% (the top's share is 1.6%), power 32.7 mW, mutants 29 of 30 and 20 of 20, lines 99.8%, branches 99.8%, bench 993 lines per 1,000 cycles
    * - slack
      - fail
-     - setup +692 ps at SS; hold -3.5 ps at FF on two scan paths between crossbar buffers, in func and shift
+     - setup +9.4 ps; hold -3.5 ps at FF on two scan paths between crossbar buffers, in func and shift
    * - routing
      - fail
      - 68 end-of-line keep-outs on M5 where top wires end on a lane pin beside the lane's own wire, 5 markers between two top nets on M6 above lane 1
@@ -36,7 +36,7 @@ Placement now fences the crossbar and arbiter into the north strip and the regis
    fail rules/Lef58EolKeepOut/M5: 68 in .../routing/violations.txt: _08467_ and inst:u_lane1 at 122.592 123.288 um, ...
    fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_rst_n
 
-The remaining checks of this run (drc, mutants, levels) are given in the table of runs when they end; ``levels`` cannot pass while the directory fails.
+The verdict was SIGNOFF FAIL with 24 checks passing. ``levels`` failed too: it read the lane's first run (FAIL on structure) rather than its passing second run, and found no run of the directory on the GDS that the top's build had written again with the views. It cannot pass while the directory fails.
 
 Own checks
 ----------

@@ -142,7 +142,7 @@ Each run that decided something is listed here, with its record beside this file
      - 92a181f
      - jawfish_ciu
      - GDS and full sign-off
-     - +692 (top only); flat -87.9
+     - +9.4 (top only); flat -87.9
      - 0
      - -3.5 (top); flat -21.1
      - 14

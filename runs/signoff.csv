@@ -33,3 +33,21 @@ ciu_lane,setup_slack_ns,0.023891
 ciu_lane,synth_cells,21461
 ciu_lane,timed_endpoints,25384
 ciu_lane,wire_length_um,185345
+jawfish_ciu,bench_header_to_command_cycles,13
+jawfish_ciu,bench_lane_lines_per_kcycle,993
+jawfish_ciu,bench_shared_lines_per_kcycle,587
+jawfish_ciu,bench_window_start_ns,4674
+jawfish_ciu,bench_window_stop_ns,7174
+jawfish_ciu,cell_area_um2,5879.6
+jawfish_ciu,core_area_um2,72979.4
+jawfish_ciu,die_area_um2,74183.5
+jawfish_ciu,excepted_endpoints,340
+jawfish_ciu,exceptions,14
+jawfish_ciu,hold_slack_ns,-0.003523
+jawfish_ciu,max_delays_ns,1
+jawfish_ciu,period_ns,1
+jawfish_ciu,power_mw,32.6624
+jawfish_ciu,setup_slack_ns,0.009367
+jawfish_ciu,synth_cells,17808
+jawfish_ciu,timed_endpoints,35594
+jawfish_ciu,wire_length_um,437997
