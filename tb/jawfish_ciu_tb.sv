@@ -695,7 +695,10 @@ module jawfish_ciu_tb;
   task automatic check_entries(ref bit used [SLICES][CLASSES]);
     for (int s = 0; s < SLICES; s++) begin
       for (int c = 0; c < CLASSES; c++) begin
-        if (used[s][c] || mesh.resident_count[s][c] != 0 || model.occupancy[s][c] != 0) check_occupancy(s, c);
+        if (used[s][c] || mesh.resident_count[s][c] != 0 || model.occupancy[s][c] != 0) begin
+          check_occupancy(s, c);
+          check_injected(s, c);
+        end
       end
     end
   endtask
@@ -1215,10 +1218,12 @@ module jawfish_ciu_tb;
     longint start_cycle;
     int first_passed;
     logic [37:0] set_lines [$];
-    logic [37:0] held [4];
-    int writeback_delay [4];
+    logic [37:0] held [7];
+    int writeback_delay [7];
     logic [37:0] bound_lines [$];
     logic [37:0] bound_line;
+    logic [37:0] set_victims [$];
+    logic [37:0] way_lines [3];
     int resident_wait;
     mesh.round_trip = 30;
     power_on();
@@ -1245,27 +1250,29 @@ module jawfish_ciu_tb;
       wait_cycles(60);
     end
 
-    // dirty eviction moved across the window, one cycle at a time
-    first_passed = -100;
-    for (int step = -4; step <= 20; step++) begin
-      line = {2'd1, 36'h0_8100_0000} + 38'(8 * (step + 4));
-      make_resident(line, 0, 0);
-      start_cycle = cycle;
-      take = cycle + 8;
-      offer(step % 2 == 0 ? 0 : 1, line_header(line, 0, 3), take);
-      mesh.schedule_eviction(line, 1, take + step - 1, 150);
-      wait_command(line, start_cycle, 400, seen);
-      if (seen < 0) begin
-        fail($sformatf("write at dirty step %0d never issued", step));
-      end else if (victim_closed.exists(line) && seen > victim_closed[line]) begin
-        if (seen > victim_closed[line] + 40) fail($sformatf("write at dirty step %0d released late", step));
-        if (first_passed > -100) fail($sformatf("held at dirty step %0d after passing at step %0d", step, first_passed));
-      end else begin
-        if (first_passed == -100) first_passed = step;
+    // dirty eviction moved across the window, one cycle at a time, then again with every step in bank 3
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      first_passed = -100;
+      for (int step = -4; step <= 20; step++) begin
+        line = {2'd1, 36'h0_8100_0000} + 38'(256 * sweep + 8 * (step + 4));
+        make_resident(line, 0, 0);
+        start_cycle = cycle;
+        take = cycle + 8;
+        offer(sweep == 1 ? 3 : step % 2 == 0 ? 0 : 1, line_header(line, 0, 3), take);
+        mesh.schedule_eviction(line, 1, take + step - 1, 150);
+        wait_command(line, start_cycle, 400, seen);
+        if (seen < 0) begin
+          fail($sformatf("write at dirty step %0d never issued", step));
+        end else if (victim_closed.exists(line) && seen > victim_closed[line]) begin
+          if (seen > victim_closed[line] + 40) fail($sformatf("write at dirty step %0d released late", step));
+          if (first_passed > -100) fail($sformatf("held at dirty step %0d after passing at step %0d", step, first_passed));
+        end else begin
+          if (first_passed == -100) first_passed = step;
+        end
+        wait_cycles(200);
       end
-      wait_cycles(200);
+      $display("dirty eviction window, sweep %0d: lines pass from step %0d", sweep, first_passed);
     end
-    $display("dirty eviction window: lines pass from step %0d", first_passed);
 
     // writeback done moved across the window
     for (int step = -4; step <= 20; step++) begin
@@ -1312,18 +1319,19 @@ module jawfish_ciu_tb;
     drain(2000);
 
     // four held lines in each bank, released in another order than they were held
-    writeback_delay = '{420, 260, 340, 180};
+    // seven in one bank, one more than the hold buffer, so the last waits for a free entry
+    writeback_delay = '{420, 260, 340, 180, 380, 220, 300};
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 7; i++) begin
         held[i] = {2'd1, 36'h0_8300_0000} + 38'(64 * lane + 8 * i);
         make_resident(held[i], lane, 0);
       end
-      for (int i = 0; i < 4; i++) void'(mesh.evict_directed(held[i], 1, cycle, writeback_delay[i]));
+      for (int i = 0; i < 7; i++) void'(mesh.evict_directed(held[i], 1, cycle, writeback_delay[i]));
       wait_cycles(20);
-      for (int i = 0; i < 4; i++) offer(lane, line_header(held[i], 0, 1));
-      offer(lane, line_header({2'd1, 36'h0_8300_0000} + 38'(64 * lane + 40), 0, 2));
+      for (int i = 0; i < 7; i++) offer(lane, line_header(held[i], 0, 1));
+      offer(lane, line_header({2'd1, 36'h0_8300_0000} + 38'(64 * lane + 56), 0, 2));
       wait_cycles(520);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 7; i++) begin
         if (!victim_closed.exists(held[i]) || !command_cycle_of.exists(held[i]) || command_cycle_of[held[i]] <= victim_closed[held[i]])
           fail($sformatf("held line %h of lane %0d did not leave after its writeback", held[i], lane));
         else if (command_cycle_of[held[i]] > victim_closed[held[i]] + 40)
@@ -1331,6 +1339,45 @@ module jawfish_ciu_tb;
       end
       drain(2000);
     end
+
+    // one dirty victim in each of the 128 sets, and a write to every victim line held until its writeback
+    for (int k = 0; k < 128; k++) set_victims.push_back({2'd1, 22'h2_D000, 7'(k), 7'd0});
+    foreach (set_victims[k]) offer(0, line_header(set_victims[k], 0, 0));
+    resident_wait = 0;
+    while (!mesh.resident.exists(set_victims[127]) && resident_wait < 2000) begin
+      wait_cycles(1);
+      resident_wait++;
+    end
+    wait_cycles(mesh.round_trip + 10);
+    foreach (set_victims[k])
+      if (!mesh.evict_directed(set_victims[k], 1, cycle, 600 + 2 * k)) fail($sformatf("line %h not resident", set_victims[k]));
+    wait_cycles(40);
+    foreach (set_victims[k]) offer(k % 4, line_header(set_victims[k], 0, 1));
+    wait_cycles(1200);
+    foreach (set_victims[k])
+      if (!victim_closed.exists(set_victims[k]) || !command_cycle_of.exists(set_victims[k])
+          || command_cycle_of[set_victims[k]] <= victim_closed[set_victims[k]])
+        fail($sformatf("write to victim line %h of set %0d did not wait for its writeback", set_victims[k], k));
+    drain(2000);
+
+    // a victim written into way 0 beside a live way 1, then a write to the way 1 line through every bank
+    way_lines = '{{2'd1, 22'h2_E000, 7'd0, 7'd0}, {2'd1, 22'h2_E000, 7'd2, 7'd2}, {2'd1, 22'h2_E800, 7'd1, 7'd1}};
+    foreach (way_lines[i]) make_resident(way_lines[i], 0, 0);
+    void'(mesh.evict_directed(way_lines[0], 1, cycle, 60));
+    wait_cycles(20);
+    void'(mesh.evict_directed(way_lines[1], 1, cycle, 600));
+    wait_cycles(120);
+    void'(mesh.evict_directed(way_lines[2], 1, cycle, 400));
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_cycle = cycle;
+      offer(lane, line_header(way_lines[1], 0, 1));
+      wait_cycles(60);
+      if (command_cycle_of.exists(way_lines[1]) && command_cycle_of[way_lines[1]] > start_cycle)
+        fail($sformatf("write to the way 1 victim through lane %0d issued before its writeback", lane));
+    end
+    wait_cycles(600);
+    drain(2000);
 
     // a mesh stop past its bound: 131 dirty victims in one set raise VICTIM_OVERFLOW
     for (int k = 0; k < 131; k++) bound_lines.push_back({2'd1, 22'h2_C400 + 22'(k / 128), 7'(k % 128), 7'(11 ^ (k % 128))});
@@ -1472,6 +1519,14 @@ module jawfish_ciu_tb;
                          counts[lane][c]));
       end
     end
+
+    // every lane into bank 1 at once with the buckets nearly empty
+    for (int lane = 0; lane < LANES; lane++)
+      for (int c = 0; c < CLASSES; c++) program_map(lane, 24 + c, map_word(4 * c + 1, c, 4'b1111), used);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int c = 0; c < CLASSES; c++)
+        offer(lane, make_header({2'(lane), 36'h0_9800_0000, 6'd0} + 44'(64 * 64 * c), 64 * 12, 1, 0, 24 + c, 0));
+    drain(3000);
     check_entries(used);
   endtask
 
@@ -1579,6 +1634,23 @@ module jawfish_ciu_tb;
       wait_cycles(300);
       for (int s = 0; s < SLICES; s++)
         for (int c = 0; c < CLASSES; c++) check_occupancy(step == 0 ? s : SLICES - 1 - s, step == 0 ? c : CLASSES - 1 - c);
+    end
+
+    // two more lines in every entry, then both evicted for half the classes of each slice
+    entry_base = {2'd0, 36'h0_A600_0000};
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 64; k++) offer(lane, make_header({entry_base + 38'(256 * lane + 4 * k), 6'd0}, 128, 1, 0, 64 + k, 0));
+    drain(3000);
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 64; k++)
+          if ((k % 8) / 4 == half)
+            for (int i = 0; i < 2; i++)
+              if (!mesh.evict_directed(entry_base + 38'(256 * lane + 4 * k + i), 0, cycle, 0))
+                fail($sformatf("second line of lane %0d tag %0d not resident", lane, 64 + k));
+      wait_cycles(300);
+      for (int s = 0; s < SLICES; s++)
+        for (int c = 0; c < CLASSES; c++) check_occupancy(s, c);
     end
     check_entries(used);
     check_quiet_status();
