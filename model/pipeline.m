@@ -106,7 +106,7 @@ var
   resident: Occupancy;
   writeback_pending: array [BankLine] of boolean;
 
--- lane helpers
+-- lane procedures
 
 procedure issue_slot(e: Entry);
 begin
@@ -131,7 +131,7 @@ begin
   end;
 end;
 
--- bank helpers
+-- bank procedures
 
 function hold_count(): 0..HOLD_DEPTH;
 var count: 0..HOLD_DEPTH;

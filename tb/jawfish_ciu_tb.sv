@@ -610,7 +610,7 @@ module jawfish_ciu_tb;
     repeat (4) @(posedge reg_clk);
   endtask
 
-  // traffic helpers
+  // traffic tasks
 
   function automatic logic [159:0] make_header(logic [43:0] address, int bytes, bit th, int ph, int tag, int attr);
     logic [159:0] header;
