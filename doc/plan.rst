@@ -110,19 +110,19 @@ Every flop is counted as its scan twin (``SDFHx1``, 0.365 um2 against 0.292 um2 
      - 4,100
      - 4,100 x 0.365 + 17,900 x 0.116 = 3,573 um2
      - 42 x 5 x 0.073 = 15 um2
-     - (to be measured)
+     - 21,456 (R6)
    * - directory
      - 22,000
      - 6,500
      - 6,500 x 0.365 + 15,500 x 0.116 = 4,171 um2
      - 4 x (78 + 144) x 5 x 0.073 = 324 um2
-     - (to be measured)
+     - 29,330 (R6)
    * - top
      - 15,800
      - 9,400
      - 9,400 x 0.365 + 6,400 x 0.116 = 4,173 um2
      - none
-     - (to be measured)
+     - 17,613 (R7)
 
 The lane's flops are mostly the hazard table (66 entries of about 50 bits). The swap to scan flops alone adds 4,100 x 0.073 = 299 um2 to the lane, which takes a lane laid out at 54% before the swap to about 59%, so the outlines are derived after it. The directory's flops are the pending tables, presence and overflow bits, queues, hold buffers and forwarding stages.
 
@@ -301,21 +301,21 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both cl
    * - 0 to 15
      - ``clk``
      - lane N on 4N to 4N + 3
-     - about 1,025 (to be measured)
+     - 1,559 (R7)
    * - 16 to 19
      - ``clk``
      - directory
-     - about 1,625 (to be measured)
+     - 1,840 to 1,841 (R7)
    * - 20 to 23
      - ``clk``
      - top
-     - about 2,310 (to be measured)
+     - 2,009 to 2,010 (R7)
    * - 24
      - ``reg_clk``
      - top, register front end
-     - (to be measured)
+     - 84 (R7)
 
-At 100 MHz the longest chain loads in about 23 us.
+At 100 MHz the longest chain (2,010 flops) loads in about 20 us.
 
 Dirty victims
 -------------
@@ -432,34 +432,34 @@ Targets and results
      - result
    * - lines per 1,000 cycles, least of the four lanes, sustained workload (M = 52)
      - at least 985
-     - (to be measured)
+     - 993 (R5, R6)
    * - header to command without contention
      - at most 14 cycles
-     - (to be measured)
+     - 13 (R5, R6)
    * - lines per 1,000 cycles per lane, random steering
      - reported
-     - (to be measured)
+     - 587 and 568, seeds 1 and 2 (R5)
    * - cells, lane, directory, top
      - 44,000, 44,000, 18,000
-     - (to be measured)
+     - 21,456, 29,330, 17,613 logic cells (R6, R7)
    * - utilization, lane and directory
      - 54%, 52%
-     - (to be measured)
+     - 59.3%, 54.0% routed (R6)
    * - channels between partitions
      - at most 12 um
-     - (to be measured)
+     - 11.7 to 11.9 um (R7)
    * - core-clock skew over the hierarchy
      - at most 100 ps
-     - (to be measured)
+     - 247.6 ps, open (R7)
    * - SLVT share per level
      - at most 35%
-     - (to be measured)
+     - 3.81% over the hierarchy (R7)
    * - idle standard-cell power against the workload
      - at most 15%
-     - (to be measured)
+     - 15.64%, open (R7)
    * - static IR drop, partition and top
      - 0.4%, 1.6%
-     - (to be measured)
+     - lane 0.28%, directory 0.79% (open), top 0.76% (R6, R7)
    * - hold buffers at SRAM inputs
      - none planned
-     - (to be measured)
+     - not counted in R6
