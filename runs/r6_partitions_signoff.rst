@@ -60,4 +60,4 @@ The directory's IR drop peaks at the register files:
 
 Its eight register files at 2 mW each draw from M5 and M6 straps 5.4 um apart, and the M6 straps, which run east to west, are the partition's only feed (11 pin shapes per net). R8 tries denser straps.
 
-The directory's mutant draw left seven survivors in all modules and five in control logic (two more proved equivalent): an input-queue head bit, a bank's busy term, a victim-table write-mask bit, a configuration pending flag, a hold-buffer free count, a pending-table drain level bit, an injected-byte counter bit, and in control logic the victim lookup's read request and dirty test, the pending table's notice index compare, and the reset of the victim valid bits. The testbench of commit 2e26092 adds exact reads of ``INJECTED``, more held lines than a hold buffer takes, eviction patterns that differ between entries, a victim in every set and a write-mask case. ``signoff run --only design,bench,mutants`` then caught 26 of 30 at the directory level and 19 of 20 in control logic, and the lane's draw stayed at 28 of 30. The top's draw was not run to its end with that bench (29 of 30 with the bench before it). Four survivors are left: the input queue's copy of the metered flag (a metered line never waited in the head register in the runs, which a better stimulus can reach), a bank's busy term (it only keeps the root clock gate open), a configuration pending flag that drops a register read only in the cycle before a drain (the register port's clock crossing gives no control of that cycle), and a drain-level bit that delays a drain by one count without losing one within a short test.
+The directory's mutant draw left seven survivors in all modules and five in control logic (two more proved equivalent): an input-queue head bit, a bank's busy term, a victim-table write-mask bit, a configuration pending flag, a hold-buffer free count, a pending-table drain level bit, an injected-byte counter bit, and in control logic the victim lookup's read request and dirty test, the pending table's notice index compare, and the reset of the victim valid bits. The testbench of commit 2e26092 adds exact reads of ``INJECTED``, more held lines than a hold buffer takes, eviction patterns that differ between entries, a victim in every set and a write-mask case. ``signoff run --only design,bench,mutants`` then caught 26 of 30 at the directory level and 19 of 20 in control logic, and the lane's draw stayed at 28 of 30. The top's draw stayed at 29 of 30 and 20 of 20 with that bench, in the CI run of its commit. Four survivors are left: the input queue's copy of the metered flag (a metered line never waited in the head register in the runs, which a better stimulus can reach), a bank's busy term (it only keeps the root clock gate open), a configuration pending flag that drops a register read only in the cycle before a drain (the register port's clock crossing gives no control of that cycle), and a drain-level bit that delays a drain by one count without losing one within a short test.
