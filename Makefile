@@ -174,7 +174,7 @@ EARLY_INPUT ?= $(BUILD_DIR)/$(or $(EARLY_$(DESIGN)),1_synth.v)
 early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_INPUT) --out build/signoff_$(DESIGN)_early
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	@status=0; for level in $(LEVELS); do \

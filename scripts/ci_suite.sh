@@ -2,7 +2,7 @@
 set -u
 
 threads=${THREADS:-8}
-bench_checks=${BENCH_CHECKS:-lock,design,bench,mutants}
+bench_checks=${BENCH_CHECKS:-lock,design,bench,mutants,coverage}
 logs=build/ci
 mkdir -p $logs
 passed=0
