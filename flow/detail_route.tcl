@@ -38,4 +38,11 @@ set antenna_count [check_antennas -report_file $report_dir/5_2_route_antenna.rpt
 tee -file $report -append -quiet [list puts "router violations: $violations"]
 tee -file $report -append -quiet [list puts "antenna violations: $antenna_count"]
 
+# pin keep-outs are for the router only
+if {[info exists settings(macro_pin_keepout)]} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 write_stage 5_2_route

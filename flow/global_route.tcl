@@ -31,6 +31,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# no vias onto the register files' pins
+# Some register-file pins share their M4 track with the macro's own supply stripe, 48 nm away. A via dropped on
+# such a pin puts its M4 enclosure on the stripe, so the router shorted four of them at bank 3. An M5
+# obstruction over each pin column leaves those pins the planar M4 access that the other banks used. It is
+# removed again after detailed routing.
+if {[info exists settings(macro_pin_keepout)]} {
+  lassign $settings(macro_pin_keepout) keepout_layer keepout_width
+  set keepout_layer [[ord::get_db_tech] findLayer $keepout_layer]
+  set keepout_width [ord::microns_to_dbu $keepout_width]
+  foreach inst [$block getInsts] {
+    if {[lsearch $settings(sram_masters) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        lappend pins [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    set xs [lsort -integer [concat [lmap {x0 y0 x1 y1} $pins {set x0}] [lmap {x0 y0 x1 y1} $pins {set x1}]]]
+    set ys [lsort -integer [concat [lmap {x0 y0 x1 y1} $pins {set y0}] [lmap {x0 y0 x1 y1} $pins {set y1}]]]
+    odb::dbObstruction_create $block $keepout_layer \
+      [expr {[lindex $xs 0] - $keepout_width}] [lindex $ys 0] [expr {[lindex $xs end] + $keepout_width}] [lindex $ys end]
+  }
+}
+
 # congestion table
 proc record_congestion {route_log report label} {
   set kept {}

@@ -21,8 +21,8 @@ set settings(pin_layers) {M4 M5}
 
 # power grid
 set settings(pdn_straps) {
-  M5 {0.12 0.072 5.4 0.3}
-  M6 {0.288 0.096 5.4 0.513}
+  M5 {0.216 0.072 5.4 4.32}
+  M6 {0.288 0.096 2.7 0.513}
 }
 set settings(pdn_connects) {
   {M1 M2} {}

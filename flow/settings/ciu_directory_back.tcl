@@ -22,6 +22,7 @@ set settings(cts_setup_margin) 10
 # M6 carries the straps and most of the bank-to-pin wiring, and it overflowed at 0.25.
 set settings(layer_adjustments) {M2 0.50 M3 0.35 M4 0.20 M5 0.25 M6 0.10}
 set settings(antenna_margin) 10
+set settings(macro_pin_keepout) {M5 0.2}
 set settings(grt_hold_margin) 16
 
 # detailed route
