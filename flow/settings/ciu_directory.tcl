@@ -20,6 +20,8 @@ set settings(clock_pin) clk
 set settings(pin_layers) {M4 M5}
 
 # power grid
+# The grid feeds eight register files at 2 mW from M6 pins alone, so M6 runs at half the lane's pitch and M5 at
+# twice its width. The M5 offset puts every strap pair at least 0.35 um clear of a register file's pin edge.
 set settings(pdn_straps) {
   M5 {0.216 0.072 5.4 4.32}
   M6 {0.288 0.096 2.7 0.513}
