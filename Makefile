@@ -7,7 +7,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan_swap global_place gpl scan_stitch detail_place place abstract routed_partitions cts global_route detail_route finish views gds picture flow_checks \
+.PHONY: handoff synth floorplan pdn scan_swap global_place gpl scan_stitch detail_place place abstract routed_partitions cts global_route detail_route finish views gds picture flow_checks \
 	floorplan_check equiv equiv_placed early bench ci xstate model signoff clean FORCE
 
 # design sources
@@ -143,6 +143,17 @@ $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib
 	@test -f $@
 
 abstract: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
+
+# hand-off views of a routed level: GDS, LEF, Liberty per corner, netlist, parasitics and the constraints by mode
+HANDOFF_DIR = build/handoff/$(DESIGN)
+
+handoff: gds views $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/views/$(DESIGN).lef $(foreach corner,$(CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib) $(HANDOFF_DIR)/
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
 
 # picture of the routed level
 picture: $(BUILD_DIR)/6_final.def
