@@ -196,7 +196,7 @@ bench:
 signoff:
 	@status=0; for level in $(LEVELS); do \
 	  $(MAKE) gds DESIGN=$$level THREADS=$(THREADS) && \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff_$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --record --out build/signoff_$$level || status=1; \
 	done; \
 	for check in xstate $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
