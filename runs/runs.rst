@@ -160,3 +160,14 @@ Each run that decided something is listed here, with its record beside this file
      - 0 or 4 shorts
      - 
      - ``r8_directory_ir.rst``
+   * - R9
+     - 339b45e
+     - ciu_directory
+     - GDS, full sign-off
+     - +20.1
+     - 0
+     - +7.2
+     - 15
+     - 0
+     - 5,591 (54% routed)
+     - ``r9_directory_grid.rst``
