@@ -121,6 +121,7 @@ module ciu_lane
   ciu_lane_input u_input (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .open(quiet_done),
     .hdr_valid(hdr_valid),
     .hdr_ready(hdr_ready),

@@ -42,6 +42,7 @@ module ciu_lane_config
   logic finish_map;
   logic settings_write;
   logic settings_clk;
+  logic request_clk;
   logic [31:0] register_data;
 
   // landing registers
@@ -53,7 +54,14 @@ module ciu_lane_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  ciu_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(cfg_req | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (cfg_req) begin
       request_write <= cfg_write;
       request_address <= cfg_addr[CFG_ADDR_BITS-1:2];

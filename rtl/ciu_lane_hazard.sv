@@ -126,7 +126,17 @@ module ciu_lane_hazard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // entry numbers are read only beside their valid bits
+  logic done_clk;
+
+  ciu_clock_gate u_done_gate (
+    .clk(clk),
+    .enable((|cpl_valid) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
     done_entry <= cpl_entry;
   end
 

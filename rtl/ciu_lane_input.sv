@@ -3,6 +3,7 @@ module ciu_lane_input
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic open,
   input  logic hdr_valid,
   output logic hdr_ready,
@@ -27,6 +28,7 @@ module ciu_lane_input
   logic accept;
   logic main_free;
   logic spare_valid_next;
+  logic fields_clk;
 
   // requester id and reserved bits are dropped here
   assign arriving = {hdr_data[HDR_ATTR_LSB +: 3],
@@ -67,7 +69,15 @@ module ciu_lane_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  // field registers, clocked only while a header is offered or the spare is full
+  ciu_clock_gate u_fields_gate (
+    .clk(clk),
+    .enable(hdr_valid | spare_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
     if (spare_valid && head_take) begin
       main_fields <= spare_fields;
     end else if (!spare_valid && accept && main_free) begin
