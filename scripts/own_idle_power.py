@@ -173,6 +173,7 @@ def main():
 
     # power of each window
     power = {}
+    breakdown = {}
     for window in ("workload", "idle"):
         log_path = os.path.join(work, "power_%s.log" % window)
         env = dict(os.environ, OWN_BUILD=build_dir, STAGE=args.stage, ACTIVITY_FILE=activity[window],
@@ -187,6 +188,20 @@ def main():
             print("%s: FAIL (no power for the %s window, exit status %s, log in %s)" % (label, window, status, log_path))
             return 1
         power[window] = float(match.group(1))
+        for level, kind, internal, switching, leakage in re.findall(
+                r"^BREAKDOWN %s (\S+) (\S+) (\S+) (\S+) (\S+)$" % window, log, re.MULTILINE):
+            breakdown[(window, level, kind)] = (float(internal), float(switching), float(leakage))
+
+    # Lane copies are listed one by one, so that a copy whose gate stays open stands out.
+    if breakdown:
+        print("  %-12s %-11s %9s %9s %9s %9s %10s" % ("level", "kind", "internal", "switching", "leakage", "idle",
+                                                      "workload"))
+        for level in ["top", "u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_directory"]:
+            for kind in ["clock_tree", "clock_gate", "register", "logic"]:
+                idle = breakdown.get(("idle", level, kind), (0.0, 0.0, 0.0))
+                load = breakdown.get(("workload", level, kind), (0.0, 0.0, 0.0))
+                print("  %-12s %-11s %9.4f %9.4f %9.4f %9.4f %10.4f" % (level, kind, idle[0], idle[1], idle[2],
+                                                                        sum(idle), sum(load)))
 
     if power["workload"] <= 0.0:
         print("%s: FAIL (the workload window has no power)" % label)

@@ -89,5 +89,68 @@ if {$groups != 3} {
   fail "report_power did not give the sequential, combinational and clock groups"
 }
 puts [format "FIGURE std_cell_power_%s_mw %.4f" $window [expr {1000.0 * $cell_power}]]
+
+# breakdown by level instance and cell kind
+# Clock tree cells are the buffers and inverters whose output carries a clock. SRAMs are left out, as above.
+set partitions {u_lane0 u_lane1 u_lane2 u_lane3 u_directory}
+set leaves {}
+foreach cell [get_cells -hier -filter "is_hierarchical == false" *] {
+  set lib [get_lib_cells -of_objects $cell]
+  if {[string match fake* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[get_property $lib is_clock_gate]} {
+    set kind clock_gate
+  } elseif {[get_property $lib is_sequential]} {
+    set kind register
+  } else {
+    set kind logic
+    if {[get_property $lib is_buffer] || [get_property $lib is_inverter]} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]]} {
+          set kind clock_tree
+        }
+      }
+    }
+  }
+  set name [get_full_name $cell]
+  set level top
+  foreach partition $partitions {
+    if {[string match $partition/* $name]} {
+      set level $partition
+    }
+  }
+  set cell_kind($name) $kind
+  set cell_level($name) $level
+  lappend leaves $cell
+}
+
+foreach level [concat top $partitions] {
+  foreach kind {clock_tree clock_gate register logic} {
+    set part($level,$kind) {0.0 0.0 0.0}
+  }
+}
+with_output_to_variable report {report_power -instances $leaves -digits 9}
+foreach line [split $report "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] != 5 || ![string is double -strict [lindex $words 0]]} {
+    continue
+  }
+  set name [string map {\\ {}} [lindex $words 4]]
+  if {![info exists cell_kind($name)]} {
+    fail "report_power named a cell that is not in the breakdown: $name"
+  }
+  set key $cell_level($name),$cell_kind($name)
+  lassign $part($key) internal switching leakage
+  set part($key) [list [expr {$internal + [lindex $words 0]}] [expr {$switching + [lindex $words 1]}] \
+                       [expr {$leakage + [lindex $words 2]}]]
+}
+foreach level [concat top $partitions] {
+  foreach kind {clock_tree clock_gate register logic} {
+    lassign $part($level,$kind) internal switching leakage
+    puts [format "BREAKDOWN %s %s %s %.4f %.4f %.4f" $window $level $kind \
+            [expr {1000.0 * $internal}] [expr {1000.0 * $switching}] [expr {1000.0 * $leakage}]]
+  }
+}
 puts "$label: done"
 exit 0
