@@ -266,7 +266,7 @@ Three rules of the mesh stop keep the unit's counts and credits right, the last 
 Clock gating
 ~~~~~~~~~~~~
 
-Each level has a root gate that stops its tree when it is empty and idle, and fine gates cover register groups such as each hazard entry, each crossbar buffer, each arbiter queue and each hold-buffer entry. Clock gates are wrappers around ``ICGx*`` cells with their test enable on ``scan_en``. Every gate is enabled while its reset is asserted and during initialization, so a reset reaches every register. The inputs that wake a level land in registers on its free-running branch.
+Each level has a root gate that stops its tree when it is empty and idle, and fine gates cover register groups such as each hazard entry, each crossbar buffer, each arbiter queue and each hold-buffer entry. Clock gates are wrappers around ``ICGx*`` cells with their test enable on ``scan_en``. Every gate is enabled while its reset is asserted and during initialization, so a reset reaches every register. The inputs that wake a level land in registers on its free-running branch. In the lane only their valid bits do, and the fields that travel with them (the header, the configuration request and the completion entry numbers) sit behind gates that open while their valid is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ Each level has a root gate that stops its tree when it is empty and idle, and fi
      - crossbar buffers and arbiter queues empty, no register access in progress
      - lane and directory outputs, ``cmdN_credit``, ``cpl_valid``, ``evict_kind``, the synchronized register request
 
-A lane counts as idle only with every bucket full, so that a bucket keeps refilling while its clock runs. Credit returns wake a level like the valids, because credits keep arriving after the last line has left and a pulse that a closed gate misses is lost. Idle standard-cell power, clock tree included, must be at most 15% of the sustained workload's (to be measured).
+A lane counts as idle only with every bucket full, so that a bucket keeps refilling while its clock runs. Credit returns wake a level like the valids, because credits keep arriving after the last line has left and a pulse that a closed gate misses is lost. Idle standard-cell power, clock tree included, must be at most 15% of the sustained workload's.
 
 Modes and scan
 ~~~~~~~~~~~~~~
