@@ -414,6 +414,11 @@ Power grid
 
 The partitions have M1 and M2 rails on their rows, straps on M5 and M6 and supply pins on M6. The SRAMs' supply pins are on M4 and join the M5 straps over a 2.16 um halo. The top's grid runs on M7 to M9, joins the partitions' M6 pins from M7, and is fed on its M9 straps under the hub's bumps. Only the top uses M8 and M9. The top's own rows (the south band, the channels, the west region and the north strip) carry the same M1 to M6 pattern as the partitions, joined to M7.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0e6f8c7. Its last change put the lane's input fields behind their own clock gates, which the idle-power check called for. Any later change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and its commit names that reason. The testbench, coverage (at least 90% of lines and branches) and the mutant draw run in CI on every landing.
+
 Late change
 -----------
 
