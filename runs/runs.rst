@@ -171,3 +171,14 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 5,591 (54% routed)
      - ``r9_directory_grid.rst``
+   * - R10
+     - 0e6f8c7
+     - ciu_lane, jawfish_ciu
+     - GDS, idle-power check
+     - +20.1 (lane)
+     - 
+     - +3.4 (lane)
+     - 
+     - 
+     - 4,895 (lane)
+     - ``r10_idle_power.rst``
