@@ -18,17 +18,19 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# hardened partitions, by the views of their routed layouts
+# hardened partitions, by the views of their routed layouts and the sign-off run that make signoff writes for each
 [[macro]]
 name = "ciu_lane"
 lef = "build/ciu_lane/views/ciu_lane.lef"
 gds = "build/ciu_lane/6_final.gds"
+report = "build/signoff_ciu_lane/report.json"
 lib = { slow = "build/ciu_lane/views/ciu_lane_SS.lib", typical = "build/ciu_lane/views/ciu_lane_TT.lib", fast = "build/ciu_lane/views/ciu_lane_FF.lib" }
 
 [[macro]]
 name = "ciu_directory"
 lef = "build/ciu_directory/views/ciu_directory.lef"
 gds = "build/ciu_directory/6_final.gds"
+report = "build/signoff_ciu_directory/report.json"
 lib = { slow = "build/ciu_directory/views/ciu_directory_SS.lib", typical = "build/ciu_directory/views/ciu_directory_TT.lib", fast = "build/ciu_directory/views/ciu_directory_FF.lib" }
 
 # clock-domain crossings
