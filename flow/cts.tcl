@@ -106,8 +106,8 @@ proc net_driver {net} {
   return ""
 }
 
-# a partition's register latency at the fast corner, from its own routed layout
-proc partition_insertion {master} {
+# a partition's register latency at one corner, from its own routed layout
+proc partition_insertion {master {code FF}} {
   global build_dir
   set path [file dirname $build_dir]/$master/views/${master}_insertion.txt
   set channel [open $path]
@@ -115,11 +115,11 @@ proc partition_insertion {master} {
   close $channel
   foreach line $lines {
     lassign $line clock corner latency
-    if {$corner eq "FF"} {
+    if {$corner eq $code} {
       return $latency
     }
   }
-  error "cts: $path has no latency at FF"
+  error "cts: $path has no latency at $code"
 }
 
 set register_means {}
@@ -130,10 +130,14 @@ foreach clock [all_clocks] {
 set tap_report $report_dir/4_1_cts_macro_taps.rpt
 set channel [open $tap_report w]
 set taps {}
+set trunk [info exists settings(trunk_buffer)]
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   set root [$block findNet $root_name]
   set master [[[$iterm getInst] getMaster] getName]
+  if {$trunk && [lsearch $settings(partitions) $master] >= 0} {
+    continue
+  }
   set clock [get_name [lindex [all_clocks] 0]]
   foreach load [$root getITerms] {
     if {[$load isInputSignal]} {
@@ -247,6 +251,243 @@ foreach tap $taps {
   puts $channel $line
 }
 close $channel
+
+# partition clock trunk
+# The partitions' clock pins sit at the middle of their north edges, up to 360 um from the clk port, and no net of
+# the register tree reaches them early enough. A trunk of placed buffers runs from the port down the west edge and
+# along the channel above the lanes, where it splits into branches of equal length that end in one buffer next to
+# each pin. The register tree is then held back at its root until the partitions' registers line up with the top's.
+proc trunk_buffer {cell loads x y name} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $name -net_name $name]
+  lappend ::trunk_cells [get_full_name $inst]
+  return [get_pins [get_full_name $inst]/A]
+}
+
+# latency midway between early and late at one corner
+proc pin_latency {pin corner} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 2 [get_full_name $pin]]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "cts: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# branches of equal length over the lanes, halved by position
+proc trunk_branch {lanes y name} {
+  global settings
+  if {[llength $lanes] == 1} {
+    return [lindex $lanes 0 1]
+  }
+  set sorted [lsort -real -index 0 $lanes]
+  set half [expr {[llength $sorted] / 2}]
+  set x [expr {([lindex $sorted 0 0] + [lindex $sorted end 0]) / 2.0}]
+  set loads [list [trunk_branch [lrange $sorted 0 [expr {$half - 1}]] $y ${name}_0] \
+    [trunk_branch [lrange $sorted $half end] $y ${name}_1]]
+  return [trunk_buffer $settings(trunk_buffer) $loads $x $y $name]
+}
+
+if {$trunk} {
+  set trunk_cells {}
+  set halo [lindex $settings(macro_halo) 1]
+  set trunk_clock $settings(trunk_clock)
+  set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $trunk_clock] sources] 0]]]
+  set clock_net [$clock_port getNet]
+  set port_box [$clock_port getBBox]
+  set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  set core [$block getCoreArea]
+  set start_x [expr {[ord::dbu_to_microns [$core xMin]] + 1.0}]
+
+  # channel above the lanes
+  foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+      ciu_lane {
+        set lanes_top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+      }
+      ciu_directory {
+        set directory_bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+      }
+    }
+  }
+  set channel_y [expr {($lanes_top + $directory_bottom) / 2.0}]
+
+  # a buffer beside each partition pin, on the far side of the halo
+  set partition_pins {}
+  set lane_leaves {}
+  foreach entry $macro_clocks {
+    lassign $entry iterm
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch $settings(partitions) $master] < 0} {
+      continue
+    }
+    $iterm connect $clock_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [ord::dbu_to_microns $pin_x]
+    set pin_y [ord::dbu_to_microns $pin_y]
+    set pin [sta::db_to_sta_pin $iterm]
+    set leaf [trunk_buffer $settings(macro_clock_buffer) [list $pin] $pin_x [expr {$pin_y + $halo + 0.3}] \
+      clock_leaf_[$inst getName]]
+    lappend partition_pins [list $pin $leaf $master]
+    if {$master eq "ciu_lane"} {
+      lappend lane_leaves [list $pin_x $leaf]
+    } else {
+      set directory_x $pin_x
+      set directory_leaf $leaf
+    }
+  }
+
+  # root over both halves of the lanes and the directory's branch, which crosses it on the top layer
+  set sorted [lsort -real -index 0 $lane_leaves]
+  set half [expr {[llength $sorted] / 2}]
+  set loads [list [trunk_branch [lrange $sorted 0 [expr {$half - 1}]] $channel_y clock_trunk_lanes_0] \
+    [trunk_branch [lrange $sorted $half end] $channel_y clock_trunk_lanes_1]]
+  lappend loads [trunk_buffer $settings(trunk_buffer) [list $directory_leaf] $directory_x $channel_y clock_trunk_directory]
+  set root_x [expr {([lindex $sorted 0 0] + [lindex $sorted end 0]) / 2.0}]
+  set upstream [trunk_buffer $settings(trunk_buffer) $loads $root_x $channel_y clock_trunk_root]
+
+  # spine from the port, a buffer every trunk_step along the way
+  set length [expr {abs($port_y - $channel_y) + abs($root_x - $start_x)}]
+  set distance [expr {$length - $settings(trunk_step)}]
+  set vertical [expr {abs($port_y - $channel_y)}]
+  set index 0
+  while {1} {
+    set distance [expr {max($distance, 0.0)}]
+    if {$distance <= $vertical} {
+      set x $start_x
+      set y [expr {$port_y + ($channel_y < $port_y ? -$distance : $distance)}]
+    } else {
+      set x [expr {$start_x + $distance - $vertical}]
+      set y $channel_y
+    }
+    set upstream [trunk_buffer $settings(trunk_buffer) [list $upstream] $x $y clock_trunk_spine_$index]
+    incr index
+    if {$distance == 0.0} {
+      break
+    }
+    set distance [expr {$distance - $settings(trunk_step)}]
+  }
+  estimate_parasitics -placement
+
+  # earlier pins held back to the latest one
+  # A delay buffer stays only if it brings its pin nearer the latest one, since one buffer can overshoot a small lag.
+  proc remove_trunk_buffer {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $name]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $partition_pins {pin_latency [lindex $entry 0] fast}]]
+  foreach entry $partition_pins {
+    lassign $entry pin leaf master
+    set location [lmap value [lrange [[sta::sta_to_db_pin $leaf] getAvgXY] 1 2] {ord::dbu_to_microns $value}]
+    set lag [expr {$latest - [pin_latency $pin fast]}]
+    set added 0
+    while {$lag > $settings(trunk_tolerance) && $added < 4} {
+      set delay [trunk_buffer $settings(trunk_delay_buffer) [list $leaf] {*}$location \
+        clock_delay_[[[sta::sta_to_db_pin $pin] getInst] getName]]
+      estimate_parasitics -placement
+      set new_lag [expr {$latest - [pin_latency $pin fast]}]
+      if {abs($new_lag) >= abs($lag)} {
+        remove_trunk_buffer [get_name [get_cells -of_objects $delay]]
+        estimate_parasitics -placement
+        break
+      }
+      set leaf $delay
+      set lag $new_lag
+      incr added
+    }
+  }
+
+  # register tree hung on the trunk
+  # Its root goes behind delay buffers on the trunk net that, with the right count of buffers, lines the top's
+  # registers up best with the partitions' at both corners. One buffer is measured, and each net is tried with it.
+  proc line_up_errors {partition_pins clock} {
+    set errors {}
+    foreach {corner code} {fast FF slow SS} {
+      set sum 0.0
+      foreach entry $partition_pins {
+        lassign $entry pin leaf master
+        set sum [expr {$sum + [pin_latency $pin $corner] + [partition_insertion $master $code]}]
+      }
+      lappend errors [expr {$sum / [llength $partition_pins] - [mean_clock_arrival $clock $corner]}]
+    }
+    return $errors
+  }
+  proc worst_error {errors} {
+    return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+  }
+  set register_loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch $trunk_cells [[$iterm getInst] getName]] < 0} {
+      lappend register_loads [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set errors [line_up_errors $partition_pins $trunk_clock]
+  lassign [lmap value [lrange [[sta::sta_to_db_pin [lindex $register_loads 0]] getAvgXY] 1 2] {ord::dbu_to_microns $value}] x y
+  set delay_input [trunk_buffer $settings(trunk_delay_buffer) $register_loads $x $y clock_register_delay]
+  estimate_parasitics -placement
+  set steps [lmap before $errors after [line_up_errors $partition_pins $trunk_clock] {expr {$before - $after}}]
+
+  set candidates [list $clock_net]
+  foreach name $trunk_cells {
+    if {[string match clock_trunk_spine_* $name] || [string match clock_trunk_root* $name]} {
+      lappend candidates [[[$block findInst $name] findITerm Y] getNet]
+    }
+  }
+  set delay_iterm [sta::sta_to_db_pin $delay_input]
+  set least ""
+  foreach net $candidates {
+    $delay_iterm disconnect
+    $delay_iterm connect $net
+    estimate_parasitics -placement
+    set errors [line_up_errors $partition_pins $trunk_clock]
+    for {set count 1} {$count <= $settings(trunk_most_delays)} {incr count} {
+      set predicted [lmap error $errors step $steps {expr {$error - ($count - 1) * $step}}]
+      if {$least eq "" || [worst_error $predicted] < $least} {
+        set least [worst_error $predicted]
+        set best [list $net $count]
+      }
+    }
+    puts [format "cts: register tree behind a delay buffer on %s, partitions' registers %.1f ps (FF) and %.1f ps (SS) after the top's" \
+      [$net getName] {*}$errors]
+  }
+  lassign $best best_net delays
+  $delay_iterm disconnect
+  $delay_iterm connect $best_net
+  set loads [list $delay_input]
+  for {set count 1} {$count < $delays} {incr count} {
+    set loads [list [trunk_buffer $settings(trunk_delay_buffer) $loads $x $y clock_register_delay]]
+  }
+  estimate_parasitics -placement
+  set errors [line_up_errors $partition_pins $trunk_clock]
+  puts [format "cts: register tree on %s behind %d delay buffers, partitions' registers %.1f ps (FF) and %.1f ps (SS) after the top's" \
+    [$best_net getName] $delays {*}$errors]
+  set_dont_touch $trunk_cells
+  foreach name $trunk_cells {
+    set_dont_touch [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+  }
+
+  set channel [open $tap_report a]
+  foreach entry $partition_pins {
+    lassign $entry pin leaf master
+    set line [format "%-40s trunk %-32s FF %6.1f ps, target %6.1f ps; SS %6.1f ps, target %6.1f ps" \
+      [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] \
+      [pin_latency $pin fast] [expr {[mean_clock_arrival $trunk_clock fast] - [partition_insertion $master FF]}] \
+      [pin_latency $pin slow] [expr {[mean_clock_arrival $trunk_clock slow] - [partition_insertion $master SS]}]]
+    puts "cts: $line"
+    puts $channel $line
+  }
+  close $channel
+  puts "cts: [llength $trunk_cells] trunk and delay buffers"
+}
 
 proc macro_hold_slack {} {
   global macro_clocks

@@ -8,6 +8,61 @@ file mkdir $report_dir
 set report $report_dir/6_final.rpt
 file delete $report $report_dir/6_final_insertion_delay.rpt
 
+# hold repair on extracted parasitics
+# Hold at global route goes by estimates, which missed the top's scan hops between crossbar buffers on
+# differently gated branches by up to 10 ps. While extraction finds hold under the margin, the fillers make way
+# for the repair's cells and go back before the router, and the nets of every cell that was added, changed or
+# moved are routed again. Timing is read from the written parasitics, as below, and a round follows while the
+# margin is not met.
+if {[info exists settings(routed_hold_margin)]} {
+  for {set round 1} {$round <= $settings(routed_hold_rounds)} {incr round} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+    write_spef $build_dir/6_final.spef
+    read_spef $build_dir/6_final.spef
+    report_corner_timing $report "routed, extracted, hold round $round"
+    if {[worst_slack -min] >= $settings(routed_hold_margin)} {
+      break
+    }
+    array unset placed
+    foreach inst [$block getInsts] {
+      set placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $settings(routed_hold_margin)
+    detailed_placement
+    filler_placement $settings(filler_cells)
+    global_connect
+
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[info exists placed($name)] && $placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    tee -file $report -append -quiet [list puts "hold round $round: nets routed again [dict size $touched]"]
+    detailed_route \
+      -output_drc $report_dir/6_final_drc.rpt \
+      -bottom_routing_layer $settings(min_routing_layer) \
+      -top_routing_layer $settings(max_routing_layer) \
+      -droute_end_iter $settings(route_end_iteration) \
+      -verbose 1
+  }
+}
+
 # rows filled
 # Fillers went in ahead of the router, so any placed here sit in gaps that routing repairs opened.
 set before [llength [$block getInsts]]

@@ -173,6 +173,16 @@ if {[llength $groups]} {
 # timing-driven placement removes buffers that it finds inside the netlist, so ports are buffered after it.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
+# ports that buffer_ports passes by
+# It left reg_rst_n, whose only loads are the reset pins of its synchronizer, without a buffer. The buffer put in
+# here is kept out of the later repairs, which remove buffers.
+if {[info exists settings(port_buffer_nets)]} {
+  foreach name $settings(port_buffer_nets) {
+    set inst [insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_port -net_name ${name}_port]
+    set_dont_touch [get_full_name $inst]
+  }
+}
+
 # slew, capacitance and fanout, scan_en included
 estimate_parasitics -placement
 repair_design

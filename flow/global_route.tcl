@@ -29,6 +29,58 @@ foreach inst [$block getInsts] {
   foreach layer $settings(closed_over_partitions) {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
+
+  # Over a lane, M6 holds none of its pins and is closed up to its edges, and the router is kept off M6 right
+  # over its north pins. Lane 1's completion pins stand at every other M5 track, and the router had reached several
+  # of them by vias from M6 on the one M6 track that crosses the pins, closer together than the end-of-line rules
+  # allow. Kept off that track, it reaches them on M5 from the channel. Two scan pins that lie deep inside one of
+  # the lane's obstructions keep their way in from M6, because without it the router reached them from M4 below
+  # and its vias cut into the obstruction.
+  if {[info exists settings(lane_pin_keepout)] && [[$inst getMaster] getName] eq "ciu_lane"} {
+    lassign $settings(lane_pin_keepout) layer pin_layer
+    set master [$inst getMaster]
+    lassign [$inst getLocation] origin_x origin_y
+    set covers {}
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getName] eq $pin_layer} {
+        lappend covers [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+      }
+    }
+    set kept 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] ne $pin_layer || [$shape yMax] != [$master getHeight]} {
+            continue
+          }
+          set pin [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          set deep 0
+          foreach cover $covers {
+            lassign $cover x_low y_low x_high y_high
+            set length [expr {[lindex $pin 3] - [lindex $pin 1]}]
+            if {$x_low <= [lindex $pin 0] && $x_high >= [lindex $pin 2] && $y_high >= [lindex $pin 3]
+                && $y_low < [lindex $pin 1] - $length} {
+              set deep 1
+              break
+            }
+          }
+          if {$deep} {
+            continue
+          }
+          set region [list [expr {$origin_x + [lindex $pin 0]}] [expr {$origin_y + [lindex $pin 1]}] \
+            [expr {$origin_x + [lindex $pin 2]}] [expr {$origin_y + [lindex $pin 3]}]]
+          create_obstruction -region [lmap value $region {ord::dbu_to_microns $value}] -layer $layer -except_pg
+          incr kept
+        }
+      }
+    }
+    set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    set_global_routing_region_adjustment $edges -layer $layer -adjustment 1.0
+    puts "global route: $kept north pins of [$inst getName] kept clear of $layer"
+  }
 }
 
 # no vias onto the register files' pins

@@ -39,10 +39,90 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 
+# pin stubs into their pins
+# The abstract gives the partition's own wire into a pin as an obstruction exactly as wide as the pin and on its
+# track. The top's wire on the pin then ends against that obstruction, which the router's checker at sign-off
+# counts as an end-of-line keep-out fault (68 at the top), so each such stub is written into its pin instead.
+proc fold_pin_stubs {path} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  # signal pin shapes by layer and track, upright ones by x and flat ones by y
+  set tracks {}
+  set section ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      set section pin
+      set signal 0
+    } elseif {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {$section eq "pin" && [regexp {USE SIGNAL} $line]} {
+      set signal 1
+    } elseif {[regexp {^\s+LAYER (\S+)} $line -> layer]} {
+    } elseif {$section eq "pin" && $signal && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+      if {$x2 - $x1 < $y2 - $y1} {
+        dict lappend tracks "$layer x $x1 $x2" [list $index $y1 $y2]
+      } else {
+        dict lappend tracks "$layer y $y1 $y2" [list $index $x1 $x2]
+      }
+    }
+    incr index
+  }
+
+  # obstructions on a pin's track that touch it
+  set moved {}
+  set dropped {}
+  set section ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {$section eq "obs" && [regexp {^\s+LAYER (\S+)} $line -> layer]} {
+    } elseif {$section eq "obs" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+      foreach {key low high} [list "$layer x $x1 $x2" $y1 $y2 "$layer y $y1 $y2" $x1 $x2] {
+        if {![dict exists $tracks $key] || [lsearch -integer $dropped $index] >= 0} {
+          continue
+        }
+        foreach shape [dict get $tracks $key] {
+          lassign $shape pin_line pin_low pin_high
+          if {$low <= $pin_high && $high >= $pin_low} {
+            dict lappend moved $pin_line [regsub {^\s+} $line ""]
+            lappend dropped $index
+            break
+          }
+        }
+      }
+    }
+    incr index
+  }
+
+  set kept {}
+  set index 0
+  foreach line $lines {
+    if {[lsearch -integer -sorted $dropped $index] < 0} {
+      lappend kept $line
+    }
+    if {[dict exists $moved $index]} {
+      regexp {^(\s+)} $line -> indent
+      foreach shape [dict get $moved $index] {
+        lappend kept "$indent$shape"
+      }
+    }
+    incr index
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  puts "views: [llength $dropped] obstructions on pin tracks written into their pins"
+}
+
 # abstract with the partition's own shapes
 # Blocking whole layers closed the pins' surroundings too, and the top's router then shorted into the partition
 # at every pin. Shapes grown by the default factor leave room to reach the pins.
 if {$view_corner eq "SS"} {
   write_abstract_lef $view_dir/$design.lef
+  fold_pin_stubs $view_dir/$design.lef
 }
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib

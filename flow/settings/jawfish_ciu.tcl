@@ -58,6 +58,7 @@ set settings(fences) {
 # flops were packed so close that detailed routing met 2,930 violations on M2 there in its first pass.
 set settings(place_density) 0.65
 set settings(place_seed) 42
+set settings(port_buffer_nets) {reg_rst_n}
 set settings(tap_distance) 25
 
 # routing
