@@ -182,3 +182,14 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 4,895 (lane)
      - ``r10_idle_power.rst``
+   * - R11
+     - 87b8455 on R6's partitions
+     - jawfish_ciu
+     - GDS, routing, slack, electrical, clocks, flat timing
+     - +40.1
+     - 0
+     - +7.5
+     - 6
+     - 0
+     - 
+     - ``r11_top_clock_trunk.rst``
