@@ -120,9 +120,10 @@ proc fold_pin_stubs {path} {
 
 # abstract with the partition's own shapes
 # Blocking whole layers closed the pins' surroundings too, and the top's router then shorted into the partition
-# at every pin. Shapes grown by the default factor leave room to reach the pins.
+# at every pin. The shapes are written as drawn: grown by the default factor, the lane's own wires along its north
+# edge merged into M5 obstructions that enclosed its pins, and the top's wires onto those pins cut into them.
 if {$view_corner eq "SS"} {
-  write_abstract_lef $view_dir/$design.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/$design.lef
   fold_pin_stubs $view_dir/$design.lef
 }
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib

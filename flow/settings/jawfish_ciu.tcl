@@ -22,10 +22,12 @@ set settings(clock_pin) ""
 set settings(pin_layers) {M4 M5}
 
 # power grid
+# The M7 offset keeps every strap pair at least 0.8 um clear of a partition's east or west edge. A pair over an
+# edge met the channel's M6 straps with two via arrays, 0.2 um apart, which broke the V6 cut spacing.
 set settings(pdn_straps) {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
-  M7 {0.544 0.192 10.8 2.0}
+  M7 {0.544 0.192 10.8 8.208}
   M8 {1.6 1.0 40.0 5.0}
   M9 {1.6 1.0 40.0 5.0}
 }
