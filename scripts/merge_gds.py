@@ -38,12 +38,37 @@ def read_def(arguments):
     return layout, options
 
 
-def merge_layouts(layout, paths):
+def merge_layouts(layout, paths, work):
     # A partition's GDS brings the kit's cells again. The copy already read is kept.
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in paths:
-        layout.read(path, options)
+        copy = block_copy(layout, path, work)
+        layout.read(copy, options)
+        if copy != path:
+            os.remove(copy)
+
+
+def block_copy(layout, path, work):
+    """A partition's via cells renamed after the partition, or another partition's via of the same name is drawn in
+    its place. Two partitions' DEFs name a via by its cut layers and count alone, whatever its metal enclosure."""
+    block = db.Layout()
+    block.read(path)
+    tops = block.top_cells()
+    if len(tops) != 1 or layout.cell(tops[0].name) is None:
+        return path
+    prefix = tops[0].name + "_"
+    renamed = 0
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = prefix + cell.name
+            renamed += 1
+    if not renamed:
+        return path
+    copy = os.path.join(work, os.path.basename(os.path.dirname(os.path.abspath(path))) + "_" + os.path.basename(path))
+    block.write(copy)
+    print(f"merge_gds: {renamed} via cells of {tops[0].name} renamed")
+    return copy
 
 
 def empty_cells(layout, top):
@@ -66,7 +91,7 @@ def main():
         sys.exit("merge_gds: the DEF gave more than one top cell")
     top_name = layout.top_cell().name
 
-    merge_layouts(layout, arguments.gds)
+    merge_layouts(layout, arguments.gds, os.path.dirname(os.path.abspath(arguments.out)))
     top = layout.cell(top_name)
 
     # every placed cell needs a layout, unless it is a macro that the kit ships without one
