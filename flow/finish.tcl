@@ -29,7 +29,8 @@ if {[info exists settings(routed_hold_margin)]} {
     }
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $settings(routed_hold_margin)
+    repair_timing -hold -hold_margin $settings(routed_hold_margin) -setup_margin $settings(routed_setup_margin)
+    repair_timing -setup -setup_margin $settings(routed_setup_margin)
     detailed_placement
     filler_placement $settings(filler_cells)
     global_connect

@@ -118,12 +118,103 @@ proc fold_pin_stubs {path} {
   puts "views: [llength $dropped] obstructions on pin tracks written into their pins"
 }
 
+# obstructions of two abstracts joined
+# Inside the band along the die's edges the exact shapes stand, and elsewhere the grown ones, clipped to the
+# interior. Exact shapes everywhere made an abstract of a million rectangles, on which the sign-off router
+# checker had not finished a strip of the top after 30 minutes.
+proc join_obstructions {grown exact band} {
+  set channel [open $exact]
+  set exact_lines [split [read $channel] "\n"]
+  close $channel
+  set channel [open $grown]
+  set grown_lines [split [read $channel] "\n"]
+  close $channel
+
+  foreach line $grown_lines {
+    if {[regexp {^\s+SIZE (\S+) BY (\S+)} $line -> width height]} {
+      break
+    }
+  }
+  set inner [list $band $band [expr {$width - $band}] [expr {$height - $band}]]
+
+  # rectangles of the OBS section by layer
+  proc obstruction_rects {lines} {
+    set rects {}
+    set inside 0
+    foreach line $lines {
+      if {[regexp {^  OBS} $line]} {
+        set inside 1
+      } elseif {$inside && [regexp {^  END} $line]} {
+        set inside 0
+      } elseif {$inside && [regexp {^\s+LAYER (\S+)} $line -> layer]} {
+      } elseif {$inside && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x1 y1 x2 y2]} {
+        dict lappend rects $layer [list $x1 $y1 $x2 $y2]
+      }
+    }
+    return $rects
+  }
+
+  lassign $inner inner_x1 inner_y1 inner_x2 inner_y2
+  set joined {}
+  dict for {layer rects} [obstruction_rects $grown_lines] {
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      set x1 [expr {max($x1, $inner_x1)}]
+      set y1 [expr {max($y1, $inner_y1)}]
+      set x2 [expr {min($x2, $inner_x2)}]
+      set y2 [expr {min($y2, $inner_y2)}]
+      if {$x1 < $x2 && $y1 < $y2} {
+        dict lappend joined $layer [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  set kept 0
+  dict for {layer rects} [obstruction_rects $exact_lines] {
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$x1 < $inner_x1 || $y1 < $inner_y1 || $x2 > $inner_x2 || $y2 > $inner_y2} {
+        dict lappend joined $layer $rect
+        incr kept
+      }
+    }
+  }
+
+  # the grown abstract with its OBS section replaced
+  set out {}
+  set inside 0
+  foreach line $grown_lines {
+    if {[regexp {^  OBS} $line]} {
+      set inside 1
+      lappend out $line
+      dict for {layer rects} $joined {
+        lappend out "      LAYER $layer ;"
+        foreach rect $rects {
+          lappend out "        RECT  [join $rect { }] ;"
+        }
+      }
+    } elseif {$inside && [regexp {^  END} $line]} {
+      set inside 0
+      lappend out $line
+    } elseif {!$inside} {
+      lappend out $line
+    }
+  }
+  set channel [open $grown w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts "views: $kept exact obstructions within $band um of the edges"
+}
+
 # abstract with the partition's own shapes
 # Blocking whole layers closed the pins' surroundings too, and the top's router then shorted into the partition
-# at every pin. The shapes are written as drawn: grown by the default factor, the lane's own wires along its north
-# edge merged into M5 obstructions that enclosed its pins, and the top's wires onto those pins cut into them.
+# at every pin. Shapes grown by the default factor leave room to reach most pins, but once the lane's own wires
+# ran along its north edge the grown shapes merged into obstructions that enclosed its pins, and the top's wires
+# onto those pins cut into them. Along the edges the shapes are therefore given as drawn.
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_factor 0 $view_dir/$design.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/$design.exact.lef
+  write_abstract_lef $view_dir/$design.lef
+  join_obstructions $view_dir/$design.lef $view_dir/$design.exact.lef 1.0
+  file delete $view_dir/$design.exact.lef
   fold_pin_stubs $view_dir/$design.lef
 }
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib

@@ -39,6 +39,8 @@ set settings(grt_hold_margin) 12
 set settings(route_end_iteration) 64
 set settings(route_passes) 3
 set settings(routed_hold_margin) 8
+# Hold buffers of the first round took a directory-to-arbiter path to -0.5 ps at SS.
+set settings(routed_setup_margin) 10
 set settings(routed_hold_rounds) 3
 # each threshold has its own fillers, since a filler must carry its neighbours' implant layers
 set settings(filler_cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
