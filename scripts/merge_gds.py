@@ -104,8 +104,11 @@ def main():
         print(f"merge_gds: {name} stays empty")
 
     # only the design's own tree goes out
+    # No time stamps, so that a layout built again from the same DEF gives the same file, which sign-off's check of
+    # the levels compares.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(arguments.out, save)
     print(f"merge_gds: wrote {arguments.out} ({top.called_cells().__len__() + 1} cells under {top_name})")
