@@ -116,6 +116,7 @@ proc fold_pin_stubs {path} {
   puts -nonewline $channel [join $kept "\n"]
   close $channel
   puts "views: [llength $dropped] obstructions on pin tracks written into their pins"
+  return [llength $dropped]
 }
 
 # obstructions of two abstracts joined
@@ -215,6 +216,8 @@ if {$view_corner eq "SS"} {
   write_abstract_lef $view_dir/$design.lef
   join_obstructions $view_dir/$design.lef $view_dir/$design.exact.lef 1.0
   file delete $view_dir/$design.exact.lef
-  fold_pin_stubs $view_dir/$design.lef
+  # A stub that crosses the band's inner edge leaves its grown copy beyond it, which joins the pin once the stub has.
+  while {[fold_pin_stubs $view_dir/$design.lef] > 0} {
+  }
 }
 write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
