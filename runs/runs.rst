@@ -193,3 +193,36 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 
      - ``r11_top_clock_trunk.rst``
+   * - R12
+     - 4f482fc
+     - ciu_lane
+     - GDS, full sign-off (PASS)
+     - +20.1
+     - 0
+     - +3.4
+     - 
+     - 0
+     - 4,506
+     - ``r12_release.rst``
+   * - R12
+     - 4f482fc
+     - ciu_directory
+     - GDS, full sign-off (PASS)
+     - +20.1
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 5,591
+     - ``r12_release.rst``
+   * - R12
+     - d427f45
+     - jawfish_ciu
+     - GDS, full sign-off (FAIL: ir, drc)
+     - +20.0
+     - 0
+     - +11.1
+     - 
+     - 0 router, 12 deck
+     - 5,981
+     - ``r12_release.rst``

@@ -4,50 +4,50 @@ ciu_directory,bench_lane_lines_per_kcycle,993
 ciu_directory,bench_shared_lines_per_kcycle,587
 ciu_directory,bench_window_start_ns,4674
 ciu_directory,bench_window_stop_ns,7174
-ciu_directory,cell_area_um2,5624.89
+ciu_directory,cell_area_um2,5590.53
 ciu_directory,core_area_um2,14348.2
 ciu_directory,die_area_um2,15020
 ciu_directory,excepted_endpoints,0
 ciu_directory,exceptions,2
-ciu_directory,hold_slack_ns,0.010876
+ciu_directory,hold_slack_ns,0.007241
 ciu_directory,period_ns,1
-ciu_directory,power_mw,37.7089
-ciu_directory,setup_slack_ns,0.02825
+ciu_directory,power_mw,35.7872
+ciu_directory,setup_slack_ns,0.020082
 ciu_directory,synth_cells,29339
 ciu_directory,timed_endpoints,32058
-ciu_directory,wire_length_um,302005
+ciu_directory,wire_length_um,311231
 ciu_lane,bench_header_to_command_cycles,13
 ciu_lane,bench_lane_lines_per_kcycle,993
 ciu_lane,bench_shared_lines_per_kcycle,587
 ciu_lane,bench_window_start_ns,4674
 ciu_lane,bench_window_stop_ns,7174
-ciu_lane,cell_area_um2,4442.04
-ciu_lane,core_area_um2,8148.94
-ciu_lane,die_area_um2,8555.08
+ciu_lane,cell_area_um2,4506.02
+ciu_lane,core_area_um2,8187.19
+ciu_lane,die_area_um2,8594.5
 ciu_lane,excepted_endpoints,0
 ciu_lane,exceptions,2
-ciu_lane,hold_slack_ns,0.012281
+ciu_lane,hold_slack_ns,0.003443
 ciu_lane,period_ns,1
-ciu_lane,power_mw,7.07349
-ciu_lane,setup_slack_ns,0.023891
-ciu_lane,synth_cells,21461
-ciu_lane,timed_endpoints,25384
-ciu_lane,wire_length_um,185345
+ciu_lane,power_mw,6.30404
+ciu_lane,setup_slack_ns,0.020068
+ciu_lane,synth_cells,21589
+ciu_lane,timed_endpoints,25390
+ciu_lane,wire_length_um,184777
 jawfish_ciu,bench_header_to_command_cycles,13
 jawfish_ciu,bench_lane_lines_per_kcycle,993
 jawfish_ciu,bench_shared_lines_per_kcycle,587
 jawfish_ciu,bench_window_start_ns,4674
 jawfish_ciu,bench_window_stop_ns,7174
-jawfish_ciu,cell_area_um2,5879.6
-jawfish_ciu,core_area_um2,72979.4
-jawfish_ciu,die_area_um2,74183.5
+jawfish_ciu,cell_area_um2,5980.83
+jawfish_ciu,core_area_um2,73348.9
+jawfish_ciu,die_area_um2,74556.1
 jawfish_ciu,excepted_endpoints,340
 jawfish_ciu,exceptions,14
-jawfish_ciu,hold_slack_ns,-0.003523
+jawfish_ciu,hold_slack_ns,0.01114
 jawfish_ciu,max_delays_ns,1
 jawfish_ciu,period_ns,1
-jawfish_ciu,power_mw,32.6624
-jawfish_ciu,setup_slack_ns,0.009367
+jawfish_ciu,power_mw,65.1378
+jawfish_ciu,setup_slack_ns,0.019998
 jawfish_ciu,synth_cells,17808
 jawfish_ciu,timed_endpoints,35594
-jawfish_ciu,wire_length_um,437997
+jawfish_ciu,wire_length_um,445762
