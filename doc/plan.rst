@@ -437,34 +437,34 @@ Targets and results
      - result
    * - lines per 1,000 cycles, least of the four lanes, sustained workload (M = 52)
      - at least 985
-     - 993 (R5, R6)
+     - 993 (R12)
    * - header to command without contention
      - at most 14 cycles
-     - 13 (R5, R6)
+     - 13 (R12)
    * - lines per 1,000 cycles per lane, random steering
      - reported
      - 587 and 568, seeds 1 and 2 (R5)
    * - cells, lane, directory, top
      - 44,000, 44,000, 18,000
-     - 21,456, 29,330, 17,613 logic cells (R6, R7)
+     - 21,584, 29,330, 17,613 logic cells (R12)
    * - utilization, lane and directory
      - 54%, 52%
-     - 59.3%, 54.0% routed (R6)
+     - 56.2%, 54.2% placed (R12)
    * - channels between partitions
      - at most 12 um
-     - 11.7 to 11.9 um (R7)
+     - 11.7 to 11.9 um (R12)
    * - core-clock skew over the hierarchy
      - at most 100 ps
-     - 247.6 ps, open (R7)
+     - 76.0 ps at SS, 45.8 ps at FF (R12)
    * - SLVT share per level
      - at most 35%
-     - 3.81% over the hierarchy (R7)
+     - 3.61% over the hierarchy (R12)
    * - idle standard-cell power against the workload
      - at most 15%
-     - 15.64%, open (R7)
+     - 11.36% (R12)
    * - static IR drop, partition and top
      - 0.4%, 1.6%
-     - lane 0.28%, directory 0.79% (open), top 0.76% (R6, R7)
+     - lane 0.26%, directory 0.39%, top 4.58% (open) (R12)
    * - hold buffers at SRAM inputs
      - none planned
      - not counted in R6
