@@ -58,7 +58,7 @@ What failed
    fail rule/M4.W.3: 12 of 'M4 vertical width may not be an even integer multiple of its minimum width'
         at (119.87, 137.01) in jawfish_ciu, (120.08, 137.01) in jawfish_ciu, (119.58, 137.39) in jawfish_ciu and 9 more
 
-The IR check draws the directory's 35.8 mW from its own run at one node at its centre, and the drop is read there. The M7 offset that clears the partition edges puts the nearest strap pair 4.7 um from that node. A trial with a strap pair over the node (offset 1.506 um, routed clean) read 3.09% and 3.76%, so the offset alone is not the cause. R7 read 0.76% with no run of the directory to take its power from, so the two figures are not comparable. A grid that meets 1.6% under this load was not found in this run.
+The IR check draws the directory's 35.8 mW from its own run at the middle of each of its M6 supply pins (``ir/VDD.current.csv`` shows 1 to 2 mA on each pin's segment from x = 204.4 to 208.9 um), so the whole current crosses to the top's grid within a few microns of the directory's centre line, and the drop is read there. The M7 offset that clears the partition edges puts the nearest strap pair 4.7 um from that node. A trial with a strap pair over the node (offset 1.506 um, routed clean) read 3.09% and 3.76%, so the offset alone is not the cause. R7 read 0.76% with no run of the directory to take its power from, so the two figures are not comparable. A grid that meets 1.6% under this load was not found in this run.
 
 The DRC markers lie inside the directory, at the vias between its 0.216 um M5 straps and the M4 supply rails of its register files, whose M4 enclosures are 0.096 um tall. The directory's own run drew 36 of its 156 deck windows and missed them, and the top's windows found them. The straps of R9 must be changed without losing the directory's IR margin of 0.014 points.
 
