@@ -226,3 +226,14 @@ Each run that decided something is listed here, with its record beside this file
      - 0 router, 12 deck
      - 5,981
      - ``r12_release.rst``
+   * - R13
+     - 7d65e50
+     - jawfish_ciu
+     - testbench, workload seeds 1 to 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r13_workload_seeds.rst``
