@@ -301,19 +301,19 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both cl
    * - 0 to 15
      - ``clk``
      - lane N on 4N to 4N + 3
-     - 1,559 (R7)
+     - 1,559 (R12)
    * - 16 to 19
      - ``clk``
      - directory
-     - 1,840 to 1,841 (R7)
+     - 1,840 to 1,841 (R12)
    * - 20 to 23
      - ``clk``
      - top
-     - 2,009 to 2,010 (R7)
+     - 2,009 to 2,010 (R12)
    * - 24
      - ``reg_clk``
      - top, register front end
-     - 84 (R7)
+     - 84 (R12)
 
 At 100 MHz the longest chain (2,010 flops) loads in about 20 us.
 
