@@ -332,9 +332,11 @@ own_scan_shift_bad:
 	  --work build/own/scan_shift_bad --chains ciu_directory=tests/cases/scan_chains_directory_wrong.txt
 
 # utilization, channels between partitions and scan chains of every placed level
+# The routed layout gives the hold buffers at SRAM inputs.
 own_floorplan:
 	@status=0; for level in $(LEVELS); do \
-	  python3 scripts/check_floorplan.py --design $$level --def build/$$level/3_3_dpl.def || status=1; \
+	  python3 scripts/check_floorplan.py --design $$level --def build/$$level/3_3_dpl.def \
+	    --routed-def build/$$level/6_final.def || status=1; \
 	done; exit $$status
 
 .PHONY: $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS))

@@ -358,3 +358,14 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 
      - ``r20_rehearsals.rst``
+   * - R21
+     - ff98add (layouts of R17)
+     - ciu_lane, ciu_directory
+     - floorplan check with the routed layout's hold buffers at SRAM inputs (directory 52.2%, was 55.1%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,493 placed (directory)
+     - ``r21_sram_hold_buffers.rst``

@@ -296,6 +296,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", help="default: flow/settings/DESIGN.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--routed-def", help="routed DEF of the same level, whose hold buffers at SRAM inputs "
+                        "replace the planning allowance")
     parser.add_argument("--expect-fail", action="store_true",
                         help="exit 0 only if some check fails, to show the check on a bad input")
     args = parser.parse_args()
@@ -339,14 +341,58 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
                for c in design["components"].values())
-    # hold buffers at the SRAM inputs come with the clock tree, so the outline's allowance for them is added.
+    # hold buffers at the SRAM inputs
+    # They come with the clock tree, after this placement. The routed layout's own chains are counted where it is
+    # given, and the outline's planning allowance otherwise.
+    srams = tcl_words(settings.get("sram_masters", ""))
     hold_area = 0.0
-    if "hold_buffers_per_sram_input" in settings:
+    hold_source = "no SRAM"
+    if args.routed_def and any(c["master"] in srams for c in design["components"].values()):
+        if not os.path.exists(args.routed_def):
+            print("FAIL inputs: missing " + args.routed_def)
+            return 0 if args.expect_fail else 1
+        routed = read_def(args.routed_def)
+        unknown = sorted({c["master"] for c in routed["components"].values()} - set(macros))
+        if unknown:
+            print("FAIL inputs: no LEF for " + " ".join(unknown) + " in the routed layout")
+            return 0 if args.expect_fail else 1
+        driver_of = {}
+        for net, connections in routed["nets"].items():
+            for component, pin in connections:
+                if component != "PIN" and pin == "Y":
+                    driver_of[net] = component
+        pin_net = {}
+        for net, connections in routed["nets"].items():
+            for component, pin in connections:
+                pin_net[(component, pin)] = net
+        count = 0
+        sram_inputs = 0
+        for name, component in routed["components"].items():
+            if component["master"] not in srams:
+                continue
+            for pin in macros[component["master"]]["inputs"]:
+                if "clk" in pin.lower():
+                    continue
+                sram_inputs += 1
+                net = pin_net.get((name, pin))
+                while net in driver_of and driver_of[net].startswith("hold"):
+                    buffer = driver_of[net]
+                    width, height = macros[routed["components"][buffer]["master"]]["size"]
+                    hold_area += width * height
+                    count += 1
+                    net = pin_net.get((buffer, "A"))
+        if not sram_inputs:
+            print("FAIL inputs: the routed layout has no SRAM input pin on a net")
+            return 0 if args.expect_fail else 1
+        hold_source = "%d hold buffers at %d SRAM inputs of the routed layout" % (count, sram_inputs)
+    elif "hold_buffers_per_sram_input" in settings:
         buffer_width, buffer_height = macros[settings["hold_buffer_master"]]["size"]
+        per_pin = float(settings["hold_buffers_per_sram_input"])
         for component in design["components"].values():
-            if component["master"] in tcl_words(settings.get("sram_masters", "")):
+            if component["master"] in srams:
                 inputs = [pin for pin in macros[component["master"]]["inputs"] if "clk" not in pin.lower()]
-                hold_area += len(inputs) * float(settings["hold_buffers_per_sram_input"]) * buffer_width * buffer_height
+                hold_area += len(inputs) * per_pin * buffer_width * buffer_height
+        hold_source = "planning allowance of %g hold buffers a SRAM input" % per_pin
     utilization = 100.0 * (used + hold_area) / core_area
     problems = []
     if target["utilization"] is not None:
@@ -360,8 +406,8 @@ def main():
         if abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
             problems.append("placed %.1f%% with hold buffers, target %.1f%% within %.1f points"
                             % (utilization, target["utilization"], UTILIZATION_TOLERANCE))
-    check.verdict("utilization", problems, "%.1f%% with %.0f um2 of hold buffers, of %.1f x %.1f um"
-                  % (utilization, hold_area, core[2] - core[0], core[3] - core[1]))
+    check.verdict("utilization", problems, "%.1f%% with %.1f um2 of hold buffers (%s), of %.1f x %.1f um"
+                  % (utilization, hold_area, hold_source, core[2] - core[0], core[3] - core[1]))
 
     # halos kept free of cells
     halo_x, halo_y = (float(value) for value in tcl_words(settings["macro_halo"]))

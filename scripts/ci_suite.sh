@@ -41,6 +41,9 @@ step flow_checks_ciu_lane make flow_checks DESIGN=ciu_lane THREADS=$threads
 step floorplan_check_ciu_lane make floorplan_check DESIGN=ciu_lane THREADS=$threads
 step equiv_ciu_lane make equiv_placed DESIGN=ciu_lane THREADS=$threads
 step floorplan_check_bad_input python3 scripts/check_floorplan.py --design ciu_lane --def tests/cases/floorplan_bad_lane.def --expect-fail
+step floorplan_check_hold_chains bash -c "python3 tests/cases/floorplan_hold_chains.py > build/ciu_lane/hold_chains.def &&
+  python3 scripts/check_floorplan.py --design ciu_lane --def build/ciu_lane/3_3_dpl.def \
+  --routed-def build/ciu_lane/hold_chains.def --expect-fail"
 
 # constraints and taps before routing
 step early_ciu_lane make early DESIGN=ciu_lane THREADS=$threads EARLY_INPUT=build/ciu_lane/3_3_dpl.def
