@@ -77,7 +77,8 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # register-port crossings
 # Between reg_clk and clk the request and acknowledge levels pass ciu_sync wrappers, and the address, write data
 # and read data are held by the four-phase handshake until the far side has sampled them. Every such path is
-# bounded to 1 ns, the functional core period, and not checked for hold. The testbench checks every register
+# bounded to 1 ns, well inside the two core cycles that a request takes through its synchronizer at either
+# revision's period, and not checked for hold. The testbench checks every register
 # read against its reference model, also across resets of either side in its reg_reset run.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
