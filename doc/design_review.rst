@@ -140,8 +140,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - R4-4
      - The change alters an ordering rule of the dirty-victim hold, but neither protocol model has the spare, the marks, the counter, the two-entry notice queue, the hold buffer's credit wait or a line evicted dirty again after its writeback. R4-1 to R4-3 are the kind of case that they would report.
      - medium
-     - Open: the pipeline model is not extended (one set of one way, the spare, the marks and their ageing, a hold buffer that waits for a credit, and a mesh stop that may evict a line dirty again).
-     - not covered
+     - The pipeline model has a victim part. ``pipeline_victims`` holds one set of one way, the spare entry, the marks and their ageing, both counts, the two-slot notice queue and the hold buffer, with a mesh stop that may evict a line dirty again right after its writeback. ``pipeline_release`` holds the hold buffer's wait for a command credit after release, the bank's output register and the arbiter's queue with its push compare. Both pass, and the broken rules of R3-1, R3-2, R3-4, R4-1 to R4-3 and R4-6 are each caught. Not modelled: the hash and the other sets, the bound of 128 and ``VICTIM_OVERFLOW``, a core reset, the timer's cycles (ageing is checked in age steps), and a released line that waits for a credit in a marked set, which no single configuration holds within the time limit.
+     - pipeline model (``pipeline_victims``, ``pipeline_release``), ``make -C model broken``
    * - R4-5
      - A writeback done for a line that is both in the spare and in a table way, which only a duplicate dirty eviction can cause, against the mesh stop's rules. The RTL frees the spare and leaves the way valid, so later writes to the line are held until a core reset, and the reference model frees the way instead. Neither raises ``VICTIM_OVERFLOW``.
      - low

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The ordering rules of Jawfish-CIU are checked with two Murphi models before their RTL is written. The message model follows lines, commands, credits, completions, eviction notices and the register handshake as messages between the lanes, the banks, the mesh stop and the register front end. The pipeline model follows the lane's hazard stage and the bank's victim and occupancy pipeline cycle by cycle, with their tables and only the stalls and bypasses that the interface specification and the architecture state. Both are explicit-state models checked by rumur at the smallest sizes at which requests collide.
+The ordering rules of Jawfish-CIU are checked with two Murphi models before their RTL is written. The message model follows lines, commands, credits, completions, eviction notices and the register handshake as messages between the lanes, the banks, the mesh stop and the register front end. The pipeline model follows the lane's hazard stage, the bank's victim and occupancy pipeline and the victim hold from the notice pins to the command channel cycle by cycle, with their tables and only the stalls and bypasses that the interface specification and the architecture state. Both are explicit-state models checked by rumur at the smallest sizes at which requests collide.
 
 The models are in ``model/``. ``make model`` at the top level, or ``make -C model``, builds and runs every configuration below and fails on any error, violated invariant, deadlock or time-out. Each configuration is generated from its model file by replacing constants, compiled with ``-O2 -mcx16`` and run with two threads and a limit of 300 s. Logs and counterexample traces are written to ``build/model/``.
 
@@ -69,11 +69,17 @@ The message model leaves out the following. Channels hold 2 credits instead of 1
 Pipeline model
 --------------
 
-``model/pipeline.m`` has a lane part and a bank part, each run as a configuration of its own. One rule is one clock cycle. Its inputs are the new line, the completions or the notice of that cycle.
+``model/pipeline.m`` has a lane part, a bank part and a victim part, each run as a configuration of its own. One rule is one clock cycle. Its inputs are the new line, the completions or the notice of that cycle.
 
 The lane part holds the hazard table of ``ENTRIES`` slots, the compare stage, the park stage and the completion register. A new line takes a free slot and enters the compare stage. There it is compared with every outstanding or parked slot, as the table stood at the start of the cycle, and with the line in the park stage, which is younger than every slot. It is parked on the youngest match (DR-3). Completions are registered at the pins and applied in the next cycle, where they free their slots and issue the lines parked on them. A completion applied in the compare cycle or in the park cycle of a new line that matched its slot issues that line instead of parking it (DR-4). Slots are reused as soon as they are free.
 
 The bank part holds one occupancy entry, the read, decide and write stages, a register that keeps the value written in the previous cycle, the pending-decrement counter, the dirty-victim table for ``BANK_LINES`` lines, the hold buffer and the notice input. A line reads the SRAM and the victim table in the read stage and decides in the decide stage. The occupancy that it reads is replaced by the write stage's value or by the value that landed in the previous cycle, so that every update between the read and the write landing is seen (DR-5). The pending count is folded into the value before the compare with the limit. A notice applied in the read cycle, or arriving in the decide cycle, is compared with the line in both directions (DR-5). A writeback done releases the held lines of its address. The bank takes no line while its hold buffer could not take every line in flight, and it inserts a drain cycle when the pending count reaches ``NEARLY_FULL``.
+
+The victim part follows the dirty-victim hold of one bank from the notice pins to the command channel, with the spare entry and the overflow marks. Its lines all fall into one set of ``WAYS`` ways, so that with one way the first victim takes the way, the second the spare entry and the third spills. A notice sampled at the pins reaches the arbiter one cycle later and the bank two cycles later, because the top registers it and the directory registers it again. The bank's lookup compares its line with the set, the spare entry, the marks, the table read in flight, both slots of the notice queue and the arriving notice, and the newest of them decides. The decide stage applies the notice that arrives in its own cycle. Notices join the two-slot notice queue in order. A dirty eviction at the head of the queue takes a free way, else the spare entry, else it spills, which counts the spilled count up and marks the set. Both the spare entry and a spill count the overflow count up. A writeback done at the head frees the spare entry at once if it matches. Otherwise it reads the set in a cycle in which no line reads it, and in the next cycle it frees its way or, finding none, counts both counts down. The marks are cleared when the spilled count returns to 0. Every age step turns the recent mark into the old one and drops the old one.
+
+A line that matches a victim waits in the hold buffer for that victim, and a line in a marked set with no victim of its own waits for the mark. Every hold-buffer entry compares each notice that reaches the bank with its line. A dirty eviction makes it wait for that victim, and the writeback done of its line releases it. A line held for a mark is also released while the spilled count is 0, and at the second age step after it was held. Released lines and lines that pass their decision go to the bank's output register, one a cycle and released lines first, while the bank holds a credit of the arbiter's queue. The arbiter compares each line that it takes into its queue with the notices of that cycle and the one before, and every later notice while the line waits. It issues the oldest line that no pending victim blocks while the channel holds a credit. The mesh stop may evict any line dirty whose writeback is not pending, including a line whose writeback done has just been sampled, sends the writeback done at any later cycle, and returns channel credits at any time. The 1,024-cycle age step is an input of its own. Because ``WRITEBACK_MAX`` is shorter than the step, no step is taken while a pending writeback has already seen one since its dirty eviction.
+
+The victim part is run in two configurations, because together they exceed 29 million states. In ``pipeline_victims`` lines leave from the bank, and the order is checked as each line leaves against every notice that the bank has seen. In ``pipeline_release`` every victim fits its set, so the spare entry, the marks and the counts stay idle, and the order is checked at the pins with the allowance of the Interface specification (Dirty victims).
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +96,16 @@ The bank part holds one occupancy entry, the read, decide and write stages, a re
      - no decrement is lost from the pending counter, and the occupancy never falls below 0
    * - deadlock
      - no line waits on a freed or reused slot, no held line waits without a pending writeback, and the hold buffer never overflows
+   * - order
+     - no command leaves later than the 2nd cycle after a dirty eviction of its line was sampled, until the 3rd cycle after its writeback done was sampled, wherever it waited (``pipeline_release``), and no line leaves its bank while a dirty eviction that the bank has seen is pending (``pipeline_victims``)
+   * - data
+     - the overflow count equals the spare entry's victim and the spilled victims, and the spilled count equals the spilled victims, as a reference that follows each victim counts them
+   * - data
+     - once no victim is pending and no notice is on its way, the way, the spare entry, both counts and both marks are clear
+   * - liveness
+     - a line waits for its victim only until the bank has seen the writeback done, waits for a mark only while a spilled victim is pending, and is released at the latest at the second age step after it was held
+   * - ownership
+     - no notice is dropped from the notice queue, and neither the hold buffer nor the arbiter's queue overflows
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +120,30 @@ The bank part holds one occupancy entry, the read, decide and write stages, a re
      - 5 slots, 2 lines, up to 5 completions a cycle
      - 93,121
      - 377,341
-     - 6 s
+     - 7 s
      - no error
    * - ``pipeline_bank``
      - 3 victim lines, 1 occupancy entry, limit 5, pending counter of 0 to 3, hold buffer of 3
      - 349,891
      - 6,339,444
-     - 20 s
+     - 31 s
+     - no error
+   * - ``pipeline_victims``
+     - 3 lines in one set of one way and the spare entry, notice queue of 2, hold buffer of 2
+     - 883,084
+     - 19,431,488
+     - 120 s
+     - no error
+   * - ``pipeline_release``
+     - 2 lines in one set of two ways, hold buffer of 2, arbiter queue of 2, 1 channel credit, at most 3 lines past the read stage
+     - 220,788
+     - 3,034,827
+     - 21 s
      - no error
 
 The pipeline model leaves out the splitter, the meter, the crossbar and the arbiter. The bank part has one occupancy entry, so the index compare of the forwarding is not exercised, and one victim set, so the hash, the presence bits, the notice queue and the read-port contention between lines and notices are left out. A notice is written into the victim table at the end of the cycle in which it reaches the bank. Completions and notices are free to arrive in any cycle after their command or eviction, and the mesh stop's bounds are not used.
+
+The victim part has one set, so the hash, the presence bits of other sets and the lines of other sets are not modelled, and the presence bit is that of the one set. It has one bank and one channel, leaves out occupancy and allocate, and has no core reset (R3-5 and R4-7). The age timer and ``WRITEBACK_MAX`` are replaced by the age step and the rule above, so the 2,048-cycle bound is checked in steps, and the gated clock is not modelled. With at most three victims the overflow count never nears 128, so ``VICTIM_OVERFLOW`` is not modelled. A duplicate victim of one line (R4-5) is outside the mesh stop's rules. No configuration holds both an overflowed set and the wait for a command credit, so a released line that waits for a credit in a marked set is checked only in its parts.
 
 Decisions
 ---------
@@ -126,6 +156,12 @@ The models needed the following decisions, which the specification must state.
 * The mesh stop does not evict a line dirty again while its earlier writeback is pending, so at most one victim per line is pending.
 * A bank stops taking lines while its hold buffer lacks a free entry for every line between its input and its decision, because each of them may still be held. The interface specification states only that a full hold buffer stops the bank.
 * A drain cycle is requested when the pending count is at least its maximum less 2, because two more decrements can arrive before the drain's fold in the decide stage.
+* A line that passes its decision while the bank holds no credit of the arbiter's queue, or while a released line takes the bank's output, waits in the hold buffer as a released line.
+* A writeback done of a line releases a hold-buffer entry of that line whatever it waits for, a mark included, because the mesh stop keeps at most one victim of a line pending.
+* A line held for a mark is released whenever the spilled count is 0, not only in the cycle in which it returns to 0, and a decision for a mark while the count is 0 does not hold the line. The count falls one table read after the bank sees the writeback done, so without the age release a line can wait past its second age step (``r4_3_no_ageing`` below).
+* A line that enters the hold buffer in the cycle of an age step does not count that step.
+* The bank takes no line while its notice queue is full. A line that reads the victim set in the next cycle keeps a writeback done from the read port, and the next notice would find no slot.
+* A dirty eviction at the head of the notice queue takes its way by the valid bits at the start of the cycle, so it does not use a way that a table read frees in the same cycle. The victim then takes the spare entry or spills, which only delays writes.
 * The register handshake relies on a ``reg_clk`` cycle, and on ``RESET_MIN`` of ``reg_rst_n``, being longer than the core side needs to see the request fall and drop its acknowledge (about 3 ``clk`` cycles against 10 per ``reg_clk`` cycle). With this, the front end's wait for a low acknowledge after its own reset is never needed, and the model keeps it because the specification states it.
 * After a core reset the core side's request synchronizer restarts from 0, and an access whose acknowledge the front end has already taken may be performed once more. No register has a side effect on read, so this is harmless, and a replayed write writes the same value.
 
@@ -151,6 +187,8 @@ Counterexamples
      - With the drain requested at the maximum less 1, four evictions on consecutive cycles, with no line folding the count in time, overflowed the pending counter before the drain's fold, and one decrement was lost.
      - The drain is requested at the maximum less 2 (``NEARLY_FULL``).
      - ``tests/cases/model_pending_drain.txt``
+
+The victim part found no failure of the rules as the Interface specification and the plan state them.
 
 Broken rules
 ------------
@@ -212,5 +250,69 @@ Broken rules
      - drain requested at the maximum less 1
      - third counterexample above
      - pending decrement lost
+   * - ``r3_1_spare_unread``
+     - lookup not compared with the spare entry
+     - R3-1
+     - command leaves while a dirty eviction of its line is pending
+   * - ``r3_2_table_first``
+     - writeback done compared with the table before the spare entry
+     - R3-2
+     - overflow count differs from the spare and spilled victims
+   * - ``r3_4_spare_marks``
+     - marks and mark waits follow the overflow count, the spare entry's victim included
+     - R3-4, R4-3
+     - line waits for a mark with no spilled victim pending
+   * - ``r4_1_held_blind``
+     - hold-buffer entries that wait for a mark or a credit ignore dirty evictions
+     - R4-1
+     - command leaves while a dirty eviction of its line is pending
+   * - ``dr5_victim_release``
+     - writeback done in the decide cycle does not release the line
+     - DR-5
+     - line waits for a victim whose writeback is done
+   * - ``r4_6_queue_unread``
+     - lookup not compared with the table read in flight and the queued notices
+     - R4-6
+     - command leaves while a dirty eviction of its line is pending
+   * - ``spill_count_stuck``
+     - spilled count never counted down
+     - R3-4
+     - overflow count differs from the spare and spilled victims
+   * - ``marks_kept``
+     - marks not cleared when the spilled count returns to 0
+     - R4-3
+     - marks not clear once no victim is pending
+   * - ``r4_3_no_ageing``
+     - marks do not age and lines held for a mark are not released by age
+     - R4-3
+     - line held for a mark past the second age step
+   * - ``early_age_release``
+     - line held for a mark released at the first age step
+     - R4-3
+     - command leaves while a dirty eviction of its line is pending
+   * - ``notice_overrun``
+     - bank takes lines while its notice queue is full
+     - decision above
+     - notice dropped
+   * - ``hold_room``
+     - hold-buffer room counts the held lines only
+     - R4-10
+     - hold buffer overflow
+   * - ``r4_2_released_blind``
+     - released lines waiting for a credit ignore dirty evictions
+     - R4-2
+     - command leaves while a dirty eviction of its line is pending
+   * - ``r4_1_issue_window``
+     - released line leaves in the cycle in which its dirty eviction reaches the bank
+     - R4-1
+     - command leaves while a dirty eviction of its line is pending
+   * - ``push_compare_short``
+     - arbiter's push compare sees only the notice of its own cycle
+     - R4-2
+     - command leaves while a dirty eviction of its line is pending
+   * - ``command_credit_reset``
+     - bank's credits of the arbiter's queue reset one above its depth
+     - queue depths (plan, Sizes and margins)
+     - arbiter queue overflow
 
 Parking on the oldest match is not caught by the message model, because two entries per lane cannot form a chain of three. The front end's wait for a low acknowledge after its reset (``PORT_WAIT_LOW``) can be removed without an error, as the decisions above explain.

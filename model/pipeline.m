@@ -7,10 +7,20 @@ const
   PENDING_MAX: 3;
   NEARLY_FULL: 1;
   HOLD_DEPTH: 3;
+  VICTIM_LINES: 3;
+  WAYS: 1;
+  NOTICE_SLOTS: 2;
+  QUEUE_DEPTH: 1;
+  CHANNEL_CREDITS: 1;
+  AGE_RELEASE: 2;
+  PATH_LINES: 2;
+  CREDIT_RESET: QUEUE_DEPTH;
 
   -- which part runs
   LANE_PART: true;
   BANK_PART: false;
+  VICTIM_PART: false;
+  ARBITER_PATH: true;
 
   -- rules under test
   PARK_YOUNGEST: true;
@@ -18,6 +28,20 @@ const
   COMPLETION_WINDOW: true;
   NOTICE_WINDOW: true;
   FORWARD_LANDED: true;
+  LOOKUP_SPARE: true;
+  LOOKUP_QUEUE: true;
+  SPARE_FIRST: true;
+  SPILL_DECREMENT: true;
+  MARKS_FOLLOW_SPILLS: true;
+  MARKS_CLEARED: true;
+  MARK_AGEING: true;
+  DECIDE_RELEASE: true;
+  WAITING_COMPARE: true;
+  RELEASED_COMPARE: true;
+  ISSUE_WINDOW: true;
+  PUSH_COMPARE_PREVIOUS: true;
+  NOTICE_BACKPRESSURE: true;
+  HOLD_ROOM_IN_FLIGHT: true;
 
 type
   Entry: 0..ENTRIES-1;
@@ -85,6 +109,49 @@ type
     allocate: boolean;
   end;
 
+  -- victim path
+
+  VictimLine: 0..VICTIM_LINES-1;
+  Way: 0..WAYS-1;
+  VictimCount: 0..VICTIM_LINES;
+  Verdict: enum { PASS, FOR_VICTIM, FOR_MARK };
+  WaitState: enum { WAIT_FREE, WAIT_VICTIM, WAIT_MARK, RELEASED };
+
+  VictimNotice: record
+    kind: NoticeKind;
+    line: VictimLine;
+  end;
+
+  LineSlot: record
+    valid: boolean;
+    line: VictimLine;
+  end;
+
+  TableRead: record
+    valid: boolean;
+    line: VictimLine;
+    found: boolean;
+    way: Way;
+  end;
+
+  VerdictStage: record
+    valid: boolean;
+    line: VictimLine;
+    verdict: Verdict;
+  end;
+
+  WaitingLine: record
+    state: WaitState;
+    line: VictimLine;
+    steps: 0..2;
+  end;
+
+  QueuedLine: record
+    valid: boolean;
+    line: VictimLine;
+    blocked: boolean;
+  end;
+
 var
   slots: array [Entry] of Slot;
   compare_stage: CompareStage;
@@ -105,6 +172,31 @@ var
   true_occupancy: Occupancy;
   resident: Occupancy;
   writeback_pending: array [BankLine] of boolean;
+
+  -- victim path, from the notice pins to the command channel
+  arbiter_notice: VictimNotice;
+  directory_notice: VictimNotice;
+  notice_queue: array [0..NOTICE_SLOTS-1] of VictimNotice;
+  table_read: TableRead;
+  ways: array [Way] of LineSlot;
+  spare: LineSlot;
+  recent_mark: boolean;
+  old_mark: boolean;
+  overflow_count: VictimCount;
+  spill_count: VictimCount;
+  lookup: LineSlot;
+  deciding: VerdictStage;
+  waiting: array [0..HOLD_DEPTH-1] of WaitingLine;
+  bank_output: LineSlot;
+  command_credits: 0..QUEUE_DEPTH + 1;
+  arbiter_queue: array [0..QUEUE_DEPTH-1] of QueuedLine;
+  channel_credits: 0..CHANNEL_CREDITS;
+  channel_owed: 0..CHANNEL_CREDITS;
+
+  -- mesh stop and reference values of the victim path
+  victim_pending: array [VictimLine] of boolean;
+  aged: array [VictimLine] of boolean;
+  spilled: array [VictimLine] of boolean;
 
 -- lane procedures
 
@@ -149,6 +241,143 @@ procedure issue_line(allocate: boolean);
 begin
   if allocate then
     resident := resident + 1;
+  end;
+end;
+
+-- victim path procedures
+
+-- a newer notice of the line overrides what older sources said
+procedure apply_notice(notice: VictimNotice; line: VictimLine; var verdict: Verdict);
+begin
+  if notice.kind = DIRTY & notice.line = line then
+    verdict := FOR_VICTIM;
+  elsif notice.kind = WRITEBACK_DONE & notice.line = line then
+    verdict := PASS;
+  end;
+end;
+
+-- pending as it stood before a notice that is still on its way
+function before_notice(line: VictimLine; notice: VictimNotice; pending: boolean): boolean;
+begin
+  if notice.kind = DIRTY & notice.line = line then
+    return false;
+  elsif notice.kind = WRITEBACK_DONE & notice.line = line then
+    return true;
+  end;
+  return pending;
+end;
+
+-- the samples that the arbiter has compared
+function arbiter_view(line: VictimLine): boolean;
+begin
+  return before_notice(line, arbiter_notice, victim_pending[line]);
+end;
+
+-- the samples that the bank has compared
+function directory_view(line: VictimLine): boolean;
+begin
+  return before_notice(line, directory_notice, arbiter_view(line));
+end;
+
+-- a command leaves the arbiter in the cycle after its issue, so it may pass a dirty eviction
+-- sampled in that cycle or the one before. Without the arbiter the check is made as a line leaves
+-- the bank, against every notice that the bank has seen.
+procedure command_leaves(line: VictimLine);
+begin
+  if arbiter_view(line) then
+    error "command leaves while a dirty eviction of its line is pending";
+  end;
+end;
+
+function marks_alive(): boolean;
+begin
+  if MARKS_FOLLOW_SPILLS then
+    return spill_count > 0;
+  end;
+  return overflow_count > 0;
+end;
+
+function waiting_count(): 0..HOLD_DEPTH;
+var count: 0..HOLD_DEPTH;
+begin
+  count := 0;
+  for i: 0..HOLD_DEPTH-1 do
+    if waiting[i].state != WAIT_FREE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function queued_notices(): 0..NOTICE_SLOTS;
+var count: 0..NOTICE_SLOTS;
+begin
+  count := 0;
+  for i: 0..NOTICE_SLOTS-1 do
+    if notice_queue[i].kind != NO_NOTICE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function queued_lines(): 0..QUEUE_DEPTH;
+var count: 0..QUEUE_DEPTH;
+begin
+  count := 0;
+  for i: 0..QUEUE_DEPTH-1 do
+    if arbiter_queue[i].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- lines between the decide stage and the channel
+function path_lines(): 0..HOLD_DEPTH + QUEUE_DEPTH + 2;
+begin
+  return waiting_count() + queued_lines() + (deciding.valid ? 1 : 0) + (bank_output.valid ? 1 : 0);
+end;
+
+function spilled_count(): VictimCount;
+var count: VictimCount;
+begin
+  count := 0;
+  for x: VictimLine do
+    if spilled[x] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+procedure clear_marks();
+begin
+  recent_mark := false;
+  old_mark := false;
+end;
+
+procedure free_waiting(i: 0..HOLD_DEPTH-1);
+begin
+  waiting[i].state := WAIT_FREE;
+  undefine waiting[i].line;
+  waiting[i].steps := 0;
+end;
+
+procedure place_waiting(line: VictimLine; state: WaitState);
+var placed: boolean;
+begin
+  placed := false;
+  for i: 0..HOLD_DEPTH-1 do
+    if !placed & waiting[i].state = WAIT_FREE then
+      waiting[i].state := state;
+      waiting[i].line := line;
+      waiting[i].steps := 0;
+      placed := true;
+    end;
+  end;
+  if !placed then
+    error "hold buffer overflow";
   end;
 end;
 
@@ -202,6 +431,47 @@ begin
   logical_occupancy := 0;
   true_occupancy := 0;
   resident := 0;
+
+  arbiter_notice.kind := NO_NOTICE;
+  undefine arbiter_notice.line;
+  directory_notice.kind := NO_NOTICE;
+  undefine directory_notice.line;
+  for i: 0..NOTICE_SLOTS-1 do
+    notice_queue[i].kind := NO_NOTICE;
+    undefine notice_queue[i].line;
+  end;
+  undefine table_read;
+  table_read.valid := false;
+  for w: Way do
+    ways[w].valid := false;
+    undefine ways[w].line;
+  end;
+  spare.valid := false;
+  undefine spare.line;
+  clear_marks();
+  overflow_count := 0;
+  spill_count := 0;
+  lookup.valid := false;
+  undefine lookup.line;
+  undefine deciding;
+  deciding.valid := false;
+  for i: 0..HOLD_DEPTH-1 do
+    free_waiting(i);
+  end;
+  bank_output.valid := false;
+  undefine bank_output.line;
+  command_credits := CREDIT_RESET;
+  for i: 0..QUEUE_DEPTH-1 do
+    undefine arbiter_queue[i];
+    arbiter_queue[i].valid := false;
+  end;
+  channel_credits := CHANNEL_CREDITS;
+  channel_owed := 0;
+  for x: VictimLine do
+    victim_pending[x] := false;
+    aged[x] := false;
+    spilled[x] := false;
+  end;
 end;
 
 -- one rule is one clock cycle of the lane, and its inputs are the header line (LANE_LINES for
@@ -496,6 +766,385 @@ ruleset new_line: 0..BANK_LINES; notice: NoticeKind; notice_line: BankLine do
   end;
 end;
 
+-- one rule is one clock cycle of a bank's victim path and its arbiter queue. Its inputs are the line
+-- that the bank takes, the notice sampled at the pins, an age step and a credit from the mesh stop.
+-- The arbiter sees a notice one cycle after the pins and the bank two, because the top registers it
+-- and the directory registers it again. Without the arbiter the bank sees it one cycle after.
+
+ruleset take: boolean; new_line: VictimLine; notice: NoticeKind; notice_line: VictimLine;
+        step: boolean; credit: boolean do
+  rule "victim cycle"
+    VICTIM_PART
+    & (take | new_line = 0)
+    & notice != CLEAN
+    & (notice != NO_NOTICE | notice_line = 0)
+    & (notice != DIRTY | !victim_pending[notice_line])
+    & (notice != WRITEBACK_DONE | victim_pending[notice_line])
+    & (!step | (WAYS < VICTIM_LINES & forall x: VictimLine do !aged[x] end))
+    & (!credit | channel_owed > 0)
+  ==>
+  var issue: 0..QUEUE_DEPTH;
+      credit_back: boolean;
+      blocked: boolean;
+      presence: boolean;
+      port_busy: boolean;
+      full: boolean;
+      consumed: boolean;
+      placed: boolean;
+      read_verdict: Verdict;
+      decision: Verdict;
+      released_before: array [0..HOLD_DEPTH-1] of boolean;
+      chosen: 0..HOLD_DEPTH;
+      next_output: LineSlot;
+      next_read: TableRead;
+      start_ways: array [Way] of LineSlot;
+  begin
+    -- arbiter issues the oldest queued line that is not blocked
+    issue := QUEUE_DEPTH;
+    if channel_credits > 0 then
+      for i: 0..QUEUE_DEPTH-1 do
+        if issue = QUEUE_DEPTH & arbiter_queue[i].valid & !arbiter_queue[i].blocked then
+          issue := i;
+        end;
+      end;
+    end;
+    credit_back := issue < QUEUE_DEPTH;
+    if issue < QUEUE_DEPTH then
+      command_leaves(arbiter_queue[issue].line);
+      for i: 0..QUEUE_DEPTH-1 do
+        if i >= issue & i + 1 < QUEUE_DEPTH then
+          arbiter_queue[i] := arbiter_queue[i + 1];
+        end;
+      end;
+      undefine arbiter_queue[QUEUE_DEPTH-1];
+      arbiter_queue[QUEUE_DEPTH-1].valid := false;
+      channel_credits := channel_credits - 1;
+      channel_owed := channel_owed + 1;
+    end;
+    if credit then
+      channel_credits := channel_credits + 1;
+      channel_owed := channel_owed - 1;
+    end;
+
+    -- queued lines compare the notice that the arbiter sees
+    for i: 0..QUEUE_DEPTH-1 do
+      if arbiter_queue[i].valid & arbiter_notice.kind != NO_NOTICE
+         & arbiter_notice.line = arbiter_queue[i].line then
+        arbiter_queue[i].blocked := arbiter_notice.kind = DIRTY;
+      end;
+    end;
+
+    -- push compare covers the notices of this cycle and the one before
+    if bank_output.valid then
+      blocked := false;
+      if PUSH_COMPARE_PREVIOUS & directory_notice.kind != NO_NOTICE
+         & directory_notice.line = bank_output.line then
+        blocked := directory_notice.kind = DIRTY;
+      end;
+      if arbiter_notice.kind != NO_NOTICE & arbiter_notice.line = bank_output.line then
+        blocked := arbiter_notice.kind = DIRTY;
+      end;
+      placed := false;
+      for i: 0..QUEUE_DEPTH-1 do
+        if !placed & !arbiter_queue[i].valid then
+          arbiter_queue[i].valid := true;
+          arbiter_queue[i].line := bank_output.line;
+          arbiter_queue[i].blocked := blocked;
+          placed := true;
+        end;
+      end;
+      if !placed then
+        error "arbiter queue overflow";
+      end;
+    end;
+
+    -- bank lookup against the set, the spare, the table read in flight, the queued notices and
+    -- the arriving one, as they stood at the start of the cycle, the newest winning
+    start_ways := ways;
+    presence := exists w: Way do ways[w].valid end;
+    port_busy := lookup.valid & presence;
+    if lookup.valid then
+      read_verdict := PASS;
+      if recent_mark | old_mark then
+        read_verdict := FOR_MARK;
+      end;
+      for w: Way do
+        if ways[w].valid & ways[w].line = lookup.line then
+          read_verdict := FOR_VICTIM;
+        end;
+      end;
+      if LOOKUP_SPARE & spare.valid & spare.line = lookup.line then
+        read_verdict := FOR_VICTIM;
+      end;
+      if LOOKUP_QUEUE then
+        if table_read.valid & table_read.line = lookup.line then
+          read_verdict := PASS;
+        end;
+        for i: 0..NOTICE_SLOTS-1 do
+          apply_notice(notice_queue[i], lookup.line, read_verdict);
+        end;
+      end;
+      apply_notice(directory_notice, lookup.line, read_verdict);
+    end;
+
+    -- decision, with the notice that arrives in the decide cycle
+    if deciding.valid then
+      decision := deciding.verdict;
+      if directory_notice.kind = DIRTY | DECIDE_RELEASE then
+        apply_notice(directory_notice, deciding.line, decision);
+      end;
+    end;
+
+    -- every hold-buffer entry compares the arriving notice with its line
+    for i: 0..HOLD_DEPTH-1 do
+      released_before[i] := waiting[i].state = RELEASED;
+      if waiting[i].state != WAIT_FREE & directory_notice.kind != NO_NOTICE
+         & directory_notice.line = waiting[i].line then
+        if directory_notice.kind = DIRTY then
+          if (waiting[i].state = WAIT_VICTIM | WAITING_COMPARE)
+             & (waiting[i].state != RELEASED | RELEASED_COMPARE) then
+            waiting[i].state := WAIT_VICTIM;
+            waiting[i].steps := 0;
+          end;
+        elsif waiting[i].state != RELEASED then
+          waiting[i].state := RELEASED;
+          waiting[i].steps := 0;
+        end;
+      end;
+    end;
+
+    -- age step, ahead of any spill of this cycle
+    if step & MARK_AGEING then
+      old_mark := recent_mark;
+      recent_mark := false;
+      for i: 0..HOLD_DEPTH-1 do
+        if waiting[i].state = WAIT_MARK then
+          waiting[i].steps := waiting[i].steps + 1;
+          if waiting[i].steps = AGE_RELEASE then
+            waiting[i].state := RELEASED;
+            waiting[i].steps := 0;
+          end;
+        end;
+      end;
+    elsif step then
+      for i: 0..HOLD_DEPTH-1 do
+        if waiting[i].state = WAIT_MARK & waiting[i].steps < 2 then
+          waiting[i].steps := waiting[i].steps + 1;
+        end;
+      end;
+    end;
+
+    -- the table read of the previous cycle frees its way, or counts a spilled victim down
+    if table_read.valid then
+      if table_read.found then
+        ways[table_read.way].valid := false;
+        undefine ways[table_read.way].line;
+      else
+        if overflow_count > 0 then
+          overflow_count := overflow_count - 1;
+        end;
+        if spill_count > 0 & SPILL_DECREMENT then
+          spill_count := spill_count - 1;
+        end;
+        spilled[table_read.line] := false;
+        if MARKS_CLEARED & ((MARKS_FOLLOW_SPILLS & spill_count = 0)
+                            | (!MARKS_FOLLOW_SPILLS & overflow_count = 0)) then
+          clear_marks();
+        end;
+      end;
+    end;
+
+    -- head of the notice queue, using the valid bits as they stood at the start of the cycle
+    undefine next_read;
+    next_read.valid := false;
+    if notice_queue[0].kind != NO_NOTICE then
+      consumed := true;
+      if notice_queue[0].kind = DIRTY then
+        full := forall w: Way do start_ways[w].valid end;
+        if !full then
+          placed := false;
+          for w: Way do
+            if !placed & !start_ways[w].valid then
+              ways[w].valid := true;
+              ways[w].line := notice_queue[0].line;
+              placed := true;
+            end;
+          end;
+        else
+          if overflow_count < VICTIM_LINES then
+            overflow_count := overflow_count + 1;
+          end;
+          if !spare.valid then
+            spare.valid := true;
+            spare.line := notice_queue[0].line;
+          else
+            recent_mark := true;
+            if spill_count < VICTIM_LINES then
+              spill_count := spill_count + 1;
+            end;
+            spilled[notice_queue[0].line] := true;
+          end;
+        end;
+      elsif SPARE_FIRST & spare.valid & spare.line = notice_queue[0].line then
+        spare.valid := false;
+        undefine spare.line;
+        if overflow_count > 0 then
+          overflow_count := overflow_count - 1;
+        end;
+        if !MARKS_FOLLOW_SPILLS & overflow_count = 0 & MARKS_CLEARED then
+          clear_marks();
+        end;
+      elsif !port_busy then
+        next_read.valid := true;
+        next_read.line := notice_queue[0].line;
+        next_read.found := false;
+        for w: Way do
+          if !next_read.found & start_ways[w].valid & start_ways[w].line = notice_queue[0].line then
+            next_read.found := true;
+            next_read.way := w;
+          end;
+        end;
+        if !next_read.found then
+          undefine next_read.way;
+        end;
+      else
+        consumed := false;
+      end;
+      if consumed then
+        for i: 0..NOTICE_SLOTS-1 do
+          if i + 1 < NOTICE_SLOTS then
+            notice_queue[i] := notice_queue[i + 1];
+          end;
+        end;
+        notice_queue[NOTICE_SLOTS-1].kind := NO_NOTICE;
+        undefine notice_queue[NOTICE_SLOTS-1].line;
+      end;
+    end;
+    table_read := next_read;
+
+    -- the arriving notice joins the queue
+    if directory_notice.kind != NO_NOTICE then
+      placed := false;
+      for i: 0..NOTICE_SLOTS-1 do
+        if !placed & notice_queue[i].kind = NO_NOTICE then
+          notice_queue[i] := directory_notice;
+          placed := true;
+        end;
+      end;
+      if !placed then
+        error "notice dropped";
+      end;
+    end;
+
+    -- a line held for a mark alone leaves once no spilled victim is counted
+    for i: 0..HOLD_DEPTH-1 do
+      if waiting[i].state = WAIT_MARK & !marks_alive() then
+        waiting[i].state := RELEASED;
+        waiting[i].steps := 0;
+      end;
+    end;
+
+    -- one line a cycle to the arbiter's queue, released lines first
+    undefine next_output;
+    next_output.valid := false;
+    if deciding.valid & decision = FOR_MARK & !marks_alive() then
+      decision := PASS;
+    end;
+    if ARBITER_PATH then
+      chosen := HOLD_DEPTH;
+      if command_credits > 0 then
+        for i: 0..HOLD_DEPTH-1 do
+          if chosen = HOLD_DEPTH
+             & (waiting[i].state = RELEASED | (!ISSUE_WINDOW & released_before[i])) then
+            chosen := i;
+          end;
+        end;
+      end;
+      if chosen < HOLD_DEPTH then
+        next_output.valid := true;
+        next_output.line := waiting[chosen].line;
+        free_waiting(chosen);
+        command_credits := command_credits - 1;
+      end;
+    else
+      -- without the arbiter every released line leaves at once
+      for i: 0..HOLD_DEPTH-1 do
+        if waiting[i].state = RELEASED then
+          command_leaves(waiting[i].line);
+          free_waiting(i);
+        end;
+      end;
+    end;
+    if deciding.valid then
+      if decision = FOR_VICTIM then
+        place_waiting(deciding.line, WAIT_VICTIM);
+      elsif decision = FOR_MARK then
+        place_waiting(deciding.line, WAIT_MARK);
+      elsif !ARBITER_PATH then
+        command_leaves(deciding.line);
+      elsif !next_output.valid & command_credits > 0 then
+        next_output.valid := true;
+        next_output.line := deciding.line;
+        command_credits := command_credits - 1;
+      else
+        place_waiting(deciding.line, RELEASED);
+      end;
+    end;
+    bank_output := next_output;
+    if credit_back then
+      command_credits := command_credits + 1;
+    end;
+
+    -- read stage to decide stage, and a new line while the hold buffer and the notice queue have room
+    deciding.valid := lookup.valid;
+    if lookup.valid then
+      deciding.line := lookup.line;
+      deciding.verdict := read_verdict;
+    else
+      undefine deciding;
+      deciding.valid := false;
+    end;
+    if take & waiting_count() + (deciding.valid & HOLD_ROOM_IN_FLIGHT ? 1 : 0) < HOLD_DEPTH
+       & (!NOTICE_BACKPRESSURE | queued_notices() < NOTICE_SLOTS) & path_lines() < PATH_LINES then
+      lookup.valid := true;
+      lookup.line := new_line;
+    else
+      lookup.valid := false;
+      undefine lookup.line;
+    end;
+
+    -- notice registers and the mesh stop
+    if ARBITER_PATH then
+      directory_notice := arbiter_notice;
+      arbiter_notice.kind := notice;
+      if notice = NO_NOTICE then
+        undefine arbiter_notice.line;
+      else
+        arbiter_notice.line := notice_line;
+      end;
+    else
+      directory_notice.kind := notice;
+      if notice = NO_NOTICE then
+        undefine directory_notice.line;
+      else
+        directory_notice.line := notice_line;
+      end;
+    end;
+    if step then
+      for x: VictimLine do
+        aged[x] := victim_pending[x];
+      end;
+    end;
+    if notice = DIRTY then
+      victim_pending[notice_line] := true;
+      aged[notice_line] := false;
+    elsif notice = WRITEBACK_DONE then
+      victim_pending[notice_line] := false;
+      aged[notice_line] := false;
+    end;
+  end;
+end;
+
 -- properties
 
 invariant "parked lines wait on a live older write to their line"
@@ -514,3 +1163,29 @@ invariant "held lines wait on a pending writeback"
 invariant "occupancy exact when the bank is empty"
   read_stage.valid | decide_stage.valid | write_stage.valid
   | occupancy_sram = true_occupancy + pending;
+
+invariant "lines wait for a victim only while its writeback is pending"
+  forall i: 0..HOLD_DEPTH-1 do
+    waiting[i].state != WAIT_VICTIM | directory_view(waiting[i].line)
+  end;
+
+invariant "lines wait for a mark only while a spilled victim is pending"
+  forall i: 0..HOLD_DEPTH-1 do
+    waiting[i].state != WAIT_MARK | exists x: VictimLine do spilled[x] end
+  end;
+
+invariant "lines held for a mark leave by the second age step"
+  forall i: 0..HOLD_DEPTH-1 do
+    waiting[i].steps < 2
+  end;
+
+invariant "overflow count holds the spare and spilled victims"
+  spill_count = spilled_count()
+  & overflow_count = spilled_count() + (spare.valid ? 1 : 0);
+
+invariant "victim entries and marks clear once no victim is pending"
+  (exists x: VictimLine do victim_pending[x] end)
+  | arbiter_notice.kind != NO_NOTICE | directory_notice.kind != NO_NOTICE
+  | queued_notices() > 0 | table_read.valid
+  | (overflow_count = 0 & spill_count = 0 & !spare.valid & !recent_mark & !old_mark
+     & forall w: Way do !ways[w].valid end);
