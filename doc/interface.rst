@@ -219,7 +219,7 @@ When TH is 0, the steering tag is taken from the lane's ``DEFAULT_TAG`` register
 Command
 -------
 
-One command is issued for every line of every write. Lines of one lane to one bank leave in the order of the lines within a write and of the writes within the lane, except that a line parked behind an earlier write to the same line waits for it (see `Ordering`_). Lines to different banks, and lines that a bank holds for a victim, may leave in any order. ``cmdN_valid`` is high for one cycle a command. A channel issues a command only while it holds a credit, and each command spends one.
+One command is issued for every line of every write. Lines of one lane to one bank leave in the order of the lines within a write and of the writes within the lane, except that a line parked behind an earlier write to the same line waits for it (see `Ordering`_). Lines to different banks, and lines that the unit holds for a victim, may leave in any order. ``cmdN_valid`` is high for one cycle a command. A channel issues a command only while it holds a credit, and each command spends one.
 
 .. list-table::
    :header-rows: 1

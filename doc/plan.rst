@@ -47,6 +47,8 @@ Crossbar and arbiter
 
 Every lane line is registered once in the top and written into the buffer of its lane and bank. Each bank takes one line per cycle from its four buffers in round-robin order and returns a credit to the lane for each entry freed. The decided lines come back from the directory into a queue per bank, and the arbiter issues bank k on channel k while that channel holds a credit. A command whose channel has no credit may take another channel, as the Interface specification states under Channel and bank. The class's ``WAY_MASK`` is inserted into the command at the arbiter. Completions and notices are registered at the north pins, and each lane receives the completion slots that name it.
 
+Each queue entry compares every dirty eviction and writeback done with its line, because a line that left its bank in the last two cycles before the bank saw its own dirty eviction must still wait for the writeback done. A queue is kept in order, so a held line at its head would stop the lines behind it, then the bank through its command credits, and the lane behind the bank, for as long as the writeback takes (up to ``WRITEBACK_MAX`` = 1,000 cycles). The arbiter therefore moves a held head into an aside register of its own, frees the queue entry and returns its credit to the bank. The aside line follows the notices as a queue entry does, and once released it takes its bank's channel ahead of that bank's queue. The register serves the whole arbiter, one line at a time, so a second held head waits in its queue until the register is free. With the workload's eviction traffic a held head occurs about once in 1.6 million cycles.
+
 Directory bank
 ~~~~~~~~~~~~~~
 

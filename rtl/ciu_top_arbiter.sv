@@ -24,12 +24,19 @@ module ciu_top_arbiter
   logic [BANKS-1:0] channel_credit;
   logic [BANKS-1:0] queued;
   logic [BANKS-1:0] waiting;
+  logic [BANKS-1:0] held;
+  logic [BANKS-1:0] head_blocked;
+  logic [BANKS-1:0] pop;
+  logic [BANKS-1:0] set_aside;
+  logic [BANKS-1:0] aside_turn;
+  logic [BANKS-1:0] aside_go;
   logic notice_dirty;
   logic notice_done;
   logic previous_dirty;
   logic [LINE_BITS-1:0] previous_line;
   bank_line_t head [BANKS];
   logic [15:0] head_mask [BANKS];
+  logic [15:0] aside_mask;
   logic [CREDIT_BITS-1:0] credit_count [BANKS];
   logic [BANKS-1:0] credit_nonzero;
   logic [BANKS-1:0] credit_available;
@@ -66,8 +73,6 @@ module ciu_top_arbiter
   end
 
   // bank queues, written straight from the directory outputs
-  // A head held for a victim stops its queue, which keeps the bank's order and only adds delay until the
-  // writeback done.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_queue
     ciu_top_cmd_queue #(
       .DEPTH(CMD_QUEUE_DEPTH)
@@ -77,7 +82,7 @@ module ciu_top_arbiter
       .scan_en(scan_en),
       .push(cmd_valid_in[bank]),
       .push_data(cmd_data_in[bank]),
-      .pop(issue[bank]),
+      .pop(pop[bank]),
       .notice_dirty(notice_dirty),
       .notice_done(notice_done),
       .notice_line(notice_line),
@@ -85,9 +90,89 @@ module ciu_top_arbiter
       .previous_line(previous_line),
       .not_empty(queued[bank]),
       .head_ready(waiting[bank]),
+      .head_held(held[bank]),
+      .head_blocked(head_blocked[bank]),
       .head(head[bank])
     );
   end
+
+  // A head held for a victim would stop its queue, and the bank behind it, until the writeback done, which
+  // may take a thousand cycles. It is moved into the aside register instead and its queue entry is freed.
+  // The register serves one line at a time, so a second held head waits in its queue until it is free.
+  logic aside_clk;
+  logic aside_valid;
+  logic aside_blocked;
+  logic aside_match;
+  logic aside_leaves;
+  logic aside_valid_next;
+  logic aside_blocked_next;
+  logic [1:0] aside_bank;
+  logic [1:0] aside_bank_next;
+  logic [BANKS-1:0] aside_turn_next;
+  bank_line_t aside;
+  bank_line_t aside_source;
+
+  always_comb begin
+    set_aside = '0;
+    for (int bank = BANKS - 1; bank >= 0; bank--) begin
+      if (held[bank] && !aside_valid) begin
+        set_aside = '0;
+        set_aside[bank] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    aside_source = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      aside_source = aside_source | (head[bank] & {BANK_REC_BITS{set_aside[bank]}});
+    end
+  end
+
+  ciu_clock_gate u_aside_gate (
+    .clk(clk),
+    .enable(|set_aside || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(aside_clk)
+  );
+
+  always_ff @(posedge aside_clk) begin
+    aside <= aside_source;
+  end
+
+  // the aside line follows every notice, as a queue entry does
+  assign aside_match = aside_valid && (notice_dirty || notice_done) && aside.body.line == notice_line;
+  assign aside_valid_next = |set_aside || (aside_valid && !aside_leaves);
+  assign aside_blocked_next = |set_aside ? |(head_blocked & set_aside)
+                            : aside_match ? notice_dirty
+                            : aside_blocked;
+  assign aside_bank_next = |set_aside ? 2'(set_aside[1] || set_aside[3]) | {set_aside[2] || set_aside[3], 1'b0}
+                         : aside_bank;
+
+  always_comb begin
+    aside_turn_next = '0;
+    aside_turn_next[aside_bank_next] = aside_valid_next && !aside_blocked_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aside_valid <= 1'b0;
+      aside_blocked <= 1'b0;
+      aside_bank <= '0;
+      aside_turn <= '0;
+    end else begin
+      aside_valid <= aside_valid_next;
+      aside_blocked <= aside_blocked_next;
+      aside_bank <= aside_bank_next;
+      aside_turn <= aside_turn_next;
+    end
+  end
+
+  // A released aside line takes its own channel ahead of its bank's queue, whose head then waits a
+  // cycle, because a bank may only borrow a channel while its own has no credit.
+  assign aside_go = aside_turn & credit_available;
+  assign aside_leaves = |aside_go;
+  assign pop = issue | set_aside;
 
   // channel credits, a returning credit usable at once
   always_comb begin
@@ -100,16 +185,16 @@ module ciu_top_arbiter
   always_comb begin
     logic [BANKS-1:0] free;
     issue = '0;
-    channel_used = '0;
+    channel_used = aside_go;
     for (int channel = 0; channel < BANKS; channel++) begin
       channel_source[channel] = '0;
-      if (waiting[channel] && credit_available[channel]) begin
+      if (waiting[channel] && credit_available[channel] && !aside_go[channel]) begin
         issue[channel] = 1'b1;
         channel_used[channel] = 1'b1;
         channel_source[channel][channel] = 1'b1;
       end
     end
-    free = credit_available & ~waiting;
+    free = credit_available & ~waiting & ~aside_go;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (waiting[bank] && !credit_available[bank]) begin
         for (int channel = 0; channel < BANKS; channel++) begin
@@ -150,9 +235,10 @@ module ciu_top_arbiter
     for (int bank = 0; bank < BANKS; bank++) begin
       head_mask[bank] = way_mask[head[bank].body.cls];
     end
+    aside_mask = way_mask[aside.body.cls];
     for (int channel = 0; channel < BANKS; channel++) begin
-      selected[channel] = '0;
-      selected_mask[channel] = '0;
+      selected[channel] = aside & {BANK_REC_BITS{aside_go[channel]}};
+      selected_mask[channel] = aside_mask & {16{aside_go[channel]}};
       for (int bank = 0; bank < BANKS; bank++) begin
         selected[channel] = selected[channel] | (head[bank] & {BANK_REC_BITS{channel_source[channel][bank]}});
         selected_mask[channel] = selected_mask[channel] | (head_mask[bank] & {16{channel_source[channel][bank]}});
@@ -166,7 +252,7 @@ module ciu_top_arbiter
       cmd_credit <= '0;
     end else begin
       channel_valid <= channel_used;
-      cmd_credit <= issue;
+      cmd_credit <= pop;
     end
   end
 
@@ -186,6 +272,6 @@ module ciu_top_arbiter
     end
   end
 
-  assign wake = |channel_credit || |queued || |channel_valid || |cmd_credit;
+  assign wake = |channel_credit || |queued || |channel_valid || |cmd_credit || aside_valid;
 
 endmodule

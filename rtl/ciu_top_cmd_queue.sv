@@ -16,6 +16,8 @@ module ciu_top_cmd_queue
   input  logic [LINE_BITS-1:0] previous_line,
   output logic not_empty,
   output logic head_ready,
+  output logic head_held,
+  output logic head_blocked,
   output bank_line_t head
 );
 
@@ -27,6 +29,7 @@ module ciu_top_cmd_queue
   logic [DEPTH-1:0] read_select_next;
   logic [DEPTH-1:0] full_with_push;
   logic [DEPTH-1:0] ready_entry;
+  logic [DEPTH-1:0] held_entry;
   logic [DEPTH-1:0] notice_match;
   bank_line_t entry [DEPTH];
   logic push_notice_match;
@@ -96,14 +99,18 @@ module ciu_top_cmd_queue
   // starts from one flop and not from the pointers and their fan-out.
   assign full_with_push = full_entry | (write_select & {DEPTH{push}});
   assign ready_entry = full_with_push & ~blocked_next;
+  assign held_entry = full_with_push & blocked_next;
+  assign head_blocked = |(blocked_next & read_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocked <= '0;
       head_ready <= 1'b0;
+      head_held <= 1'b0;
     end else begin
       blocked <= blocked_next;
       head_ready <= pop ? |(ready_entry & read_select_next) : |(ready_entry & read_select);
+      head_held <= pop ? |(held_entry & read_select_next) : |(held_entry & read_select);
     end
   end
 
