@@ -71,6 +71,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload +seed=1 +draws=8",
+      "+test=workload +seed=7 +period_ns=0.9615 +clk_offset_ps=700",
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",

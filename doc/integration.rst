@@ -251,12 +251,10 @@ Each item stands in the sign-off pending list with its figure.
 
    * - item
      - state
-   * - sustained rate of the 1.04 GHz revision
-     - 966 lines per 1,000 cycles in draw 7 of the workload at 0.9615 ns against 985; lane 1 gets no bank credit for 67 cycles with nothing held, a stall inside the unit that is not yet traced and that the same traffic could cause in the 1.00 GHz revision
+   * - stalled bank credit
+     - 966 lines per 1,000 cycles against 985 in seed 7 of the workload at 0.9615 ns with the core clock started 700 ps late; lane 1 gets no bank credit for 67 cycles with nothing held, a stall inside the unit that is not yet traced and that the same traffic could cause in the 1.00 GHz revision
    * - power and drop of the 1.04 GHz revision
-     - not measured while the workload fails
-   * - the testbench's draws at 0.9615 ns
-     - draws after the first do not repeat their seeds' own runs, because 10 ns is no whole number of core periods
+     - not measured since the workload's draws were corrected to repeat their seeds' own runs (991 on the RTL)
    * - the directory's utilization
      - 55.1% placed against 52% within 3 points, in the outline frozen at RTL freeze
    * - protocol models of the dirty-victim hold

@@ -493,7 +493,7 @@ Targets and results
      - result
    * - lines per 1,000 cycles, least of the four lanes, sustained workload (M = 52)
      - at least 985
-     - 990, the least of eight draws (R17); 966 in one draw at 0.9615 ns (R18, open)
+     - 990, the least of eight draws (R17); 991 at 0.9615 ns (R22), and 966 in seed 7 at 0.9615 ns with the core clock started 700 ps late (R22, open)
    * - header to command without contention
      - at most 14 cycles
      - 13 (R17)

@@ -369,3 +369,14 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 7,493 placed (directory)
      - ``r21_sram_hold_buffers.rst``
+   * - R22
+     - 320a88a (RTL)
+     - all
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r22_draw_alignment.rst``

@@ -21,19 +21,37 @@ module jawfish_ciu_tb;
 
   // clocks and resets
   real period_ns;
+  int clock_offset_ps = 0;
+  bit clock_stop = 0;
+  bit clock_stopped = 0;
   logic clk = 0;
   logic reg_clk = 0;
   logic rst_n = 0;
   logic reg_rst_n = 0;
 
+  // clk stops low after a falling edge while clock_stop is set, and starts again with its time-0 phase
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    void'($value$plusargs("clk_offset_ps=%d", clock_offset_ps));
+    forever begin
+      if (clock_offset_ps > 0) #(clock_offset_ps / 1000.0);
+      do begin
+        #(period_ns / 2.0) clk = 1;
+        #(period_ns / 2.0) clk = 0;
+      end while (!clock_stop);
+      clock_stopped = 1;
+      wait (!clock_stop);
+      clock_stopped = 0;
+    end
   end
 
-  // reg_clk starts at an odd phase so that its edges never line up with clk's
+  // reg_clk's edges fall 3.37 ns after each multiple of 5 ns. At 1.0 ns with no clk offset they fall 370 ps after clk's
+  // edges. At 0.962 ns, whose 481 ps half period has no factor in common with 5 ns, they line up every 2,405 ns for
+  // any offset on the 1 ps grid.
+  localparam real REG_CLK_START_NS = 3.37;
+
   initial begin
-    #3.37;
+    #(REG_CLK_START_NS);
     forever #5.0 reg_clk = ~reg_clk;
   end
 
@@ -842,12 +860,35 @@ module jawfish_ciu_tb;
     check_quiet_status();
   endtask
 
-  // The next draw starts from a state that a run of its own seed would have at time 0. Both clocks repeat their
-  // phases every 10 ns, so the restart waits for a multiple of 10 ns and the draw then matches that run cycle for cycle.
+  // The next draw starts from a state that a run of its own seed would have at time 0. reg_clk repeats its phase every
+  // 10 ns but clk does so only where 10 ns is a whole number of its periods, so clk is stopped, and started again at a
+  // multiple of 10 ns with its time-0 phase. The draw then matches that run cycle for cycle at any period.
   task automatic restart_bench(int draw_seed);
-    longint now_ps;
-    now_ps = longint'($realtime * 1000.0);
-    #((10_000 - now_ps % 10_000) / 1000.0);
+    clock_stop = 1;
+    wait (clock_stopped);
+
+    // The restart is timed from reg_clk, which rises 5 ns + REG_CLK_START_NS after a multiple of 10 ns, because the
+    // simulator reads $realtime in whole ns inside an expression.
+    @(posedge reg_clk);
+    #(5.0 - REG_CLK_START_NS);
+
+    // inputs as at time 0
+    rst_n = 0;
+    reg_rst_n = 0;
+    hdr_valid = 0;
+    for (int lane = 0; lane < LANES; lane++) hdr_data[lane] = 0;
+    cmd_credit = 0;
+    cpl_valid = 0;
+    cpl_lane = 0;
+    cpl_entry = 0;
+    evict_kind = 0;
+    evict_slice = 0;
+    evict_class = 0;
+    evict_line = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
 
     random = new(64'(draw_seed) * 64'd7919 + 64'd17);
     model = new();
@@ -868,6 +909,7 @@ module jawfish_ciu_tb;
       last_take_cycle[lane] = -1;
       first_take_cycle[lane] = -1;
     end
+    clock_stop = 0;
   endtask
 
   // Draws take the seeds from +seed on, and each must reach 985 on its own, so the least of them is the figure.
