@@ -1,7 +1,7 @@
 Jawfish-CIU design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims. Rows R5-1 to R5-7 come from the same kind of review of the arbiter's aside register, a change after release 1.0, with its cases run as directed simulations of the arbiter alone.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,38 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - Handled for safety: a line is taken only while the hold buffer has room for every line in flight. The rate loss is within the Interface's rule that held lines may leave in any order.
      - ``+test=victim`` (seven held lines in one bank)
+   * - R5-1
+     - A second line held for its victim while the aside register is taken waits at its queue's head and stops its bank, and the lanes behind the bank, until its writeback done. Shown in three runs of the arbiter alone: one lane alone on its bank with dirty evictions of two of its lines on consecutive cycles (no line of the bank in 450 cycles), two lanes writing one line through one bank with a single dirty eviction (an unrelated lane stopped for 650 cycles), and a held line of one bank in the register while another bank's head is held (450 cycles).
+     - medium
+     - Open: stated in the Interface specification (Throughput and latency) as the exception to a lane's rate. The fix is for each queue to issue its oldest line that no victim blocks, with the register for the first held line, which costs a queue that removes entries out of order. No run of the sustained workload meets it (600 single-seed runs).
+     - not covered
+   * - R5-2
+     - The RTL changed after release 1.0, and a timing ECO cannot add the register's flops, so the 1.04 GHz revision cannot take the fix from the frozen 1.00 GHz databases.
+     - high
+     - Fixed in the plan (Late change): the 1.00 GHz revision is implemented and signed off again from the corrected RTL, and the ECO round runs on its new databases. Release 1.0 keeps the earlier RTL.
+     - the closure and ECO runs of the corrected RTL (runs/)
+   * - R5-3
+     - The protocol models' arbiter differs from the RTL's. The message model returns a held line to its bank's hold buffer, and the pipeline model issues the oldest unblocked queued line, so neither has the aside register.
+     - medium
+     - Fixed in the models' decisions, which now state the difference. The models are not extended.
+     - not covered
+   * - R5-4
+     - A released aside line waits for its own bank's channel and never takes another, while later lines of its lane and bank may take another channel and leave first.
+     - low
+     - Fixed in the Interface specification (Command): a line that was held may leave after later lines of its lane and bank once released.
+     - the reference model's order check, which allows it
+   * - R5-5
+     - The way mask is read when the command is issued, not when the line reached the arbiter, and a line set aside stretches that window to its writeback.
+     - low
+     - Fixed in the Interface specification (Command): the mask is the one at issue. The reference model accepts any value from the take to the issue, so it does not tell the two apart.
+     - reference model's way-mask check (window)
+   * - R5-6
+     - No testbench run holds a second line while the register is taken, or resets the core with a line set aside (a monitor counted 8 moves in ``+test=victim``, 1 in the stalled-credit case and none in ``+test=core_reset``).
+     - low
+     - Open: bench cases for both are not written.
+     - not covered
+   * - R5-7
+     - The pending list cited a run record of the fix that was not yet written.
+     - low
+     - Fixed: run R23.
+     - runs/r23_arbiter_aside.rst

@@ -219,7 +219,7 @@ When TH is 0, the steering tag is taken from the lane's ``DEFAULT_TAG`` register
 Command
 -------
 
-One command is issued for every line of every write. Lines of one lane to one bank leave in the order of the lines within a write and of the writes within the lane, except that a line parked behind an earlier write to the same line waits for it (see `Ordering`_). Lines to different banks, and lines that the unit holds for a victim, may leave in any order. ``cmdN_valid`` is high for one cycle a command. A channel issues a command only while it holds a credit, and each command spends one.
+One command is issued for every line of every write. Lines of one lane to one bank leave in the order of the lines within a write and of the writes within the lane, except that a line parked behind an earlier write to the same line waits for it (see `Ordering`_). Lines to different banks, and lines that the unit holds for a victim, may leave in any order. A line that was held for a victim may also leave after later lines of its lane and bank once it is released, because it waits for its own bank's channel while they may take another. ``cmdN_valid`` is high for one cycle a command. A channel issues a command only while it holds a credit, and each command spends one.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ One command is issued for every line of every write. Lines of one lane to one ba
      - 1 when the line is to be placed in the cache
    * - [75:60]
      - way mask
-     - the class's ``WAY_MASK`` register when the line reached the arbiter
+     - the class's ``WAY_MASK`` register when the command is issued
    * - [77:76]
      - lane
      - lane that took the header
@@ -483,7 +483,7 @@ A register-port reset clears the front end on ``reg_clk``. An access in progress
 Throughput and latency
 ----------------------
 
-A lane takes one line per cycle while no other lane sends lines to the same bank in that cycle, the mesh stop returns credits at the rate of its commands, and M + 14 is at most ``OUTSTANDING``. Lanes that send to one bank share that bank's one line a cycle. A line's command leaves at most 14 cycles after its header is taken, when no other line competes for its bank or channel.
+A lane takes one line per cycle while no other lane sends lines to the same bank in that cycle, the mesh stop returns credits at the rate of its commands, and M + 14 is at most ``OUTSTANDING``. Lanes that send to one bank share that bank's one line a cycle. A line held for its victim after it left its bank costs no rate while it is the only such line in the unit. While a second such line waits behind the first, its bank takes no line until that second line's writeback done, and the lanes that send to that bank stop for that time (up to ``WRITEBACK_MAX`` cycles). A line's command leaves at most 14 cycles after its header is taken, when no other line competes for its bank or channel.
 
 Scan
 ----

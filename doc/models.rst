@@ -150,7 +150,7 @@ Decisions
 
 The models needed the following decisions, which the specification must state.
 
-* A line that has passed its bank's victim check but has not yet left on a channel is compared with every dirty eviction and goes back to its bank's hold buffer on a match. The commands already in the arbiter's output register when the notice arrives leave, and the mesh stop must order them behind its writeback.
+* A line that has passed its bank's victim check but has not yet left on a channel is compared with every dirty eviction and waits on a match until its writeback done. The commands already in the arbiter's output register when the notice arrives leave, and the mesh stop must order them behind its writeback. The message model returns such a line to its bank's hold buffer, and the pipeline model's arbiter issues the oldest queued line that no victim blocks. The RTL keeps the line in the arbiter, in its bank's queue and, once it is the queue's head, in the arbiter's one aside register, so a second held line waits at its queue's head while the register is taken. Neither model has the aside register, so neither shows that stall (design review, R5-1).
 * A held line keeps the allocate decision and the occupancy update made when its bank took it, and is not counted again on its release.
 * An allocating command that hits a resident line reports the old copy even when the old copy was counted in the same slice. A command that is not allocated and hits a resident line updates it in place with no notice.
 * The mesh stop does not evict a line dirty again while its earlier writeback is pending, so at most one victim per line is pending.

@@ -128,7 +128,7 @@ Every flop is counted as its scan twin (``SDFHx1``, 0.365 um2 against 0.292 um2 
 
 The lane's flops are mostly the hazard table (66 entries of about 50 bits). The swap to scan flops alone adds 4,100 x 0.073 = 299 um2 to the lane, which takes a lane laid out at 54% before the swap to about 59%, so the outlines are derived after it. The directory's flops are the pending tables, presence and overflow bits, queues, hold buffers and forwarding stages.
 
-The top's own logic was estimated at 9,000 cells before the crossbar buffers were sized. The buffers hold 16 x ``XBAR_DEPTH`` x 69 = 16 x 4 x 69 = 4,416 flops (the bank bits of the slice are not stored). Their read multiplexers cost about 2.8 cells per stored bit, which the first estimate did not count, and the arbiter's victim compare of 32 38-bit comparators adds about 2,200 cells, so the top's own synthesis came to 17,813 cells, within its ceiling of 18,000. With the lane at 21,566 and the directory at 29,347 cells after synthesis, the total is 4 x 21,566 + 29,347 + 17,813 = 133,424 cells before port, hold and repair buffers, of which 68,726 are unique.
+The top's own logic was estimated at 9,000 cells before the crossbar buffers were sized. The buffers hold 16 x ``XBAR_DEPTH`` x 69 = 16 x 4 x 69 = 4,416 flops (the bank bits of the slice are not stored). Their read multiplexers cost about 2.8 cells per stored bit, which the first estimate did not count, and the arbiter's victim compare of 32 38-bit comparators adds about 2,200 cells, so the top's own synthesis came to 17,813 cells at RTL freeze. The arbiter's aside register (Crossbar and arbiter), added after freeze, takes it to 18,503 cells, 2.8% over the 18,000 that the specification's limits give as the top's cell count and within the sign-off command's bar of 1.5 times that count. With the lane at 21,566 and the directory at 29,347 cells after synthesis, the total is 4 x 21,566 + 29,347 + 17,813 = 133,424 cells before port, hold and repair buffers, of which 68,726 are unique.
 
 Outlines
 ~~~~~~~~
@@ -481,6 +481,8 @@ Late change
 The 1.00 GHz revision is signed off and delivered first. The 1.04 GHz revision is a timing ECO on each level's routed database, and its RTL, floorplan, pins, macros, power grid and clock tree stay frozen. Data-path cells may be resized or change threshold voltage, and at most 2% of each level's cells may be added or moved. Every other target holds, and the port budgets keep their percentages.
 
 Each round is qualified against a stored baseline of the frozen database for each corner and mode, and the endpoint counts must equal the baseline's. After any hold repair, setup is measured again. The revision is done when it signs off within four rounds.
+
+Release 1.0 (tag ``v1.0``) delivered the 1.00 GHz revision of the RTL at RTL freeze with the review's fixes. The arbiter's stall behind a line held for its victim (run R23) is a fault of that RTL in cycles, which no timing ECO can mend, because its fix adds 85 flops. The 1.00 GHz revision was therefore implemented and signed off again from the corrected RTL, and the 1.04 GHz revision is the same ECO round on the new routed databases. Release 1.0 keeps the earlier RTL and its layouts.
 
 Targets and results
 -------------------

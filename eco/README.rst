@@ -1,7 +1,7 @@
 Timing ECO
 ==========
 
-The 1.04 GHz revision of Jawfish-CIU is made from the routed databases of the 1.00 GHz revision by ECO rounds. RTL, floorplan, pins, macros, power grid and clock tree stay as they are. A round may swap a data-path cell's threshold voltage, resize it or add a buffer, and at most 2% of a level's cells may be added or moved over all rounds (plan, ECO room). The scripts and constraints of the 1.00 GHz revision are not touched, so ``make`` still rebuilds its databases, and the rounds start from them.
+The 1.04 GHz revision of Jawfish-CIU is made from the routed databases of the 1.00 GHz revision by ECO rounds. RTL, floorplan, pins, macros, power grid and clock tree stay as they are. A round may swap a data-path cell's threshold voltage, resize it or add a buffer, and at most 2% of a level's cells may be added or moved over all rounds (plan, ECO room). The scripts and constraints of the 1.00 GHz revision are not touched, so ``make`` still rebuilds its databases, and the rounds start from them. Since release 1.0 the 1.00 GHz revision was implemented again from RTL that the arbiter's stall made necessary (plan, Late change), and the rounds run unchanged on its new databases.
 
 Constraints
 -----------

@@ -678,7 +678,7 @@ package ciu_ref_model;
         error($sformatf("%s: not allocated with occupancy %0d..%0d below limit %0d (metered %0d)", where, low, high,
                         limit_low, command.metered));
 
-      // way mask when the line reached the arbiter
+      // way mask of the class at some cycle from the take to the issue
       values_between(way_mask_address(class_index), expected.take_cycle, now, way_masks);
       mask_match = 0;
       foreach (way_masks[i]) if (way_masks[i][15:0] == command.way_mask) mask_match = 1;
