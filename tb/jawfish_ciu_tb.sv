@@ -158,6 +158,7 @@ module jawfish_ciu_tb;
   longint victim_dirty [logic [37:0]];
   longint victim_closed [logic [37:0]];
   longint command_cycle_of [logic [37:0]];
+  logic [15:0] way_mask_of [logic [37:0]];
   longint take_cycle_of [logic [37:0]];
   longint overflow_seen_cycle = -1;
 
@@ -196,6 +197,11 @@ module jawfish_ciu_tb;
   function automatic void fail(string text);
     error_count++;
     if (error_count <= 30) $display("ERROR %0d: cycle %0d: %s", error_count, cycle, text);
+  endfunction
+
+  function automatic void not_reached(string text);
+    error_count++;
+    $error("case not reached: %s", text);
   endfunction
 
   function automatic void drain_model_errors();
@@ -502,6 +508,7 @@ module jawfish_ciu_tb;
     end
     line_busy[lane][command.line] = 1;
     command_cycle_of[command.line] = cycle;
+    way_mask_of[command.line] = command.way_mask;
     mesh.take_command(channel, command, cycle);
   endfunction
 
@@ -818,6 +825,40 @@ module jawfish_ciu_tb;
     offset = random.range(0, 63);
     return make_header({line, 6'(offset)}, random.range(1, 64 - offset), 1, 0, tag, attr);
   endfunction
+
+  // A 4 KB write spends every channel's credits with the mesh stop's slots frozen, so the two lines offered next
+  // wait in the arbiter's queue of their bank, past the bank's own victim check. The first is evicted dirty there,
+  // and one slot of the bank's channel is then freed. The line behind it can only take that credit if the held line
+  // was moved out of the queue's head.
+  task automatic hold_in_arbiter(int lane, int tag, int bank, logic [43:0] spend_address, logic [37:0] first,
+                                 logic [37:0] behind, int writeback, output bit passed);
+    int start_count;
+    int credits;
+    longint seen;
+    mesh.credit_freeze = 1;
+    start_count = commands_seen;
+    offer(lane, make_header(spend_address, 0, 1, 0, tag, 0));
+    wait_cycles(100);
+    if (commands_seen - start_count != 4 * CHANNEL_CREDITS)
+      not_reached($sformatf("%0d commands spent the credits of every channel, expected %0d", commands_seen - start_count,
+                            4 * CHANNEL_CREDITS));
+    offer(lane, line_header(first, tag, 1));
+    offer(lane, line_header(behind, tag, 2));
+    wait_cycles(40);
+
+    credits = 0;
+    for (int ch = 0; ch < BANKS; ch++) credits += credits_given[ch] - credits_used[ch];
+    if (!take_cycle_of.exists(first) || !take_cycle_of.exists(behind) || command_cycle_of.exists(first)
+        || command_cycle_of.exists(behind) || credits != 0)
+      not_reached($sformatf("lines %h and %h are not both waiting for a credit (%0d credits held)", first, behind, credits));
+    mesh.dirty_directed(31, 7, first, cycle, writeback);
+    wait_cycles(10);
+    mesh.grant_credit(bank, cycle);
+    wait_command(behind, take_cycle_of[behind], 20, seen);
+    passed = seen >= 0 && !command_cycle_of.exists(first) && victim_open.exists(first);
+    if (!passed)
+      not_reached($sformatf("line %h did not pass line %h held for its victim in the arbiter of bank %0d", behind, first, bank));
+  endtask
 
   // sustained workload, each lane on a bank of its own
 
@@ -1421,6 +1462,14 @@ module jawfish_ciu_tb;
     longint thaw_cycle;
     int start_count;
     bit spill_zero;
+    logic [37:0] first_held;
+    logic [37:0] passing_line;
+    logic [37:0] second_held;
+    logic [37:0] stalled_line;
+    logic [37:0] other_line;
+    logic [37:0] aside_lines [3];
+    longint mask_cycle;
+    bit reached;
     watchdog_cycles = 110_000;
     mesh.round_trip = 30;
     power_on();
@@ -1699,6 +1748,61 @@ module jawfish_ciu_tb;
     end
     $display("dirty eviction after a released line's credit wait: lines pass from step %0d", first_passed);
     if (first_passed > -100 && first_passed <= 0) fail("a released line waiting for a credit passed a dirty eviction that came first");
+    check_quiet_status();
+
+    // A line held in bank 1's arbiter queue is set aside and passed. A second one held there while the first is aside
+    // stops the bank until its own writeback done, which comes first, and bank 2 goes on meanwhile. WAY_MASK is
+    // written while both wait, and every line issued after that carries the new mask.
+    first_held = {2'd1, 36'h0_8800_0001};
+    passing_line = {2'd1, 36'h0_8800_0002};
+    second_held = {2'd1, 36'h0_8800_0003};
+    stalled_line = {2'd1, 36'h0_8800_0004};
+    other_line = {2'd1, 36'h0_8800_0005};
+    start_cycle = cycle;
+    hold_in_arbiter(0, 0, 1, {2'd0, 42'h0_BC00_0000}, first_held, passing_line, 400, reached);
+    offer(0, line_header(second_held, 0, 3));
+    offer(0, line_header(stalled_line, 0, 4));
+    wait_cycles(40);
+    if (command_cycle_of.exists(second_held) || command_cycle_of.exists(first_held) || !victim_open.exists(first_held))
+      not_reached($sformatf("line %h is not waiting in bank 1's arbiter queue while line %h is held aside", second_held, first_held));
+    mesh.dirty_directed(31, 7, second_held, cycle, 200);
+    wait_cycles(10);
+    thaw_cycle = cycle;
+    mesh.thaw_credits(cycle);
+    offer(1, line_header(other_line, 0, 5));
+    wait_cycles(8);
+    if (credits_given[1] - credits_used[1] == 0) not_reached("channel 1 got no credit back while bank 1 was stopped");
+    write_register(way_mask_address(2), 32'h0000_3C5A);
+    mask_cycle = ack_cycle;
+    wait_command(first_held, start_cycle, 800, seen);
+    wait_cycles(20);
+
+    if (!command_cycle_of.exists(stalled_line) || !victim_closed.exists(second_held))
+      fail($sformatf("line %h behind the second held line %h never issued", stalled_line, second_held));
+    else if (command_cycle_of[stalled_line] <= victim_closed[second_held])
+      not_reached($sformatf("line %h left at cycle %0d, before the writeback done of line %h at %0d, so no second held line stopped bank 1",
+                            stalled_line, command_cycle_of[stalled_line], second_held, victim_closed[second_held]));
+    else if (command_cycle_of[stalled_line] > victim_closed[second_held] + 40)
+      fail($sformatf("line %h behind the second held line released late", stalled_line));
+    if (!command_cycle_of.exists(other_line) || command_cycle_of[other_line] > take_cycle_of[other_line] + 14)
+      fail($sformatf("line %h of bank 2 waited while bank 1 was stopped", other_line));
+    aside_lines = '{first_held, second_held, stalled_line};
+    foreach (aside_lines[i]) begin
+      if (!command_cycle_of.exists(aside_lines[i])) begin
+        fail($sformatf("line %h never issued", aside_lines[i]));
+      end else begin
+        if (i < 2 && victim_closed.exists(aside_lines[i]) && command_cycle_of[aside_lines[i]] > victim_closed[aside_lines[i]] + 40)
+          fail($sformatf("held line %h released late", aside_lines[i]));
+        if (command_cycle_of[aside_lines[i]] > mask_cycle && way_mask_of[aside_lines[i]] != 16'h3C5A)
+          fail($sformatf("line %h issued at cycle %0d with way mask %h, WAY_MASK of class 2 was 3c5a from cycle %0d",
+                         aside_lines[i], command_cycle_of[aside_lines[i]], way_mask_of[aside_lines[i]], mask_cycle));
+      end
+    end
+    if (reached && command_cycle_of.exists(stalled_line) && victim_closed.exists(second_held))
+      $display("aside register: line %h passed, bank 1 stopped %0d cycles behind the second held line, %0d after its writeback done",
+               passing_line, command_cycle_of[stalled_line] - thaw_cycle, command_cycle_of[stalled_line] - victim_closed[second_held]);
+    write_register(way_mask_address(2), 32'h0000_FFFF);
+    drain(2000);
     check_quiet_status();
 
     // Spills into one set overlap for good, so the spilled count never returns to 0 and only the ageing of the marks
