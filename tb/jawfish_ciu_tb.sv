@@ -1116,6 +1116,10 @@ module jawfish_ciu_tb;
     longint start_cycle;
     longint seen;
     int delay;
+    logic [37:0] aside_line;
+    logic [37:0] passing_line;
+    bit reached;
+    bit reached_again;
     power_on();
     wait_cycles(300);
 
@@ -1216,6 +1220,39 @@ module jawfish_ciu_tb;
         if (!command_cycle_of.exists(reset_victim(half, k, 0)))
           fail($sformatf("line %h held by its victim from before the core reset", reset_victim(half, k, 0)));
     end
+    check_quiet_status();
+
+    // A core reset while a line of bank 1 is set aside in the arbiter, its writeback done falling within the reset.
+    // Only the reset can empty the register, so the line must never leave, a new write to it is not held, and the
+    // next held line is set aside again.
+    program_map(0, 6, map_word(5, 1, 4'b1111), used);
+    aside_line = {2'd2, 36'h0_6600_0001};
+    passing_line = {2'd2, 36'h0_6600_0002};
+    hold_in_arbiter(0, 6, 1, {2'd0, 42'h0_C100_0000}, aside_line, passing_line, 50, reached);
+    mesh.thaw_credits(cycle);
+    wait_cycles(10);
+    if (command_cycle_of.exists(aside_line) || !victim_open.exists(aside_line))
+      not_reached($sformatf("line %h is not held aside at the core reset", aside_line));
+    core_reset_pulse(60);
+    if (!victim_closed.exists(aside_line) || victim_closed[aside_line] < reset_fall_cycle)
+      fail($sformatf("bench writeback done of line %h did not fall within the core reset", aside_line));
+    wait_cycles(400);
+    if (command_cycle_of.exists(aside_line) && command_cycle_of[aside_line] >= first_edge)
+      fail($sformatf("line %h set aside at the core reset issued after it", aside_line));
+    check_quiet_status();
+    wait_ready();
+    program_map(0, 6, map_word(5, 1, 4'b1111), used);
+    start_cycle = cycle;
+    offer(0, line_header(aside_line, 6, 3));
+    wait_command(aside_line, start_cycle, 100, seen);
+    if (seen < 0 || seen > take_cycle_of[aside_line] + 14)
+      fail($sformatf("write to line %h, set aside at the core reset, held afterwards", aside_line));
+    hold_in_arbiter(0, 6, 1, {2'd0, 42'h0_C200_0000}, {2'd2, 36'h0_6600_0003}, {2'd2, 36'h0_6600_0004}, 100, reached_again);
+    mesh.thaw_credits(cycle);
+    if (reached && reached_again && seen >= 0)
+      $display("core reset with line %h set aside: its write left %0d cycles after its header afterwards, and a new held line was set aside",
+               aside_line, seen - take_cycle_of[aside_line]);
+    drain(2000);
     check_quiet_status();
 
     // traffic with resident lines and pending victims
