@@ -11,7 +11,7 @@ ciu_directory,excepted_endpoints,0
 ciu_directory,exceptions,2
 ciu_directory,hold_slack_ns,0.014373
 ciu_directory,period_ns,1
-ciu_directory,power_mw,35.8665
+ciu_directory,power_mw,35.8511
 ciu_directory,setup_slack_ns,0.039287
 ciu_directory,synth_cells,30288
 ciu_directory,timed_endpoints,32894
@@ -29,6 +29,7 @@ ciu_directory_1g04,excepted_endpoints,0
 ciu_directory_1g04,exceptions,2
 ciu_directory_1g04,hold_slack_ns,0.014373
 ciu_directory_1g04,period_ns,0.9615
+ciu_directory_1g04,power_mw,36.3599
 ciu_directory_1g04,setup_slack_ns,0.015342
 ciu_directory_1g04,synth_cells,30288
 ciu_directory_1g04,timed_endpoints,32894
@@ -45,7 +46,7 @@ ciu_lane,excepted_endpoints,0
 ciu_lane,exceptions,2
 ciu_lane,hold_slack_ns,0.009328
 ciu_lane,period_ns,1
-ciu_lane,power_mw,6.29712
+ciu_lane,power_mw,6.29374
 ciu_lane,setup_slack_ns,0.022427
 ciu_lane,synth_cells,21589
 ciu_lane,timed_endpoints,25390
@@ -63,6 +64,7 @@ ciu_lane_1g04,excepted_endpoints,0
 ciu_lane_1g04,exceptions,2
 ciu_lane_1g04,hold_slack_ns,0.009343
 ciu_lane_1g04,period_ns,0.9615
+ciu_lane_1g04,power_mw,6.41742
 ciu_lane_1g04,setup_slack_ns,0.012611
 ciu_lane_1g04,synth_cells,21589
 ciu_lane_1g04,timed_endpoints,25390
