@@ -74,34 +74,35 @@ jawfish_ciu,bench_lane_lines_per_kcycle,990
 jawfish_ciu,bench_shared_lines_per_kcycle,587
 jawfish_ciu,bench_window_start_ns,4674
 jawfish_ciu,bench_window_stop_ns,7174
-jawfish_ciu,cell_area_um2,4992.25
+jawfish_ciu,cell_area_um2,5078.64
 jawfish_ciu,core_area_um2,73348.9
 jawfish_ciu,die_area_um2,74556.1
 jawfish_ciu,excepted_endpoints,340
 jawfish_ciu,exceptions,14
-jawfish_ciu,hold_slack_ns,0.012773
+jawfish_ciu,hold_slack_ns,0.013382
 jawfish_ciu,max_delays_ns,1
 jawfish_ciu,period_ns,1
-jawfish_ciu,power_mw,64.9371
-jawfish_ciu,setup_slack_ns,0.090512
-jawfish_ciu,synth_cells,17808
-jawfish_ciu,timed_endpoints,35594
-jawfish_ciu,wire_length_um,429807
+jawfish_ciu,power_mw,65.1295
+jawfish_ciu,setup_slack_ns,0.09326
+jawfish_ciu,synth_cells,18498
+jawfish_ciu,timed_endpoints,35936
+jawfish_ciu,wire_length_um,447920
 jawfish_ciu_1g04,bench_header_to_command_cycles,13
 jawfish_ciu_1g04,bench_lane_lines_per_kcycle,990
 jawfish_ciu_1g04,bench_shared_lines_per_kcycle,587
 jawfish_ciu_1g04,bench_window_start_ns,4674
 jawfish_ciu_1g04,bench_window_stop_ns,7174
-jawfish_ciu_1g04,cell_area_um2,4992.25
+jawfish_ciu_1g04,cell_area_um2,5078.64
 jawfish_ciu_1g04,core_area_um2,73348.9
 jawfish_ciu_1g04,die_area_um2,74556.1
 jawfish_ciu_1g04,eco_cells_pct,0
 jawfish_ciu_1g04,excepted_endpoints,340
 jawfish_ciu_1g04,exceptions,14
-jawfish_ciu_1g04,hold_slack_ns,0.012773
+jawfish_ciu_1g04,hold_slack_ns,0.013382
 jawfish_ciu_1g04,max_delays_ns,1
 jawfish_ciu_1g04,period_ns,0.9615
-jawfish_ciu_1g04,setup_slack_ns,0.06807
-jawfish_ciu_1g04,synth_cells,17808
-jawfish_ciu_1g04,timed_endpoints,35594
-jawfish_ciu_1g04,wire_length_um,429807
+jawfish_ciu_1g04,power_mw,66.2747
+jawfish_ciu_1g04,setup_slack_ns,0.065404
+jawfish_ciu_1g04,synth_cells,18498
+jawfish_ciu_1g04,timed_endpoints,35936
+jawfish_ciu_1g04,wire_length_um,447920
