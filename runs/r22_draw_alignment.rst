@@ -36,3 +36,5 @@ The traffic of R18's draw 7 is legal, so it is kept as a run of its own. Seed 7 
 The figure is the same with ``+verilator+seed`` 1 to 6, so it does not rest on the random start values. The simulator of ``make bench_slow_draw`` gives 991 for this case, so the case is judged by the sign-off command's bench alone. At 1.0 ns seed 7 gives 992 to 994 for offsets of 0 to 990 ps in steps of 10.
 
 The case joins the bench list of every level after the eight draws, as the 12th run, which is the bench's limit. It takes 0.7 s, and the 12 runs take about 16 s together. It fails until the stall is fixed, and while it fails the mutants check cannot run and neither can the netlist simulations, because both need every run to pass. All three are listed in signoff/pending. The 1.04 GHz revision's sign-off runs were not repeated.
+
+The stall was traced to the arbiter's in-order queue behind a line held for its victim, and the aside register of R23 removes it. On the RTL of commit 037cf9e the case gives 993.

@@ -380,3 +380,69 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 
      - ``r22_draw_alignment.rst``
+   * - R23
+     - 51c82d3
+     - ciu_lane
+     - GDS, full sign-off (PASS)
+     - +22.4
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 4,341
+     - ``r23_arbiter_aside.rst``
+   * - R23
+     - 51c82d3
+     - ciu_directory
+     - GDS, full sign-off (PASS)
+     - +39.3
+     - 0
+     - +14.4
+     - 
+     - 0
+     - 5,565
+     - ``r23_arbiter_aside.rst``
+   * - R23
+     - 51c82d3
+     - jawfish_ciu
+     - GDS, full sign-off (PASS)
+     - +93.3
+     - 0
+     - +13.4
+     - 
+     - 0
+     - 5,079
+     - ``r23_arbiter_aside.rst``
+   * - R24
+     - 51c82d3
+     - ciu_lane, 0.9615 ns
+     - ECO round 1, full sign-off (PASS)
+     - +12.6
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 4,342
+     - ``r24_eco_round1_corrected.rst``
+   * - R24
+     - 51c82d3
+     - ciu_directory, 0.9615 ns
+     - ECO round 1, full sign-off (PASS)
+     - +15.3
+     - 0
+     - +14.4
+     - 
+     - 0
+     - 5,565
+     - ``r24_eco_round1_corrected.rst``
+   * - R24
+     - 51c82d3
+     - jawfish_ciu, 0.9615 ns
+     - ECO round 1 (no change), full sign-off (PASS)
+     - +65.4
+     - 0
+     - +13.4
+     - 
+     - 0
+     - 5,079
+     - ``r24_eco_round1_corrected.rst``
