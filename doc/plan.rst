@@ -249,7 +249,7 @@ The ECO may add or move at most 2% of each level's cells, counted against the fr
    :header-rows: 1
 
    * - level
-     - cells in the routed database (R17)
+     - cells in the routed database (R23)
      - added or moved at most
    * - lane
      - 24,358
@@ -258,15 +258,15 @@ The ECO may add or move at most 2% of each level's cells, counted against the fr
      - 35,330
      - 706
    * - top
-     - 27,237
-     - 544
+     - 27,942
+     - 558
 
 R12's databases held 27,212, 36,999 and 41,587 cells. The scan order by clock gate and the top's global route without crosstalk cures (R16) took most of the difference. The second revision's sign-off configuration computes the bar from the database that its run starts from, as the cells added and moved over the placed cells less those added plus those removed. At 54% utilization, 2% more cells raise a lane to about 55%.
 
 Repair buffers at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's 17,613 logic cells after synthesis become 27,237 placed cells of its own (R17, taps and fillers aside). The layout adds 8,461 repair buffers and 896 clock buffers. Of the repair buffers, 5,334 are the long-wire buffers that timing-driven placement leaves (``rebuffer``): the lane buses run about 220 um from the lanes' north pins over the channel and the directory to the crossbar in the north strip, and back to the directory's north pins, the configuration bus runs from the west region to every partition, and ``scan_en`` reaches 8,127 scan pins. 1,071 are port buffers (654 inputs, mostly the header pins in the south band, and 417 outputs), which the electrical check wants at every switching port. 1,602 are hold buffers, on the arbiter queues' inputs from the directory's ``cmd_*`` pins, the completions and the scan hops that still cross clock gates. 453 repair slew, capacitance and length, and 19 setup or scan. R12 had 22,836 such cells, of which 9,161 were the router's crosstalk cures over the partitions and 7,020 hold buffers on scan hops between clock gates (R16). The long-wire buffers would shrink only with a floorplan that puts the crossbar beside the directory's pins, which the frozen outline does not allow in this stepping.
+The top's 18,503 cells after synthesis become 27,942 placed cells of its own (R23, taps and fillers aside). The layout adds 8,476 repair buffers and 888 clock buffers. The breakdown below was taken in R17, from 17,613 cells after synthesis, 27,237 placed cells and 8,461 repair buffers, and was not repeated for R23. Of the repair buffers, 5,334 are the long-wire buffers that timing-driven placement leaves (``rebuffer``): the lane buses run about 220 um from the lanes' north pins over the channel and the directory to the crossbar in the north strip, and back to the directory's north pins, the configuration bus runs from the west region to every partition, and ``scan_en`` reaches 8,127 scan pins. 1,071 are port buffers (654 inputs, mostly the header pins in the south band, and 417 outputs), which the electrical check wants at every switching port. 1,602 are hold buffers, on the arbiter queues' inputs from the directory's ``cmd_*`` pins, the completions and the scan hops that still cross clock gates. 453 repair slew, capacitance and length, and 19 setup or scan. R12 had 22,836 such cells, of which 9,161 were the router's crosstalk cures over the partitions and 7,020 hold buffers on scan hops between clock gates (R16). The long-wire buffers would shrink only with a floorplan that puts the crossbar beside the directory's pins, which the frozen outline does not allow in this stepping.
 
 Clocks and resets
 -----------------
@@ -355,21 +355,21 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both cl
    * - 0 to 15
      - ``clk``
      - lane N on 4N to 4N + 3
-     - 1,559 (R17)
+     - 1,559 (R23)
    * - 16 to 19
      - ``clk``
      - directory
-     - 1,893 (R17)
+     - 1,893 (R23)
    * - 20 to 23
      - ``clk``
      - top
-     - 2,009 to 2,010 (R17)
+     - 2,031 (R23)
    * - 24
      - ``reg_clk``
      - top, register front end
-     - 84 (R17)
+     - 84 (R23)
 
-At 100 MHz the longest chain (2,010 flops) loads in about 20 us.
+At 100 MHz the longest chain (2,031 flops) loads in about 20 us.
 
 Dirty victims
 -------------
@@ -495,34 +495,34 @@ Targets and results
      - result
    * - lines per 1,000 cycles, least of the four lanes, sustained workload (M = 52)
      - at least 985
-     - 990, the least of eight draws (R17); 991 at 0.9615 ns (R22), and 966 in seed 7 at 0.9615 ns with the core clock started 700 ps late (R22, open)
+     - 990, the least of eight draws, and 991 at 0.9615 ns (R23); 993 in seed 7 at 0.9615 ns with the core clock started 700 ps late, which gave 966 before the arbiter's aside register (R22, R23)
    * - header to command without contention
      - at most 14 cycles
-     - 13 (R17)
+     - 13 (R23)
    * - lines per 1,000 cycles per lane, random steering
      - reported
      - 587 and 568, seeds 1 and 2 (R5)
    * - cells, lane, directory, top
      - 44,000, 44,000, 18,000
-     - 21,584, 30,279, 17,613 logic cells (R17)
+     - 21,584, 30,279, 18,503 cells after synthesis (R23; the top 2.8% over)
    * - utilization, lane and directory
      - 54%, 52%
-     - 56.2%, 55.1% placed (R17; the directory is 0.1 point beyond the 3-point band of the own check, open)
+     - 56.0%, 52.2% in the routed layouts, with their hold buffers at SRAM inputs (R21, R23)
    * - channels between partitions
      - at most 12 um
-     - 11.7 to 11.9 um (R17)
+     - 11.7 to 11.9 um (R23)
    * - core-clock skew over the hierarchy
      - at most 100 ps
-     - 41.4 ps at SS, 43.8 ps at FF (R17 and R18)
+     - 79.6 ps at SS, 54.5 ps at FF (R23)
    * - SLVT share per level
      - at most 35%
-     - 1.79% over the hierarchy (R17), 1.89% (R18)
+     - 2.24% over the hierarchy (R23), 2.34% (R24)
    * - idle standard-cell power against the workload
      - at most 15%
-     - 11.02% (R17)
+     - 11.74% (R23)
    * - static IR drop, partition and top
      - 0.4%, 1.6%
-     - lane 0.26%, directory 0.18%, top 0.97% (R17)
+     - lane 0.26%, directory 0.18%, top 0.97% (R23)
    * - hold buffers at SRAM inputs
      - none planned
-     - not counted in R6
+     - lane none at 42 SRAM inputs, directory 16 at 1,144 (R21, R23)
