@@ -230,9 +230,9 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions were built from a clean checkout of commit ff98add with one ``make -j 3 signoff``. The 1.00 GHz revision was judged by the whole sign-off at every level (run R17): ``ciu_lane``, ``ciu_directory`` and ``jawfish_ciu`` give SIGNOFF PASS, with the top's static drop at 0.72% on VDD and 0.97% on VSS against its 1.6%. The project's own checks pass on its netlists: flat timing and core-clock skew across the hierarchy (41.4 ps at SS), idle power, SLVT share, the scan shift through every chain and the four-state reset simulation. The floorplan check fails on the directory's placed utilization (55.1% against 52% within 3 points), because its outline is frozen and its RTL grew after freeze.
+Both revisions were built from a clean checkout of commit 51c82d3 with one ``make -j 3 signoff``. The 1.00 GHz revision was judged by the whole sign-off at every level (run R23): ``ciu_lane``, ``ciu_directory`` and ``jawfish_ciu`` give SIGNOFF PASS, with the top's static drop at 0.72% on VDD and 0.97% on VSS against its 1.6%. The project's own checks pass on its netlists: flat timing and core-clock skew across the hierarchy (79.6 ps at SS), the floorplan check, idle power, SLVT share, the scan shift through every chain and the four-state reset simulation.
 
-The 1.04 GHz revision was made by one ECO round on the 1.00 GHz databases and judged by its own configurations (run R18). Timing is met at every level at 0.9615 ns, the ECO added 8 cells and moved none, and every other check passes, but power and drop fail at every level, and so does the top's levels check, which needs its partitions' runs to pass, because the testbench's workload at 0.9615 ns gives 966 lines per 1,000 cycles in one of its eight draws. That revision is not signed off, and its views are for planning only. ``make handoff`` wrote the 27 files of each revision from that build.
+The 1.04 GHz revision was made by one ECO round on the 1.00 GHz databases and judged by its own configurations (run R24). Every level gives SIGNOFF PASS at 0.9615 ns, the ECO added 8 cells and moved none, and the top's static drop is 0.73% on VDD and 0.99% on VSS. ``make handoff`` wrote the 27 files of each revision from that build.
 
 The following are not checked by any run:
 
@@ -244,18 +244,17 @@ The following are not checked by any run:
 Open items
 ----------
 
-Each item stands in the sign-off pending list with its figure.
+No item stands in the sign-off pending list. The design review keeps these open:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - stalled bank credit
-     - 966 lines per 1,000 cycles against 985 in seed 7 of the workload at 0.9615 ns with the core clock started 700 ps late; lane 1 gets no bank credit for 67 cycles with nothing held, a stall inside the unit that is not yet traced and that the same traffic could cause in the 1.00 GHz revision
-   * - power and drop of the 1.04 GHz revision
-     - not measured since the workload's draws were corrected to repeat their seeds' own runs (991 on the RTL)
-   * - the directory's utilization
-     - 55.1% placed against 52% within 3 points, in the outline frozen at RTL freeze
-   * - protocol models of the dirty-victim hold
-     - the spare entry, the overflow marks and the hold buffer's credit wait are not modelled (design review R4-4)
+   * - a second line held for its victim while the arbiter's aside register is taken
+     - stops its bank, and the lanes behind it, until its writeback done; stated in the Interface specification as the exception to a lane's rate (design review R5-1)
+   * - a duplicate dirty eviction
+     - outside the mesh stop's rules; the RTL frees the spare entry and keeps the table way, so later writes to the line are held until a core reset (design review R4-5)
+   * - protocol models
+     - neither model has the arbiter's aside register (design review R5-3)
+
