@@ -1,5 +1,5 @@
 R22: workload draws at any core period, and the stalled bank credit as a case of its own
-======================================================================================
+========================================================================================
 
 R18 found 966 lines per 1,000 cycles in draw 7 of ``+test=workload +seed=1 +draws=8 +period_ns=0.9615``, while seed 7 run on its own gives 994. The testbench's restart between draws was meant to wait for a multiple of 10 ns, where both clocks repeat their time-0 phases. That fails in two ways. The core clock runs on, and 10 ns is no whole number of 0.962 ns periods (0.9615 ns on the 1 ps grid), so each later draw meets ``reg_clk`` at another core phase. The wait was also computed from ``$realtime * 1000.0``, which the simulator evaluates with ``$realtime`` in whole ns, so the restart fell 0.37 ns past the multiple of 10 ns. At 1.0 ns neither matters, because every draw then sees the same phases, and the draws equalled their seeds' own runs.
 

@@ -1,5 +1,5 @@
 R23: the arbiter's aside register, and the 1.00 GHz revision again from the corrected RTL
-======================================================================================
+=========================================================================================
 
 R22's case (seed 7 of the workload at 0.9615 ns, core clock 700 ps late) gave 966 lines per 1,000 cycles against 985. Lane 1 received no bank credit and channel 1 sent no command for 67 cycles in a row. The trace shows bank 1 issuing a line in the cycle in which the dirty eviction of that same line reached the arbiter. The arbiter's bank-1 queue held the line, as the victim rule requires, but the queue is kept in order, so its head stopped every line behind it. The queue filled, the bank's command credits ran out, the bank took no line, and the crossbar returned no credit to lane 1 until the writeback done, 70 cycles later. The traffic is legal at any period. At 1.0 ns seed 230 alone meets the same window and gives 895, so the 1.00 GHz revision had the fault too. Because it is a fault in cycles, no timing ECO can mend it.
 

@@ -446,3 +446,14 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 5,079
      - ``r24_eco_round1_corrected.rst``
+   * - R25
+     - 2f05af9, 2b246be
+     - all, both revisions
+     - release runs (PASS at all six)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r25_release.rst``
