@@ -200,7 +200,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R5-6
      - No testbench run held a second line while the aside register was taken, or reset the core with a line set aside (a count of the register's moves gave 8 in ``+test=victim``, 1 in the stalled-credit case and none in ``+test=core_reset``).
      - low
-     - Fixed in the testbench. Both runs spend every channel's credits so that lines wait in bank 1's arbiter queue, and a line evicted dirty there must be passed by the line behind it once one credit returns. ``+test=victim`` then holds a second line, which stops bank 1 until its own writeback done (R5-1) while bank 2 goes on, and the held lines must carry the ``WAY_MASK`` written during the wait. ``+test=core_reset`` resets the core with a line aside whose writeback done falls within the reset. That line must never leave, a new write to its line must not be held, and the next held line must be set aside again. Each run fails when its state is not reached, judged at the ports. Every new check failed on at least one of ten faulty copies of the RTL or three altered copies of the bench. Not covered: a core reset while a second line waits behind the register, and the first held line's writeback done before the second's. The ``+test=victim`` case reaches its state through R5-1's stall, so a fix of R5-1 will need the case reworked.
+     - Fixed in the testbench. Both runs spend every channel's credits so that lines wait in bank 1's arbiter queue, and a line evicted dirty there must be passed by the line behind it once one credit returns. ``+test=victim`` then holds a second line, which stops bank 1 until its own writeback done (R5-1) while bank 2 goes on, and the held lines must carry the ``WAY_MASK`` written during the wait. ``+test=core_reset`` resets the core with a line aside whose writeback done falls within the reset. That line must never leave, a new write to its line must not be held, and the next held line must be set aside again. Each run fails when its state is not reached, judged at the ports. Every new check failed on at least one of ten faulty copies of the RTL or three altered copies of the bench (R26). Not covered: a core reset while a second line waits behind the register, and the first held line's writeback done before the second's. The ``+test=victim`` case reaches its state through R5-1's stall, so a fix of R5-1 will need the case reworked.
      - ``+test=victim``, ``+test=core_reset``
    * - R5-7
      - The pending list cited a run record of the fix that was not yet written.

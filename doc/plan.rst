@@ -504,7 +504,7 @@ Targets and results
      - 587 and 568, seeds 1 and 2 (R5)
    * - cells, lane, directory, top
      - 44,000, 44,000, 18,000
-     - 21,584, 30,279, 18,503 cells after synthesis (R23; the top 2.8% over)
+     - 21,584, 30,279, 18,303 logic cells of the sign-off count (R23); synthesis gives the top 18,503 cells, 2.8% over
    * - utilization, lane and directory
      - 54%, 52%
      - 56.0%, 52.2% in the routed layouts, with their hold buffers at SRAM inputs (R21, R23)

@@ -73,6 +73,8 @@ The verdict lines of the three runs and the top's drop items::
    drop/VDD  0.72414 % (at most 1.6), 5.07 mV at u_directory (208.896, 164.787)
    drop/VSS  0.972 % (at most 1.6), 6.8 mV at u_directory (208.896, 164.403)
 
+The top's pictures in ``doc/images`` were drawn from this build. The lane's and the directory's, drawn from it too, are byte for byte those of R17.
+
 The top's own figures against R17:
 
 .. list-table::

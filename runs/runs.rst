@@ -457,3 +457,14 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 
      - ``r25_release.rst``
+   * - R26
+     - a0bcced (testbench)
+     - all
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r26_aside_bench_cases.rst``
