@@ -101,6 +101,29 @@ $(eval $(call layout_stage,6_final,finish,5_2_route.odb,$(BACK_COMMON)))
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
 
+# release 1.1's RTL and testbench
+# rtl/ and tb/ hold the RTL of record. Release 1.1, whose routed layouts every later release starts from, is
+# rebuilt from a copy with release 1.2's change taken out again, and designs/jawfish_ciu.json lists that copy.
+FROZEN_SOURCE := build/frozen/source
+FROZEN_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv))
+
+build/frozen/source.sha: eco/functional/arbiter_queue.patch $(FROZEN_COPIED) FORCE
+	$(call stamp,eco/functional/arbiter_queue.patch $(FROZEN_COPIED))
+
+$(FROZEN_SOURCE)/reversed: build/frozen/source.sha
+	rm -rf $(FROZEN_SOURCE)
+	mkdir -p $(FROZEN_SOURCE)
+	cp -r rtl tb $(FROZEN_SOURCE)/
+	patch -d $(FROZEN_SOURCE) -p1 -R -s --no-backup-if-mismatch < eco/functional/arbiter_queue.patch
+	touch $@
+
+$(FROZEN_SOURCE)/%.sv: $(FROZEN_SOURCE)/reversed
+	@test -f $@
+
+frozen_source: $(FROZEN_SOURCE)/reversed
+
+.PHONY: frozen_source
+
 # revisions
 # The frozen layout of each level is release 1.1's routed layout. The 1.00 GHz revision of release 1.2 is the
 # functional ECO's layout of the top beside the frozen partitions, and the 1.04 GHz revision the timing ECO's layout
@@ -575,27 +598,12 @@ eco:
 	done
 
 # release 1.2, a functional ECO of the top on release 1.1's routed databases (review row R5-1)
-# The change of RTL and testbench is a patch, applied to a copy of rtl/ and tb/, so that the frozen RTL and scripts
-# still rebuild release 1.1. The new RTL is synthesized with the project's settings, the equivalence check names the
+# The change of RTL and testbench is the patch that rtl/ and tb/ hold, and release 1.1's copy is made from them by
+# its reverse. The new RTL is synthesized with the project's settings, the equivalence check names the
 # registers whose function changed against the routed netlist, eco/functional/patch.py copies their new fan-in into
 # the routed top, and eco/functional/jawfish_ciu.tcl places, routes and extracts it. The partitions are taken over
 # unchanged. The folder then holds the 1.00 GHz revision of release 1.2, laid out like a round of the timing ECO.
-FIX_PATCH := eco/functional/arbiter_queue.patch
-FIX_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv))
-FIX_SOURCE := $(FIX_DIR)/source
 FIX_JSON := designs/jawfish_ciu_eco.json
-
-$(FIX_DIR)/source.sha: $(FIX_PATCH) $(FIX_COPIED) FORCE
-	$(call stamp,$(FIX_PATCH) $(FIX_COPIED))
-
-$(FIX_SOURCE)/patched: $(FIX_DIR)/source.sha
-	rm -rf $(FIX_SOURCE)
-	mkdir -p $(FIX_SOURCE)
-	cp -r rtl tb $(FIX_SOURCE)/
-	patch -d $(FIX_SOURCE) -p1 -s --no-backup-if-mismatch < $(FIX_PATCH)
-	touch $@
-
-fix_source: $(FIX_SOURCE)/patched
 
 # the partitions of release 1.1, linked
 FIX_PARTITION_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds scan_chains.txt
@@ -616,7 +624,7 @@ FIX_PARTITIONS = $(foreach partition,$(PARTITIONS_jawfish_ciu),$(addprefix $(FIX
 
 # synthesis of the new RTL, by the synthesis rule with this folder as its build folder, and its proof against that RTL
 ifneq ($(BUILD_DIR),$(FIX_DIR)/synth)
-$(FIX_DIR)/synth/1_synth.v: $(FIX_SOURCE)/patched FORCE
+$(FIX_DIR)/synth/1_synth.v: FORCE
 	$(MAKE) synth DESIGN=jawfish_ciu DESIGN_JSON=$(FIX_JSON) BUILD_DIR=$(FIX_DIR)/synth THREADS=$(THREADS)
 endif
 
@@ -733,7 +741,7 @@ FIX_OUTPUTS = $(FIX_PARTITIONS) $(addprefix $(FIX_TOP)/,6_final.gds 6_final.v 6_
 eco_functional: $(FIX_OUTPUTS)
 	@grep -h "eco round functional" $(FIX_PATCHED)/reports/eco.rpt $(FIX_TOP)/reports/eco.rpt
 
-.PHONY: fix_source eco_functional
+.PHONY: eco_functional
 
 # each level's last qualification, and one made to fail on a lost endpoint
 own_eco_qualify:

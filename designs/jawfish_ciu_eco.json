@@ -1,40 +1,40 @@
 {
   "top": "jawfish_ciu",
   "files": [
-    "build/eco/functional/source/rtl/ciu_pkg.sv",
-    "build/eco/functional/source/rtl/ciu_clock_gate.sv",
-    "build/eco/functional/source/rtl/ciu_sync.sv",
-    "build/eco/functional/source/rtl/ciu_reset_sync.sv",
-    "build/eco/functional/source/rtl/ciu_sram_256x32.sv",
-    "build/eco/functional/source/rtl/ciu_lane_input.sv",
-    "build/eco/functional/source/rtl/ciu_lane_decode.sv",
-    "build/eco/functional/source/rtl/ciu_lane_init.sv",
-    "build/eco/functional/source/rtl/ciu_lane_config.sv",
-    "build/eco/functional/source/rtl/ciu_lane_splitter.sv",
-    "build/eco/functional/source/rtl/ciu_lane_hazard.sv",
-    "build/eco/functional/source/rtl/ciu_lane_meter.sv",
-    "build/eco/functional/source/rtl/ciu_lane_egress.sv",
-    "build/eco/functional/source/rtl/ciu_lane.sv",
-    "build/eco/functional/source/rtl/ciu_regfile_64x64.sv",
-    "build/eco/functional/source/rtl/ciu_regfile_128x64.sv",
-    "build/eco/functional/source/rtl/ciu_dir_input_queue.sv",
-    "build/eco/functional/source/rtl/ciu_dir_pending.sv",
-    "build/eco/functional/source/rtl/ciu_dir_victims.sv",
-    "build/eco/functional/source/rtl/ciu_dir_hold_buffer.sv",
-    "build/eco/functional/source/rtl/ciu_dir_config.sv",
-    "build/eco/functional/source/rtl/ciu_dir_bank.sv",
-    "build/eco/functional/source/rtl/ciu_directory.sv",
-    "build/eco/functional/source/rtl/ciu_top_fifo.sv",
-    "build/eco/functional/source/rtl/ciu_top_xbar_bank.sv",
-    "build/eco/functional/source/rtl/ciu_top_xbar.sv",
-    "build/eco/functional/source/rtl/ciu_top_cmd_queue.sv",
-    "build/eco/functional/source/rtl/ciu_top_arbiter.sv",
-    "build/eco/functional/source/rtl/ciu_top_completion.sv",
-    "build/eco/functional/source/rtl/ciu_top_class_regs.sv",
-    "build/eco/functional/source/rtl/ciu_top_reg_frontend.sv",
-    "build/eco/functional/source/rtl/ciu_top_reg_handler.sv",
-    "build/eco/functional/source/rtl/ciu_top_reset.sv",
-    "build/eco/functional/source/rtl/jawfish_ciu.sv"
+    "rtl/ciu_pkg.sv",
+    "rtl/ciu_clock_gate.sv",
+    "rtl/ciu_sync.sv",
+    "rtl/ciu_reset_sync.sv",
+    "rtl/ciu_sram_256x32.sv",
+    "rtl/ciu_lane_input.sv",
+    "rtl/ciu_lane_decode.sv",
+    "rtl/ciu_lane_init.sv",
+    "rtl/ciu_lane_config.sv",
+    "rtl/ciu_lane_splitter.sv",
+    "rtl/ciu_lane_hazard.sv",
+    "rtl/ciu_lane_meter.sv",
+    "rtl/ciu_lane_egress.sv",
+    "rtl/ciu_lane.sv",
+    "rtl/ciu_regfile_64x64.sv",
+    "rtl/ciu_regfile_128x64.sv",
+    "rtl/ciu_dir_input_queue.sv",
+    "rtl/ciu_dir_pending.sv",
+    "rtl/ciu_dir_victims.sv",
+    "rtl/ciu_dir_hold_buffer.sv",
+    "rtl/ciu_dir_config.sv",
+    "rtl/ciu_dir_bank.sv",
+    "rtl/ciu_directory.sv",
+    "rtl/ciu_top_fifo.sv",
+    "rtl/ciu_top_xbar_bank.sv",
+    "rtl/ciu_top_xbar.sv",
+    "rtl/ciu_top_cmd_queue.sv",
+    "rtl/ciu_top_arbiter.sv",
+    "rtl/ciu_top_completion.sv",
+    "rtl/ciu_top_class_regs.sv",
+    "rtl/ciu_top_reg_frontend.sv",
+    "rtl/ciu_top_reg_handler.sv",
+    "rtl/ciu_top_reset.sv",
+    "rtl/jawfish_ciu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,9 +64,9 @@
   "bench": {
     "top": "jawfish_ciu_tb",
     "files": [
-      "build/eco/functional/source/tb/ciu_ref_model.sv",
-      "build/eco/functional/source/tb/ciu_mesh_stop.sv",
-      "build/eco/functional/source/tb/jawfish_ciu_tb.sv"
+      "tb/ciu_ref_model.sv",
+      "tb/ciu_mesh_stop.sv",
+      "tb/jawfish_ciu_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -85,7 +85,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/functional/source/tb/ciu_ref_model.sv",
+  "model": "tb/ciu_ref_model.sv",
   "macros": [
     "ciu_lane",
     "ciu_directory",

@@ -32,6 +32,7 @@ module ciu_top_arbiter
   logic [BANKS-1:0] aside_go;
   logic notice_dirty;
   logic notice_done;
+  logic aside_valid;
   logic previous_dirty;
   logic [LINE_BITS-1:0] previous_line;
   bank_line_t head [BANKS];
@@ -88,6 +89,7 @@ module ciu_top_arbiter
       .notice_line(notice_line),
       .previous_dirty(previous_dirty),
       .previous_line(previous_line),
+      .aside_free(!aside_valid),
       .not_empty(queued[bank]),
       .head_ready(waiting[bank]),
       .head_held(held[bank]),
@@ -96,11 +98,10 @@ module ciu_top_arbiter
     );
   end
 
-  // A head held for a victim would stop its queue, and the bank behind it, until the writeback done, which
-  // may take a thousand cycles. It is moved into the aside register instead and its queue entry is freed.
-  // The register serves one line at a time, so a second held head waits in its queue until it is free.
+  // Each queue issues its oldest line that no victim blocks, so a held line stops no other. A held line is
+  // still moved into the aside register while that is free, so that its queue entry and credit go back to
+  // the bank. Further held lines wait in their queues, where each keeps one entry.
   logic aside_clk;
-  logic aside_valid;
   logic aside_blocked;
   logic aside_match;
   logic aside_leaves;

@@ -12,6 +12,7 @@ package ciu_ref_model;
   localparam int FLUSH_LIMIT = RESET_QUIET - 96;
   localparam int VICTIM_SETS = 128;
   localparam int OVERFLOW_MAX = 128;
+  localparam int VICTIM_RELEASE = 3;
 
   // register addresses
   localparam int ADDR_ID = 16'h0000;
@@ -273,6 +274,9 @@ package ciu_ref_model;
     longint allocate_cycles[SLICES][CLASSES][$];
     int in_flight[SLICES][CLASSES];
     victim_table victims;
+    longint dirty_cycle[logic [37:0]];
+    longint done_cycle[logic [37:0]];
+    longint overflow_cycle;
 
     longint reset_cycle;
     string errors[$];
@@ -481,6 +485,9 @@ package ciu_ref_model;
       end
       victims.clear();
       victims.record(now);
+      dirty_cycle.delete();
+      done_cycle.delete();
+      overflow_cycle = -1;
     endfunction
 
     // the write in flight over a core reset is carried out again afterwards, unless the core had finished it
@@ -569,8 +576,16 @@ package ciu_ref_model;
         while (notice_cycles[slice][class_index].size() > 0 && notice_cycles[slice][class_index][0] < now - 4000)
           void'(notice_cycles[slice][class_index].pop_front());
       end
-      if (kind == EVICT_DIRTY) victims.dirty(line);
-      if (kind == EVICT_WRITEBACK_DONE) victims.writeback_done(line);
+      if (kind == EVICT_DIRTY) begin
+        victims.dirty(line);
+        dirty_cycle[line] = now;
+        done_cycle.delete(line);
+      end
+      if (kind == EVICT_WRITEBACK_DONE) begin
+        victims.writeback_done(line);
+        if (dirty_cycle.exists(line)) done_cycle[line] = now;
+      end
+      if (victims.overflow_count > 0 || victims.sticky) overflow_cycle = now;
       victims.record(now);
     endfunction
 
@@ -708,7 +723,19 @@ package ciu_ref_model;
       return int'(options[0][1:0]);
     endfunction
 
-    // earlier lines of the lane to the same bank that are still waiting, other than parked ones
+    // A line may have been held for a victim or an overflowed set since its header was taken when the dirty eviction
+    // came before now and its writeback done, if any, came no earlier than VICTIM_RELEASE cycles before the take.
+    function bit victim_held(expected_line waiting, longint now);
+      logic [37:0] line;
+      line = waiting.piece.line;
+      if (overflow_cycle >= waiting.take_cycle) return 1;
+      if (!dirty_cycle.exists(line) || dirty_cycle[line] >= now) return 0;
+      if (!done_cycle.exists(line)) return 1;
+      return done_cycle[line] + VICTIM_RELEASE >= waiting.take_cycle;
+    endfunction
+
+    // Each bank issues the oldest line of its queue that no victim holds, so a command may pass an earlier line of its
+    // lane and bank only while that line is parked or held. The earlier lines that it passed otherwise are returned.
     function void overtaken(expected_line taken, int bank, longint now, ref expected_line passed[$]);
       int index;
       int lane;
@@ -719,7 +746,7 @@ package ciu_ref_model;
       for (int i = 0; i < order[lane].size() && index < 0; i++) begin
         waiting = order[lane][i];
         if (waiting.serial == taken.serial) index = i;
-        else if (!waiting.parked && bank_of(waiting, now) == bank) passed.push_back(waiting);
+        else if (!waiting.parked && !victim_held(waiting, now) && bank_of(waiting, now) == bank) passed.push_back(waiting);
       end
       if (index >= 0) order[lane].delete(index);
     endfunction
