@@ -1,7 +1,7 @@
 R29: release 1.2, both revisions from one clean build
 =====================================================
 
-Release 1.2 was built and judged from a clean checkout of commit b4762b2 with one ``make -j 3 signoff`` (8 threads, 4 jobs a sign-off run), in a folder beside the locked limits, so that the lock check ran. The build rebuilt release 1.1's databases, the functional ECO of the top (the 1.00 GHz revision), the timing ECO rounds (the 1.04 GHz revision), the sign-off command on six levels and the project's own checks. The 1.04 GHz figures are recorded in R30.
+Release 1.2 was built and judged from a clean checkout of commit 61f8acb with one ``make -j 3 signoff`` (8 threads, 4 jobs a sign-off run), in a folder beside the locked limits, so that the lock check ran. Every figure of this record comes from that build, except those of the two stopped builds below, of commits 1fc4b3a and b4762b2, which are named where they are given. The build rebuilt release 1.1's databases, the functional ECO of the top (the 1.00 GHz revision), the timing ECO rounds (the 1.04 GHz revision), the sign-off command on six levels and the project's own checks. The 1.04 GHz figures are recorded in R30.
 
 A first clean build of commit 1fc4b3a was stopped. Its functional ECO's timing step repaired slew on the extracted database, which resized one cell, and the incremental global route then ripped up 91 nets of the north strip. Three router passes ended with 1,279 violations (273 shorts, 2 opens). Commit b4762b2 moved the slew margin into the repair before routing, and left the timing step with threshold swaps and sizes. That build's partitions had passed their sign-off at 1.00 GHz (lane and directory) and at 1.04 GHz (lane).
 
