@@ -200,13 +200,13 @@ $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib
 abstract: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
 
 # hand-off views of both revisions
-# Each revision gets a folder of every level's GDS, abstract LEF, Liberty per corner, netlist, parasitics and
-# constraints by mode, and a list of their checksums. The 1.04 GHz revision needs the ECO's layouts and constraints.
+# Each revision of release 1.3 gets a folder of every level's GDS, abstract LEF, Liberty per corner, netlist,
+# parasitics and constraints by mode, and a list of their checksums.
 HANDOFF_ROOT := build/handoff
 REVISION ?= 1g00
 HANDOFF_DIR = $(HANDOFF_ROOT)/$(REVISION)/$(DESIGN)
-HANDOFF_LAYOUT = $(call LAYOUT_$(REVISION),$(DESIGN))
-HANDOFF_VIEWS = $(call VIEWS_$(REVISION),$(DESIGN))
+HANDOFF_LAYOUT = $(SPARE_DIR)/$(REVISION)/$(DESIGN)/6_final
+HANDOFF_VIEWS = $(SPARE_DIR)/$(REVISION)/$(DESIGN)/views
 
 .PHONY: handoff_level $(addprefix handoff_,$(REVISIONS))
 
@@ -284,12 +284,13 @@ bench:
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
-# Release 1.2 is judged: the partitions of release 1.1, and the top of the functional ECO (jawfish_ciu_eco), at
-# both periods.
-SIGNOFF_TOPS := jawfish_ciu_eco
-SIGNOFF_RUNS := $(PARTITIONS_jawfish_ciu) $(SIGNOFF_TOPS) $(addsuffix _1g04,$(PARTITIONS_jawfish_ciu) $(SIGNOFF_TOPS))
+# Release 1.3 is judged: every level of both revisions with its spare cells. The 1.00 GHz levels start once their
+# spares are in, while the timing ECO rounds of the 1.04 GHz revision and its spares follow.
+SIGNOFF_LEVELS := $(addsuffix _spares,$(LEVELS))
+SIGNOFF_TOPS := jawfish_ciu_spares
+SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(addsuffix _1g04,$(SIGNOFF_LEVELS))
 
-.PHONY: signoff_build signoff_fix_build signoff_eco_build $(addprefix signoff_,$(SIGNOFF_RUNS))
+.PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_eco_build $(addprefix signoff_,$(SIGNOFF_RUNS))
 
 signoff_build:
 	$(MAKE) gds DESIGN=jawfish_ciu THREADS=$(THREADS)
@@ -297,21 +298,25 @@ signoff_build:
 signoff_fix_build: signoff_build
 	$(MAKE) eco_functional THREADS=$(THREADS)
 
+signoff_spares_build: signoff_fix_build
+	$(MAKE) spares_1g00 THREADS=$(THREADS)
+
 signoff_eco_build: signoff_fix_build
 	$(MAKE) eco THREADS=$(THREADS)
+	$(MAKE) spares_1g04 THREADS=$(THREADS)
 
 $(addprefix signoff_,$(SIGNOFF_RUNS)): signoff_%:
 	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff_$* > build/signoff_$*.log 2>&1; \
 	  echo $$? > build/signoff_$*.status; tail -3 build/signoff_$*.log
 
-$(addprefix signoff_,$(PARTITIONS_jawfish_ciu)): signoff_build
-signoff_jawfish_ciu_eco: $(addprefix signoff_,$(PARTITIONS_jawfish_ciu)) signoff_fix_build
-$(addprefix signoff_,$(addsuffix _1g04,$(PARTITIONS_jawfish_ciu))): signoff_eco_build
-signoff_jawfish_ciu_eco_1g04: $(addprefix signoff_,$(addsuffix _1g04,$(PARTITIONS_jawfish_ciu)))
+$(addprefix signoff_,$(addsuffix _spares,$(PARTITIONS_jawfish_ciu))): signoff_spares_build
+signoff_jawfish_ciu_spares: $(addprefix signoff_,$(addsuffix _spares,$(PARTITIONS_jawfish_ciu))) signoff_spares_build
+$(addprefix signoff_,$(addsuffix _spares_1g04,$(PARTITIONS_jawfish_ciu))): signoff_eco_build
+signoff_jawfish_ciu_spares_1g04: $(addprefix signoff_,$(addsuffix _spares_1g04,$(PARTITIONS_jawfish_ciu)))
 
-signoff: signoff_jawfish_ciu_eco signoff_jawfish_ciu_eco_1g04
+signoff: signoff_jawfish_ciu_spares signoff_jawfish_ciu_spares_1g04
 	@status=0; for run in $(SIGNOFF_RUNS); do test "$$(cat build/signoff_$$run.status)" = 0 || status=1; done; \
-	for check in xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || status=1; done; \
+	for check in xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) own_spares; do $(MAKE) $$check THREADS=$(THREADS) || status=1; done; \
 	exit $$status
 
 ci:
@@ -321,10 +326,9 @@ ci:
 bench_slow_draw:
 	SIM="$(SIM)" scripts/bench_slow_draw.sh
 
-# four-state reset simulation of release 1.2's RTL (the patched copy that designs/jawfish_ciu_eco.json lists), and of
-# the routed netlists of its 1.00 GHz revision; each _bad variant runs on a copy whose reset synchronizers have lost
-# their reset, and must fail
-OWN_FIX_CHECKS := xstate_netlist
+# four-state reset simulation of the RTL of record, and of the routed netlists of both revisions of release 1.3;
+# each _bad variant runs on a copy whose reset synchronizers have lost their reset, and must fail
+OWN_FIX_CHECKS := xstate_netlist xstate_netlist_1g04
 
 xstate:
 	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON)
@@ -333,12 +337,15 @@ xstate_bad:
 	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --broken
 
 xstate_netlist:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(FIX_DIR)
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(SPARE_DIR)/1g00
+
+xstate_netlist_1g04:
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(SPARE_DIR)/1g04
 
 xstate_netlist_bad:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(FIX_DIR) --broken
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(SPARE_DIR)/1g00 --broken
 
-.PHONY: xstate xstate_bad xstate_netlist xstate_netlist_bad
+.PHONY: xstate xstate_bad xstate_netlist xstate_netlist_1g04 xstate_netlist_bad
 
 # the models need the Debian package rumur
 model:
@@ -353,10 +360,10 @@ FORCE:
 # project's own sign-off checks, each with a bad input that shows it failing
 OWN_CHECKS := own_flat_timing own_slvt own_idle_power own_scan_shift own_floorplan
 
-# The checks read the final netlists of release 1.2's 1.00 GHz revision. OWN_STAGE=placed tries them on the placed
+# The checks read the final netlists of release 1.3's 1.00 GHz revision. OWN_STAGE=placed tries them on the placed
 # netlists of the frozen build, and every check that needs a clock tree then fails.
 OWN_STAGE ?= final
-OWN_BUILD = $(if $(filter placed,$(OWN_STAGE)),build,$(FIX_DIR))
+OWN_BUILD = $(if $(filter placed,$(OWN_STAGE)),build,$(SPARE_DIR)/1g00)
 
 own_flat_timing:
 	PNR="$(PNR)" scripts/own_flat_timing.sh --stage $(OWN_STAGE) --build $(OWN_BUILD)
@@ -385,15 +392,15 @@ own_scan_shift_bad:
 	  --work build/own/scan_shift_bad --chains ciu_directory=tests/cases/scan_chains_directory_wrong.txt
 
 # utilization, channels between partitions and scan chains of every placed level
-# The routed layout gives the hold buffers at SRAM inputs. The top's chains are traced in the functional ECO's
-# routed layout, which holds the new flops.
+# The routed layout gives the hold buffers at SRAM inputs. The top's chains are traced in release 1.3's routed
+# layout, which holds release 1.2's new flops.
 own_floorplan:
 	@status=0; for level in $(PARTITIONS_jawfish_ciu); do \
 	  python3 scripts/check_floorplan.py --design $$level --def build/$$level/3_3_dpl.def \
-	    --routed-def $(FIX_DIR)/$$level/6_final.def || status=1; \
+	    --routed-def $(SPARE_DIR)/1g00/$$level/6_final.def || status=1; \
 	done; \
-	python3 scripts/check_floorplan.py --design jawfish_ciu --def $(FIX_DIR)/jawfish_ciu/6_final.def \
-	  --routed-def $(FIX_DIR)/jawfish_ciu/6_final.def || status=1; \
+	python3 scripts/check_floorplan.py --design jawfish_ciu --def $(SPARE_DIR)/1g00/jawfish_ciu/6_final.def \
+	  --routed-def $(SPARE_DIR)/1g00/jawfish_ciu/6_final.def --spare-map eco/spares/jawfish_ciu.csv || status=1; \
 	exit $$status
 
 .PHONY: $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS))
@@ -555,7 +562,7 @@ else
 $(addprefix $(3)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) &: \
 	  $(addprefix $(call eco_start,$(1),$(2))/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds)
 	@mkdir -p $(3)
-	cp -l $$^ $(3)/
+	cp -lf $$^ $(3)/
 	if [ -d $(call eco_start,$(1),$(2))/views ]; then rm -rf $(3)/views; cp -rl $(call eco_start,$(1),$(2))/views $(3)/; fi
 
 $(3)/views/$(2)_%.lib: $(3)/6_final.odb
@@ -760,25 +767,174 @@ own_eco_qualify_bad: $(ECO_DIR)/baseline/ciu_lane.tsv
 OWN_ECO_CHECKS := own_eco_constraints own_eco_qualify own_eco_flat_timing own_eco_slvt own_eco_idle_power own_eco_scan_shift
 
 signoff_eco:
-	@test -f $(call LAYOUT_1g04,jawfish_ciu).def || { echo "signoff_eco: no ECO round has been run ($(call LAYOUT_1g04,jawfish_ciu).def is missing)"; exit 1; }
-	@status=0; for level in $(PARTITIONS_jawfish_ciu) $(SIGNOFF_TOPS); do \
+	@test -f $(SPARE_DIR)/1g04/jawfish_ciu/6_final.def || { echo "signoff_eco: the 1.04 GHz revision has no spared top ($(SPARE_DIR)/1g04/jawfish_ciu/6_final.def is missing)"; exit 1; }
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) signoff_$${level}_1g04 -o signoff_eco_build $(addprefix -o signoff_,$(SIGNOFF_TOPS)) THREADS=$(THREADS); \
 	  test "$$(cat build/signoff_$${level}_1g04.status)" = 0 || status=1; \
 	done; \
 	for check in $(OWN_ECO_CHECKS); do $(MAKE) $$check THREADS=$(THREADS) || status=1; done; \
 	exit $$status
 
-# the own checks on the last round's netlists, each with its own work folder
+# the own checks on release 1.3's 1.04 GHz netlists, each with its own work folder
 own_eco_flat_timing:
-	PNR="$(PNR)" scripts/own_flat_timing.sh --build $(ECO_LAST) --sdc-suffix _1g04 --work build/own/flat_timing_1g04
+	PNR="$(PNR)" scripts/own_flat_timing.sh --build $(SPARE_DIR)/1g04 --sdc-suffix _1g04 --work build/own/flat_timing_1g04
 
 own_eco_slvt:
-	python3 scripts/own_slvt.py --build $(ECO_LAST)
+	python3 scripts/own_slvt.py --build $(SPARE_DIR)/1g04
 
 own_eco_idle_power:
-	PNR="$(PNR)" python3 scripts/own_idle_power.py --build $(ECO_LAST) --threads $(THREADS) --work build/own/idle_power_1g04
+	PNR="$(PNR)" python3 scripts/own_idle_power.py --build $(SPARE_DIR)/1g04 --threads $(THREADS) --work build/own/idle_power_1g04
 
 own_eco_scan_shift:
-	SIM="$(SIM)" python3 scripts/own_scan_shift.py --build $(ECO_LAST) --work build/own/scan_shift_1g04
+	SIM="$(SIM)" python3 scripts/own_scan_shift.py --build $(SPARE_DIR)/1g04 --work build/own/scan_shift_1g04
 
 .PHONY: eco eco_rounds eco_baseline signoff_eco $(OWN_ECO_CHECKS) own_eco_constraints_bad own_eco_qualify_bad
+
+# release 1.3, spare cells in the base layers of every level, on release 1.2's routed databases of both revisions
+# The clusters of each level are planned in eco/spares/plan.json and placed by scripts/spare_map.py in sites that
+# both revisions leave free, so that both carry the same spares in the same places. make spare_maps writes the maps
+# into eco/spares, where they are committed. eco/spares/insert.tcl puts them in, fixed at their sites, and the fill
+# back around them. The tie nets are routed in a copy of the layout in which every other net is a special net with
+# fixed wiring (scripts/spare_hold.py), so that the router moves none of them, and eco/spares/finish.tcl lays their routes into the
+# layout. Each level and revision gets a folder of its own, and the top reads the views and GDS of its spared
+# partitions of the same revision.
+SPARE_DIR := build/spares
+SPARE_START_1g00 = $(FIX_DIR)/$(1)
+SPARE_START_1g04 = $(ECO_LAST)/$(1)
+SPARE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/views/$(partition).lef)
+
+.PHONY: spare_maps spare_map_level spares spares_1g00 spares_1g04
+
+spare_maps: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(call SPARE_START_$(revision),$(level))/6_final.def))
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory spare_map_level DESIGN=$$level || exit 1; \
+	done
+
+SPARE_MAP_DIR ?= eco/spares
+
+spare_map_level:
+	@mkdir -p $(SPARE_MAP_DIR)
+	python3 scripts/spare_map.py --plan eco/spares/plan.json --level $(DESIGN) \
+	  $(foreach revision,$(REVISIONS),--def $(call SPARE_START_$(revision),$(DESIGN))/6_final.def) \
+	  $(foreach lef,$(call SPARE_LEFS,$(DESIGN)),--lef $(lef)) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --out $(SPARE_MAP_DIR)/$(DESIGN).csv --report $(SPARE_MAP_DIR)/$(DESIGN).txt
+
+# revision, level, its folder
+define spare_level
+$(3)/1_synth.sdc: $(call SDC_$(1),$(2),func)
+	@mkdir -p $$(@D)
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $$< > $$@
+
+$(3)/scan_chains.txt: $(call SPARE_START_$(1),$(2))/scan_chains.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/spares_placed.odb $(3)/spares_placed.def &: $(call SPARE_START_$(1),$(2))/6_final.odb \
+	  $(call SPARE_START_$(1),$(2))/6_final.spef $(3)/1_synth.sdc eco/spares/$(2).csv eco/spares/insert.tcl \
+	  eco/settings/$(2).tcl flow/settings/$(2).tcl flow/settings/$(2)_back.tcl $(ECO_FLOW) \
+	  $(foreach partition,$(PARTITIONS_$(2)),$(foreach corner,SS FF,$(SPARE_DIR)/$(1)/$(partition)/views/$(partition)_$(corner).lib))
+	@mkdir -p $(3)/logs
+	rm -f $(3)/reports/eco.rpt
+	DESIGN=$(2) BUILD_DIR=$(3) THREADS=$$(THREADS) ECO_ROUND=spares ECO_START=$(call SPARE_START_$(1),$(2)) \
+	SPARE_MAP=eco/spares/$(2).csv \
+	$$(PNR) eco/spares/insert.tcl > $(3)/logs/spares_insert.log 2>&1 || { tail -20 $(3)/logs/spares_insert.log; exit 1; }
+
+$(3)/spares_held.def: $(3)/spares_placed.def scripts/spare_hold.py
+	python3 scripts/spare_hold.py hold --def $$< --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --route '^spare_' --out $$@ > $(3)/logs/spares_hold.log 2>&1 || { cat $(3)/logs/spares_hold.log; exit 1; }
+
+$(3)/spares_routed.def: $(3)/spares_held.def eco/spares/route.tcl flow/common.tcl flow/settings/$(2).tcl \
+	  flow/settings/$(2)_back.tcl $(foreach partition,$(PARTITIONS_$(2)),$(SPARE_DIR)/$(1)/$(partition)/views/$(partition).lef)
+	DESIGN=$(2) BUILD_DIR=$(3) THREADS=$$(THREADS) SPARE_HELD_DEF=$$< SPARE_ROUTED_DEF=$$@ \
+	$$(PNR) eco/spares/route.tcl > $(3)/logs/spares_route.log 2>&1 || { tail -20 $(3)/logs/spares_route.log; exit 1; }
+
+$(3)/spares_ties.tcl: $(3)/spares_routed.def scripts/spare_hold.py
+	python3 scripts/spare_hold.py take --def $$< --route '^spare_' --out $$@
+
+$(3)/6_final.odb: $(3)/spares_placed.odb $(3)/spares_ties.tcl eco/spares/finish.tcl flow/corners.tcl
+	DESIGN=$(2) BUILD_DIR=$(3) THREADS=$$(THREADS) SPARE_TIE_WIRES=$(3)/spares_ties.tcl \
+	$$(PNR) eco/spares/finish.tcl > $(3)/logs/spares_finish.log 2>&1 || { tail -20 $(3)/logs/spares_finish.log; exit 1; }
+
+$(3)/6_final.def $(3)/6_final.v $(3)/6_final.spef: $(3)/6_final.odb
+	@test -f $$@
+
+# From release 1.3 on, the bounds of the reset inputs are written free of the clock port's transition.
+$(3)/views/$(2)_%.lib: $(3)/6_final.odb $(3)/6_final.spef $(call SDC_$(1),$(2),func) flow/views.tcl flow/views_reset.tcl \
+	  $(foreach partition,$(PARTITIONS_$(2)),$(foreach corner,$(CORNERS),$(SPARE_DIR)/$(1)/$(partition)/views/$(partition)_$(corner).lib))
+	@mkdir -p $$(@D) $(3)/logs
+	DESIGN=$(2) BUILD_DIR=$(3) THREADS=$$(THREADS) VIEW_CORNER=$$* VIEW_DIR=$$(@D) \
+	VIEW_DB=$(3)/6_final.odb VIEW_SPEF=$(3)/6_final.spef VIEW_SDC=$(call SDC_$(1),$(2),func) \
+	PARTITION_VIEWS=$(SPARE_DIR)/$(1)/%/views \
+	$$(PNR) flow/views_reset.tcl > $(3)/logs/7_views_$$*.log 2>&1 || { tail -20 $(3)/logs/7_views_$$*.log; exit 1; }
+
+$(3)/views/$(2).lef: $(3)/views/$(2)_SS.lib
+	@test -f $$@
+
+$(3)/6_final.gds: $(3)/6_final.def scripts/merge_gds.py $(call eco_gds_lefs,$(SPARE_DIR)/$(1),$(2)) \
+	  $(call eco_gds_cells,$(SPARE_DIR)/$(1),$(2))
+	python3 scripts/merge_gds.py --def $$< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(call eco_gds_lefs,$(SPARE_DIR)/$(1),$(2)),--lef $(lef)) \
+	  $(foreach gds,$(call eco_gds_cells,$(SPARE_DIR)/$(1),$(2)),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $$@ > $(3)/logs/6_final_gds.log 2>&1 || { tail -20 $(3)/logs/6_final_gds.log; exit 1; }
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS), \
+	$(eval $(call spare_level,$(revision),$(level),$(SPARE_DIR)/$(revision)/$(level)))))
+
+SPARE_OUTPUTS = $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(addprefix $(SPARE_DIR)/$(revision)/$(level)/, \
+	6_final.gds 6_final.v 6_final.spef scan_chains.txt views/$(level).lef $(foreach corner,$(CORNERS),views/$(level)_$(corner).lib))))
+
+spares_1g00 spares_1g04: spares_%: $(foreach level,$(LEVELS),$(addprefix $(SPARE_DIR)/%/$(level)/, \
+	6_final.gds 6_final.v 6_final.spef scan_chains.txt views/$(level).lef $(foreach corner,$(CORNERS),views/$(level)_$(corner).lib)))
+
+spares: $(SPARE_OUTPUTS)
+	@grep -h "eco round spares: \|router violations" $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS), \
+	  $(SPARE_DIR)/$(revision)/$(level)/reports/eco.rpt $(SPARE_DIR)/$(revision)/$(level)/reports/spares.rpt))
+
+# spare cells of every level in both revisions, against their maps and the plan
+SPARES_MAPS ?= eco/spares
+SPARES_PLAN ?= $(SPARES_MAPS)/plan.json
+SPARES_BAD ?= build/own/spares_bad
+SPARES_BAD_LANE = $(SPARE_DIR)/1g00/ciu_lane
+
+own_spares: own_spare_maps
+	python3 scripts/own_spares.py --maps-dir $(SPARES_MAPS) --plan $(SPARES_PLAN) \
+	  --build $(SPARE_DIR)/1g00 --build $(SPARE_DIR)/1g04
+
+# The committed maps are the plan's: made again from the plan and the start layouts, each must equal its file.
+own_spare_maps:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory spare_map_level DESIGN=$$level SPARE_MAP_DIR=build/own/spare_maps > /dev/null || status=1; \
+	  if cmp -s build/own/spare_maps/$$level.csv $(SPARES_MAPS)/$$level.csv; then echo "spare map $$level: as planned"; \
+	  else echo "spare map $$level: differs from the plan's"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own_spare_maps: PASS"; else echo "own_spare_maps: FAIL"; fi; exit $$status
+
+# a map that lost one cluster, which the comparison must catch
+own_spare_maps_bad: own_spare_maps
+	@mkdir -p $(SPARES_BAD)
+	grep -v '^spare_mt0_' $(SPARES_MAPS)/ciu_lane.csv > $(SPARES_BAD)/ciu_lane_dropped.csv
+	@if cmp -s build/own/spare_maps/ciu_lane.csv $(SPARES_BAD)/ciu_lane_dropped.csv; then \
+	  echo "own_spare_maps_bad: FAIL (a map without cluster mt0 was taken as the plan's)"; exit 1; \
+	else echo "own_spare_maps_bad: PASS (a map without cluster mt0 differs from the plan's)"; fi
+
+# bad copies of the 1.00 GHz lane and its map, each of which must fail for its own fault
+own_spares_bad:
+	@mkdir -p $(SPARES_BAD)
+	@status=0; \
+	sed -f tests/cases/spares_moved.sed $(SPARES_BAD_LANE)/6_final.def > $(SPARES_BAD)/moved.def && \
+	python3 scripts/own_spares.py --level ciu_lane --map $(SPARES_MAPS)/ciu_lane.csv --plan $(SPARES_PLAN) \
+	  --build $(SPARE_DIR)/1g00 --def ciu_lane=$(SPARES_BAD)/moved.def --expect-fail placement || status=1; \
+	python3 tests/cases/spares_input_on_signal.py < $(SPARES_BAD_LANE)/6_final.def > $(SPARES_BAD)/input_on_signal.def && \
+	python3 tests/cases/spares_input_on_signal.py < $(SPARES_BAD_LANE)/6_final.v > $(SPARES_BAD)/input_on_signal.v && \
+	python3 scripts/own_spares.py --level ciu_lane --map $(SPARES_MAPS)/ciu_lane.csv --plan $(SPARES_PLAN) \
+	  --build $(SPARE_DIR)/1g00 --def ciu_lane=$(SPARES_BAD)/input_on_signal.def \
+	  --netlist ciu_lane=$(SPARES_BAD)/input_on_signal.v --expect-fail input || status=1; \
+	sed -f tests/cases/spares_kind_missing.sed $(SPARES_MAPS)/ciu_lane.csv > $(SPARES_BAD)/ciu_lane.csv && \
+	python3 scripts/own_spares.py --level ciu_lane --map $(SPARES_BAD)/ciu_lane.csv --plan $(SPARES_PLAN) \
+	  --build $(SPARE_DIR)/1g00 --expect-fail mix || status=1; \
+	exit $$status
+
+.PHONY: own_spares own_spares_bad own_spare_maps own_spare_maps_bad

@@ -2,6 +2,7 @@
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import csv
 import fnmatch
 import glob
 import os
@@ -296,6 +297,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", help="default: flow/settings/DESIGN.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--spare-map", help="spare map of the level, whose spare flops belong to no chain")
     parser.add_argument("--routed-def", help="routed DEF of the same level, whose hold buffers at SRAM inputs "
                         "replace the planning allowance")
     parser.add_argument("--expect-fail", action="store_true",
@@ -522,9 +524,19 @@ def main():
             if last and pattern and fnmatch.fnmatchcase(last, pattern):
                 problems.append("chain %s ends on the synchronizer stage %s" % (chain, last))
             lengths.append("%s:%d" % (chain, len(members)))
-    for flop in sorted(flops - set(chained)):
+    # spare flops take no part in scan until a metal change joins them to a chain
+    spares = set()
+    if args.spare_map:
+        with open(args.spare_map) as lines:
+            spares = {row["name"] for row in csv.DictReader(line for line in lines if not line.startswith("#"))
+                      if row["kind"] == "sdff"}
+        for flop in sorted(spares & set(chained)):
+            problems.append("spare %s is on chain %s" % (flop, chained[flop]))
+        for flop in sorted(spares - flops):
+            problems.append("spare %s of the map is not in the layout" % flop)
+    for flop in sorted(flops - set(chained) - spares):
         problems.append("%s is on no chain" % flop)
-    check.verdict("scan chains", problems, " ".join(lengths))
+    check.verdict("scan chains", problems, " ".join(lengths) + (", %d spare flops on none" % len(spares) if spares else ""))
 
     # routing layers
     problems = []

@@ -13,12 +13,14 @@ PARTITIONS = {"jawfish_ciu": ["ciu_lane", "ciu_directory"]}
 SRAMS = {"ciu_lane": ["fakeram7_256x32"], "ciu_directory": ["fakeregfile_64x64", "fakeregfile_128x64"]}
 KINDS = ["setup", "hold", "output_max", "output_min"]
 
-# layout, constraints suffix and views of each revision below the build folder, with % for the level; the 1.00 GHz
-# revision of release 1.2 is the functional ECO's folder, and the frozen layouts of release 1.1 can be named too
+# layout, constraints suffix and views of each revision below the build folder, with % for the level; both
+# revisions are release 1.3's spared layouts, and release 1.2's and release 1.1's can be named too
 REVISIONS = {
+    "1g00": ("spares/1g00/%/6_final", "", "spares/1g00/%/views"),
+    "1g04": ("spares/1g04/%/6_final", "_1g04", "spares/1g04/%/views"),
+    "eco_1g00": ("eco/functional/%/6_final", "", "eco/functional/%/views"),
+    "eco_1g04": ("%/eco/final", "_1g04", "%/eco/views"),
     "frozen": ("%/6_final", "", "%/views"),
-    "1g00": ("eco/functional/%/6_final", "", "eco/functional/%/views"),
-    "1g04": ("%/eco/final", "_1g04", "%/eco/views"),
 }
 
 # A model is optimistic when it asks for a later setup arrival or an earlier hold arrival than the layout, or
