@@ -142,7 +142,9 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {![get_property $lib_cell is_sequential] || [string match ICG* [get_name $lib_cell]]} {
     continue
   }
-  if {[lsearch -exact [get_name [get_property $pin clocks]] clk] < 0} {
+  # spare flops have their clock pins tied and no clock
+  set clocks [get_property $pin clocks]
+  if {$clocks eq "" || [lsearch -exact [get_name $clocks] clk] < 0} {
     continue
   }
   incr register_count
