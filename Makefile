@@ -893,6 +893,21 @@ spares: $(SPARE_OUTPUTS)
 	@grep -h "eco round spares: \|router violations" $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS), \
 	  $(SPARE_DIR)/$(revision)/$(level)/reports/eco.rpt $(SPARE_DIR)/$(revision)/$(level)/reports/spares.rpt))
 
+# picture of a level with its spare cells marked, from the 1.00 GHz revision
+SPARES_PICTURE_DEF = $(SPARE_DIR)/1g00/$(DESIGN)/6_final.def
+SPARES_PICTURE_LEFS = $(foreach macro,$(MACROS_$(DESIGN)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach partition,$(PARTITIONS_$(DESIGN)),$(SPARE_DIR)/1g00/$(partition)/views/$(partition).lef)
+SPARES_PICTURE_LOG = $(SPARE_DIR)/1g00/$(DESIGN)/logs/picture_spares.log
+
+.PHONY: picture_spares
+
+picture_spares: $(SPARES_PICTURE_DEF) $(SPARES_PICTURE_LEFS)
+	@mkdir -p doc/images $(dir $(SPARES_PICTURE_LOG))
+	python3 scripts/layout_picture.py --def $(SPARES_PICTURE_DEF) $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+	  $(foreach lef,$(SPARES_PICTURE_LEFS),--macro-lef $(lef)) --mark 'spare_*' \
+	  --out doc/images/$(DESIGN)_spares.png > $(SPARES_PICTURE_LOG) 2>&1 || { tail -20 $(SPARES_PICTURE_LOG); exit 1; }
+	@tail -1 $(SPARES_PICTURE_LOG)
+
 # spare cells of every level in both revisions, against their maps and the plan
 SPARES_MAPS ?= eco/spares
 SPARES_PLAN ?= $(SPARES_MAPS)/plan.json

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import csv
+import fnmatch
 import os
 import re
 import sys
@@ -32,6 +34,21 @@ MACROS = db.LayerInfo(1001, 0, "MACROS")
 MACRO_FRAMES = db.LayerInfo(1002, 0, "MACRO_FRAMES")
 NAMES = db.LayerInfo(1003, 0, "NAMES")
 
+# layers of the marked instances, drawn over the placement
+MARKS = db.LayerInfo(1004, 0, "MARKS")
+MARK_FRAMES = db.LayerInfo(1005, 0, "MARK_FRAMES")
+MARK_NAMES = db.LayerInfo(1006, 0, "MARK_NAMES")
+LEGEND = db.LayerInfo(1007, 0, "LEGEND")
+MARK_COLOUR = 0xe00000
+MARK_TEXT_COLOUR = 0x8c0000
+
+# sizes of the marks in pixels of the image
+MARK_MINIMUM = 2
+MARK_FRAME_MARGIN = 3
+MARK_TEXT = 13
+MARK_SPACE = 3
+LEGEND_TEXT = 14
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Draw a PNG of a level's routed DEF.")
@@ -46,7 +63,17 @@ def parse_arguments():
                         help="masters left out of the placement, as a regular expression")
     parser.add_argument("--supply", choices=["dimmed", "hidden"], default="dimmed")
     parser.add_argument("--labels", action=argparse.BooleanOptionalAction, default=True,
-                        help="name each macro instance")
+                        help="name each macro instance and each cluster of marked instances")
+    marks = parser.add_mutually_exclusive_group()
+    marks.add_argument("--mark", action="append", default=[], metavar="PATTERN",
+                       help="instances to draw in a strong colour over the placement, as a shell pattern on the "
+                            "instance name (spare_*); may be given more than once")
+    marks.add_argument("--mark-map", metavar="CSV",
+                       help="instances to draw in a strong colour, from a spare-cell map (eco/spares/LEVEL.csv), "
+                            "grouped by its cluster column")
+    parser.add_argument("--cluster", default=r"^spare_([^_]+)_",
+                        help="regular expression whose first group names the cluster of an instance that --mark "
+                             "selects")
     return parser.parse_args()
 
 
@@ -65,6 +92,26 @@ def macro_sizes(paths):
                     sizes[name] = (float(found.group(1)), float(found.group(2)))
                     name = None
     return sizes
+
+
+# Each marked instance's cluster by instance name, the legend's words for the marks, and the names that must be
+# found. An instance that --mark selects but the cluster expression does not match gets an empty cluster name, so
+# no label.
+def mark_rule(arguments):
+    if arguments.mark_map:
+        with open(arguments.mark_map, newline="") as text:
+            rows = csv.DictReader(line for line in text if not line.startswith("#"))
+            clusters = {row["name"]: row["cluster"] for row in rows}
+        return clusters.get, os.path.basename(arguments.mark_map), set(clusters)
+    grouping = re.compile(arguments.cluster)
+
+    def cluster_of(name):
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.mark):
+            return None
+        found = grouping.search(name)
+        return found.group(1) if found else ""
+
+    return cluster_of, " ".join(arguments.mark), set()
 
 
 def die_area(path):
@@ -134,12 +181,14 @@ def layer_named(layout, name):
 
 # Every placed component becomes one box on the cell or macro layer of the top cell, and is then removed. Drawing
 # the cells' own shapes at this scale gives a uniform grey, and filler, tap and decap cells would cover the gaps
-# that show the placement. Vias are instances too, but carry no component name, so they stay.
-def flatten_components(layout, top, macros, physical):
+# that show the placement. Vias are instances too, but carry no component name, so they stay. Marked instances
+# are kept aside by cluster and drawn once the panels are laid out.
+def flatten_components(layout, top, macros, physical, cluster_of):
     cells = top.shapes(layout.layer(CELLS))
     blocks = top.shapes(layout.layer(MACROS))
     labels = []
-    counts = {"cells": 0, "macros": 0, "physical": 0}
+    marked = {}
+    counts = {"cells": 0, "macros": 0, "physical": 0, "marked": 0}
     components = []
     layout.update()
     for instance in top.each_inst():
@@ -157,6 +206,9 @@ def flatten_components(layout, top, macros, physical):
             blocks.insert(box)
             labels.append((name, box))
             counts["macros"] += 1
+        elif (cluster := cluster_of(name)) is not None:
+            marked.setdefault(cluster, []).append((name, box.to_dtype(layout.dbu)))
+            counts["marked"] += 1
         elif re.search(physical, master):
             counts["physical"] += 1
         else:
@@ -167,7 +219,7 @@ def flatten_components(layout, top, macros, physical):
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
             layout.delete_cell_rec(index)
-    return labels, counts
+    return labels, marked, counts
 
 
 # The supply nets' vias are flattened into the supply layers, since their arrays along the rails would otherwise
@@ -268,6 +320,91 @@ def label(name, box, dbu):
     return text.moved(box.center() - text.bbox().center())
 
 
+def text_shapes(string, height, dbu):
+    generator = db.TextGenerator.default_generator()
+    scale = height / (generator.text("0", dbu).bbox().height() * dbu)
+    return generator.text(string, dbu).transformed(db.ICplxTrans(scale))
+
+
+def image_size(extent, longer):
+    if extent.width() >= extent.height():
+        return longer, max(1, round(longer * extent.height() / extent.width()))
+    return max(1, round(longer * extent.width() / extent.height())), longer
+
+
+def pixel_size(extent, longer):
+    width, height = image_size(extent, longer)
+    margin = 0.01 * max(extent.width(), extent.height())
+    return max((extent.width() + 2 * margin) / width, (extent.height() + 2 * margin) / height)
+
+
+# Marks are sized in pixels of the image, so that a cell a fraction of a pixel wide still shows and the names keep
+# one size at every level. Names may also use a row above the die, which no other panel takes, and the legend
+# line goes above that. Both move the scale a little, so the pixel is measured again with them in.
+def draw_marks(layout, top, marked, die, extent, longer, subject, obstacles, named):
+    pixel = pixel_size(extent, longer)
+    above = (MARK_TEXT + MARK_SPACE + 2 + 1.6 * LEGEND_TEXT) * pixel
+    pixel = pixel_size(db.DBox(extent.left, extent.bottom, extent.right, extent.top + above), longer)
+    space_for_names = db.DBox(die.left, die.bottom, die.right, die.top + (MARK_TEXT + MARK_SPACE + 2) * pixel)
+
+    # cells and cluster frames
+    shapes = top.shapes(layout.layer(MARKS))
+    minimum = MARK_MINIMUM * pixel
+    frames = {}
+    for cluster, members in marked.items():
+        bound = db.DBox()
+        for _, box in members:
+            box = box.enlarged(max(0, minimum - box.width()) / 2, max(0, minimum - box.height()) / 2)
+            shapes.insert(box)
+            bound += box
+        if cluster:
+            frames[cluster] = bound.enlarged(MARK_FRAME_MARGIN * pixel, MARK_FRAME_MARGIN * pixel)
+            top.shapes(layout.layer(MARK_FRAMES)).insert(frames[cluster])
+
+    # cluster names beside their frames, kept clear of every other name and frame
+    clusters = sorted(frames)
+    unnamed = []
+    placed = []
+    taken = list(obstacles) + list(frames.values())
+    gap = 2 * pixel
+    space = MARK_SPACE * pixel
+    for cluster in clusters if named else []:
+        frame = frames[cluster]
+        text = text_shapes(cluster, MARK_TEXT * pixel, layout.dbu)
+        size = text.bbox().to_dtype(layout.dbu)
+        right = frame.right + gap
+        left = frame.left - gap - size.width()
+        centre = frame.center().x - size.width() / 2
+        middle = frame.center().y - size.height() / 2
+        upper = frame.top - size.height()
+        for x, y in ((right, middle), (left, middle), (centre, frame.top + gap),
+                     (centre, frame.bottom - gap - size.height()), (right, upper), (right, frame.bottom),
+                     (left, upper), (left, frame.bottom)):
+            place = db.DBox(x, y, x + size.width(), y + size.height())
+            clear = not any(place.enlarged(space, space).overlaps(box) for box in taken + placed if box is not frame)
+            if clear and space_for_names.contains(place.p1) and space_for_names.contains(place.p2):
+                top.shapes(layout.layer(MARK_NAMES)).insert(text.moved((place.p1 - size.p1).to_itype(layout.dbu)))
+                placed.append(place)
+                break
+        else:
+            unnamed.append(cluster)
+
+    # legend
+    legend_height = LEGEND_TEXT * pixel
+    legend_bottom = max([extent.top] + [place.top for place in placed]) + 0.6 * legend_height
+    swatch = db.DBox(extent.left, legend_bottom, extent.left + legend_height, legend_bottom + legend_height)
+    shapes.insert(swatch)
+    count = sum(len(members) for members in marked.values())
+    words = f"{subject}: {count} instances in {len(clusters)} clusters"
+    if unnamed:
+        words += f" ({' '.join(unnamed)} too crowded to name)"
+    legend = text_shapes(words, legend_height, layout.dbu)
+    start = db.DPoint(swatch.right + 0.6 * legend_height, legend_bottom)
+    legend = legend.moved((start - legend.bbox().to_dtype(layout.dbu).p1).to_itype(layout.dbu))
+    top.shapes(layout.layer(LEGEND)).insert(legend)
+    return extent + swatch + legend.bbox().to_dtype(layout.dbu), unnamed
+
+
 def main():
     arguments = parse_arguments()
     for path in [arguments.def_file] + arguments.lef + arguments.macro_lef:
@@ -277,14 +414,31 @@ def main():
     die = die_area(arguments.def_file)
     layout = read_layout(arguments)
     top = layout.top_cell()
-    labels, counts = flatten_components(layout, top, macro_sizes(arguments.macro_lef), arguments.physical)
+    cluster_of, subject, expected = mark_rule(arguments)
+    labels, marked, counts = flatten_components(layout, top, macro_sizes(arguments.macro_lef), arguments.physical,
+                                                cluster_of)
     flatten_supply_vias(layout, top, supply_vias(arguments.def_file))
     separate_supply_pins(layout, top, die)
+    named = []
     if arguments.labels:
         texts = top.shapes(layout.layer(NAMES))
         for name, box in labels:
-            texts.insert(label(name, box, layout.dbu))
+            text = label(name, box, layout.dbu)
+            texts.insert(text)
+            named.append(text.bbox().to_dtype(layout.dbu))
     extent = split_panels(layout, top, die) if arguments.panels == "split" else die
+
+    marking = bool(arguments.mark or arguments.mark_map)
+    if marking:
+        found = {name for members in marked.values() for name, _ in members}
+        missing = sorted(expected - found)
+        if missing:
+            print(f"layout_picture: {len(missing)} instances of {arguments.mark_map} are not in the DEF, "
+                  f"{missing[0]} first", file=sys.stderr)
+        if not found:
+            print(f"layout_picture: no instance matches {subject}", file=sys.stderr)
+        extent, unnamed = draw_marks(layout, top, marked, die, extent, arguments.width, subject, named,
+                                     arguments.labels)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -306,18 +460,24 @@ def main():
     add_layer(view, layout, MACRO_FRAMES.name, 0x806000, 0x806000, 1, width=2)
     for name, _ in METALS:
         add_layer(view, layout, f"{name}.PIN", 0x000000, 0x000000, 0, width=2)
+    if marking:
+        add_layer(view, layout, MARKS.name, MARK_COLOUR, MARK_COLOUR, 0)
+        add_layer(view, layout, MARK_FRAMES.name, MARK_COLOUR, MARK_COLOUR, 1, width=2)
+        add_layer(view, layout, MARK_NAMES.name, MARK_TEXT_COLOUR, MARK_TEXT_COLOUR, 0)
+        add_layer(view, layout, LEGEND.name, 0x202020, 0x202020, 0)
 
     margin = 0.01 * max(extent.width(), extent.height())
     view.zoom_box(extent.enlarged(margin, margin))
-    if extent.width() >= extent.height():
-        width = arguments.width
-        height = max(1, round(arguments.width * extent.height() / extent.width()))
-    else:
-        height = arguments.width
-        width = max(1, round(arguments.width * extent.width() / extent.height()))
+    width, height = image_size(extent, arguments.width)
     view.save_image(arguments.out, width, height)
+    marks = ""
+    if marking:
+        clusters = len([cluster for cluster in marked if cluster])
+        marks = f", {counts['marked']} marked in {clusters} clusters"
+        if unnamed:
+            marks += f" ({' '.join(unnamed)} left unnamed)"
     print(f"layout_picture: wrote {arguments.out} ({width} x {height} pixels), {counts['cells']} cells, "
-          f"{counts['macros']} macros, {counts['physical']} physical cells left out")
+          f"{counts['macros']} macros, {counts['physical']} physical cells left out{marks}")
 
 
 if __name__ == "__main__":
