@@ -301,7 +301,8 @@ signoff_fix_build: signoff_build
 signoff_spares_build: signoff_fix_build
 	$(MAKE) spares_1g00 THREADS=$(THREADS)
 
-signoff_eco_build: signoff_fix_build
+# The rounds follow the 1.00 GHz spares, because both makes would otherwise link the same partitions' files.
+signoff_eco_build: signoff_spares_build
 	$(MAKE) eco THREADS=$(THREADS)
 	$(MAKE) spares_1g04 THREADS=$(THREADS)
 

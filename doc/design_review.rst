@@ -1,7 +1,7 @@
 Jawfish-CIU design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims. Rows R5-1 to R5-7 come from the same kind of review of the arbiter's aside register, a change after release 1.0, with its cases run as directed simulations of the arbiter alone. Rows R6-1 to R6-4 come from the same kind of review of release 1.2's arbiter, whose queues issue their oldest unblocked line, given the requirements, the changed plan, the Interface specification and the RTL of both releases, with its cases run as directed simulations of the arbiter alone and a timing query of release 1.1's routed top.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims. Rows R5-1 to R5-7 come from the same kind of review of the arbiter's aside register, a change after release 1.0, with its cases run as directed simulations of the arbiter alone. Rows R6-1 to R6-4 come from the same kind of review of release 1.2's arbiter, whose queues issue their oldest unblocked line, given the requirements, the changed plan, the Interface specification and the RTL of both releases, with its cases run as directed simulations of the arbiter alone and a timing query of release 1.1's routed top. Rows R7-1 to R7-12 come from the same kind of review of release 1.3's spare cells, given the requirements, the plan, the spare maps and scripts, the spared layouts of both revisions and their sign-off configurations, with timing queries and checks of the spared netlists and layouts.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R4-5
      - A writeback done for a line that is both in the spare and in a table way, which only a duplicate dirty eviction can cause, against the mesh stop's rules. The RTL frees the spare and leaves the way valid, so later writes to the line are held until a core reset, and the reference model frees the way instead. Neither raises ``VICTIM_OVERFLOW``.
      - low
-     - Open: outside the mesh stop's rules, and not stated in the Interface.
+     - Open: outside the mesh stop's rules, and not stated in the Interface. A fix as a metal-only change on release 1.3's spares is mapped, timed and proved on copies of the spared directory (R35), and no release carries it.
      - not covered
    * - R4-6
      - A notice in the same cycle as a lookup, with the spare taken or freed at the head of the notice queue.
@@ -227,3 +227,63 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - Fixed in the Interface specification (Throughput and latency): up to two cycles for each bank that holds such a line when the register is taken. No change to the RTL, because the loss comes once for each take of the register.
      - the pipeline model's ``pipeline_aside`` configuration, whose stall limit of 2 passes and whose limit of 1 shows the two-cycle loss
+   * - R7-1
+     - Every spare flop has its clock pin on its cluster's low tie net, so a timer finds it unclocked: ``check_setup`` on the spared lane netlist lists 27 unclocked register pins (``spare_g00_sdff_0/CLK`` to ``spare_mt0_sdff_1/CLK``) in both modes and revisions, and none on its start netlist. If the sign-off's constrained check read them so, every spared level would fail it.
+     - high
+     - Not a fault of the layouts. The sign-off's constrained, clocks, exceptions, sdc, structure, equivalence and crossings checks all passed on the spared lane before the first full run, and every spared level passes them in R33 and R34. A spare flop is unclocked until a metal change joins its clock, as the plan (Spare cells, Tie-off) states.
+     - sign-off of the six spared levels (R33, R34): constrained, clocks
+   * - R7-2
+     - The own floorplan check traces the top's chains in the spared top and fails with one fault for every spare flop of the top (``spare_aq0_sdff_0 is on no chain``), while the plan makes every spare flop a scan cell of no chain. The partitions' chains are traced in their placed layouts, which hold no spares.
+     - high
+     - Fixed in the check: it takes the level's spare map, and a spare flop of the map must be on no chain while every other scan flop must be on one. The partitions' spare flops are held to their tie nets by the own spare check, which fails on an input joined to a signal.
+     - ``make own_floorplan`` (scan chains: 39 spare flops on none), ``make own_spares_bad``
+   * - R7-3
+     - The held route of the tie nets left faults in the layout (8, 18 and 8 at lane, directory and top in one build), and ``finish.tcl`` then routed the whole layout. The top differed from its start in 19 nets, 18 of them clock nets (arbiter gates, trunk nets and leaves beside seven clusters), several of them now without their double-spacing rule, and the top's worst setup at SS fell by 1 ps. The site search and the held copy treated clock wires at the default spacing.
+     - high
+     - Fixed in the site search and the held copy, which keep each clock net's non-default spacing, and the wires are held as special nets, which keep line-end and corner rules that blockages lost. The partitions now keep every other wire, in both revisions. At the top the held copy leaves three faults at cluster ``aq1``, where the router then moved 15 signal wires and one leaf clock wire by a short M2 piece, all within 2 um of the cluster. The top's configurations keep the wiring of M6 to M9 and the partitions' that of every layer.
+     - ``scripts/net_changes.py`` on each spared DEF against its start (R33), sign-off frozen with ``layers``, own flat timing and skew (R33, R34)
+   * - R7-4
+     - A fix that adds a term to the rule of every hazard entry takes 66 gates, and one that adds an address compare 38 XOR2 and about as many gates to reduce them, against 21 NAND2, 19 NOR2 and 9 AO22 within 20 um of the lane's entry state and 24 XOR2 in the whole lane. A term in every arbiter queue entry takes 24 gates against 22 NAND2 within 20 um of the queues.
+     - high
+     - Open. The plan (Spare cells, Mixes and counts) now states that spares serve fixes in a unit's shared logic and that a fix repeated in every entry of a table, or a wide compare, takes new base layers. Spares for such fixes would cost about 0.3% to 0.6% of the lane's cells per fix and were not added.
+     - none; the limit stands in the plan
+   * - R7-5
+     - The plan's recipe for a spare flop left out three rules of the plan's own Clocks and resets: the new bit's synchronous reset term, a spare clock gate's enable during reset and its test enable on ``scan_en``, and the choice of a free-running leaf for a bit written in cycles when its neighbours' gate is closed.
+     - medium
+     - Fixed in the plan (Spare cells, Tie-off).
+     - R35, whose change was simulated with ``+test=core_reset`` among the testbench's twelve runs, with the four-state reset check and with the scan shift check
+   * - R7-6
+     - The top's worst hold at FF (+4.4 ps) ends on a leaf beside cluster ``aq2``. A flop and a clock gate joined to that leaf with 10 um of wire each add about 7.5 fF, which delays its registers by about 4.5 ps at FF and would fail that path. The plan gave no load budget for the leaves.
+     - medium
+     - Fixed in the plan (Spare cells, Tie-off): a change joins new clock pins to a leaf whose paths keep that much hold slack, is timed again with extraction at SS and FF in both revisions, and the clusters' buffers serve as hold delay. The 4.5 ps is an estimate from the cell tables, not a run.
+     - none run
+   * - R7-7
+     - The own spare check compared the layout with the map alone, so a lane whose map, DEF and netlist had all lost a cluster, or had one cluster 42 um from its point, passed. Nothing held the map to the plan.
+     - medium
+     - Fixed: ``make own_spares`` first makes every map again from the plan and the start layouts and requires it to equal the committed one, and ``make own_spare_maps_bad`` shows a map without cluster ``mt0`` failing.
+     - ``make own_spares``, ``make own_spare_maps_bad``
+   * - R7-8
+     - In the north strip between x = 120 um and 140 um most cells lie more than 20 um from every cluster, up to 38 um, because clusters ``n04`` and ``xb02`` found no room. A fix there needs a longer wire and a buffer through the strip's most crowded stretch.
+     - medium
+     - Partly fixed. A cluster with no room at its point now moves to the nearest point within its reach that has it, which placed the directory's five left-out clusters, but no point within 12 um of ``n04``, ``n05`` and ``xb02`` has room between x = 118 um and 170 um once the clock nets' spacing is kept. The plan states the gap, the clusters that serve it and the buffer a fix there takes.
+     - ``eco/spares/jawfish_ciu.txt``
+   * - R7-9
+     - Each spared level adds 27 to 43 flops and 3 to 7 clock gates whose clocks are constant and which never reset, and the synthesized netlists do not hold them. Whether equivalence, structure, crossings and clocks accept them had not been run.
+     - medium
+     - Checked: structure, equivalence, crossings, constrained, clocks, exceptions and sdc passed on the spared lane before the full runs, and all checks on every spared level in R33 and R34.
+     - sign-off of the six spared levels (R33, R34)
+   * - R7-10
+     - Five of the lane's 48 tie nets (``spare_g01_lo``, ``spare_g10_hi``, ``spare_g10_lo``, ``spare_g12_lo``, ``spare_g17_hi``) are routed differently in the two revisions, because each revision's tie nets are routed around its own wires. A change that cuts a spare input from one of them is drawn differently in each revision.
+     - low
+     - Open. The directory's and the top's tie nets are routed alike in both revisions. Routing the lane's tie nets once around the wires of both revisions was not done.
+     - a comparison of the ``spare_*`` wiring of both revisions (R33)
+   * - R7-11
+     - The 1.04 GHz configurations count the spares against the timing ECO's database, while the late change's 2% is counted against the 1.00 GHz database (plan, ECO room).
+     - low
+     - Fixed in the plan (Spare cells, How they go in): the spares of each revision are counted against that revision's own start database.
+     - sign-off goal ``spare_cells_pct`` (R33, R34)
+   * - R7-12
+     - The plan cited a run record of R4-5's fix on the spares that did not exist, called the standard mix enough for two or three fixes while it holds one flop, and gave grid pitches that differ from the maps'. The 1.00 GHz top's spared configuration still carried release 1.2's comments.
+     - low
+     - Fixed in the plan and the configurations; the fix is mapped in R35.
+     - runs/r35_r4_5_on_spares.rst

@@ -3,7 +3,7 @@ Jawfish-CIU integration notes
 
 Jawfish-CIU is delivered as one hard block, ``jawfish_ciu``, in ASAP7. It contains four copies of the lane partition (``ciu_lane``), one directory partition (``ciu_directory``) and the top level's own logic. The die is 344.736 x 216.270 um (Jawfish-CIU plan, Outlines). Signals are routed on M1 to M7, the block's grid runs up to M9, and its supply pins are on M9.
 
-Two revisions of release 1.2 are handed over. They share the RTL, floorplan, pins, macros, power grid and clock tree, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues now issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, unchanged, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
+Two revisions of release 1.3 are handed over. They share the RTL, floorplan, pins, macros, power grid, clock tree and spare cells, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.3 is release 1.2 with spare cells in the base layers of every level (Spare cells, below). Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +14,17 @@ Two revisions of release 1.2 are handed over. They share the RTL, floorplan, pin
      - views in ``build/handoff/``
    * - first
      - 1.000 ns (1.00 GHz)
-     - the partitions' routed layouts and the functional ECO's layout of the top
+     - the partitions' routed layouts and the functional ECO's layout of the top, with spare cells
      - ``1g00/``
    * - second
      - 0.9615 ns (1.04 GHz)
-     - timing ECO on those layouts
+     - timing ECO on the layouts without spares, with the same spare cells put in afterwards
      - ``1g04/``
 
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. The second needs the ECO's layouts and constraints first, and fails while they are missing. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
+``make handoff`` builds both revisions of release 1.3, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. Each needs its revision's spared layouts and constraints first, and fails while they are missing. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +116,33 @@ Figures are in ps. Outside the top's reset inputs a model may be taken as exact 
 The reset inputs of the top are bounded to 1 ns from the pin without the clock's insertion delay, and the timing model drops that bound, which would time them as single-cycle paths on their own clock and credit the insertion delay at the reset synchronizers. In release 1.1's views that made ``rst_n`` optimistic by up to 384.4 ps at SS and ``reg_rst_n`` by 60.4 ps. ``flow/views.tcl`` now measures each bounded port's requirement under the bound and as a plain single-cycle path, and raises its setup tables by the gap, which leaves the figures in the table. The cause of the remainder, which grows with the corner's delays, was not found, so chip timing should hold the reset releases 10 ps inside the model's requirement. The register-port crossings inside the block are timed as single-cycle paths in the model, which is pessimistic there.
 
 The comparison does not cover the ``shift`` mode, hold of the reset inputs (which the constraints exclude), the clock pins' own arcs (minimum period, pulse width and insertion delay), the capacitance and limits of the pins, or slews and loads other than those of the constraints. The top is compared with its layout timed with its partitions' views, not with the full hierarchy, so an error of a partition's view is counted at the partition alone.
+
+Spare cells
+-----------
+
+Every level carries clusters of spare cells in its base layers, in both revisions, at the same places and with the same names, so that one change of the metal and via masks serves both revisions. The kinds, mixes and clusters are given in the Jawfish-CIU plan (Spare cells), and ``eco/spares/<level>.csv`` maps every spare and tie cell by name, cell and place. Instances are named ``spare_<cluster>_<kind>_<index>``, and each cluster's tie cells ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi`` drive the tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - tie cells
+   * - ``ciu_lane`` (each of four)
+     - 24
+     - 306
+     - 48
+   * - ``ciu_directory``
+     - 43
+     - 558
+     - 86
+   * - ``jawfish_ciu`` (own cells)
+     - 32
+     - 426
+     - 64
+
+Every spare input is tied, every spare output is open, and no spare is in a scan chain or on a clock net, so the spares appear in the netlists and views as cells with constant outputs that drive nothing. They are in the leakage of the power figures. A metal-only change cuts the chosen inputs from their tie net, joins them to signals, and joins the spare's output where the fix needs it. It may change M1 to M6 and the vias between them in a partition, and M1 to M7 and their vias in the top. Cells, wells, implants, gates and contacts are not changed, and M8 and M9 carry only the top's grid. A change inside a partition also changes that partition's abstract and timing views, which ``make handoff`` writes again. The steps and the checks of such a change are described in the ECO scripts' own document.
 
 Pins
 ----

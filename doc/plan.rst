@@ -552,7 +552,191 @@ Each round is qualified against a stored baseline of the frozen database for eac
 
 Release 1.0 delivered the 1.00 GHz revision of the RTL at RTL freeze with the review's fixes. Its arbiter stopped a bank behind a line held for its victim, a fault in cycles that no timing ECO can mend, because its fix added 85 flops. Release 1.1 was therefore implemented and signed off again from RTL with the arbiter's aside register, and its 1.04 GHz revision is the ECO round on those databases.
 
-Release 1.2 mends the second held line of review row R5-1 by a functional ECO on release 1.1's routed top, not by a new implementation, so that the partitions, the floorplan, the grid and the clock tree that were signed off stay as they are. The change of RTL and testbench is a patch that the ECO applies to a copy, and the RTL in the repository stays release 1.1's, so that ``make`` rebuilds the databases that the ECO starts from. The ECO replaces only the logic whose function changed, and its new flops join the clock nets of their own queues and the scan chains of their neighbours. It has its own sign-off configuration, with a ``[frozen]`` table from release 1.1's routed top and at most 5% of the top's cells added or moved. The 1.04 GHz revision of release 1.2 comes from the ECO's databases by the same timing ECO rounds, against a baseline measured again at 0.9615 ns on them, so that its endpoint counts include the new flops. The steps are described in the ECO scripts' own document.
+Release 1.2 mends the second held line of review row R5-1 by a functional ECO on release 1.1's routed top, not by a new implementation, so that the partitions, the floorplan, the grid and the clock tree that were signed off stay as they are. From release 1.3 on, ``rtl/`` and ``tb/`` hold release 1.2's RTL and testbench, the RTL of record. The change is also kept as a patch, and ``make`` builds release 1.1's sources, which the layouts of release 1.1 and the ECO start from, by applying it in reverse to a copy. The ECO replaces only the logic whose function changed, and its new flops join the clock nets of their own queues and the scan chains of their neighbours. It has its own sign-off configuration, with a ``[frozen]`` table from release 1.1's routed top and at most 5% of the top's cells added or moved. The 1.04 GHz revision of release 1.2 comes from the ECO's databases by the same timing ECO rounds, against a baseline measured again at 0.9615 ns on them, so that its endpoint counts include the new flops. The steps are described in the ECO scripts' own document.
+
+Spare cells
+-----------
+
+From release 1.3 every level carries spare cells in its base layers, so that a late functional fix can be made by a change of the metal and via masks alone. Once the base layers are on silicon, a fix that needs new transistors costs a full mask set, while one that rewires spare cells costs a few metal masks. The spares are grouped in clusters, each with its own tie cells, and a fix takes the gates it needs from the clusters nearest the logic that it changes.
+
+Kinds
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - use in a fix
+   * - ``inv``
+     - ``INVx2``
+     - inverting a signal, and with ``nand2`` and ``nor2`` any function
+   * - ``buf``
+     - ``BUFx4``
+     - driving a new wire longer than about 20 um, or a fanout the old driver cannot take
+   * - ``nand2``
+     - ``NAND2x1``
+     - an AND term, or an inverter with its second input left on the high tie
+   * - ``nor2``
+     - ``NOR2x1``
+     - an OR term, or gating a term off
+   * - ``ao22``, ``aoi22``
+     - ``AO22x1``, ``AOI22xp5``
+     - an enable or a two-way select, the commonest form of the victim, arbiter and hazard logic
+   * - ``oa22``, ``oai22``
+     - ``OA22x2``, ``OAI22xp5``
+     - a product of sums, such as a match qualified by either of two conditions
+   * - ``xor2``
+     - ``XOR2xp5``
+     - one bit of an added compare, or a polarity change
+   * - ``sdff``
+     - ``SDFHx1``
+     - a new state bit, the only sequential element that a metal change can add
+   * - ``icg``
+     - ``ICGx1``
+     - a clock gate for new state bits that hold their value, so that idle power stays gated
+
+All spares use the regular threshold voltage, as 86% of the top's cells do, so they leak little and leave the SLVT share as it is. A metal change cannot change a cell's threshold, so a fix on a path that misses with regular cells takes a stronger kind or a buffer rather than a faster one. The tie cells are ``TIELOx1`` and ``TIEHIx1``.
+
+Mixes and counts
+~~~~~~~~~~~~~~~~
+
+A standard cluster holds 12 spares and a change cluster 18, each with one low and one high tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mix
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - ao22
+     - oa22
+     - aoi22
+     - oai22
+     - xor2
+     - sdff
+     - icg
+   * - standard
+     - 2
+     - 1
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+   * - change
+     - 3
+     - 2
+     - 3
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 1
+
+The counts follow the fixes that this block has needed. The fix of review row R4-5, mapped onto spares in run record R35, takes one state bit, two spare gates and one moved input of an existing gate, and most fixes of a control error are of that size: a term added to or removed from an enable, a compare qualified by one more condition, or a state bit that remembers a case. The standard mix therefore gives every place on the die the gates of two or three such fixes and one state bit, and the change mix, beside the logic that has changed since RTL freeze or is most likely to change, gives a second state bit, the inverting forms of both complex gates and a clock gate.
+
+Spares serve a fix in the shared logic of a unit, not one repeated in every entry of a table. A term added to the rule of every hazard entry takes 66 gates, and one to every arbiter queue entry 24, against 21 NAND2, 19 NOR2 and 9 AO22 of the lane within 20 um of its entry state (design review, R7-4). One more address compare takes 38 XOR2 and about as many gates to reduce them. Such fixes, like release 1.2's queues (60 flops and 900 cells), take a functional ECO with new base layers.
+
+Every level carries at least 1% of its placed cells as spares, and the tie cells come on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells (R29)
+     - standard clusters
+     - change clusters
+     - spares
+     - tie cells
+     - spares against placed cells
+   * - lane
+     - 24,358
+     - 21
+     - 3
+     - 306
+     - 48
+     - 1.26%
+   * - directory
+     - 35,330
+     - 36
+     - 7
+     - 558
+     - 86
+     - 1.58%
+   * - top
+     - 28,689
+     - 25
+     - 7
+     - 426
+     - 64
+     - 1.48%
+
+Clusters
+~~~~~~~~
+
+Standard clusters stand on a grid over each partition, so that no cell is far from one. The lane has three columns and seven rows (23.6 um by 16.5 um), so any cell lies within 12 um across and 8 um up or down of a cluster, and a spare is joined with at most about 20 um of wire, a few picoseconds at SS. The directory has twelve columns and three rows (21.0 um by 19.0 um). A cluster's cells must lie within a reach of its point (8 um in the lane, 10 um in the directory and 12 um in the top), and only in sites where they cover no wire of the start and where each of their pins has a free M2 track above it, so that the tie nets can be routed without moving a wire. A cluster with no such room within reach of its point moves to the nearest point that has it, by steps of a quarter of the reach and at most the reach. Four grid points of the directory fall on the victim register files and one on the crowded logic beside them, and these five moved by 2.5 um to 5 um. The top's own cells stand in the regions that the partitions leave, so its standard clusters are set along them: twelve along the north strip, eight along the channel above the lanes, four in the west region and one in each channel between the lanes. The south band holds only the header pins' port buffers, which no functional fix changes, and gets none.
+
+Change clusters stand at the centre of the registers of the units named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - beside
+     - reason
+   * - lane
+     - ``hz0``, ``hz1``
+     - the hazard table's entry state, and its compare and release records
+     - the hazard rules hold most of the lane's corner cases (parking, release order, a completion between compare and park)
+   * - lane
+     - ``mt0``
+     - the class meter's buckets
+     - the meter's rate and burst rules are the lane's other late-change point
+   * - directory
+     - ``vc0``, ``vc1``, ``vc2``
+     - the victim table's valid bits, the queue head's compare with the spare entry (at 200.5 um, 30.0 um, where synthesis placed it), and the flight stage with the overflow counter
+     - review rows R4-3 to R4-5 all lay in the victim logic, and R4-5 is still open; a first map with two clusters at the registers' centres left R4-5's fix 21.6 ps short at SS (R35)
+   * - directory
+     - ``pd0`` to ``pd3``
+     - each bank's pending-decrement table and drain
+     - the counters and their saturation and drain rules
+   * - top
+     - ``aq0`` to ``aq3``
+     - each arbiter queue
+     - the arbiter changed after RTL freeze twice (R5-1 in releases 1.1 and 1.2)
+   * - top
+     - ``xb00`` to ``xb03``
+     - the crossbar's span of the north strip, at even steps
+     - the crossbar's banks are spread over the strip's western 210 um, so their registers' centres coincide and do not place a cluster
+
+The north strip is the top's most crowded region, and it holds ten standard and seven change clusters. They take only sites that fill held before, so no cell moves, and only sites whose M1 and M2 keep every spacing from the start's wires, the clock nets' double spacing included, so no wire needs to move. Between x = 118 um and 170 um the crossbar's wires fill the strip (the over-capacity region of the skew study), and no point within 12 um of the planned ones has room, so clusters ``n04``, ``n05`` and ``xb02`` are left out. That stretch is served by ``n03``, ``n06``, ``xb01`` and ``xb03`` from up to 38 um, so a fix there takes a spare buffer on its longer wire (design review, R7-8). The arbiter's clusters spread up to 10.5 um from their points for the same reason. The tie nets are routed in a copy of the layout in which every other net is a special net with fixed wiring, so they take only free tracks and add no demand where a track is taken.
+
+Tie-off
+~~~~~~~
+
+Each cluster has its own low and high tie cell, and every spare input is joined to one of them, so that a metal change can cut one input loose and join it to a signal without touching another cluster. Every input is tied low but the second input of each NAND, which is tied high, so that a NAND serves as an inverter on its first input alone. Outputs are left open. The spares therefore take no part in function, scan or the clock tree until a change uses them, and none of their outputs ever switches: a gate's output follows from its tied inputs, a spare flop never sees a clock edge and keeps its power-up value, and a spare clock gate's output stays low.
+
+A spare flop has its clock, data, scan input and scan enable tied low. A metal change that uses it joins its clock to the leaf clock net of the registers it works with, whose buffer then drives one more pin, and its data input to the new logic. The new state bit must follow the plan's reset rules (Resets): its data input takes the synchronous reset term of its neighbours through a spare gate, or it stays unknown after reset. A leaf behind a clock gate is clocked only while that gate is open, so a bit that must be written in other cycles joins a free-running leaf or a spare clock gate of its own. A spare clock gate takes its clock from a free-running leaf, its enable from the new logic ORed with the core reset, as every gate of the block is open during reset (Clock gating), and its test enable from ``scan_en``, and its output clock feeds the new flops. Its scan enable joins the nearest ``scan_en`` buffer net. To join a scan chain, the change cuts the chain between two neighbouring flops of the same clock gate, joins the first flop's output to the spare's scan input and the spare's output to the second flop's scan input. ``SDFHx1`` has only an inverted output, so the chain's polarity after the spare flips, and the scan shift check's expected pattern follows from the chain file. Until such a change, a spare flop or clock gate is a clock-tree sink of no net, and a scan cell of no chain.
+
+A leaf that gains a flop and a clock gate with 10 um of wire each carries about 7.5 fF more, which delays its registers by about 4.5 ps at FF. The top's worst hold at FF (+4.4 ps in R33) ends on a leaf beside ``aq2``, so a change joins new clock pins to a leaf whose paths keep that much hold slack, and every metal change is timed again with extraction at SS and FF in both revisions before it is released. The clusters' buffers then serve as hold delay where a path needs it (design review, R7-6).
+
+How they go in
+~~~~~~~~~~~~~~
+
+The spares go into the routed databases of release 1.2 of both revisions. ``scripts/spare_map.py`` places each cluster's cells in the sites nearest its point that fill holds in both revisions, so that both revisions carry the same spares with the same names in the same places, and one metal change serves both. The spare cells are counted against the start database of each revision, so the 1.04 GHz revision's bar is the same 2% of its own cells. That revision gets them by the same script on its own databases, not by its timing ECO rounds run again on the 1.00 GHz revision's spared databases: the spares add no load to any timed net and their tie nets never switch, so a new baseline and new rounds would only repeat the qualification of release 1.1 on a layout that its timing does not see. The sign-off of each revision shows that its timing held.
+
+The insertion removes the fill, puts in the spares and tie cells fixed at their sites with every other cell locked, puts the fill back around them, and routes the tie nets with every other wire held. No cell of the start moves or is removed other than fill. Names follow the map: ``spare_<cluster>_<kind>_<index>`` for spares, ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi`` for tie cells, and ``spare_<cluster>_lo`` and ``spare_<cluster>_hi`` for the tie nets. A metal change may touch every routing layer of its level and the vias between them (M1 to M6 in a partition, M1 to M7 in the top), and never the cells, their wells, implants, gates or contacts. The maps are ``eco/spares/<level>.csv``, with name, cell and place, and the spares' use in a change is described in the ECO scripts' own document.
 
 Targets and results
 -------------------

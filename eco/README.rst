@@ -1,12 +1,12 @@
 ECOs
 ====
 
-Release 1.2 of Jawfish-CIU is made from the routed databases of release 1.1 by two ECOs. A functional ECO puts the arbiter's new queue logic (design review, R5-1) into the routed top and gives the 1.00 GHz revision. Timing ECO rounds on that revision give the 1.04 GHz revision. The RTL and the scripts of release 1.1 are not touched, so ``make`` still rebuilds its databases, and both ECOs start from them.
+Release 1.2 of Jawfish-CIU is made from the routed databases of release 1.1 by two ECOs. A functional ECO puts the arbiter's new queue logic (design review, R5-1) into the routed top and gives the 1.00 GHz revision. Timing ECO rounds on that revision give the 1.04 GHz revision. Release 1.3 puts spare cells into the routed databases of release 1.2, in both revisions. The scripts of release 1.1 are not touched, and its RTL is made again from the RTL of record, so ``make`` still rebuilds its databases, and every ECO starts from them.
 
 Functional ECO
 --------------
 
-The change of RTL and testbench is ``functional/arbiter_queue.patch``. ``make fix_source`` applies it to a copy of ``rtl/`` and ``tb/`` in ``build/eco/functional/source``, which ``designs/jawfish_ciu_eco.json`` lists. The lane and the directory do not change.
+``rtl/`` and ``tb/`` hold the new RTL and testbench, which ``designs/jawfish_ciu_eco.json`` lists. The change is also kept as ``functional/arbiter_queue.patch``, and ``make frozen_source`` applies it in reverse to a copy of ``rtl/`` and ``tb/`` in ``build/frozen/source``, from which ``designs/jawfish_ciu.json`` builds release 1.1's top. The lane and the directory do not change.
 
 #. The new RTL is synthesized with the project's settings into ``build/eco/functional/synth``, and the equivalence checker proves that netlist equal to the new RTL.
 #. ``functional/netlist_dump.tcl`` writes the connectivity of the routed top of release 1.1 and of the new netlist.
@@ -126,3 +126,23 @@ Targets
      - the 1.00 GHz revision's sign-off and own checks, then ``make signoff_eco``
 
 The sign-off configurations of the revision (``signoff/ciu_lane_1g04.toml``, ``signoff/ciu_directory_1g04.toml``, ``signoff/jawfish_ciu_eco_1g04.toml``) include the same locked limits as the 1.00 GHz revision's and read the revision's constraints. Their ``[frozen]`` table starts from the 1.00 GHz revision's routed DEF (the partitions' frozen one, the top's functional ECO) and keeps ports, logic, clock tree, pins, pin order and outline. Their goals bound the period to 0.9615 ns and the cells added and moved to 2% of the frozen database's. The top's configuration reads the partitions' views from ``build/<partition>/eco/views``, their GDS from ``build/<partition>/eco/final.gds`` and their sign-off reports from ``build/signoff_<partition>_1g04``.
+
+Spare cells
+-----------
+
+Release 1.3 carries spare cells in the base layers of every level, in both revisions, so that a later fix can be made in metal alone. The plan (Spare cells) gives their kinds, mixes and clusters, and ``spares/plan.json`` holds them. The steps, by ``make spares``:
+
+#. ``scripts/spare_map.py`` places each cluster's cells in sites that fill holds in both revisions' routed layouts, nearest the cluster's point, where they cover no wire of the start and each pin has a free M2 track above it. ``make spare_maps`` writes the map of each level, ``spares/<level>.csv`` (name, cell, kind, cluster, mix and place), and a report of the clusters beside it. The maps are committed, and the build reads them.
+#. ``spares/insert.tcl`` opens the level's routed layout of the revision with ``open.tcl``, removes the fill, creates the spares and tie cells at their sites with the status fixed, ties their inputs, and puts the fill back.
+#. ``scripts/spare_hold.py`` writes a copy of that layout as a DEF in which every signal net but the tie nets is a special net, its wires and vias drawn as fixed shapes. The router keeps every rule against special wiring and moves none of it, so ``spares/route.tcl`` routes the tie nets in that copy around the start's wires, and ``spare_hold.py`` turns their wiring into wire-encoder commands. Held as routing blockages instead, the wires lost their line-end and corner rules, and 8 to 18 faults a level were left for the router to mend in the layout itself.
+#. ``spares/finish.tcl`` lays the tie nets' wires into the layout and checks it with the router. Where the copy left a fault, the router mends it in the layout itself and may move a wire beside it. Extraction, the netlists and the timing report follow.
+
+Each level and revision has its own folder, ``build/spares/<revision>/<level>``, with the usual files, views and GDS, and its own sign-off configuration (``signoff/<level>_spares.toml`` and ``signoff/<level>_spares_1g04.toml``). Their ``[frozen]`` tables start from release 1.2's routed layout of the same level and revision. ``make own_spares`` reads each level's final DEF and netlist of both revisions and checks them against the maps. ``make own_spares_bad`` checks three bad copies, a spare moved by one site, an input on a signal net and a cluster short of one kind, and passes only when each of them fails.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A fix takes its spares from the clusters nearest the logic it changes, by the names in the map (``spare_<cluster>_<kind>_<index>``). For each spare input that the fix uses, the wire from the cluster's tie net (``spare_<cluster>_lo``, or ``spare_<cluster>_hi`` on the second input of a NAND) to that pin is removed and the pin is joined to its new signal. Inputs that the fix does not use stay tied. The spare's output is joined to the pins that it drives, whose old wires are cut. A spare flop's clock joins the leaf clock net of the registers it works with, and its scan enable the nearest ``scan_en`` net. To join a scan chain it is put between two flops of one chain, and the chain's polarity after it flips, because ``SDFHx1`` has only an inverted output. The change may touch M1 to M6 and the vias between them in a partition, and M1 to M7 and their vias in the top. M8 and M9 carry only the top's grid. Cells, wells, implants, gates and contacts are never touched.
+
+Such a change is made on the spared database like an ECO round: ``open.tcl``, the connections by odb calls, and routing of only the changed nets. The layout and the netlist then carry the fix, and the sign-off configuration of the level takes ``[frozen]`` with ``base_layers`` kept, which shows that no cell was added, moved or removed.
+

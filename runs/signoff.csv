@@ -34,6 +34,42 @@ ciu_directory_1g04,setup_slack_ns,0.015342
 ciu_directory_1g04,synth_cells,30288
 ciu_directory_1g04,timed_endpoints,32894
 ciu_directory_1g04,wire_length_um,301336
+ciu_directory_spares,bench_header_to_command_cycles,13
+ciu_directory_spares,bench_lane_lines_per_kcycle,990
+ciu_directory_spares,bench_shared_lines_per_kcycle,554
+ciu_directory_spares,bench_window_start_ns,4674
+ciu_directory_spares,bench_window_stop_ns,7174
+ciu_directory_spares,cell_area_um2,5636.58
+ciu_directory_spares,core_area_um2,14348.2
+ciu_directory_spares,die_area_um2,15020
+ciu_directory_spares,excepted_endpoints,0
+ciu_directory_spares,exceptions,2
+ciu_directory_spares,hold_slack_ns,0.014373
+ciu_directory_spares,period_ns,1
+ciu_directory_spares,power_mw,35.8405
+ciu_directory_spares,setup_slack_ns,0.039308
+ciu_directory_spares,spare_cells_pct,1.82281
+ciu_directory_spares,synth_cells,30288
+ciu_directory_spares,timed_endpoints,32894
+ciu_directory_spares,wire_length_um,301805
+ciu_directory_spares_1g04,bench_header_to_command_cycles,13
+ciu_directory_spares_1g04,bench_lane_lines_per_kcycle,990
+ciu_directory_spares_1g04,bench_shared_lines_per_kcycle,554
+ciu_directory_spares_1g04,bench_window_start_ns,4674
+ciu_directory_spares_1g04,bench_window_stop_ns,7174
+ciu_directory_spares_1g04,cell_area_um2,5636.58
+ciu_directory_spares_1g04,core_area_um2,14348.2
+ciu_directory_spares_1g04,die_area_um2,15020
+ciu_directory_spares_1g04,excepted_endpoints,0
+ciu_directory_spares_1g04,exceptions,2
+ciu_directory_spares_1g04,hold_slack_ns,0.014373
+ciu_directory_spares_1g04,period_ns,0.9615
+ciu_directory_spares_1g04,power_mw,36.3843
+ciu_directory_spares_1g04,setup_slack_ns,0.01527
+ciu_directory_spares_1g04,spare_cells_pct,1.82281
+ciu_directory_spares_1g04,synth_cells,30288
+ciu_directory_spares_1g04,timed_endpoints,32894
+ciu_directory_spares_1g04,wire_length_um,301805
 ciu_lane,bench_header_to_command_cycles,13
 ciu_lane,bench_lane_lines_per_kcycle,990
 ciu_lane,bench_shared_lines_per_kcycle,554
@@ -69,6 +105,42 @@ ciu_lane_1g04,setup_slack_ns,0.012611
 ciu_lane_1g04,synth_cells,21589
 ciu_lane_1g04,timed_endpoints,25390
 ciu_lane_1g04,wire_length_um,184488
+ciu_lane_spares,bench_header_to_command_cycles,13
+ciu_lane_spares,bench_lane_lines_per_kcycle,990
+ciu_lane_spares,bench_shared_lines_per_kcycle,554
+ciu_lane_spares,bench_window_start_ns,4674
+ciu_lane_spares,bench_window_stop_ns,7174
+ciu_lane_spares,cell_area_um2,4380.77
+ciu_lane_spares,core_area_um2,8187.19
+ciu_lane_spares,die_area_um2,8594.5
+ciu_lane_spares,excepted_endpoints,0
+ciu_lane_spares,exceptions,2
+ciu_lane_spares,hold_slack_ns,0.009247
+ciu_lane_spares,period_ns,1
+ciu_lane_spares,power_mw,6.29576
+ciu_lane_spares,setup_slack_ns,0.022424
+ciu_lane_spares,spare_cells_pct,1.45332
+ciu_lane_spares,synth_cells,21589
+ciu_lane_spares,timed_endpoints,25390
+ciu_lane_spares,wire_length_um,184741
+ciu_lane_spares_1g04,bench_header_to_command_cycles,13
+ciu_lane_spares_1g04,bench_lane_lines_per_kcycle,990
+ciu_lane_spares_1g04,bench_shared_lines_per_kcycle,554
+ciu_lane_spares_1g04,bench_window_start_ns,4674
+ciu_lane_spares_1g04,bench_window_stop_ns,7174
+ciu_lane_spares_1g04,cell_area_um2,4381.23
+ciu_lane_spares_1g04,core_area_um2,8187.19
+ciu_lane_spares_1g04,die_area_um2,8594.5
+ciu_lane_spares_1g04,excepted_endpoints,0
+ciu_lane_spares_1g04,exceptions,2
+ciu_lane_spares_1g04,hold_slack_ns,0.00944
+ciu_lane_spares_1g04,period_ns,0.9615
+ciu_lane_spares_1g04,power_mw,6.42373
+ciu_lane_spares_1g04,setup_slack_ns,0.012613
+ciu_lane_spares_1g04,spare_cells_pct,1.45284
+ciu_lane_spares_1g04,synth_cells,21589
+ciu_lane_spares_1g04,timed_endpoints,25390
+ciu_lane_spares_1g04,wire_length_um,184753
 jawfish_ciu,bench_header_to_command_cycles,13
 jawfish_ciu,bench_lane_lines_per_kcycle,990
 jawfish_ciu,bench_shared_lines_per_kcycle,587
@@ -144,3 +216,41 @@ jawfish_ciu_eco_1g04,setup_slack_ns,0.030713
 jawfish_ciu_eco_1g04,synth_cells,19245
 jawfish_ciu_eco_1g04,timed_endpoints,36176
 jawfish_ciu_eco_1g04,wire_length_um,464032
+jawfish_ciu_spares,bench_header_to_command_cycles,13
+jawfish_ciu_spares,bench_lane_lines_per_kcycle,990
+jawfish_ciu_spares,bench_shared_lines_per_kcycle,554
+jawfish_ciu_spares,bench_window_start_ns,4674
+jawfish_ciu_spares,bench_window_stop_ns,7174
+jawfish_ciu_spares,cell_area_um2,5219.77
+jawfish_ciu_spares,core_area_um2,73348.9
+jawfish_ciu_spares,die_area_um2,74556.1
+jawfish_ciu_spares,excepted_endpoints,340
+jawfish_ciu_spares,exceptions,14
+jawfish_ciu_spares,hold_slack_ns,0.00414
+jawfish_ciu_spares,max_delays_ns,1
+jawfish_ciu_spares,period_ns,1
+jawfish_ciu_spares,power_mw,65.2615
+jawfish_ciu_spares,setup_slack_ns,0.045561
+jawfish_ciu_spares,spare_cells_pct,1.70797
+jawfish_ciu_spares,synth_cells,19245
+jawfish_ciu_spares,timed_endpoints,36176
+jawfish_ciu_spares,wire_length_um,464471
+jawfish_ciu_spares_1g04,bench_header_to_command_cycles,13
+jawfish_ciu_spares_1g04,bench_lane_lines_per_kcycle,990
+jawfish_ciu_spares_1g04,bench_shared_lines_per_kcycle,554
+jawfish_ciu_spares_1g04,bench_window_start_ns,4674
+jawfish_ciu_spares_1g04,bench_window_stop_ns,7174
+jawfish_ciu_spares_1g04,cell_area_um2,5219.77
+jawfish_ciu_spares_1g04,core_area_um2,73348.9
+jawfish_ciu_spares_1g04,die_area_um2,74556.1
+jawfish_ciu_spares_1g04,excepted_endpoints,340
+jawfish_ciu_spares_1g04,exceptions,14
+jawfish_ciu_spares_1g04,hold_slack_ns,0.004151
+jawfish_ciu_spares_1g04,max_delays_ns,1
+jawfish_ciu_spares_1g04,period_ns,0.9615
+jawfish_ciu_spares_1g04,power_mw,66.4678
+jawfish_ciu_spares_1g04,setup_slack_ns,0.0306
+jawfish_ciu_spares_1g04,spare_cells_pct,1.70797
+jawfish_ciu_spares_1g04,synth_cells,19245
+jawfish_ciu_spares_1g04,timed_endpoints,36176
+jawfish_ciu_spares_1g04,wire_length_um,464471
