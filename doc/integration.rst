@@ -75,7 +75,7 @@ Each level's Liberty view is compared with the timing of its own routed layout b
 
 Every figure is a time against the clock edge at the clock port. An input gives the latest arrival that meets setup and the earliest that meets hold, and an output the latest and earliest arrival of its data. The ports are then compared one by one. A difference counts as optimistic where the model accepts a later setup arrival or an earlier hold arrival than the layout, or gives an output earlier on its latest edge or later on its earliest. The check fails on an optimistic difference over 3 ps, and on an arc that one side has and the other lacks. Timing the slow lane by its fast view makes it fail (``make own_model_arcs_bad``).
 
-The table gives the most optimistic difference of each arc kind over all ports and both revisions, from the build of R29 and R30 (release 1.2, commit 61f8acb). Both revisions give the same figures to 0.1 ps. A positive figure is optimistic and a negative one pessimistic. The models contain no arc from an input to an output.
+The table gives the most optimistic difference of each arc kind over all ports and both revisions, from release 1.3's views (the build of R33 and R34, commit e88f015). Both revisions give the same figures to 0.1 ps. A positive figure is optimistic and a negative one pessimistic. The models contain no arc from an input to an output.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ The table gives the most optimistic difference of each arc kind over all ports a
      - +0.5
    * - ``jawfish_ciu``, reset inputs
      - SS, TT, FF
-     - +4.3, +2.4, +1.7 (``rst_n``); +8.7, +4.9, +3.0 (``reg_rst_n``)
+     - -0.6, -0.5, -0.4 (``rst_n``); -0.1, -0.1, -0.1 (``reg_rst_n``)
      - not checked
      -
      -
@@ -111,9 +111,9 @@ The table gives the most optimistic difference of each arc kind over all ports a
      - -0.1
      - +0.8
 
-Figures are in ps. Outside the top's reset inputs a model may be taken as exact to within 3 ps on every arc, in either direction, and the check fails above that, so ``make own_model_arcs`` fails on the six reset arcs above 3 ps.
+Figures are in ps. A model may be taken as exact to within 3 ps on every arc, in either direction, and the check fails above that. ``make own_model_arcs`` passes on release 1.3's views. On release 1.2's it failed on six reset arcs, up to 8.7 ps optimistic.
 
-The reset inputs of the top are bounded to 1 ns from the pin without the clock's insertion delay, and the timing model drops that bound, which would time them as single-cycle paths on their own clock and credit the insertion delay at the reset synchronizers. In release 1.1's views that made ``rst_n`` optimistic by up to 384.4 ps at SS and ``reg_rst_n`` by 60.4 ps. ``flow/views.tcl`` now measures each bounded port's requirement under the bound and as a plain single-cycle path, and raises its setup tables by the gap, which leaves the figures in the table. The cause of the remainder, which grows with the corner's delays, was not found, so chip timing should hold the reset releases 10 ps inside the model's requirement. The register-port crossings inside the block are timed as single-cycle paths in the model, which is pessimistic there.
+The reset inputs of the top are bounded to 1 ns from the pin without the clock's insertion delay, and the timing model drops that bound, which would time them as single-cycle paths on their own clock and credit the insertion delay at the reset synchronizers. In release 1.1's views that made ``rst_n`` optimistic by up to 384.4 ps at SS and ``reg_rst_n`` by 60.4 ps. ``flow/views.tcl`` measures each bounded port's requirement under the bound and as a plain single-cycle path, and raises its setup tables by the gap. That gap is measured with an ideal clock edge at the port, but the model's setup tables credit the capture clock's insertion delay, which grows with the transition at the clock port, so a table raised by one constant was exact only at a transition of 0. With the ports' BUFx4 drivers, ``reg_clk`` has a transition of 37.8 ps at the model's pin at SS, and ``reg_rst_n`` was 8.7 ps optimistic there, growing by about 0.2 ps a picosecond of clock transition. From release 1.3 the views are written by ``flow/views_reset.tcl``, which gives each bounded port's setup table its values at a clock transition of 0 for every clock transition. Under the bound the layout's requirement does not depend on the clock port's transition, so the reset inputs now agree with flat timing to within 0.7 ps on the pessimistic side at every corner, and need no margin. Release 1.1's and 1.2's views are written as before, so they still rebuild byte for byte. The register-port crossings inside the block are timed as single-cycle paths in the model, which is pessimistic there.
 
 The comparison does not cover the ``shift`` mode, hold of the reset inputs (which the constraints exclude), the clock pins' own arcs (minimum period, pulse width and insertion delay), the capacitance and limits of the pins, or slews and loads other than those of the constraints. The top is compared with its layout timed with its partitions' views, not with the full hierarchy, so an error of a partition's view is counted at the partition alone.
 
@@ -306,9 +306,9 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions of release 1.2 were built from a clean checkout of commit 61f8acb with one ``make -j 3 signoff``. The build rebuilt release 1.1's databases, equal byte for byte to those of release 1.1's own build (R23), then the functional ECO of the top and the timing ECO rounds. The 1.00 GHz revision was judged by the whole sign-off at every level (run R29): ``ciu_lane``, ``ciu_directory`` and ``jawfish_ciu_eco`` give SIGNOFF PASS, with the top's static drop at 0.72% on VDD and 0.97% on VSS against its 1.6%, and the functional ECO added and moved 3.35% of the top's cells against release 1.1's routed top. The 1.04 GHz revision was made by the ECO rounds on those databases and judged by its own configurations (run R30): every level gives SIGNOFF PASS at 0.9615 ns, the rounds added 8 cells in the lane and moved none, and the top's static drop is 0.74% on VDD and 0.99% on VSS. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy (79.6 ps at SS), the floorplan check, idle power, SLVT share, the scan shift through every chain and the four-state reset simulation of the RTL and of the routed netlists.
+Both revisions of release 1.3 were built from a clean checkout of commit e88f015 with one ``make -j 3 signoff``, run with the release bars. The build rebuilt release 1.1's databases from the reverse of release 1.2's change, equal byte for byte to those of release 1.2's build, then the functional ECO of the top and the timing ECO rounds, again equal byte for byte, and then the spares of every level in both revisions. The 1.00 GHz revision was judged by the whole sign-off at every level (run R33): ``ciu_lane_spares``, ``ciu_directory_spares`` and ``jawfish_ciu_spares`` give SIGNOFF PASS, with the top's static drop at 0.97% against its 1.6%, and the spares added 1.45%, 1.82% and 1.71% of the levels' cells. The 1.04 GHz revision, the same spares in release 1.2's 1.04 GHz layouts, was judged by its own configurations (run R34), and every level gives SIGNOFF PASS at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy (79.6 ps at SS), the floorplan check, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, and the spare check.
 
-``make handoff`` wrote the views of each revision from that build (27 files a revision, written from the build of R29 and R30; the partitions' files of both revisions have the checksums of release 1.1's), and ``make own_model_arcs`` compared every view with flat timing of its own layout (Timing models against flat timing).
+``make handoff`` wrote the views of each revision of release 1.3 from that build, and ``make own_model_arcs`` compared every view with flat timing of its own layout (Timing models against flat timing).
 
 The following are not checked by any run:
 
@@ -327,12 +327,10 @@ No item stands in the sign-off pending list. These stay open:
    * - item
      - state
    * - a duplicate dirty eviction
-     - outside the mesh stop's rules; the RTL frees the spare entry and keeps the table way, so later writes to the line are held until a core reset (design review R4-5)
+     - outside the mesh stop's rules; the RTL frees the spare entry and keeps the table way, so later writes to the line are held until a core reset (design review R4-5); its fix on the spares is mapped in R35
    * - protocol models
      - one bank and one channel in the pipeline model, no queue depth or command credits in the message model (Protocol models, Arbiter against the RTL)
-   * - the top's reset inputs in its timing model
-     - within 4.3 ps (``rst_n``) and 8.7 ps (``reg_rst_n``) of flat timing at SS after the correction, above the 3 ps that holds for every other arc (Timing models against flat timing)
    * - the top's cells after synthesis
      - 19,245 after synthesis, 6.9% over the specification's 18,000 and within the sign-off command's bar of 1.5 times that count
-   * - the partitions' own sign-off benches
-     - run the partitions inside release 1.1's top and testbench, whose files their configurations list; release 1.2's top is judged by its own configuration with release 1.2's testbench
+   * - spare cells
+     - a fix repeated in every entry of a table is beyond them (design review R7-4); the top's north strip has no cluster between x = 118 um and 170 um (R7-8); five of the lane's tie nets are routed differently in the two revisions (R7-10)

@@ -134,7 +134,7 @@ Release 1.3 carries spare cells in the base layers of every level, in both revis
 
 #. ``scripts/spare_map.py`` places each cluster's cells in sites that fill holds in both revisions' routed layouts, nearest the cluster's point, where they cover no wire of the start and each pin has a free M2 track above it. ``make spare_maps`` writes the map of each level, ``spares/<level>.csv`` (name, cell, kind, cluster, mix and place), and a report of the clusters beside it. The maps are committed, and the build reads them.
 #. ``spares/insert.tcl`` opens the level's routed layout of the revision with ``open.tcl``, removes the fill, creates the spares and tie cells at their sites with the status fixed, ties their inputs, and puts the fill back.
-#. ``scripts/spare_hold.py`` writes a copy of that layout as a DEF in which every signal net but the tie nets is a special net, its wires and vias drawn as fixed shapes. The router keeps every rule against special wiring and moves none of it, so ``spares/route.tcl`` routes the tie nets in that copy around the start's wires, and ``spare_hold.py`` turns their wiring into wire-encoder commands. Held as routing blockages instead, the wires lost their line-end and corner rules, and 8 to 18 faults a level were left for the router to mend in the layout itself.
+#. ``scripts/spare_hold.py`` writes a copy of that layout as a DEF in which every signal net but the tie nets is a special net, its wires and vias drawn as fixed shapes, a clock net's grown by its wider spacing. The router moves no special wiring and keeps most rules against it, though not the cut spacing to a held via, which left three faults beside the top's cluster ``aq1`` (R33), so ``spares/route.tcl`` routes the tie nets in that copy around the start's wires, and ``spare_hold.py`` turns their wiring into wire-encoder commands. Held as routing blockages instead, the wires lost their line-end and corner rules, and 8 to 18 faults a level were left for the router to mend in the layout itself.
 #. ``spares/finish.tcl`` lays the tie nets' wires into the layout and checks it with the router. Where the copy left a fault, the router mends it in the layout itself and may move a wire beside it. Extraction, the netlists and the timing report follow.
 
 Each level and revision has its own folder, ``build/spares/<revision>/<level>``, with the usual files, views and GDS, and its own sign-off configuration (``signoff/<level>_spares.toml`` and ``signoff/<level>_spares_1g04.toml``). Their ``[frozen]`` tables start from release 1.2's routed layout of the same level and revision. ``make own_spares`` reads each level's final DEF and netlist of both revisions and checks them against the maps. ``make own_spares_bad`` checks three bad copies, a spare moved by one site, an input on a signal net and a cluster short of one kind, and passes only when each of them fails.

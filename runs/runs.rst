@@ -523,3 +523,47 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 
      - ``r31_views_and_skew.rst``
+   * - R32
+     - 6052062, build of e88f015
+     - every level
+     - RTL of record; release 1.1 and 1.2 rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r32_rtl_of_record.rst``
+   * - R33
+     - e88f015
+     - ciu_lane_spares, ciu_directory_spares, jawfish_ciu_spares
+     - spares, full sign-off with the release bars (PASS at all three)
+     - +22.4, +39.3, +45.6
+     - 0
+     - +9.2, +14.4, +4.1
+     - 
+     - 0
+     - 4,381, 5,637, 5,220
+     - ``r33_release_1_3.rst``
+   * - R34
+     - e88f015
+     - the same, 0.9615 ns
+     - spares, full sign-off with the release bars (PASS at all three)
+     - +12.6, +15.3, +30.6
+     - 0
+     - +9.4, +14.4, +4.2
+     - 
+     - 0
+     - 4,381, 5,637, 5,220
+     - ``r34_release_1_3_1g04.rst``
+   * - R35
+     - 3471e76 (spared directory of the working build)
+     - ciu_directory
+     - R4-5's fix as a metal-only change on copies, not released
+     - +29.5 (flow's extraction)
+     - 0
+     - +14.8
+     - 
+     - 0
+     - 
+     - ``r35_r4_5_on_spares.rst``
