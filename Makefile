@@ -131,6 +131,7 @@ frozen_source: $(FROZEN_SOURCE)/reversed
 # the folder of its timing views, where the top also finds its partitions' views.
 ECO_DIR := build/eco
 FIX_DIR := $(ECO_DIR)/functional
+SPARE_DIR := build/spares
 REVISIONS := 1g00 1g04
 LAYOUT_frozen = build/$(1)/6_final
 LAYOUT_1g00 = $(FIX_DIR)/$(1)/6_final
@@ -799,7 +800,6 @@ own_eco_scan_shift:
 # fixed wiring (scripts/spare_hold.py), so that the router moves none of them, and eco/spares/finish.tcl lays their routes into the
 # layout. Each level and revision gets a folder of its own, and the top reads the views and GDS of its spared
 # partitions of the same revision.
-SPARE_DIR := build/spares
 SPARE_START_1g00 = $(FIX_DIR)/$(1)
 SPARE_START_1g04 = $(ECO_LAST)/$(1)
 SPARE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
