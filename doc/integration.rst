@@ -75,7 +75,7 @@ Each level's Liberty view is compared with the timing of its own routed layout b
 
 Every figure is a time against the clock edge at the clock port. An input gives the latest arrival that meets setup and the earliest that meets hold, and an output the latest and earliest arrival of its data. The ports are then compared one by one. A difference counts as optimistic where the model accepts a later setup arrival or an earlier hold arrival than the layout, or gives an output earlier on its latest edge or later on its earliest. The check fails on an optimistic difference over 3 ps, and on an arc that one side has and the other lacks. Timing the slow lane by its fast view makes it fail (``make own_model_arcs_bad``).
 
-The table gives the most optimistic difference of each arc kind over all ports and both revisions, from release 1.3's views (the build of R33 and R34, commit e88f015). Both revisions give the same figures to 0.1 ps. A positive figure is optimistic and a negative one pessimistic. The models contain no arc from an input to an output.
+The table gives the most optimistic difference of each arc kind over all ports and both revisions, from release 1.3's views (the build of R33 and R34, commit ff66344). Both revisions give the same figures to 0.1 ps. A positive figure is optimistic and a negative one pessimistic. The models contain no arc from an input to an output.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,7 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions of release 1.3 were built from a clean checkout of commit e88f015 with one ``make -j 3 signoff``, run with the release bars. The build rebuilt release 1.1's databases from the reverse of release 1.2's change, equal byte for byte to those of release 1.2's build, then the functional ECO of the top and the timing ECO rounds, again equal byte for byte, and then the spares of every level in both revisions. The 1.00 GHz revision was judged by the whole sign-off at every level (run R33): ``ciu_lane_spares``, ``ciu_directory_spares`` and ``jawfish_ciu_spares`` give SIGNOFF PASS, with the top's static drop at 0.97% against its 1.6%, and the spares added 1.45%, 1.82% and 1.71% of the levels' cells. The 1.04 GHz revision, the same spares in release 1.2's 1.04 GHz layouts, was judged by its own configurations (run R34), and every level gives SIGNOFF PASS at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy (79.6 ps at SS), the floorplan check, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, and the spare check.
+Both revisions of release 1.3 were built from a clean checkout of commit ff66344 with one ``make -j 3 signoff``, run with the release bars. The build rebuilt release 1.1's databases from the reverse of release 1.2's change, equal byte for byte to those of release 1.2's build, then the functional ECO of the top and the timing ECO rounds, again equal byte for byte, and then the spares of every level in both revisions. The 1.00 GHz revision was judged by the whole sign-off at every level (run R33): ``ciu_lane_spares``, ``ciu_directory_spares`` and ``jawfish_ciu_spares`` give SIGNOFF PASS, with the top's static drop at 0.97% against its 1.6%, and the spares added 1.45%, 1.82% and 1.71% of the levels' cells. The 1.04 GHz revision, the same spares in release 1.2's 1.04 GHz layouts, was judged by its own configurations (run R34), and every level gives SIGNOFF PASS at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy (79.6 ps at SS), the floorplan check, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, and the spare check.
 
 ``make handoff`` wrote the views of each revision of release 1.3 from that build, and ``make own_model_arcs`` compared every view with flat timing of its own layout (Timing models against flat timing).
 

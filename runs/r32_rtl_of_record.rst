@@ -5,6 +5,6 @@ Release 1.2 kept its RTL and testbench change as ``eco/functional/arbiter_queue.
 
 Both synthesized tops were first compared in a scratch build: release 1.1's top from the reversed copy and release 1.2's from ``rtl/`` gave netlists and constraints equal byte for byte to those of release 1.2's build (R29). ``make eco`` then ran again in the working build, a copy of R29's, and gave 1,004 databases, netlists, parasitics, GDS, views and LEFs equal byte for byte to R29's. The functional ECO and the timing rounds ran in full there, but release 1.1's layouts did not, because their inputs' content had not changed.
 
-The clean build of commit e88f015 (R33, R34) rebuilt everything from an empty folder. Its checksums against R29's build are at the end of this record.
+The clean build of commit ff66344 (R33, R34) rebuilt everything from an empty folder. Its checksums against R29's build are at the end of this record.
 
 A round of the timing ECO linked its level's files from the round before with ``cp -l``, which fails where they already exist, so a rebuild over an existing build stopped at the first round of the lane. It now links with ``cp -lf`` (commit 3471e76). A clean build never met this.

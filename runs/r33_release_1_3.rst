@@ -1,7 +1,7 @@
 R33: Release 1.3, spare cells, 1.00 GHz revision
 ================================================
 
-Release 1.3 puts spare cells into release 1.2's routed databases of every level (the plan, Spare cells). The maps in ``eco/spares`` were made by ``scripts/spare_map.py`` from the plan and the start layouts of both revisions, and ``make spares`` put them in. The figures below were first taken in the working build, made by the scripts and maps of release 1.3 before its commit, and then from one clean ``make -j 3 signoff`` of commit e88f015 with the release bars, whose results end this record.
+Release 1.3 puts spare cells into release 1.2's routed databases of every level (the plan, Spare cells). The maps in ``eco/spares`` were made by ``scripts/spare_map.py`` from the plan and the start layouts of both revisions, and ``make spares`` put them in. The figures below were first taken in the working build, made by the scripts and maps of release 1.3 before its commit, and then from one clean ``make -j 3 signoff`` of commit ff66344 with the release bars, whose results end this record.
 
 Cells and wires
 ---------------

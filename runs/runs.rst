@@ -524,7 +524,7 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - ``r31_views_and_skew.rst``
    * - R32
-     - 6052062, build of e88f015
+     - 6052062, build of ff66344
      - every level
      - RTL of record; release 1.1 and 1.2 rebuilt
      - 
@@ -535,7 +535,7 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - ``r32_rtl_of_record.rst``
    * - R33
-     - e88f015
+     - ff66344
      - ciu_lane_spares, ciu_directory_spares, jawfish_ciu_spares
      - spares, full sign-off with the release bars (PASS at all three)
      - +22.4, +39.3, +45.6
@@ -546,7 +546,7 @@ Each run that decided something is listed here, with its record beside this file
      - 4,381, 5,637, 5,220
      - ``r33_release_1_3.rst``
    * - R34
-     - e88f015
+     - ff66344
      - the same, 0.9615 ns
      - spares, full sign-off with the release bars (PASS at all three)
      - +12.6, +15.3, +30.6
