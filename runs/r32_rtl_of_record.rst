@@ -5,6 +5,20 @@ Release 1.2 kept its RTL and testbench change as ``eco/functional/arbiter_queue.
 
 Both synthesized tops were first compared in a scratch build: release 1.1's top from the reversed copy and release 1.2's from ``rtl/`` gave netlists and constraints equal byte for byte to those of release 1.2's build (R29). ``make eco`` then ran again in the working build, a copy of R29's, and gave 1,004 databases, netlists, parasitics, GDS, views and LEFs equal byte for byte to R29's. The functional ECO and the timing rounds ran in full there, but release 1.1's layouts did not, because their inputs' content had not changed.
 
-The clean build of commit ff66344 (R33, R34) rebuilt everything from an empty folder. Its checksums against R29's build are at the end of this record.
+The clean build of commit ff66344 (R33, R34) rebuilt everything from an empty folder: release 1.1's top from the reversed copy, both partitions, the functional ECO and the timing rounds. Of the 283 files of those layouts in R29's build (every stage's database, the final DEF, netlists, parasitics and GDS, the synthesis stages, the timing views and LEFs of every level, the functional ECO's folders and both rounds), 279 came out equal byte for byte. The other four are the top's 1.04 GHz views of release 1.2 (``build/jawfish_ciu/eco/views``), which only release 1.2's hand-off made and release 1.3's no longer asks for, so they were not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - equal to R29's
+   * - release 1.1's lane, directory and top (stages, final files, views)
+     - 62 of 62, and 58 synthesis stages
+   * - release 1.2's functional ECO (``build/eco/functional``)
+     - 86 of 86
+   * - the timing rounds and the partitions' 1.04 GHz layouts
+     - 73 of 73
+   * - the top's 1.04 GHz views of release 1.2
+     - not built (4)
 
 A round of the timing ECO linked its level's files from the round before with ``cp -l``, which fails where they already exist, so a rebuild over an existing build stopped at the first round of the lane. It now links with ``cp -lf`` (commit 3471e76). A clean build never met this.
