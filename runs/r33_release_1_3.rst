@@ -148,3 +148,16 @@ Own checks
 All passed on the spared netlists: flat timing across the hierarchy (setup +8.0 ps at SS, hold +4.4 ps at FF, skew 79.6 ps at SS and 54.5 ps at FF, after the check learned to skip clock pins without a clock), SLVT 2.21% over the hierarchy, idle power 11.98% (4.006 mW against 33.427 mW), the scan shift of 25 chains through the top and 4 in each partition, the floorplan check (39 spare flops of the top on no chain), the four-state reset on the RTL and on the routed netlists of both revisions, and the spare check of both revisions with the maps made again from the plan. The spare check failed on each of its bad inputs (a spare moved by one site, an input on ``scan_en``, a cluster short of one kind, a map without cluster ``mt0``).
 
 Not run: a gate-level simulation of a spare's use. The spares' leakage is in the sign-off's power figures and in the idle-power check, and changes neither by more than 0.1 uW.
+
+Clean build
+-----------
+
+One ``make -j 3 signoff THREADS=8 SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`` from a clean checkout of commit ff66344, beside the locked limits, took 87 minutes and ended with exit 0. Every sign-off run of it carried the release bars, with the lock checked and the record compared with ``runs/signoff.csv`` (``record``: 20 of 20 items at the partitions, 21 of 21 at the tops):
+
+::
+
+   SIGNOFF PASS ciu_lane_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ciu_directory_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS jawfish_ciu_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its spared DEFs of all six levels and revisions are equal byte for byte to the working build's, and so are its figures: setup, hold, drop, cells added and ``nets_rerouted`` as in the tables above. Every own check of both revisions passed in it (flat timing, SLVT, idle power, scan shift, floorplan, the four-state reset on the RTL and on both revisions' netlists, the constraints' proof, the rounds' qualification, the spare maps and the spare check). ``make handoff`` then wrote 27 files a revision, with the same checksums as the working build's hand-off. ``make own_model_arcs`` ran on the working build's views, which equal the clean build's in their inputs, and passed.

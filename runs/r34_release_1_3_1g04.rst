@@ -94,3 +94,11 @@ The worst paths, from the sign-off's reports:
      - 2 stages; SDFHx1 36.8
 
 Own checks, all passed: flat timing at 0.9615 ns (setup +4.8 ps at SS, hold +4.4 ps at FF, skew 79.6 ps at SS and 54.5 ps at FF), SLVT 2.32% over the hierarchy, idle power 11.99% (4.010 mW against 33.446 mW), the scan shift through every chain, the four-state reset on the routed netlists, the spare check, the constraints' proof and the last rounds' qualification of R30.
+
+The clean build of commit ff66344 (R33) gave the same figures with the release bars:
+
+::
+
+   SIGNOFF PASS ciu_lane_spares_1g04: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ciu_directory_spares_1g04: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS jawfish_ciu_spares_1g04: 31 passed; not applicable: antenna, rebuilt, faults
