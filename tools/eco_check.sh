@@ -2,18 +2,24 @@
 # Proves a patched netlist equal to the netlist of the changed RTL, register by register, and leaves the report
 # in REPORT. Exit 0 on a proof, 1 on a difference (the report names it), 2 on anything else.
 set -uo pipefail
-if [ $# -ne 6 ]; then
-  echo "usage: THREADS=... $0 TOP CHANGED_NETLIST PATCHED_NETLIST LIBRARY_LIST BOXES REPORT" >&2
+if [ $# -ne 7 ]; then
+  echo "usage: THREADS=... $0 TOP CLOCKS CHANGED_NETLIST PATCHED_NETLIST LIBRARY_LIST BOXES REPORT" >&2
+  echo "  CLOCKS: the level's clock ports, separated by spaces" >&2
   exit 2
 fi
 
 top=$1
-changed=$(realpath "$2")
-patched=$(realpath "$3")
-mapfile -t libraries < "$4"
-boxes=$(realpath "$5")
-report=$(realpath -m "$6")
-work=$(realpath "$(dirname "$3")")/eco_check
+read -r -a clocks <<< "$2"
+changed=$(realpath "$3")
+patched=$(realpath "$4")
+mapfile -t libraries < "$5"
+boxes=$(realpath "$6")
+report=$(realpath -m "$7")
+work=$(realpath "$(dirname "$4")")/eco_check
+if [ ${#clocks[@]} -eq 0 ]; then
+  echo "eco_check: no clock given" >&2
+  exit 2
+fi
 rm -rf "$work"
 mkdir -p "$work/in"
 cd "$work"
@@ -35,6 +41,7 @@ done
 cp "$boxes" in/boxes.v
 
 libs=$(printf "'%s', " "${libraries[@]}")
+clock_list=$(printf "'%s', " "${clocks[@]}")
 cat > job.yaml <<JOB
 input_paths:
   - ['in/changed.v', 'in/boxes.v']
@@ -46,7 +53,7 @@ registers: paired
 clock_gates: as_enables
 golden_x: free
 coarse_cells: true
-clock: ['clk', 'reg_clk']
+clock: [${clock_list%, }]
 control_rule: off
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
