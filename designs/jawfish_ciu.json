@@ -1,40 +1,40 @@
 {
   "top": "jawfish_ciu",
   "files": [
-    "build/frozen/source/rtl/ciu_pkg.sv",
-    "build/frozen/source/rtl/ciu_clock_gate.sv",
-    "build/frozen/source/rtl/ciu_sync.sv",
-    "build/frozen/source/rtl/ciu_reset_sync.sv",
-    "build/frozen/source/rtl/ciu_sram_256x32.sv",
-    "build/frozen/source/rtl/ciu_lane_input.sv",
-    "build/frozen/source/rtl/ciu_lane_decode.sv",
-    "build/frozen/source/rtl/ciu_lane_init.sv",
-    "build/frozen/source/rtl/ciu_lane_config.sv",
-    "build/frozen/source/rtl/ciu_lane_splitter.sv",
-    "build/frozen/source/rtl/ciu_lane_hazard.sv",
-    "build/frozen/source/rtl/ciu_lane_meter.sv",
-    "build/frozen/source/rtl/ciu_lane_egress.sv",
-    "build/frozen/source/rtl/ciu_lane.sv",
-    "build/frozen/source/rtl/ciu_regfile_64x64.sv",
-    "build/frozen/source/rtl/ciu_regfile_128x64.sv",
-    "build/frozen/source/rtl/ciu_dir_input_queue.sv",
-    "build/frozen/source/rtl/ciu_dir_pending.sv",
-    "build/frozen/source/rtl/ciu_dir_victims.sv",
-    "build/frozen/source/rtl/ciu_dir_hold_buffer.sv",
-    "build/frozen/source/rtl/ciu_dir_config.sv",
-    "build/frozen/source/rtl/ciu_dir_bank.sv",
-    "build/frozen/source/rtl/ciu_directory.sv",
-    "build/frozen/source/rtl/ciu_top_fifo.sv",
-    "build/frozen/source/rtl/ciu_top_xbar_bank.sv",
-    "build/frozen/source/rtl/ciu_top_xbar.sv",
-    "build/frozen/source/rtl/ciu_top_cmd_queue.sv",
-    "build/frozen/source/rtl/ciu_top_arbiter.sv",
-    "build/frozen/source/rtl/ciu_top_completion.sv",
-    "build/frozen/source/rtl/ciu_top_class_regs.sv",
-    "build/frozen/source/rtl/ciu_top_reg_frontend.sv",
-    "build/frozen/source/rtl/ciu_top_reg_handler.sv",
-    "build/frozen/source/rtl/ciu_top_reset.sv",
-    "build/frozen/source/rtl/jawfish_ciu.sv"
+    "releases/1.1/rtl/ciu_pkg.sv",
+    "releases/1.1/rtl/ciu_clock_gate.sv",
+    "releases/1.1/rtl/ciu_sync.sv",
+    "releases/1.1/rtl/ciu_reset_sync.sv",
+    "releases/1.1/rtl/ciu_sram_256x32.sv",
+    "releases/1.1/rtl/ciu_lane_input.sv",
+    "releases/1.1/rtl/ciu_lane_decode.sv",
+    "releases/1.1/rtl/ciu_lane_init.sv",
+    "releases/1.1/rtl/ciu_lane_config.sv",
+    "releases/1.1/rtl/ciu_lane_splitter.sv",
+    "releases/1.1/rtl/ciu_lane_hazard.sv",
+    "releases/1.1/rtl/ciu_lane_meter.sv",
+    "releases/1.1/rtl/ciu_lane_egress.sv",
+    "releases/1.1/rtl/ciu_lane.sv",
+    "releases/1.1/rtl/ciu_regfile_64x64.sv",
+    "releases/1.1/rtl/ciu_regfile_128x64.sv",
+    "releases/1.1/rtl/ciu_dir_input_queue.sv",
+    "releases/1.1/rtl/ciu_dir_pending.sv",
+    "releases/1.1/rtl/ciu_dir_victims.sv",
+    "releases/1.1/rtl/ciu_dir_hold_buffer.sv",
+    "releases/1.1/rtl/ciu_dir_config.sv",
+    "releases/1.1/rtl/ciu_dir_bank.sv",
+    "releases/1.1/rtl/ciu_directory.sv",
+    "releases/1.1/rtl/ciu_top_fifo.sv",
+    "releases/1.1/rtl/ciu_top_xbar_bank.sv",
+    "releases/1.1/rtl/ciu_top_xbar.sv",
+    "releases/1.1/rtl/ciu_top_cmd_queue.sv",
+    "releases/1.1/rtl/ciu_top_arbiter.sv",
+    "releases/1.1/rtl/ciu_top_completion.sv",
+    "releases/1.1/rtl/ciu_top_class_regs.sv",
+    "releases/1.1/rtl/ciu_top_reg_frontend.sv",
+    "releases/1.1/rtl/ciu_top_reg_handler.sv",
+    "releases/1.1/rtl/ciu_top_reset.sv",
+    "releases/1.1/rtl/jawfish_ciu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,9 +64,9 @@
   "bench": {
     "top": "jawfish_ciu_tb",
     "files": [
-      "build/frozen/source/tb/ciu_ref_model.sv",
-      "build/frozen/source/tb/ciu_mesh_stop.sv",
-      "build/frozen/source/tb/jawfish_ciu_tb.sv"
+      "releases/1.1/tb/ciu_ref_model.sv",
+      "releases/1.1/tb/ciu_mesh_stop.sv",
+      "releases/1.1/tb/jawfish_ciu_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -85,7 +85,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/frozen/source/tb/ciu_ref_model.sv",
+  "model": "releases/1.1/tb/ciu_ref_model.sv",
   "macros": [
     "ciu_lane",
     "ciu_directory",
