@@ -101,28 +101,20 @@ $(eval $(call layout_stage,6_final,finish,5_2_route.odb,$(BACK_COMMON)))
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
 
-# release 1.1's RTL and testbench
-# rtl/ and tb/ hold the RTL of record. Release 1.1, whose routed layouts every later release starts from, is
-# rebuilt from a copy with release 1.2's change taken out again, and designs/jawfish_ciu.json lists that copy.
-FROZEN_SOURCE := build/frozen/source
-FROZEN_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv))
+# sources of each release
+# rtl/ and tb/ hold the RTL of record. Every earlier release's RTL and testbench stand in releases/<release>/, a
+# frozen copy with its checksums, which the design files of that release list: release 1.1 for the frozen layouts,
+# release 1.2 for its functional ECO of the top and for release 1.3, which changed no RTL. A release that changes
+# the RTL first copies rtl/ and tb/ into releases/ under the number of the release that they held.
+RELEASE_SOURCES := $(sort $(wildcard releases/*/SHA256SUMS))
 
-build/frozen/source.sha: eco/functional/arbiter_queue.patch $(FROZEN_COPIED) FORCE
-	$(call stamp,eco/functional/arbiter_queue.patch $(FROZEN_COPIED))
+release_sources:
+	@for sums in $(RELEASE_SOURCES); do \
+	  (cd $$(dirname $$sums) && sha256sum --check --quiet SHA256SUMS) || { echo "release_sources: FAIL ($$sums)"; exit 1; }; \
+	  echo "release_sources: $$(dirname $$sums) equal to its checksums ($$(wc -l < $$sums) files)"; \
+	done
 
-$(FROZEN_SOURCE)/reversed: build/frozen/source.sha
-	rm -rf $(FROZEN_SOURCE)
-	mkdir -p $(FROZEN_SOURCE)
-	cp -r rtl tb $(FROZEN_SOURCE)/
-	patch -d $(FROZEN_SOURCE) -p1 -R -s --no-backup-if-mismatch < eco/functional/arbiter_queue.patch
-	touch $@
-
-$(FROZEN_SOURCE)/%.sv: $(FROZEN_SOURCE)/reversed
-	@test -f $@
-
-frozen_source: $(FROZEN_SOURCE)/reversed
-
-.PHONY: frozen_source
+.PHONY: release_sources
 
 # revisions
 # The frozen layout of each level is release 1.1's routed layout. The 1.00 GHz revision of release 1.2 is the
@@ -285,13 +277,15 @@ bench:
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
-# Release 1.3 is judged: every level of both revisions with its spare cells. The 1.00 GHz levels start once their
-# spares are in, while the timing ECO rounds of the 1.04 GHz revision and its spares follow.
-SIGNOFF_LEVELS := $(addsuffix _spares,$(LEVELS))
-SIGNOFF_TOPS := jawfish_ciu_spares
+# Release 1.4 is judged: every level of both revisions, the directory with review row R4-5's change in metal. The
+# 1.00 GHz levels start once their change is in, while the timing ECO rounds of the 1.04 GHz revision, its spares
+# and its change follow.
+SIGNOFF_LEVELS := $(addsuffix _r14,$(LEVELS))
+SIGNOFF_TOPS := jawfish_ciu_r14
 SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(addsuffix _1g04,$(SIGNOFF_LEVELS))
 
-.PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_eco_build $(addprefix signoff_,$(SIGNOFF_RUNS))
+.PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_r14_build signoff_eco_build signoff_r14_1g04_build \
+	$(addprefix signoff_,$(SIGNOFF_RUNS))
 
 signoff_build:
 	$(MAKE) gds DESIGN=jawfish_ciu THREADS=$(THREADS)
@@ -302,23 +296,31 @@ signoff_fix_build: signoff_build
 signoff_spares_build: signoff_fix_build
 	$(MAKE) spares_1g00 THREADS=$(THREADS)
 
-# The rounds follow the 1.00 GHz spares, because both makes would otherwise link the same partitions' files.
-signoff_eco_build: signoff_spares_build
+signoff_r14_build: signoff_spares_build
+	$(MAKE) r14_1g00 THREADS=$(THREADS)
+
+# The rounds follow the 1.00 GHz spares and change, because the makes would otherwise link the same partitions' files.
+signoff_eco_build: signoff_r14_build
 	$(MAKE) eco THREADS=$(THREADS)
 	$(MAKE) spares_1g04 THREADS=$(THREADS)
+
+signoff_r14_1g04_build: signoff_eco_build
+	$(MAKE) r14_1g04 THREADS=$(THREADS)
 
 $(addprefix signoff_,$(SIGNOFF_RUNS)): signoff_%:
 	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff_$* > build/signoff_$*.log 2>&1; \
 	  echo $$? > build/signoff_$*.status; tail -3 build/signoff_$*.log
 
-$(addprefix signoff_,$(addsuffix _spares,$(PARTITIONS_jawfish_ciu))): signoff_spares_build
-signoff_jawfish_ciu_spares: $(addprefix signoff_,$(addsuffix _spares,$(PARTITIONS_jawfish_ciu))) signoff_spares_build
-$(addprefix signoff_,$(addsuffix _spares_1g04,$(PARTITIONS_jawfish_ciu))): signoff_eco_build
-signoff_jawfish_ciu_spares_1g04: $(addprefix signoff_,$(addsuffix _spares_1g04,$(PARTITIONS_jawfish_ciu)))
+$(addprefix signoff_,$(addsuffix _r14,$(PARTITIONS_jawfish_ciu))): signoff_r14_build
+signoff_jawfish_ciu_r14: $(addprefix signoff_,$(addsuffix _r14,$(PARTITIONS_jawfish_ciu))) signoff_r14_build
+$(addprefix signoff_,$(addsuffix _r14_1g04,$(PARTITIONS_jawfish_ciu))): signoff_r14_1g04_build
+signoff_jawfish_ciu_r14_1g04: $(addprefix signoff_,$(addsuffix _r14_1g04,$(PARTITIONS_jawfish_ciu)))
 
-signoff: signoff_jawfish_ciu_spares signoff_jawfish_ciu_spares_1g04
+signoff: signoff_jawfish_ciu_r14 signoff_jawfish_ciu_r14_1g04
 	@status=0; for run in $(SIGNOFF_RUNS); do test "$$(cat build/signoff_$$run.status)" = 0 || status=1; done; \
-	for check in xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) own_spares; do $(MAKE) $$check THREADS=$(THREADS) || status=1; done; \
+	for check in release_sources xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) $(OWN_R14_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
+	done; \
 	exit $$status
 
 ci:
@@ -328,24 +330,24 @@ ci:
 bench_slow_draw:
 	SIM="$(SIM)" scripts/bench_slow_draw.sh
 
-# four-state reset simulation of the RTL of record, and of the routed netlists of both revisions of release 1.3;
+# four-state reset simulation of the RTL of record, and of the routed netlists of both revisions of the release;
 # each _bad variant runs on a copy whose reset synchronizers have lost their reset, and must fail
 OWN_FIX_CHECKS := xstate_netlist xstate_netlist_1g04
 
 xstate:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON)
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON)
 
 xstate_bad:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --broken
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --broken
 
 xstate_netlist:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(SPARE_DIR)/1g00
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --netlist $(RELEASE_DIR)/1g00
 
 xstate_netlist_1g04:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(SPARE_DIR)/1g04
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --netlist $(RELEASE_DIR)/1g04
 
 xstate_netlist_bad:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(FIX_JSON) --netlist $(SPARE_DIR)/1g00 --broken
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --netlist $(RELEASE_DIR)/1g00 --broken
 
 .PHONY: xstate xstate_bad xstate_netlist xstate_netlist_1g04 xstate_netlist_bad
 
@@ -362,10 +364,12 @@ FORCE:
 # project's own sign-off checks, each with a bad input that shows it failing
 OWN_CHECKS := own_flat_timing own_slvt own_idle_power own_scan_shift own_floorplan
 
-# The checks read the final netlists of release 1.3's 1.00 GHz revision. OWN_STAGE=placed tries them on the placed
-# netlists of the frozen build, and every check that needs a clock tree then fails.
+# The checks read the final netlists of the 1.00 GHz revision of the release that RELEASE_DIR holds, release 1.4's
+# unless named. OWN_STAGE=placed tries them on the placed netlists of the frozen build, and every check that needs a
+# clock tree then fails.
+RELEASE_DIR ?= $(R14_DIR)
 OWN_STAGE ?= final
-OWN_BUILD = $(if $(filter placed,$(OWN_STAGE)),build,$(SPARE_DIR)/1g00)
+OWN_BUILD = $(if $(filter placed,$(OWN_STAGE)),build,$(RELEASE_DIR)/1g00)
 
 own_flat_timing:
 	PNR="$(PNR)" scripts/own_flat_timing.sh --stage $(OWN_STAGE) --build $(OWN_BUILD)
@@ -394,15 +398,15 @@ own_scan_shift_bad:
 	  --work build/own/scan_shift_bad --chains ciu_directory=tests/cases/scan_chains_directory_wrong.txt
 
 # utilization, channels between partitions and scan chains of every placed level
-# The routed layout gives the hold buffers at SRAM inputs. The top's chains are traced in release 1.3's routed
+# The routed layout gives the hold buffers at SRAM inputs. The top's chains are traced in the release's routed
 # layout, which holds release 1.2's new flops.
 own_floorplan:
 	@status=0; for level in $(PARTITIONS_jawfish_ciu); do \
 	  python3 scripts/check_floorplan.py --design $$level --def build/$$level/3_3_dpl.def \
-	    --routed-def $(SPARE_DIR)/1g00/$$level/6_final.def || status=1; \
+	    --routed-def $(RELEASE_DIR)/1g00/$$level/6_final.def || status=1; \
 	done; \
-	python3 scripts/check_floorplan.py --design jawfish_ciu --def $(SPARE_DIR)/1g00/jawfish_ciu/6_final.def \
-	  --routed-def $(SPARE_DIR)/1g00/jawfish_ciu/6_final.def --spare-map eco/spares/jawfish_ciu.csv || status=1; \
+	python3 scripts/check_floorplan.py --design jawfish_ciu --def $(RELEASE_DIR)/1g00/jawfish_ciu/6_final.def \
+	  --routed-def $(RELEASE_DIR)/1g00/jawfish_ciu/6_final.def --spare-map eco/spares/jawfish_ciu.csv || status=1; \
 	exit $$status
 
 .PHONY: $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS))
@@ -488,12 +492,12 @@ $(ECO_DIR)/baseline/%.tsv: $(call eco_views,$(ECO_DIR)/baseline,%)
 # Flat timing of the 1.00 GHz levels at the new period is expected to fail, so only its figures are required.
 $(ECO_DIR)/baseline/flat_timing.txt: $(foreach level,$(LEVELS),$(FIX_DIR)/$(level)/6_final.v $(FIX_DIR)/$(level)/6_final.spef) $(ECO_SDC)
 	@mkdir -p $(@D)
-	PNR="$(PNR)" scripts/own_flat_timing.sh --build $(FIX_DIR) --sdc-suffix _1g04 --work $(ECO_DIR)/baseline/flat_timing > $@.new; \
+	PNR="$(PNR)" scripts/own_flat_timing.sh --build $(FIX_DIR) --sdc-suffix _1g04 --work $(ECO_DIR)/baseline/flat_timing --baseline > $@.new; \
 	  test $$(grep -c '^FIGURE' $@.new) -eq 20 || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 eco_baseline: $(foreach level,$(LEVELS),$(ECO_DIR)/baseline/$(level).tsv) $(ECO_DIR)/baseline/flat_timing.txt
-	@grep -E '^own_flat_timing( \S+ \S+)?: (PASS|FAIL)' $(ECO_DIR)/baseline/flat_timing.txt
+	@grep -E '^flat timing baseline' $(ECO_DIR)/baseline/flat_timing.txt
 
 # Rounds. A level's script of a round, eco/round<N>_<level>.tcl, runs on the level's database of the round before,
 # or on the frozen one, and the top's on the partitions' views of the same round. A level without a script in a
@@ -676,7 +680,7 @@ $(FIX_DIR)/patch.tcl $(FIX_DIR)/scan_chains.txt $(FIX_DIR)/patched.v &: $(FIX_DI
 	    --out-tcl $(FIX_DIR)/patch.tcl --out-chains $(FIX_DIR)/scan_chains.txt --report $(FIX_DIR)/patch.rpt \
 	    --out-verilog $(FIX_DIR)/patched.v $$(for report in $(FIX_DIR)/checks/*.json; do test -f $$report && echo --witnesses $$report; done) \
 	    > $(FIX_DIR)/logs/patch_$$pass.log 2>&1 || { cat $(FIX_DIR)/logs/patch_$$pass.log; exit 1; }; \
-	  THREADS=$(THREADS) $(ECO_CHECK) jawfish_ciu $(FIX_DIR)/synth/1_synth.v $(FIX_DIR)/patched.v \
+	  THREADS=$(THREADS) $(ECO_CHECK) jawfish_ciu "$(CLOCKS_jawfish_ciu)" $(FIX_DIR)/synth/1_synth.v $(FIX_DIR)/patched.v \
 	    $(FIX_DIR)/synth/reports/1_synth_libs.txt $(FIX_DIR)/synth/equiv_synth/in/ref.v.boxes $(FIX_DIR)/checks/pass_$$pass.json \
 	    > $(FIX_DIR)/logs/check_$$pass.log 2>&1; status=$$?; \
 	  echo "patch pass $$pass: $$(tail -1 $(FIX_DIR)/logs/check_$$pass.log | cut -c1-160)"; \
@@ -740,7 +744,7 @@ $(FIX_TOP)/6_final.gds: $(FIX_TOP)/6_final.def scripts/merge_gds.py $(call eco_g
 # above. A proof of the routed netlist against the RTL from power-up, as for a placed netlist, was stopped
 # unfinished after several minutes on the ECO's netlist.
 $(FIX_TOP)/equiv.log: $(FIX_TOP)/6_final.v $(FIX_DIR)/synth/equiv.log tools/eco_check.sh
-	THREADS=$(THREADS) $(ECO_CHECK) jawfish_ciu $(FIX_DIR)/synth/1_synth.v $< $(FIX_DIR)/synth/reports/1_synth_libs.txt \
+	THREADS=$(THREADS) $(ECO_CHECK) jawfish_ciu "$(CLOCKS_jawfish_ciu)" $(FIX_DIR)/synth/1_synth.v $< $(FIX_DIR)/synth/reports/1_synth_libs.txt \
 	  $(FIX_DIR)/synth/equiv_synth/in/ref.v.boxes $(FIX_TOP)/equiv.json > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 
@@ -779,16 +783,16 @@ signoff_eco:
 
 # the own checks on release 1.3's 1.04 GHz netlists, each with its own work folder
 own_eco_flat_timing:
-	PNR="$(PNR)" scripts/own_flat_timing.sh --build $(SPARE_DIR)/1g04 --sdc-suffix _1g04 --work build/own/flat_timing_1g04
+	PNR="$(PNR)" scripts/own_flat_timing.sh --build $(RELEASE_DIR)/1g04 --sdc-suffix _1g04 --work build/own/flat_timing_1g04
 
 own_eco_slvt:
-	python3 scripts/own_slvt.py --build $(SPARE_DIR)/1g04
+	python3 scripts/own_slvt.py --build $(RELEASE_DIR)/1g04
 
 own_eco_idle_power:
-	PNR="$(PNR)" python3 scripts/own_idle_power.py --build $(SPARE_DIR)/1g04 --threads $(THREADS) --work build/own/idle_power_1g04
+	PNR="$(PNR)" python3 scripts/own_idle_power.py --build $(RELEASE_DIR)/1g04 --threads $(THREADS) --work build/own/idle_power_1g04
 
 own_eco_scan_shift:
-	SIM="$(SIM)" python3 scripts/own_scan_shift.py --build $(SPARE_DIR)/1g04 --work build/own/scan_shift_1g04
+	SIM="$(SIM)" python3 scripts/own_scan_shift.py --build $(RELEASE_DIR)/1g04 --work build/own/scan_shift_1g04
 
 .PHONY: eco eco_rounds eco_baseline signoff_eco $(OWN_ECO_CHECKS) own_eco_constraints_bad own_eco_qualify_bad
 
@@ -893,6 +897,173 @@ spares_1g00 spares_1g04: spares_%: $(foreach level,$(LEVELS),$(addprefix $(SPARE
 spares: $(SPARE_OUTPUTS)
 	@grep -h "eco round spares: \|router violations" $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS), \
 	  $(SPARE_DIR)/$(revision)/$(level)/reports/eco.rpt $(SPARE_DIR)/$(revision)/$(level)/reports/spares.rpt))
+
+# release 1.4, review row R4-5 in metal alone on release 1.3's spared directory of both revisions
+# eco/spares/metal.tcl opens the spared directory, runs the change's script, which moves spare pins off their tie
+# nets and joins them, checks that no cell was added, removed, moved or resized, routes the nets whose pins changed,
+# and extracts. The lanes' and the top's layouts are release 1.3's, linked; the top gets a new GDS and new timing
+# views, because it holds the changed directory.
+R14_DIR := build/r14
+R14_JSON := designs/jawfish_ciu_r14.json
+R14_CHANGE := eco/spares/r4_5_fix.tcl
+R14_LINKED := 6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.txt
+
+# synthesis of the directory's RTL of record, which the changed layout must equal
+ifneq ($(BUILD_DIR),$(R14_DIR)/synth/ciu_directory)
+$(R14_DIR)/synth/ciu_directory/1_synth.v: FORCE
+	$(MAKE) synth DESIGN=ciu_directory DESIGN_JSON=designs/ciu_directory_r14.json BUILD_DIR=$(R14_DIR)/synth/ciu_directory \
+	  THREADS=$(THREADS)
+endif
+
+# revision, its folder
+define r14_revision
+$(2)/ciu_directory/6_final.odb $(2)/ciu_directory/6_final.def $(2)/ciu_directory/6_final.v \
+	  $(2)/ciu_directory/6_final.spef $(2)/ciu_directory/scan_chains.txt &: \
+	  $(SPARE_DIR)/$(1)/ciu_directory/6_final.odb $(SPARE_DIR)/$(1)/ciu_directory/6_final.spef \
+	  $(SPARE_DIR)/$(1)/ciu_directory/scan_chains.txt $(R14_CHANGE) eco/spares/metal.tcl eco/settings/ciu_directory.tcl \
+	  flow/common.tcl flow/corners.tcl flow/settings/ciu_directory.tcl flow/settings/ciu_directory_back.tcl \
+	  $(call SDC_$(1),ciu_directory,func)
+	@mkdir -p $(2)/ciu_directory/logs
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $(call SDC_$(1),ciu_directory,func) > $(2)/ciu_directory/1_synth.sdc
+	DESIGN=ciu_directory BUILD_DIR=$(2)/ciu_directory THREADS=$$(THREADS) METAL_START=$(SPARE_DIR)/$(1)/ciu_directory \
+	METAL_CHANGE=$(R14_CHANGE) \
+	$$(PNR) eco/spares/metal.tcl > $(2)/ciu_directory/logs/metal.log 2>&1 || { tail -20 $(2)/ciu_directory/logs/metal.log; exit 1; }
+
+$(2)/ciu_directory/views/ciu_directory_%.lib: $(2)/ciu_directory/6_final.odb $(2)/ciu_directory/6_final.spef \
+	  $(call SDC_$(1),ciu_directory,func) flow/views.tcl flow/views_reset.tcl
+	@mkdir -p $$(@D) $(2)/ciu_directory/logs
+	DESIGN=ciu_directory BUILD_DIR=$(2)/ciu_directory THREADS=$$(THREADS) VIEW_CORNER=$$* VIEW_DIR=$$(@D) \
+	VIEW_DB=$(2)/ciu_directory/6_final.odb VIEW_SPEF=$(2)/ciu_directory/6_final.spef \
+	VIEW_SDC=$(call SDC_$(1),ciu_directory,func) \
+	$$(PNR) flow/views_reset.tcl > $(2)/ciu_directory/logs/7_views_$$*.log 2>&1 || { tail -20 $(2)/ciu_directory/logs/7_views_$$*.log; exit 1; }
+
+$(2)/ciu_directory/views/ciu_directory.lef: $(2)/ciu_directory/views/ciu_directory_SS.lib
+	@test -f $$@
+
+$(2)/ciu_directory/6_final.gds: $(2)/ciu_directory/6_final.def scripts/merge_gds.py $(call eco_gds_lefs,$(2),ciu_directory) \
+	  $(call eco_gds_cells,$(2),ciu_directory)
+	python3 scripts/merge_gds.py --def $$< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(call eco_gds_lefs,$(2),ciu_directory),--lef $(lef)) \
+	  $(foreach gds,$(call eco_gds_cells,$(2),ciu_directory),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $$@ > $(2)/ciu_directory/logs/6_final_gds.log 2>&1 || { tail -20 $(2)/ciu_directory/logs/6_final_gds.log; exit 1; }
+
+# the lanes as release 1.3 left them
+$(addprefix $(2)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib)) &: \
+	  $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef \
+	  $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib))
+	rm -rf $(2)/ciu_lane
+	mkdir -p $(2)/ciu_lane/views
+	cp -l $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds) $(2)/ciu_lane/
+	cp -l $(SPARE_DIR)/$(1)/ciu_lane/views/* $(2)/ciu_lane/views/
+
+# the top's layout as release 1.3 left it, with the changed directory's views and GDS
+$(addprefix $(2)/jawfish_ciu/,$(R14_LINKED)) &: $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED))
+	rm -rf $(2)/jawfish_ciu
+	mkdir -p $(2)/jawfish_ciu
+	cp -l $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED)) $(2)/jawfish_ciu/
+
+$(2)/jawfish_ciu/views/jawfish_ciu_%.lib: $(2)/jawfish_ciu/6_final.odb $(2)/jawfish_ciu/6_final.spef \
+	  $(call SDC_$(1),jawfish_ciu,func) flow/views.tcl flow/views_reset.tcl \
+	  $(foreach partition,$(PARTITIONS_jawfish_ciu),$(foreach corner,$(CORNERS),$(2)/$(partition)/views/$(partition)_$(corner).lib))
+	@mkdir -p $$(@D) $(2)/jawfish_ciu/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/jawfish_ciu THREADS=$$(THREADS) VIEW_CORNER=$$* VIEW_DIR=$$(@D) \
+	VIEW_DB=$(2)/jawfish_ciu/6_final.odb VIEW_SPEF=$(2)/jawfish_ciu/6_final.spef \
+	VIEW_SDC=$(call SDC_$(1),jawfish_ciu,func) PARTITION_VIEWS=$(2)/%/views \
+	$$(PNR) flow/views_reset.tcl > $(2)/jawfish_ciu/logs/7_views_$$*.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/7_views_$$*.log; exit 1; }
+
+$(2)/jawfish_ciu/views/jawfish_ciu.lef: $(2)/jawfish_ciu/views/jawfish_ciu_SS.lib
+	@test -f $$@
+
+$(2)/jawfish_ciu/6_final.gds: $(2)/jawfish_ciu/6_final.def scripts/merge_gds.py $(call eco_gds_lefs,$(2),jawfish_ciu) \
+	  $(call eco_gds_cells,$(2),jawfish_ciu)
+	@mkdir -p $(2)/jawfish_ciu/logs
+	python3 scripts/merge_gds.py --def $$< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(call eco_gds_lefs,$(2),jawfish_ciu),--lef $(lef)) \
+	  $(foreach gds,$(call eco_gds_cells,$(2),jawfish_ciu),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $$@ > $(2)/jawfish_ciu/logs/6_final_gds.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/6_final_gds.log; exit 1; }
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call r14_revision,$(revision),$(R14_DIR)/$(revision))))
+
+# proof of the changed directory against its RTL of record: that RTL's netlist against the RTL, and the routed
+# netlist of each revision against that netlist, register by register, with the level's own clocks
+level_clocks = $(or $(CLOCKS_$(1)),clk)
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+$(R14_DIR)/synth/ciu_directory/equiv.log: $(R14_DIR)/synth/ciu_directory/1_synth.v
+	BUILD_DIR=$(R14_DIR)/synth/ciu_directory THREADS=$(THREADS) EQUIV_RTL="$(call json_files,designs/ciu_directory_r14.json)" \
+	EQUIV_CLOCKS="$(call level_clocks,ciu_directory)" EQUIV_BLACKBOXES="" \
+	$(EQUIV) ciu_directory $< synth > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(foreach revision,$(REVISIONS),$(R14_DIR)/$(revision)/ciu_directory/equiv.log): %/equiv.log: %/6_final.v \
+	  $(R14_DIR)/synth/ciu_directory/equiv.log tools/eco_check.sh
+	THREADS=$(THREADS) $(ECO_CHECK) ciu_directory "$(call level_clocks,ciu_directory)" $(R14_DIR)/synth/ciu_directory/1_synth.v $< \
+	  $(R14_DIR)/synth/ciu_directory/reports/1_synth_libs.txt $(R14_DIR)/synth/ciu_directory/equiv_synth/in/ref.v.boxes \
+	  $*/equiv.json > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+R14_PROOFS = $(foreach revision,$(REVISIONS),$(R14_DIR)/$(revision)/ciu_directory/equiv.log)
+
+# timing of release 1.3's and release 1.4's layouts of the changed levels, one session a mode and corner, with the
+# endpoints listed: folder, level, mode, corner, layout, partitions' views, revision
+R14_QUALIFIED := ciu_directory jawfish_ciu
+R14_NEW_CELLS := spare_vc1_sdff_1
+
+define r14_measure
+$(1)/$(2)_$(3)_$(4).tsv $(1)/$(2)_$(3)_$(4).endpoints &: $(5)/6_final.odb $(5)/6_final.spef $(6) $(call SDC_$(7),$(2),$(3)) \
+	  eco/measure.tcl flow/common.tcl
+	@mkdir -p $(1)
+	DESIGN=$(2) BUILD_DIR=$(5) THREADS=$$(THREADS) MODE=$(3) CORNER=$(if $(filter SS,$(4)),slow,fast) \
+	MEASURE_SDC=$(call SDC_$(7),$(2),$(3)) MEASURE_OUT=$(1)/$(2)_$(3)_$(4).tsv MEASURE_ENDPOINTS=$(1)/$(2)_$(3)_$(4).endpoints \
+	$$(PNR) eco/measure.tcl > $(1)/$(2)_$(3)_$(4).log 2>&1 || { tail -20 $(1)/$(2)_$(3)_$(4).log; exit 1; }
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(R14_QUALIFIED),$(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS), \
+	$(eval $(call r14_measure,$(R14_DIR)/qualify/$(revision)/baseline,$(level),$(mode),$(corner),$(SPARE_DIR)/$(revision)/$(level), \
+	  $(call eco_partition_views,$(SPARE_DIR)/$(revision),$(level),$(corner)),$(revision))) \
+	$(eval $(call r14_measure,$(R14_DIR)/qualify/$(revision)/changed,$(level),$(mode),$(corner),$(R14_DIR)/$(revision)/$(level), \
+	  $(call eco_partition_views,$(R14_DIR)/$(revision),$(level),$(corner)),$(revision)))))))
+
+r14_views = $(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS),$(1)/$(2)_$(mode)_$(corner).$(3)))
+
+# revision, level
+define r14_qualify
+$(foreach side,baseline changed,$(R14_DIR)/qualify/$(1)/$(side)/$(2).tsv): %/$(2).tsv: $$(call r14_views,%,$(2),tsv)
+	cat $$^ > $$@
+
+$(R14_DIR)/qualify/$(1)/$(2).rst: $(foreach side,baseline changed,$(R14_DIR)/qualify/$(1)/$(side)/$(2).tsv \
+	  $(call r14_views,$(R14_DIR)/qualify/$(1)/$(side),$(2),endpoints)) eco/spares/qualify.py
+	python3 eco/spares/qualify.py --level $(2) --revision $(1) \
+	  --baseline $(R14_DIR)/qualify/$(1)/baseline/$(2).tsv --figures $(R14_DIR)/qualify/$(1)/changed/$(2).tsv \
+	  $(foreach view,$(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS),$(2)_$(mode)_$(corner))), \
+	    --endpoints $(R14_DIR)/qualify/$(1)/baseline/$(view).endpoints $(R14_DIR)/qualify/$(1)/changed/$(view).endpoints) \
+	  $(addprefix --new-cell ,$(R14_NEW_CELLS)) --out $$@.new > $(R14_DIR)/qualify/$(1)/$(2).log; \
+	  status=$$$$?; cat $(R14_DIR)/qualify/$(1)/$(2).log; test $$$$status -eq 0 && mv $$@.new $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(R14_QUALIFIED),$(eval $(call r14_qualify,$(revision),$(level)))))
+
+R14_QUALIFICATION = $(foreach revision,$(REVISIONS),$(foreach level,$(R14_QUALIFIED),$(R14_DIR)/qualify/$(revision)/$(level).rst))
+
+R14_OUTPUTS_OF = $(foreach level,$(LEVELS),$(addprefix $(R14_DIR)/$(1)/$(level)/, \
+	6_final.gds 6_final.v 6_final.def 6_final.spef scan_chains.txt views/$(level).lef \
+	$(foreach corner,$(CORNERS),views/$(level)_$(corner).lib)))
+
+.PHONY: r14 r14_1g00 r14_1g04 own_r14_proof own_r14_qualify
+
+r14_1g00 r14_1g04: r14_%: $(call R14_OUTPUTS_OF,%) $(R14_DIR)/synth/ciu_directory/1_synth.v
+	@grep -h "metal change\|router violations" $(R14_DIR)/$*/ciu_directory/reports/metal.rpt
+
+r14: r14_1g00 r14_1g04
+
+# the project's own checks of the change
+own_r14_proof: $(R14_PROOFS)
+	@for log in $^; do echo "$$log: $$(grep -h Verdict $$log | tail -1)"; done
+
+own_r14_qualify: $(R14_QUALIFICATION)
+
+OWN_R14_CHECKS := own_r14_proof own_r14_qualify
 
 # picture of a level with its spare cells marked, from the 1.00 GHz revision
 SPARES_PICTURE_DEF = $(SPARE_DIR)/1g00/$(DESIGN)/6_final.def

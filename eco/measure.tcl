@@ -50,6 +50,13 @@ dict for {name value} $figures {
 close $channel
 file rename -force $out.new $out
 
+# endpoint pins, where a change may add or remove some
+if {[info exists ::env(MEASURE_ENDPOINTS)]} {
+  set channel [open $::env(MEASURE_ENDPOINTS) w]
+  puts $channel [join [lsort [lmap vertex [sta::endpoints] {get_full_name [$vertex pin]}]] "\n"]
+  close $channel
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1

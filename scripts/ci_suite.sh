@@ -25,14 +25,14 @@ step() {
 }
 
 # testbench on the RTL
-for level in ciu_lane ciu_directory jawfish_ciu_eco; do
+for level in ciu_lane_r14 ciu_directory_r14 jawfish_ciu_r14; do
   step bench_$level signoff run signoff/$level.toml -j $threads --only $bench_checks --out build/signoff_${level}_bench
 done
 step bench_slow_draw scripts/bench_slow_draw.sh
 
 # synthesis of every level
-# release 1.1's top, which the frozen layouts come from, reads a copy made by the reverse of release 1.2's change
-step frozen_source make frozen_source
+# the frozen layouts come from release 1.1's sources, a frozen copy checked against its checksums
+step release_sources make release_sources
 for level in ciu_lane ciu_directory jawfish_ciu; do
   step synth_$level make synth DESIGN=$level THREADS=$threads
 done

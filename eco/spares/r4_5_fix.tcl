@@ -1,57 +1,15 @@
-# review row R4-5 on the directory's spares, in metal alone
-source [file dirname [info script]]/../open.tcl
-
-# A pin is moved only from the net named for it, so the script stops on a layout whose nets were renamed. The
-# dont-touch marks of spares and tie nets are lifted for each edit alone and put back.
-proc rewire {inst_name term net_name from} {
-  global block
-  set inst [$block findInst $inst_name]
-  set net [$block findNet $net_name]
-  if {$inst eq "NULL" || $net eq "NULL"} {
-    error "r4_5_fix: $inst_name or net $net_name not found"
-  }
-  set iterm [$inst findITerm $term]
-  set old [$iterm getNet]
-  set old_name [expr {$old eq "NULL" ? "" : [$old getName]}]
-  if {$old_name ne $from} {
-    error "r4_5_fix: $inst_name/$term is on '$old_name', not on '$from'"
-  }
-  set marked {}
-  foreach object [list $inst $net $old] {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend marked $object
-    }
-  }
-  if {$old ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  foreach object $marked {
-    $object setDoNotTouch 1
-  }
-}
+# review row R4-5 on the directory's spares, in metal alone; eco/spares/metal.tcl runs it
 
 # spares taken, where the fix was timed
 # A map made again may give these names to other sites, so the script stops on a spare that has moved.
-foreach {name x y} {
+take_spares {
   spare_vc1_aoi22_0 200.340 28.080
   spare_vc1_sdff_1 197.694 30.510
   spare_vc2_nand2_2 174.636 15.390
-} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst getLocation] ne [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]} {
-    error "r4_5_fix: $name is not at ($x, $y) um"
-  }
 }
 
 # nets of the fix
-foreach name {r4_5_full_or_spare r4_5_flight_spare_n r4_5_flight_counted_n} {
-  if {[$block findNet $name] ne "NULL"} {
-    error "r4_5_fix: net $name exists already"
-  }
-  [odb::dbNet_create $block $name] setSigType SIGNAL
-}
+new_nets {r4_5_full_or_spare r4_5_flight_spare_n r4_5_flight_counted_n}
 
 # head_needs_read without the spare match
 # The AND takes its first input's net on its second input too, so it passes that net alone.
@@ -77,6 +35,7 @@ rewire spare_vc1_sdff_1 SE net3208 spare_vc1_lo
 rewire spare_vc1_sdff_1 SI _06421_ spare_vc1_lo
 rewire spare_vc1_sdff_1 QN r4_5_flight_spare_n ""
 rewire {u_victims.queue\[0\]\[2\]$_DFFE_PP_} SI r4_5_flight_spare_n _06421_
+chain_insert {u_victims.flight_ways\[1\]$_DFFE_PP_} spare_vc1_sdff_1
 
 # flight_down without the spare's own read
 rewire spare_vc2_nand2_2 A net799 spare_vc2_lo
@@ -84,4 +43,3 @@ rewire spare_vc2_nand2_2 B r4_5_flight_spare_n spare_vc2_hi
 rewire spare_vc2_nand2_2 Y r4_5_flight_counted_n ""
 rewire _37066_ A r4_5_flight_counted_n net800
 
-source [file dirname [info script]]/../close.tcl
