@@ -193,13 +193,15 @@ $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib
 abstract: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib
 
 # hand-off views of both revisions
-# Each revision of release 1.3 gets a folder of every level's GDS, abstract LEF, Liberty per corner, netlist,
-# parasitics and constraints by mode, and a list of their checksums.
+# Each revision of the release gets a folder of every level's GDS, abstract LEF, Liberty per corner, netlist,
+# parasitics, constraints by mode and scan chains, and a list of their checksums. RELEASE_DIR=build/spares writes
+# release 1.3's.
 HANDOFF_ROOT := build/handoff
 REVISION ?= 1g00
 HANDOFF_DIR = $(HANDOFF_ROOT)/$(REVISION)/$(DESIGN)
-HANDOFF_LAYOUT = $(SPARE_DIR)/$(REVISION)/$(DESIGN)/6_final
-HANDOFF_VIEWS = $(SPARE_DIR)/$(REVISION)/$(DESIGN)/views
+HANDOFF_LAYOUT = $(RELEASE_DIR)/$(REVISION)/$(DESIGN)/6_final
+HANDOFF_VIEWS = $(RELEASE_DIR)/$(REVISION)/$(DESIGN)/views
+HANDOFF_CHAINS = $(RELEASE_DIR)/$(REVISION)/$(DESIGN)/scan_chains.txt
 
 .PHONY: handoff_level $(addprefix handoff_,$(REVISIONS))
 
@@ -212,13 +214,14 @@ $(addprefix handoff_,$(REVISIONS)): handoff_%:
 	done
 	cd $(HANDOFF_ROOT)/$* && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-handoff_level: $(addprefix $(HANDOFF_LAYOUT),.gds .v .spef) $(HANDOFF_VIEWS)/$(DESIGN).lef \
+handoff_level: $(addprefix $(HANDOFF_LAYOUT),.gds .v .spef) $(HANDOFF_VIEWS)/$(DESIGN).lef $(HANDOFF_CHAINS) \
 		$(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/$(DESIGN)_$(corner).lib) \
 		$(foreach mode,$(MODES),$(call SDC_$(REVISION),$(DESIGN),$(mode)))
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(HANDOFF_LAYOUT).v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(HANDOFF_LAYOUT).spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	cp $(HANDOFF_VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/$(DESIGN)_$(corner).lib) $(HANDOFF_DIR)/
 	$(foreach mode,$(MODES),cp $(call SDC_$(REVISION),$(DESIGN),$(mode)) $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc;)
 
@@ -403,11 +406,16 @@ own_scan_shift_bad:
 own_floorplan:
 	@status=0; for level in $(PARTITIONS_jawfish_ciu); do \
 	  python3 scripts/check_floorplan.py --design $$level --def build/$$level/3_3_dpl.def \
-	    --routed-def $(RELEASE_DIR)/1g00/$$level/6_final.def || status=1; \
+	    --routed-def $(RELEASE_DIR)/1g00/$$level/6_final.def --spare-map eco/spares/$$level.csv || status=1; \
 	done; \
 	python3 scripts/check_floorplan.py --design jawfish_ciu --def $(RELEASE_DIR)/1g00/jawfish_ciu/6_final.def \
 	  --routed-def $(RELEASE_DIR)/1g00/jawfish_ciu/6_final.def --spare-map eco/spares/jawfish_ciu.csv || status=1; \
 	exit $$status
+
+# release 1.3's directory judged by release 1.4's map, whose used spare flop is on no chain there
+own_floorplan_bad:
+	python3 scripts/check_floorplan.py --design ciu_directory --def build/ciu_directory/3_3_dpl.def \
+	  --routed-def $(SPARE_DIR)/1g00/ciu_directory/6_final.def --spare-map eco/spares/ciu_directory.csv --expect-fail
 
 .PHONY: $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS))
 
@@ -565,8 +573,10 @@ $(3)/qualification.rst: $(3)/measure.tsv $(ECO_DIR)/baseline/$(2).tsv $(3)/6_fin
 	  --placement-report $(3)/reports/eco_placement.rpt --out $$@ > $(3)/qualification.log; \
 	  status=$$$$?; tail -1 $(3)/qualification.log; exit $$$$status
 else
+# The start's views are prerequisites too, so that they are not linked while their own rule still writes them.
 $(addprefix $(3)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) &: \
-	  $(addprefix $(call eco_start,$(1),$(2))/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds)
+	  $(addprefix $(call eco_start,$(1),$(2))/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) \
+	  $(addprefix $(call eco_start,$(1),$(2))/views/$(2),.lef $(foreach corner,$(CORNERS),_$(corner).lib))
 	@mkdir -p $(3)
 	cp -lf $$^ $(3)/
 	if [ -d $(call eco_start,$(1),$(2))/views ]; then rm -rf $(3)/views; cp -rl $(call eco_start,$(1),$(2))/views $(3)/; fi
@@ -958,9 +968,8 @@ $(addprefix $(2)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef $(foreac
 
 # the top's layout as release 1.3 left it, with the changed directory's views and GDS
 $(addprefix $(2)/jawfish_ciu/,$(R14_LINKED)) &: $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED))
-	rm -rf $(2)/jawfish_ciu
 	mkdir -p $(2)/jawfish_ciu
-	cp -l $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED)) $(2)/jawfish_ciu/
+	cp -lf $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED)) $(2)/jawfish_ciu/
 
 $(2)/jawfish_ciu/views/jawfish_ciu_%.lib: $(2)/jawfish_ciu/6_final.odb $(2)/jawfish_ciu/6_final.spef \
 	  $(call SDC_$(1),jawfish_ciu,func) flow/views.tcl flow/views_reset.tcl \
@@ -1064,6 +1073,19 @@ own_r14_proof: $(R14_PROOFS)
 own_r14_qualify: $(R14_QUALIFICATION)
 
 OWN_R14_CHECKS := own_r14_proof own_r14_qualify
+
+# the change without its moved AND input, which the proof must find different
+own_r14_proof_bad: $(R14_DIR)/1g00/ciu_directory/6_final.v $(R14_DIR)/synth/ciu_directory/equiv.log
+	@mkdir -p build/own/r14_proof_bad
+	sed -f tests/cases/r4_5_and_input_kept.sed $< > build/own/r14_proof_bad/6_final.v
+	@cmp -s $< build/own/r14_proof_bad/6_final.v && { echo "own_r14_proof_bad: FAIL (the bad copy equals the netlist)"; exit 1; } || true
+	@THREADS=$(THREADS) $(ECO_CHECK) ciu_directory "$(call level_clocks,ciu_directory)" $(R14_DIR)/synth/ciu_directory/1_synth.v \
+	  build/own/r14_proof_bad/6_final.v $(R14_DIR)/synth/ciu_directory/reports/1_synth_libs.txt \
+	  $(R14_DIR)/synth/ciu_directory/equiv_synth/in/ref.v.boxes build/own/r14_proof_bad/equiv.json; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "own_r14_proof_bad: PASS (the change without its moved input is proved different)"; \
+	else echo "own_r14_proof_bad: FAIL (the proof ended with exit $$status, not a difference)"; exit 1; fi
+
+.PHONY: own_r14_proof_bad
 
 # picture of a level with its spare cells marked, from the 1.00 GHz revision
 SPARES_PICTURE_DEF = $(SPARE_DIR)/1g00/$(DESIGN)/6_final.def

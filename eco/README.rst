@@ -1,12 +1,12 @@
 ECOs
 ====
 
-Release 1.2 of Jawfish-CIU is made from the routed databases of release 1.1 by two ECOs. A functional ECO puts the arbiter's new queue logic (design review, R5-1) into the routed top and gives the 1.00 GHz revision. Timing ECO rounds on that revision give the 1.04 GHz revision. Release 1.3 puts spare cells into the routed databases of release 1.2, in both revisions. The scripts of release 1.1 are not touched, and its RTL is made again from the RTL of record, so ``make`` still rebuilds its databases, and every ECO starts from them.
+Release 1.2 of Jawfish-CIU is made from the routed databases of release 1.1 by two ECOs. A functional ECO puts the arbiter's new queue logic (design review, R5-1) into the routed top and gives the 1.00 GHz revision. Timing ECO rounds on that revision give the 1.04 GHz revision. Release 1.3 puts spare cells into the routed databases of release 1.2, in both revisions, and release 1.4 mends review row R4-5 in the directory by a change of metal alone on those spares. The scripts of release 1.1 are not touched, and its RTL and testbench stand in ``releases/1.1`` as a frozen copy, so ``make`` still rebuilds its databases, and every ECO starts from them.
 
 Functional ECO
 --------------
 
-``rtl/`` and ``tb/`` hold the new RTL and testbench, which ``designs/jawfish_ciu_eco.json`` lists. The change is also kept as ``functional/arbiter_queue.patch``, and ``make frozen_source`` applies it in reverse to a copy of ``rtl/`` and ``tb/`` in ``build/frozen/source``, from which ``designs/jawfish_ciu.json`` builds release 1.1's top. The lane and the directory do not change.
+Release 1.2's RTL and testbench stand in ``releases/1.2``, which ``designs/jawfish_ciu_eco.json`` lists, and release 1.1's in ``releases/1.1``, from which ``designs/jawfish_ciu.json`` builds release 1.1's top. The change between them is kept as ``functional/arbiter_queue.patch`` for reading; no rule applies it. The lane and the directory do not change.
 
 #. The new RTL is synthesized with the project's settings into ``build/eco/functional/synth``, and the equivalence checker proves that netlist equal to the new RTL.
 #. ``functional/netlist_dump.tcl`` writes the connectivity of the routed top of release 1.1 and of the new netlist.

@@ -526,17 +526,22 @@ def main():
             lengths.append("%s:%d" % (chain, len(members)))
     # spare flops take no part in scan until a metal change joins them to a chain
     spares = set()
+    used = set()
     if args.spare_map:
         with open(args.spare_map) as lines:
-            spares = {row["name"] for row in csv.DictReader(line for line in lines if not line.startswith("#"))
-                      if row["kind"] == "sdff"}
+            rows = [row for row in csv.DictReader(line for line in lines if not line.startswith("#")) if row["kind"] == "sdff"]
+        used = {row["name"] for row in rows if row.get("use")}
+        spares = {row["name"] for row in rows} - used
         for flop in sorted(spares & set(chained)):
             problems.append("spare %s is on chain %s" % (flop, chained[flop]))
-        for flop in sorted(spares - flops):
+        for flop in sorted(used - set(chained)):
+            problems.append("spare %s, which a change uses, is on no chain" % flop)
+        for flop in sorted((spares | used) - flops):
             problems.append("spare %s of the map is not in the layout" % flop)
-    for flop in sorted(flops - set(chained) - spares):
+    for flop in sorted(flops - set(chained) - spares - used):
         problems.append("%s is on no chain" % flop)
-    check.verdict("scan chains", problems, " ".join(lengths) + (", %d spare flops on none" % len(spares) if spares else ""))
+    check.verdict("scan chains", problems, " ".join(lengths) + (", %d spare flops on none" % len(spares) if spares else "")
+                  + (", %d used spare flops on a chain" % len(used) if used else ""))
 
     # routing layers
     problems = []
