@@ -324,6 +324,13 @@ A held line waits in the bank's six-entry hold buffer, and a bank takes a line o
 
 With at most 128 writebacks pending the overflow counter never passes 128. When it would, the mesh stop has broken its bound: the sticky error ``VICTIM_OVERFLOW`` is raised, the counter stays at 128, marks neither age nor clear, and every line in an overflowed set is held until the next core reset. The spare entry is still freed by its writeback done.
 
+The mesh stop also breaks its rules when it evicts a line dirty again while that line's writeback is pending (a duplicate dirty eviction). The duplicate is taken like any dirty eviction. It counts down the occupancy of its slice and class, and its copy of the line is placed by the rule above, in a free way, in the spare entry or spilled. The line stays pending until the next writeback done of the line, and that writeback done ends a copy in the spare entry and a copy in a way together, in whichever order they were taken. Writes to the line then follow the rules at the head of this section for a single victim, so a line whose header was taken after the writeback done was sampled is not held, and a held line leaves at the earliest in the 3rd cycle after it. The overflow counter counted the spare's copy up once and counts it down once, and the spilled count does not change. While ``VICTIM_OVERFLOW`` is raised the same writeback done ends both copies, and the counter stays at 128. The duplicate raises no error of its own.
+
+Copies placed otherwise are not all ended by one writeback done:
+
+* When both copies take the two ways of the set, the writeback done clears one way and leaves the other valid, so writes to the line stay held, at worst until a core reset.
+* When one copy was spilled, the writeback done counts one copy down, so ``OVERFLOW_COUNT`` and the spilled count each stay one above the pending victims until a core reset. Marks then clear only by ageing, so lines of a marked set are still released within 2,048 cycles, and ``VICTIM_OVERFLOW`` is raised one victim early for each such duplicate.
+
 Ordering
 --------
 

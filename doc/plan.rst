@@ -446,6 +446,10 @@ The victim table's set index, entry and overflow rule are given in the Interface
 
 Spills that overlap would keep that count above 0, and with it every mark and every line held for one. Marks are therefore kept in two 128-bit vectors that a 10-bit timer swaps every 1,024 cycles. A spill marks the recent vector, the swap moves it to the older one and drops the older, and a set is overflowed while either vector marks it. Each hold-buffer entry held for a mark notes the swaps since it was held and is released at the second. Every mark that could have held it was set before it was held, and its victim's writeback done comes within ``WRITEBACK_MAX`` = 1,000 cycles of that, so the release is safe and comes within 2,048 cycles. The timer counts the gated clock, which only lengthens a mark, and a bank stays awake while an entry waits for a mark. Once ``VICTIM_OVERFLOW`` is raised the swaps stop.
 
+Dirty evictions and writeback dones wait in a two-entry notice queue. A dirty eviction at its head needs no read, because the valid bits are in flops, and it writes a free way of all four tables, takes the spare entry or spills. A writeback done of the spare entry's line frees that entry and counts the overflow counter down at the head. Any other writeback done whose set has no valid way counts both counts down there. A writeback done whose set has a valid way, the spare's included, reads the set through whichever bank's table port no line uses in that cycle, since the four tables are replicas, and waits while lines use all four. In the next cycle, the flight stage, it clears its way or, finding none, counts both counts down. Bank 0 gives the slot of its line to the head of the queue (the notice priority) in two cases. The first is a full queue with a writeback done at its head that must read, so that no notice is dropped. The second is a writeback done of the spare entry's line whose set has a valid way, so that the spare entry is freed in the cycle of the read. A duplicate dirty eviction (Interface specification, Dirty victims) can leave a copy of the spare's line in a way, and the read clears that way in the next cycle. A line that looks up the line meanwhile finds the writeback done in the flight stage and is not held. Usually the read finds no way. The flight stage then counts nothing, because the victim was counted down at the head (``flight_spare``). Counted down twice, the spilled count could reach 0 while a spilled victim is still pending, and the cleared mark would let a write to that victim's line pass it.
+
+The priority takes the slot whether or not the line reads the table, so that the take decision needs no table lookup, and each priority cycle costs bank 0 one line. Each such cycle also sends one writeback done to the flight stage, so bank 0 loses at most one line per writeback done. One notice arrives in a cycle and every writeback done follows its own dirty eviction, so no more than half of the notices over a long stretch are writeback dones. The worst traffic within the mesh stop's rules alternates a dirty eviction into a full set with its writeback done. The spare rule then takes every second slot of bank 0, even while the other banks leave their ports free, and a lane alone on bank 0 falls to about 500 lines per 1,000 cycles. No notice traffic can take it lower over a long stretch. The spare rule never takes two slots in a row, because the spare entry must be taken again between two of its writeback dones. The full-queue rule takes a slot only while lines hold all four ports, and a run of up to 128 writeback dones on consecutive cycles can then take as many slots in a row. In the sustained workload lane N is alone on bank N, so only lane 0 pays. A victim takes the spare entry only when its set is full, which the workload's random lines make rare, so lane 0 loses a few lines in a run at most, and the sustained workload still gives the least lane its rate (release 1.4's figure is in the README's table of targets).
+
 Each bank's table has 256 entries and must hold the whole unit's pending victims, at most 128. With n victims at random addresses in S = 128 sets, the expected number that find their set full is S (L - 2 + (2 + L) e^(-L)), with L = n / S. That is about 2 at n = 64 and about 13 at n = 128. The overflow counter has 8 bits and counts up to 128, the most victims that can be pending, so an overflow within the mesh stop's bound is always tracked and only delays writes, by at most 2,048 cycles. ``VICTIM_OVERFLOW`` is raised only when the mesh stop breaks that bound. After the error every line in an overflowed set is held until the next core reset. The bank stops once its hold buffer is full of such lines, which delays writes but never lets one pass its victim. A writeback done that finds no entry leaves a counter of 0 at 0. This happens after a core reset, when the writebacks of victims evicted before it still arrive.
 
 Memories
@@ -552,7 +556,14 @@ Each round is qualified against a stored baseline of the frozen database for eac
 
 Release 1.0 delivered the 1.00 GHz revision of the RTL at RTL freeze with the review's fixes. Its arbiter stopped a bank behind a line held for its victim, a fault in cycles that no timing ECO can mend, because its fix added 85 flops. Release 1.1 was therefore implemented and signed off again from RTL with the arbiter's aside register, and its 1.04 GHz revision is the ECO round on those databases.
 
-Release 1.2 mends the second held line of review row R5-1 by a functional ECO on release 1.1's routed top, not by a new implementation, so that the partitions, the floorplan, the grid and the clock tree that were signed off stay as they are. From release 1.3 on, ``rtl/`` and ``tb/`` hold release 1.2's RTL and testbench, the RTL of record. The change is also kept as a patch, and ``make`` builds release 1.1's sources, which the layouts of release 1.1 and the ECO start from, by applying it in reverse to a copy. The ECO replaces only the logic whose function changed, and its new flops join the clock nets of their own queues and the scan chains of their neighbours. It has its own sign-off configuration, with a ``[frozen]`` table from release 1.1's routed top and at most 5% of the top's cells added or moved. The 1.04 GHz revision of release 1.2 comes from the ECO's databases by the same timing ECO rounds, against a baseline measured again at 0.9615 ns on them, so that its endpoint counts include the new flops. The steps are described in the ECO scripts' own document.
+Release 1.2 mends the second held line of review row R5-1 by a functional ECO on release 1.1's routed top, not by a new implementation, so that the partitions, the floorplan, the grid and the clock tree that were signed off stay as they are. The ECO replaces only the logic whose function changed, and its new flops join the clock nets of their own queues and the scan chains of their neighbours. It has its own sign-off configuration, with a ``[frozen]`` table from release 1.1's routed top and at most 5% of the top's cells added or moved. The 1.04 GHz revision of release 1.2 comes from the ECO's databases by the same timing ECO rounds, against a baseline measured again at 0.9615 ns on them, so that its endpoint counts include the new flops. The steps are described in the ECO scripts' own document.
+
+Release sources
+---------------
+
+``rtl/`` and ``tb/`` hold the RTL and testbench of record, those of the latest release, 1.4. Every earlier release whose layouts are still built keeps its own sources as a frozen copy with the checksums of its files, ``releases/<release>/rtl``, ``releases/<release>/tb`` and ``releases/<release>/SHA256SUMS``, and the design files of that release list the copy. Release 1.1's copy builds the layouts from which every later release starts, and release 1.2's serves its functional ECO and release 1.3, whose sources are release 1.2's. ``make release_sources`` checks each copy against its checksums, and ``make signoff`` and CI run it. A copy is never edited. The change between two releases is kept beside the ECO that made it (``eco/functional/arbiter_queue.patch``, ``eco/spares/r4_5_fix.patch``) for reading, and no rule applies it.
+
+A release that changes the RTL first copies ``rtl/`` and ``tb/`` as they are into ``releases/<release of record>`` with their checksums, points that release's design files to the copy, and only then changes ``rtl/`` and ``tb/``. Each release so adds one folder and reads no other release's, however many releases follow.
 
 Spare cells
 -----------
