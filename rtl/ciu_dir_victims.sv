@@ -206,12 +206,13 @@ module ciu_dir_victims
     flight_spare <= head_spare_done;
   end
 
-  // ways are taken at the read, less the one that the previous writeback done clears in that cycle
+  // ways are taken at the read, less those that the previous writeback done clears in that cycle
   assign flight_data = read_data[flight_bank];
   assign flight_hit[0] = flight_valid && flight_ways[0] && flight_data[30:0] == flight_line[LINE_BITS-1:7];
   assign flight_hit[1] = flight_valid && flight_ways[1] && flight_data[62:32] == flight_line[LINE_BITS-1:7];
+  // a duplicate dirty eviction can hold the line in both ways, and one writeback done ends both
   assign flight_clear[0] = flight_hit[0];
-  assign flight_clear[1] = flight_hit[1] && !flight_hit[0];
+  assign flight_clear[1] = flight_hit[1];
   assign flight_miss = flight_valid && !(|flight_hit);
 
   // way valid bits

@@ -13,13 +13,13 @@ gds = "build/r14/1g04/ciu_directory/6_final.gds"
 # Logic and the netlist are left out, because the function changes. The equivalence check proves the routed netlist
 # equal to the netlist synthesized from the changed RTL, and that netlist equal to the RTL.
 # The change routes wires on every layer from M1 to M6, so wiring is kept on all of them but for the nets that the
-# change joins or creates, and one net beside them on which the router moved an M2 and M3 jog.
+# change joins, cuts or creates, and one net beside them on which the router moved an M2 and M3 jog.
 [frozen]
 start = "build/spares/1g04/ciu_directory/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
-except = ["spare_vc1_sdff_1", "clknet_leaf_86__08085_", "r4_5_full_or_spare", "r4_5_flight_spare_n", "r4_5_flight_counted_n", "_06421_", "_07008_", "_07009_", "_08951_", "_08998_", "_09000_", "_10788_", "_14408_", "net3208", "net799", "net800", "spare_vc1_lo", "spare_vc2_lo", "spare_vc2_hi", "_29939_"]
-reason = "review row R4-5's change takes three spares, moves one input and routes the nets whose pins it changed; the router moved one jog of _29939_ beside them"
+except = ["spare_vc1_sdff_1", "clknet_leaf_86__08085_", "r4_5_full_or_spare", "r4_5_flight_spare_n", "r4_5_flight_counted_n", "_06421_", "_07008_", "_07009_", "_08951_", "_08998_", "_09000_", "_10788_", "_14408_", "net3208", "net799", "net800", "spare_vc1_lo", "spare_vc2_lo", "spare_vc2_hi", "_25472_", "_29939_"]
+reason = "the change of review rows R4-5 and R8-3 takes three spares, moves two inputs of existing gates and routes the nets whose pins it changed; the router moved one jog of _29939_ beside them"
 
 [[goal]]
 figure = "cells_added"

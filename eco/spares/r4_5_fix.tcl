@@ -43,3 +43,8 @@ rewire spare_vc2_nand2_2 B r4_5_flight_spare_n spare_vc2_hi
 rewire spare_vc2_nand2_2 Y r4_5_flight_counted_n ""
 rewire _37066_ A r4_5_flight_counted_n net800
 
+
+# every way that holds the line cleared by its writeback done (design review, R8-3)
+# The NOR3 makes way 1's clear from way 1's hit and way 0's hit. With the second input on the tie net it passes way
+# 1's hit alone, so a duplicate held in both ways of its set is ended by one writeback done.
+rewire remap5182 B spare_vc2_lo _25472_
