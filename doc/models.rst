@@ -3,12 +3,14 @@ Protocol models
 
 The ordering rules of Jawfish-CIU are checked with two Murphi models before their RTL is written. The message model follows lines, commands, credits, completions, eviction notices and the register handshake as messages between the lanes, the banks, the mesh stop and the register front end. The pipeline model follows the lane's hazard stage, the bank's victim and occupancy pipeline and the victim hold from the notice pins to the command channel cycle by cycle, with their tables and only the stalls and bypasses that the interface specification and the architecture state. Both are explicit-state models checked by rumur at the smallest sizes at which requests collide.
 
-The models are in ``model/``. ``make model`` at the top level, or ``make -C model``, builds and runs every configuration below and fails on any error, violated invariant, deadlock or time-out. Each configuration is generated from its model file by replacing constants, compiled with ``-O2 -mcx16`` and run with two threads and a limit of 300 s. Logs and counterexample traces are written to ``build/model/``. The state counts and run times below were taken with rumur 2025.02.02, Debian's package, on two threads.
+The models are in ``model/``. ``make model`` at the top level, or ``make -C model``, builds and runs every configuration below and fails on any error, violated invariant, deadlock or time-out. Each configuration is generated from its model file by replacing constants, compiled with ``-O2 -mcx16`` and run with two threads and a limit of 300 s. Logs and counterexample traces are written to ``build/model/``. The state counts and run times below come from one ``make model`` run of the models as they stand for release 1.4, with rumur 2025.02.02, Debian's package, on two threads.
 
 Message model
 -------------
 
 ``model/message.m`` holds two lanes, one or two line addresses, two banks with one slice each and one class, the channels with their credit counters, the mesh stop with its cache and writebacks, the notice wires, and the register front end and core side. A lane takes a one-line write for any line, bank and allocate bit, parks it on the youngest outstanding or parked write to the same line, and releases it when that write completes. A bank decides allocate against ``OCC_LIMIT`` and holds a line whose address is in its dirty-victim table. A decided line waits in the arbiter and leaves on its own channel, or on another one while its own channel has no credit. A line in the arbiter that a dirty eviction of its line reaches is held there until the writeback done. While no line is in the arbiter's aside register, any held line of the arbiter may move into it, and once released the aside line leaves on its own bank's channel only. The mesh stop performs a command, returns its credit, sends its completion, and evicts any resident line, clean or dirty, at any time. An allocating command that hits a resident line reports the old copy as a clean eviction. Every dirty eviction and writeback done is written into both banks' tables (DR-1).
+
+The model also holds one spare entry, which stands for the spare entry of every bank. In ``message_lines`` the mesh stop may break its rules once in a run and evict a line dirty again while the line's writeback is pending (R4-5). The first copy of the line is then in the tables and the duplicate takes the spare entry. A writeback done is compared with the spare entry first. On a match it frees the entry, and with ``WRITEBACK_FREES_BOTH`` set, as in release 1.4, it also clears the line's copies in the tables, so that one writeback done ends both copies as the Interface specification states (Dirty victims). With ``WRITEBACK_FREES_BOTH`` cleared, the model frees the spare entry alone, as the RTL did before release 1.4.
 
 A core reset empties the lanes, the tables and the occupancy counts, sets the unit's credit counters to 0 and loses the notices on the wires. The mesh stop drops every command that it has not completed, returns its credits only after the reset ends (``CREDIT_START``), flushes the lines that the unit placed and finishes its writebacks. Headers are held off until the flush and the writebacks are done, which stands for ``RESET_QUIET``. The register handshake is the four-phase handshake of the interface specification (Register port, Resets), with a core reset and a register-port reset possible in every phase.
 
@@ -28,13 +30,15 @@ Each check below is an invariant or an error raised by the rule that receives an
    * - ownership
      - at most one line is in the arbiter's aside register
    * - ownership
-     - a completion is taken only for an issued command, and a writeback done that finds no victim in any bank is an error unless a core reset forgot the victim
+     - a completion is taken only for an issued command, and a writeback done that finds no victim in any bank or in the spare entry is an error unless a core reset forgot the victim
    * - data
      - once the unit is quiet after the hold-off, every bank's occupancy equals the lines resident in its slice, and a counted line is never evicted with its count at zero
    * - data
      - a register read returns the value that the register held when the core side performed it, and an acknowledge completes only the access in progress
    * - deadlock
      - a parked line waits on a live, older write to its line, a held line waits on a victim whose writeback is still pending, and no state is left without a transition
+   * - deadlock
+     - a copy of a victim, in a table or in the spare entry, exists only while its line's writeback is pending or its writeback done is on the notice wires
 
 The full model is too large to run within the limit in one piece, so it is run in three configurations that share the file. Its register handshake and its line traffic meet only at the core reset, so they are checked apart.
 
@@ -51,22 +55,24 @@ The full model is too large to run within the limit in one piece, so it is run i
      - 2 lanes of 2 entries, 1 line, 2 banks, one core reset
      - 3,995,706
      - 24,089,207
-     - 124 s
+     - 134 s
      - no error
    * - ``message_lines``
-     - 1 lane of 2 entries, 2 lines, 2 banks, one core reset
-     - 1,950,384
-     - 9,897,158
-     - 30 s
+     - 1 lane of 2 entries, 2 lines, 2 banks, one core reset, one duplicate dirty eviction
+     - 6,598,806
+     - 33,368,026
+     - 119 s
      - no error
    * - ``message_registers``
      - register port only, two core resets, two register-port resets
      - 206,496
      - 947,120
-     - 7 s
+     - 8 s
      - no error
 
 The message model leaves out the following. Channels hold 2 credits instead of 16, so that a channel can run dry with the few commands in the model, and the bound is checked at 2. The crossbar, bank and arbiter queues are taken in any order, and the arbiter may pick any waiting line. The arbiter's queues have no depth and the banks no command credits, so the aside register is checked for order and for its one line, not for the entry and credit that it gives back. Any held line may move aside, not only the oldest held line of its queue, and the cycle in which a queue shows that line is not modelled. A command's write and its completion are one step. The victim table is exact, so aliasing, overflow and ``VICTIM_OVERFLOW`` are not modelled. The pending decrements are applied at once, which the pipeline model covers. The hold-off stands for ``RESET_QUIET`` by waiting for the mesh stop's flush, so the 4,000-cycle bound itself is not checked. Deadlock is checked by the waiting invariants and by the absence of a stuck state. The liveness check of rumur was tried and took too long for these sizes.
+
+The duplicate dirty eviction is taken once in a run, and only in ``message_lines``. With two lanes (``message_traffic`` with one duplicate) the run was stopped at the 300 s limit after more than 9 million states, so a duplicate is not checked against the traffic of two lanes. The duplicate always follows a first copy in the tables and takes the spare entry, so the other placements that the Interface specification lists (both copies in ways of one set, or one copy spilled) are not modelled. The duplicate does not count down the occupancy of its slice and class.
 
 Pipeline model
 --------------
@@ -128,36 +134,36 @@ The victim part is run in three configurations, because the first two together e
      - 5 slots, 2 lines, up to 5 completions a cycle
      - 93,121
      - 377,341
-     - 6 s
+     - 7 s
      - no error
    * - ``pipeline_bank``
      - 3 victim lines, 1 occupancy entry, limit 5, pending counter of 0 to 3, hold buffer of 3
      - 349,891
      - 6,339,444
-     - 27 s
+     - 29 s
      - no error
    * - ``pipeline_victims``
      - 3 lines in one set of one way and the spare entry, notice queue of 2, hold buffer of 2
      - 883,084
      - 19,431,488
-     - 104 s
+     - 107 s
      - no error
    * - ``pipeline_release``
      - 2 lines in one set of two ways, hold buffer of 2, arbiter queue of 2 and the aside register, 1 channel credit, at most 3 lines past the read stage
      - 298,200
      - 4,079,781
-     - 22 s
+     - 24 s
      - no error
    * - ``pipeline_aside``
      - as ``pipeline_release`` with an arbiter queue of 3 and at most 4 lines past the read stage
      - 707,754
      - 9,670,347
-     - 79 s
+     - 62 s
      - no error
 
 The pipeline model leaves out the splitter, the meter and the crossbar, and holds the arbiter only in the victim part. The bank part has one occupancy entry, so the index compare of the forwarding is not exercised, and one victim set, so the hash, the presence bits, the notice queue and the read-port contention between lines and notices are left out. A notice is written into the victim table at the end of the cycle in which it reaches the bank. Completions and notices are free to arrive in any cycle after their command or eviction, and the mesh stop's bounds are not used.
 
-The victim part has one set, so the hash, the presence bits of other sets and the lines of other sets are not modelled, and the presence bit is that of the one set. It has one bank and one channel, leaves out occupancy and allocate, and has no core reset (R3-5 and R4-7). The age timer and ``WRITEBACK_MAX`` are replaced by the age step and the rule above, so the 2,048-cycle bound is checked in steps, and the gated clock is not modelled. With at most three victims the overflow count never nears 128, so ``VICTIM_OVERFLOW`` is not modelled. A duplicate victim of one line (R4-5) is outside the mesh stop's rules. No configuration holds both an overflowed set and the wait for a command credit, so a released line that waits for a credit in a marked set is checked only in its parts. The aside register is held only in ``pipeline_release`` and ``pipeline_aside``, where no set overflows.
+The victim part has one set, so the hash, the presence bits of other sets and the lines of other sets are not modelled, and the presence bit is that of the one set. It has one bank and one channel, leaves out occupancy and allocate, and has no core reset (R3-5 and R4-7). The age timer and ``WRITEBACK_MAX`` are replaced by the age step and the rule above, so the 2,048-cycle bound is checked in steps, and the gated clock is not modelled. With at most three victims the overflow count never nears 128, so ``VICTIM_OVERFLOW`` is not modelled. Its mesh stop never evicts a line dirty again while the line's writeback is pending, so the duplicate of R4-5 is checked in the message model alone. A writeback done of the spare entry's line still frees the entry at the head of the notice queue without reading the set, and the model has no ``flight_spare`` flop. For traffic within the mesh stop's rules the outcomes are the same as in release 1.4, because the read that release 1.4 makes for the spare entry's line then finds no way of that line, and its flight stage counts nothing down. The line slot that bank 0 gives up for that read is not modelled, so no line is delayed by it. No configuration holds both an overflowed set and the wait for a command credit, so a released line that waits for a credit in a marked set is checked only in its parts. The aside register is held only in ``pipeline_release`` and ``pipeline_aside``, where no set overflows.
 
 The stall bound is the checked form of the Interface specification's rate rule for held lines (Throughput and latency) at the model's size. In the RTL a queue that holds two held lines and a ready one can lose a second cycle, because it may show its second held line in the cycle after the first moved aside, while the register's flop still reads free. ``pipeline_release``, whose queue holds 2 lines, reaches only the first lost cycle, and ``pipeline_aside`` with a queue of 3 reaches the second, which a limit of 1 reports there. The count of lines in six cycles is not checked.
 
@@ -208,7 +214,7 @@ The models needed the following decisions, which the specification must state.
 * A line that has passed its bank's victim check but has not yet left on a channel is compared with every dirty eviction and waits on a match until its writeback done. The commands already in the arbiter's output register when the notice arrives leave, and the mesh stop must order them behind its writeback. Such a line stays in the arbiter, in its bank's queue or in the aside register, as in the RTL of release 1.2, and both models keep it there. The queue's other lines pass it, and a second held line waits in its queue while the register is taken.
 * A held line keeps the allocate decision and the occupancy update made when its bank took it, and is not counted again on its release.
 * An allocating command that hits a resident line reports the old copy even when the old copy was counted in the same slice. A command that is not allocated and hits a resident line updates it in place with no notice.
-* The mesh stop does not evict a line dirty again while its earlier writeback is pending, so at most one victim per line is pending.
+* The mesh stop does not evict a line dirty again while its earlier writeback is pending, so at most one victim per line is pending. Where it does (R4-5), the writeback done of the spare entry's line must also clear the line's copies in the tables, or later writes to the line are held until a core reset.
 * A bank stops taking lines while its hold buffer lacks a free entry for every line between its input and its decision, because each of them may still be held. The interface specification states only that a full hold buffer stops the bank.
 * A drain cycle is requested when the pending count is at least its maximum less 2, because two more decrements can arrive before the drain's fold in the decide stage.
 * A line that passes its decision while the bank holds no credit of the arbiter's queue, or while a released line takes the bank's output, waits in the hold buffer as a released line.
@@ -281,6 +287,10 @@ Broken rules
      - front end does not wait for the core side to settle
      - second counterexample above
      - acknowledge completes an access that is not in progress
+   * - ``r4_5_spare_only``
+     - writeback done of the spare entry's line frees the spare entry alone, as before release 1.4 (``message_lines`` with ``WRITEBACK_FREES_BOTH`` cleared)
+     - R4-5
+     - victim copy without a pending writeback
    * - ``dr3_oldest``
      - parking on the oldest match
      - DR-3

@@ -57,6 +57,7 @@ BROKEN := \
   dr8_rdata_reset:message.m:$(call joined,$(MESSAGE_REGISTERS) RDATA_KEPT=false) \
   dr8_no_restart:message.m:$(call joined,$(MESSAGE_REGISTERS) RESTART_ON_FALL=false) \
   port_fast_clock:message.m:$(call joined,$(MESSAGE_REGISTERS) PORT_CLOCK_SLOW=false) \
+  r4_5_spare_only:message.m:$(call joined,$(MESSAGE_LINES) WRITEBACK_FREES_BOTH=false) \
   dr3_oldest:pipeline.m:$(call joined,$(PIPELINE_LANE) PARK_YOUNGEST=false) \
   dr3_no_ahead:pipeline.m:$(call joined,$(PIPELINE_LANE) COMPARE_AHEAD=false) \
   dr4_no_window:pipeline.m:$(call joined,$(PIPELINE_LANE) COMPLETION_WINDOW=false) \

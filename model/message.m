@@ -17,6 +17,11 @@ const
   TRAFFIC: true;
   REGISTERS: false;
 
+  -- Outside the mesh stop's rules, a line evicted dirty again while its writeback is pending keeps
+  -- a second copy in the spare entry (R4-5). One such duplicate is taken with one lane only, because
+  -- two lanes would run past the time limit.
+  DUPLICATES: (LANES = 1) ? 1 : 0;
+
   -- rules under test
   ALL_BANK_NOTICES: true;
   PARK_YOUNGEST: true;
@@ -26,6 +31,7 @@ const
   RESTART_ON_FALL: true;
   PORT_WAIT_LOW: true;
   PORT_CLOCK_SLOW: true;
+  WRITEBACK_FREES_BOTH: true;
 
 type
   Lane: scalarset(LANES);
@@ -67,6 +73,12 @@ type
     line: Line;
     slice: Bank;
     counted: boolean;
+    again: boolean;
+  end;
+
+  SpareEntry: record
+    valid: boolean;
+    line: Line;
   end;
 
   FrontState: enum { FE_IDLE, FE_WAIT_ACK, FE_WAIT_LOW, FE_RESET };
@@ -81,9 +93,11 @@ var
   owed: array [Bank] of Credit;
   occupancy: array [Bank] of Occupancy;
   victim: array [Bank] of array [Line] of boolean;
+  spare: SpareEntry;
   in_reset: boolean;
   holdoff: boolean;
   core_resets_left: 0..CORE_RESETS;
+  duplicates_left: 0..DUPLICATES;
   port_resets_left: 0..PORT_RESETS;
 
   front_state: FrontState;
@@ -195,6 +209,7 @@ begin
   notices[notice_count].line := x;
   notices[notice_count].slice := cache[x].slice;
   notices[notice_count].counted := cache[x].counted;
+  notices[notice_count].again := false;
   notice_count := notice_count + 1;
 end;
 
@@ -202,6 +217,7 @@ procedure push_writeback_done(x: Line);
 begin
   notices[notice_count].kind := WRITEBACK_DONE;
   notices[notice_count].line := x;
+  notices[notice_count].again := false;
   notice_count := notice_count + 1;
 end;
 
@@ -262,6 +278,8 @@ begin
       victim[b][x] := false;
     end;
   end;
+  spare.valid := false;
+  undefine spare.line;
 
   -- notices on the wires during the reset are lost
   for i: 0..NOTICE_DEPTH-1 do
@@ -303,6 +321,7 @@ ruleset resets: 0..CORE_RESETS; port: 0..PORT_RESETS do
     in_reset := false;
     holdoff := false;
     core_resets_left := resets;
+    duplicates_left := DUPLICATES;
     port_resets_left := port;
 
     front_state := FE_IDLE;
@@ -471,6 +490,21 @@ ruleset x: Line do
   end;
 end;
 
+-- the duplicate's slice and its count of the occupancy are left out
+ruleset x: Line do
+  rule "mesh evicts line dirty again"
+    duplicates_left > 0 & cache[x].writeback & !in_reset
+    & notice_count < NOTICE_DEPTH
+  ==>
+  begin
+    notices[notice_count].kind := DIRTY;
+    notices[notice_count].line := x;
+    notices[notice_count].again := true;
+    notice_count := notice_count + 1;
+    duplicates_left := duplicates_left - 1;
+  end;
+end;
+
 -- notices
 
 rule "take notice"
@@ -479,6 +513,7 @@ rule "take notice"
 var x: Line;
     s: Bank;
     found: boolean;
+    spare_match: boolean;
 begin
   x := notices[0].line;
   switch notices[0].kind
@@ -486,11 +521,16 @@ begin
     decrement(notices[0].slice, notices[0].counted);
 
   case DIRTY:
-    s := notices[0].slice;
-    decrement(s, notices[0].counted);
-    for b: Bank do
-      if ALL_BANK_NOTICES | b = s then
-        victim[b][x] := true;
+    if notices[0].again then
+      spare.valid := true;
+      spare.line := x;
+    else
+      s := notices[0].slice;
+      decrement(s, notices[0].counted);
+      for b: Bank do
+        if ALL_BANK_NOTICES | b = s then
+          victim[b][x] := true;
+        end;
       end;
     end;
     cache[x].victim_seen := true;
@@ -512,10 +552,16 @@ begin
       end;
     end;
 
+  -- the spare entry is compared first, and its match also clears the table's copies
   case WRITEBACK_DONE:
-    found := false;
+    spare_match := spare.valid & spare.line = x;
+    found := spare_match;
+    if spare_match then
+      spare.valid := false;
+      undefine spare.line;
+    end;
     for b: Bank do
-      if victim[b][x] then
+      if victim[b][x] & (!spare_match | WRITEBACK_FREES_BOTH) then
         found := true;
         victim[b][x] := false;
       end;
@@ -733,6 +779,12 @@ invariant "held lines wait on a pending writeback"
     | (victim[hazard[l][n].bank][hazard[l][n].line]
        & (cache[hazard[l][n].line].writeback | writeback_done_queued(hazard[l][n].line)))
   end end;
+
+invariant "victim copies only while their writeback is pending"
+  forall x: Line do
+    !((exists b: Bank do victim[b][x] end) | (spare.valid & spare.line = x))
+    | cache[x].writeback | writeback_done_queued(x)
+  end;
 
 invariant "one line at most in the aside register"
   forall l: Lane do forall n: EntryId do forall k: Lane do forall m: EntryId do
