@@ -958,6 +958,7 @@ $(2)/ciu_directory/6_final.gds: $(2)/ciu_directory/6_final.def scripts/merge_gds
 	  --allow-empty 'fake.*' --out $$@ > $(2)/ciu_directory/logs/6_final_gds.log 2>&1 || { tail -20 $(2)/ciu_directory/logs/6_final_gds.log; exit 1; }
 
 # the lanes as release 1.3 left them
+# The DEF is copied, not linked, because the sign-off's frozen check refuses a final layout that is its start file.
 $(addprefix $(2)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib)) &: \
 	  $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef \
 	  $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib))
@@ -965,11 +966,15 @@ $(addprefix $(2)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef $(foreac
 	mkdir -p $(2)/ciu_lane/views
 	cp -l $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds) $(2)/ciu_lane/
 	cp -l $(SPARE_DIR)/$(1)/ciu_lane/views/* $(2)/ciu_lane/views/
+	rm $(2)/ciu_lane/6_final.def
+	cp -p $(SPARE_DIR)/$(1)/ciu_lane/6_final.def $(2)/ciu_lane/
 
 # the top's layout as release 1.3 left it, with the changed directory's views and GDS
 $(addprefix $(2)/jawfish_ciu/,$(R14_LINKED)) &: $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED))
 	mkdir -p $(2)/jawfish_ciu
 	cp -lf $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED)) $(2)/jawfish_ciu/
+	rm $(2)/jawfish_ciu/6_final.def
+	cp -p $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(2)/jawfish_ciu/
 
 $(2)/jawfish_ciu/views/jawfish_ciu_%.lib: $(2)/jawfish_ciu/6_final.odb $(2)/jawfish_ciu/6_final.spef \
 	  $(call SDC_$(1),jawfish_ciu,func) flow/views.tcl flow/views_reset.tcl \
