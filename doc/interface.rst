@@ -324,12 +324,12 @@ A held line waits in the bank's six-entry hold buffer, and a bank takes a line o
 
 With at most 128 writebacks pending the overflow counter never passes 128. When it would, the mesh stop has broken its bound: the sticky error ``VICTIM_OVERFLOW`` is raised, the counter stays at 128, marks neither age nor clear, and every line in an overflowed set is held until the next core reset. The spare entry is still freed by its writeback done.
 
-The mesh stop also breaks its rules when it evicts a line dirty again while that line's writeback is pending (a duplicate dirty eviction). The duplicate is taken like any dirty eviction. It counts down the occupancy of its slice and class, and its copy of the line is placed by the rule above, in a free way, in the spare entry or spilled. The line stays pending until the next writeback done of the line, and that writeback done ends a copy in the spare entry and a copy in a way together, in whichever order they were taken. Writes to the line then follow the rules at the head of this section for a single victim, so a line whose header was taken after the writeback done was sampled is not held, and a held line leaves at the earliest in the 3rd cycle after it. The overflow counter counted the spare's copy up once and counts it down once, and the spilled count does not change. While ``VICTIM_OVERFLOW`` is raised the same writeback done ends both copies, and the counter stays at 128. The duplicate raises no error of its own.
+The mesh stop also breaks its rules when it evicts a line dirty again while that line's writeback is pending (a duplicate dirty eviction). The duplicate is taken like any dirty eviction. It counts down the occupancy of its slice and class, and its copy of the line is placed by the rule above, in a free way, in the spare entry or spilled, so the two copies may stand in the spare entry and a way or in both ways of the set. The line stays pending until the next writeback done of the line, which ends every copy in the spare entry and the ways, in whichever order they were taken. Writes to the line then follow the rules at the head of this section for a single victim, so a line whose header was taken after the writeback done was sampled is not held, and a held line leaves at the earliest in the 3rd cycle after it. The overflow counter counted the spare's copy up once and counts it down once, and the spilled count does not change. While ``VICTIM_OVERFLOW`` is raised the same writeback done ends both copies, and the counter stays at 128. A duplicate counts toward the bound of 128 like any victim, so duplicates that spill into a table already holding 128 pending victims raise ``VICTIM_OVERFLOW``.
 
-Copies placed otherwise are not all ended by one writeback done:
+The mesh stop sends one writeback done for a line, however often it evicted the line dirty. Two further cases are outside what the unit keeps exact:
 
-* When both copies take the two ways of the set, the writeback done clears one way and leaves the other valid, so writes to the line stay held, at worst until a core reset.
 * When one copy was spilled, the writeback done counts one copy down, so ``OVERFLOW_COUNT`` and the spilled count each stay one above the pending victims until a core reset. Marks then clear only by ageing, so lines of a marked set are still released within 2,048 cycles, and ``VICTIM_OVERFLOW`` is raised one victim early for each such duplicate.
+* A second writeback done of the same line, if the mesh stop sends one, finds no entry and counts both counts down. While another victim is spilled and pending, this can bring the spilled count to 0 and clear its mark, so a write to that victim's line is no longer held for it.
 
 Ordering
 --------
@@ -491,6 +491,8 @@ Throughput and latency
 ----------------------
 
 A lane takes one line per cycle while no other lane sends lines to the same bank in that cycle, the mesh stop returns credits at the rate of its commands, and M + 14 is at most ``OUTSTANDING``. Lanes that send to one bank share that bank's one line a cycle. A line held for its victim after it left its bank stops no other line. The unit keeps one such line aside, and taking it aside costs up to two cycles of every bank that holds such a line at that moment. While n more such lines of one bank wait, that bank takes 6 - n lines in six cycles until their writeback done, and it stops only while six wait. A line's command leaves at most 14 cycles after its header is taken, when no other line competes for its bank or channel.
+
+Bank 0 also gives its line's cycle to the dirty-victim table in two cases (Dirty victims): for a writeback done of the spare entry's line whose set holds a valid way, and while the two-entry notice queue is full with a writeback done at its head that must read the table. Lines of bank 0 then wait, and their commands leave later by the cycles so taken. A lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none for as many cycles as writeback dones arrive back to back while the queue is full, at most 128. The other banks never give up a cycle for a notice.
 
 Scan
 ----

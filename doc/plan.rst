@@ -446,7 +446,7 @@ The victim table's set index, entry and overflow rule are given in the Interface
 
 Spills that overlap would keep that count above 0, and with it every mark and every line held for one. Marks are therefore kept in two 128-bit vectors that a 10-bit timer swaps every 1,024 cycles. A spill marks the recent vector, the swap moves it to the older one and drops the older, and a set is overflowed while either vector marks it. Each hold-buffer entry held for a mark notes the swaps since it was held and is released at the second. Every mark that could have held it was set before it was held, and its victim's writeback done comes within ``WRITEBACK_MAX`` = 1,000 cycles of that, so the release is safe and comes within 2,048 cycles. The timer counts the gated clock, which only lengthens a mark, and a bank stays awake while an entry waits for a mark. Once ``VICTIM_OVERFLOW`` is raised the swaps stop.
 
-Dirty evictions and writeback dones wait in a two-entry notice queue. A dirty eviction at its head needs no read, because the valid bits are in flops, and it writes a free way of all four tables, takes the spare entry or spills. A writeback done of the spare entry's line frees that entry and counts the overflow counter down at the head. Any other writeback done whose set has no valid way counts both counts down there. A writeback done whose set has a valid way, the spare's included, reads the set through whichever bank's table port no line uses in that cycle, since the four tables are replicas, and waits while lines use all four. In the next cycle, the flight stage, it clears its way or, finding none, counts both counts down. Bank 0 gives the slot of its line to the head of the queue (the notice priority) in two cases. The first is a full queue with a writeback done at its head that must read, so that no notice is dropped. The second is a writeback done of the spare entry's line whose set has a valid way, so that the spare entry is freed in the cycle of the read. A duplicate dirty eviction (Interface specification, Dirty victims) can leave a copy of the spare's line in a way, and the read clears that way in the next cycle. A line that looks up the line meanwhile finds the writeback done in the flight stage and is not held. Usually the read finds no way. The flight stage then counts nothing, because the victim was counted down at the head (``flight_spare``). Counted down twice, the spilled count could reach 0 while a spilled victim is still pending, and the cleared mark would let a write to that victim's line pass it.
+Dirty evictions and writeback dones wait in a two-entry notice queue. A dirty eviction at its head needs no read, because the valid bits are in flops, and it writes a free way of all four tables, takes the spare entry or spills. A writeback done of the spare entry's line frees that entry and counts the overflow counter down at the head. Any other writeback done whose set has no valid way counts both counts down there. A writeback done whose set has a valid way, the spare's included, reads the set through whichever bank's table port no line uses in that cycle, since the four tables are replicas, and waits while lines use all four. In the next cycle, the flight stage, it clears every way that holds its line, both when a duplicate dirty eviction put the line in both ways, or, finding none, counts both counts down. Bank 0 gives the slot of its line to the head of the queue (the notice priority) in two cases. The first is a full queue with a writeback done at its head that must read, so that no notice is dropped. The second is a writeback done of the spare entry's line whose set has a valid way, so that the spare entry is freed in the cycle of the read. A duplicate dirty eviction (Interface specification, Dirty victims) can leave a copy of the spare's line in a way, and the read clears that way in the next cycle. A line that looks up the line meanwhile finds the writeback done in the flight stage and is not held. Usually the read finds no way. The flight stage then counts nothing, because the victim was counted down at the head (``flight_spare``). Counted down twice, the spilled count could reach 0 while a spilled victim is still pending, and the cleared mark would let a write to that victim's line pass it.
 
 The priority takes the slot whether or not the line reads the table, so that the take decision needs no table lookup, and each priority cycle costs bank 0 one line. Each such cycle also sends one writeback done to the flight stage, so bank 0 loses at most one line per writeback done. One notice arrives in a cycle and every writeback done follows its own dirty eviction, so no more than half of the notices over a long stretch are writeback dones. The worst traffic within the mesh stop's rules alternates a dirty eviction into a full set with its writeback done. The spare rule then takes every second slot of bank 0, even while the other banks leave their ports free, and a lane alone on bank 0 falls to about 500 lines per 1,000 cycles. No notice traffic can take it lower over a long stretch. The spare rule never takes two slots in a row, because the spare entry must be taken again between two of its writeback dones. The full-queue rule takes a slot only while lines hold all four ports, and a run of up to 128 writeback dones on consecutive cycles can then take as many slots in a row. In the sustained workload lane N is alone on bank N, so only lane 0 pays. A victim takes the spare entry only when its set is full, which the workload's random lines make rare, so lane 0 loses a few lines in a run at most, and the sustained workload still gives the least lane its rate (release 1.4's figure is in the README's table of targets).
 
