@@ -831,7 +831,7 @@ SPARE_MAP_DIR ?= eco/spares
 
 spare_map_level:
 	@mkdir -p $(SPARE_MAP_DIR)
-	python3 scripts/spare_map.py --plan eco/spares/plan.json --level $(DESIGN) \
+	python3 scripts/spare_map.py --plan eco/spares/plan.json --used eco/spares/used.json --level $(DESIGN) \
 	  $(foreach revision,$(REVISIONS),--def $(call SPARE_START_$(revision),$(DESIGN))/6_final.def) \
 	  $(foreach lef,$(call SPARE_LEFS,$(DESIGN)),--lef $(lef)) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --out $(SPARE_MAP_DIR)/$(DESIGN).csv --report $(SPARE_MAP_DIR)/$(DESIGN).txt
@@ -1077,7 +1077,75 @@ own_r14_proof: $(R14_PROOFS)
 
 own_r14_qualify: $(R14_QUALIFICATION)
 
-OWN_R14_CHECKS := own_r14_proof own_r14_qualify
+# The lanes and the top keep release 1.3's layouts byte for byte: DEF, netlist and parasitics. The sign-off's frozen
+# check refuses a final layout equal to its start, so this comparison stands in for it.
+R14_UNCHANGED := $(foreach revision,$(REVISIONS),$(foreach level,ciu_lane jawfish_ciu,$(revision)/$(level)))
+R14_UNCHANGED_FILES := 6_final.def 6_final.v 6_final.spef
+
+own_r14_unchanged: $(foreach layout,$(R14_UNCHANGED),$(addprefix $(R14_DIR)/$(layout)/,$(R14_UNCHANGED_FILES)))
+	@status=0; for layout in $(R14_UNCHANGED); do for file in $(R14_UNCHANGED_FILES); do \
+	  old=$$(sha256sum < $(SPARE_DIR)/$$layout/$$file | cut -c1-16); new=$$(sha256sum < $(R14_DIR)/$$layout/$$file | cut -c1-16); \
+	  if [ "$$old" = "$$new" ]; then echo "$$layout/$$file: equal to release 1.3's ($$new)"; \
+	  else echo "$$layout/$$file: differs from release 1.3's ($$old, $$new)"; status=1; fi; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "own_r14_unchanged: PASS"; else echo "own_r14_unchanged: FAIL"; fi; exit $$status
+
+# the changed directory, which must differ
+own_r14_unchanged_bad:
+	@$(MAKE) --no-print-directory own_r14_unchanged R14_UNCHANGED=1g00/ciu_directory > build/own_r14_unchanged_bad.log 2>&1; status=$$?; \
+	cat build/own_r14_unchanged_bad.log; \
+	if [ $$status -ne 0 ]; then echo "own_r14_unchanged_bad: PASS (the changed directory differs)"; \
+	else echo "own_r14_unchanged_bad: FAIL (the changed directory was taken as unchanged)"; exit 1; fi
+
+.PHONY: own_r14_unchanged own_r14_unchanged_bad
+
+# mask list: the GDS layers that differ between release 1.3's and release 1.4's GDS of the directory and the top
+MASKS := build/own/masks
+MASK_LAYERS = python3 scripts/mask_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	--threads $(THREADS)
+MASKED := $(foreach revision,$(REVISIONS),$(foreach level,ciu_directory jawfish_ciu,$(revision)/$(level)))
+
+own_masks: $(foreach layout,$(MASKED),$(SPARE_DIR)/$(layout)/6_final.gds $(R14_DIR)/$(layout)/6_final.gds)
+	@mkdir -p $(MASKS)
+	@status=0; for layout in $(MASKED); do \
+	  $(MASK_LAYERS) $(SPARE_DIR)/$$layout/6_final.gds $(R14_DIR)/$$layout/6_final.gds > $(MASKS)/$$(echo $$layout | tr / _).txt || status=1; \
+	  echo "== $$layout"; cat $(MASKS)/$$(echo $$layout | tr / _).txt; \
+	done; exit $$status
+
+# a spare moved by one site, which must show as base layers
+own_masks_bad: $(SPARE_DIR)/1g00/ciu_directory/6_final.def $(SPARE_DIR)/1g00/ciu_directory/6_final.gds
+	@mkdir -p $(MASKS)
+	sed -f tests/cases/spares_moved.sed $(SPARE_DIR)/1g00/ciu_directory/6_final.def > $(MASKS)/ciu_directory_moved.def
+	python3 scripts/merge_gds.py --def $(MASKS)/ciu_directory_moved.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(call eco_gds_lefs,$(SPARE_DIR)/1g00,ciu_directory),--lef $(lef)) \
+	  $(foreach gds,$(call eco_gds_cells,$(SPARE_DIR)/1g00,ciu_directory),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $(MASKS)/ciu_directory_moved.gds > $(MASKS)/ciu_directory_moved.log 2>&1 \
+	  || { tail -20 $(MASKS)/ciu_directory_moved.log; exit 1; }
+	$(MASK_LAYERS) --expect-base-change $(SPARE_DIR)/1g00/ciu_directory/6_final.gds $(MASKS)/ciu_directory_moved.gds
+
+# spares of release 1.4: the used ones off their tie nets, every other one tied as release 1.3 left it
+USED := eco/spares/used.json
+
+own_spares_r14: own_spare_maps
+	python3 scripts/own_spares.py --maps-dir $(SPARES_MAPS) --plan $(SPARES_PLAN) --used $(USED) --release 1.4 \
+	  --build $(R14_DIR)/1g00 --build $(R14_DIR)/1g04
+
+# release 1.3's layouts judged as release 1.4's, and release 1.4's directory with an unused spare input on a signal
+own_spares_r14_bad:
+	@mkdir -p build/own/spares14/bad
+	@status=0; \
+	python3 scripts/own_spares.py --maps-dir $(SPARES_MAPS) --plan $(SPARES_PLAN) --used $(USED) --release 1.4 \
+	  --build $(SPARE_DIR)/1g00 --build $(SPARE_DIR)/1g04 --expect-fail used || status=1; \
+	python3 tests/cases/spares_input_on_signal.py < $(R14_DIR)/1g00/ciu_directory/6_final.def > build/own/spares14/bad/input_on_signal.def && \
+	python3 tests/cases/spares_input_on_signal.py < $(R14_DIR)/1g00/ciu_directory/6_final.v > build/own/spares14/bad/input_on_signal.v && \
+	python3 scripts/own_spares.py --maps-dir $(SPARES_MAPS) --plan $(SPARES_PLAN) --levels ciu_directory --used $(USED) --release 1.4 \
+	  --build $(R14_DIR)/1g00 --def ciu_directory=build/own/spares14/bad/input_on_signal.def \
+	  --netlist ciu_directory=build/own/spares14/bad/input_on_signal.v --expect-fail input || status=1; \
+	exit $$status
+
+.PHONY: own_masks own_masks_bad own_spares_r14 own_spares_r14_bad
+
+OWN_R14_CHECKS := own_r14_proof own_r14_qualify own_r14_unchanged own_masks own_spares_r14
 
 # the change without its moved AND input, which the proof must find different
 own_r14_proof_bad: $(R14_DIR)/1g00/ciu_directory/6_final.v $(R14_DIR)/synth/ciu_directory/equiv.log

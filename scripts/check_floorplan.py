@@ -502,18 +502,23 @@ def main():
         check.verdict("channels", problems, " ".join("%.1f" % width for width in widths) + " um")
 
     # scan chains
+    # With a map of spares, the chains are traced in the routed layout, where a metal change may have joined a spare.
+    chain_design = design
+    if args.spare_map and args.routed_def and args.routed_def != args.def_file:
+        chain_design = routed if "routed" in locals() else read_def(args.routed_def)
+    chain_cells = {name: component for name, component in chain_design["components"].items() if name not in blocks}
     net_of = {}
-    for net, connections in design["nets"].items():
+    for net, connections in chain_design["nets"].items():
         for component, pin in connections:
             net_of[(component, pin)] = net
-    flops = {name for name, cell in cells.items() if cell["master"].startswith("SDFH")}
+    flops = {name for name, cell in chain_cells.items() if cell["master"].startswith("SDFH")}
     chained = {}
     problems = []
     lengths = []
     pattern = settings.get("sync_first_stage", "")
     for clock, chains in zip(*[iter(tcl_words(settings["scan_chains"]))] * 2):
         for chain in tcl_words(chains):
-            members, last, problem = trace_chain(design, net_of, chain)
+            members, last, problem = trace_chain(chain_design, net_of, chain)
             if problem:
                 problems.append("chain %s: %s" % (chain, problem))
                 continue

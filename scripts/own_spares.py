@@ -14,12 +14,13 @@ LEVELS = ["ciu_lane", "ciu_directory", "jawfish_ciu"]
 KINDS = ["inv", "buf", "nand2", "nor2", "ao22", "oa22", "aoi22", "oai22", "xor2", "sdff", "icg", "tielo", "tiehi"]
 TIES = {"tielo": "lo", "tiehi": "hi"}
 HEADER = ["name", "cell", "kind", "cluster", "mix", "x_um", "y_um", "orient"]
+USE = "use"
 ORIENTS = {"N", "FS"}
 CELL_LEFS = ["asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
 MICRONS = re.compile(r"^-?\d+\.\d{3}$")
 SPARE_NET = re.compile(r"^spare_(.+)_(lo|hi)$")
 
-CATEGORIES = ["plan", "map", "mix", "missing", "unmapped", "cell", "placement", "input", "output", "tie"]
+CATEGORIES = ["plan", "map", "mix", "missing", "unmapped", "cell", "placement", "input", "output", "tie", "used"]
 
 # faults listed under each level before the rest are only counted
 LISTED = 20
@@ -130,8 +131,9 @@ def read_map(level, path, plan, faults):
         faults.add(where, "file", "%s does not begin with a comment line" % path)
         return None
     table = [record for record in csv.reader(lines[1:]) if record]
-    if not table or [field.strip() for field in table[0]] != HEADER:
-        faults.add(where, "file", "%s has no header %s" % (path, ",".join(HEADER)))
+    header = [field.strip() for field in table[0]] if table else []
+    if header not in (HEADER, HEADER + [USE]):
+        faults.add(where, "file", "%s has no header %s, with or without %s" % (path, ",".join(HEADER), USE))
         return None
     if len(table) == 1:
         faults.add(where, "file", "%s has no rows" % path)
@@ -141,10 +143,10 @@ def read_map(level, path, plan, faults):
     rows = {}
     clusters = defaultdict(list)
     for number, record in enumerate(table[1:], start=3):
-        if len(record) != len(HEADER):
+        if len(record) != len(header):
             faults.add(where, "map", "line %d has %d fields" % (number, len(record)))
             continue
-        row = dict(zip(HEADER, (field.strip() for field in record)))
+        row = dict(zip(header, (field.strip() for field in record)))
         name = row["name"]
         if name in rows:
             faults.add(where, "map", "%s is listed twice" % name)
@@ -204,6 +206,81 @@ def mix_difference(held, wanted):
         if held.get(kind, 0) != wanted.get(kind, 0):
             wrong.append("%s %d of %d" % (kind, held.get(kind, 0), wanted.get(kind, 0)))
     return ", ".join(wrong)
+
+
+def release_number(text):
+    if not isinstance(text, str) or not re.fullmatch(r"\d+(\.\d+)*", text):
+        raise ValueError("release %r is not a number such as 1.4" % (text,))
+    return tuple(int(part) for part in text.split("."))
+
+
+def read_used(path, release, faults):
+    """Spares that the changes of the list use, by level and name, with the change and its release, and the pins
+    that they join to a cluster's tie net. Only changes of the given release and earlier ones are in force; the
+    spares of the others are kept apart for the map's use column."""
+    where = "used"
+    try:
+        changes = json.load(open(path))["changes"]
+        if not isinstance(changes, list):
+            raise ValueError("changes is not a list")
+    except OSError as error:
+        faults.add(where, "file", "%s can't be read (%s)" % (path, error.strerror))
+        return None
+    except (ValueError, KeyError, TypeError) as error:
+        faults.add(where, "file", "%s is not a list of changes (%s)" % (path, error))
+        return None
+    in_force = defaultdict(lambda: {"spares": {}, "ties": {}})
+    listed = defaultdict(dict)
+    for number, change in enumerate(changes, start=1):
+        if not isinstance(change, dict) or not {"name", "release", "level", "spares", "script"} <= set(change):
+            faults.add(where, "file", "change %d lacks one of name, release, level, spares and script" % number)
+            continue
+        try:
+            change_release = release_number(change["release"])
+        except ValueError as error:
+            faults.add(where, "file", "change %s: %s" % (change["name"], error))
+            continue
+        ties = change.get("ties", [])
+        if (change["level"] not in LEVELS or not isinstance(change["spares"], list) or not isinstance(ties, list)
+                or not change["spares"] + ties):
+            faults.add(where, "file", "change %s names no level of %s, or neither spares nor tie loads" % (
+                change["name"], ", ".join(LEVELS)))
+            continue
+        for tie in ties:
+            if (not isinstance(tie, dict) or not SPARE_NET.match(str(tie.get("net")))
+                    or not re.fullmatch(r"[^/\s]+/[^/\s]+", str(tie.get("pin")))):
+                faults.add(where, "file", "change %s has a tie load %r, not a spare tie net and an INSTANCE/PIN" % (
+                    change["name"], tie))
+            elif release is None or change_release <= release:
+                instance, pin = tie["pin"].split("/")
+                in_force[change["level"]]["ties"][(tie["net"], instance, pin)] = change["name"]
+        for name in change["spares"]:
+            if name in listed[change["level"]]:
+                faults.add(where, "file", "%s is used by both %s and %s" % (
+                    name, listed[change["level"]][name][0], change["name"]))
+                continue
+            listed[change["level"]][name] = (change["name"], change["release"])
+            if release is None or change_release <= release:
+                in_force[change["level"]]["spares"][name] = (change["name"], change["release"])
+    return in_force, listed
+
+
+def check_use_column(level, rows, clusters, in_force, listed, faults):
+    """The map's spares of each change in force, and its use column where it has one, against the list."""
+    where = "%s map" % level
+    for (net, instance, pin), change in sorted(in_force["ties"].items()):
+        if SPARE_NET.match(net).group(1) not in clusters:
+            faults.add(where, "map", "change %s joins %s/%s to %s, a net of no cluster of the map" % (
+                change, instance, pin, net))
+    for name, (change, release) in sorted(in_force["spares"].items()):
+        if name not in rows:
+            faults.add(where, "map", "change %s uses %s, which the map lacks" % (change, name))
+        elif rows[name]["kind"] in TIES:
+            faults.add(where, "map", "change %s uses the tie cell %s" % (change, name))
+    for name, row in sorted(rows.items()):
+        if USE in row and row[USE] != listed.get(name, ("",))[0]:
+            faults.add(where, "map", "%s is used by '%s' in the map and by '%s' in the list" % (
+                name, row[USE], listed.get(name, ("",))[0]))
 
 
 # layout
@@ -421,8 +498,24 @@ def expected_net(row, pin):
     return tie_net(row["cluster"], side)
 
 
-def check_pins(where, tool, rows, macros, found, faults):
-    """found(name) gives {pin: [nets]} of a spare, or None where the spare is absent."""
+def check_used(where, tool, name, change, cell_pins, connected, loads, faults):
+    """A spare that a change uses is off every tie net, each input on a signal and each output driving one."""
+    for pin, direction in sorted(cell_pins.items()):
+        nets = [net for net in connected.get(pin, []) if net]
+        tied = [net for net in nets if SPARE_NET.match(net)]
+        if tied:
+            faults.add(where, "used", "%s %s (%s): %s still on %s" % (tool, name, change, pin, " and ".join(tied)))
+        elif direction == "INPUT" and not nets:
+            faults.add(where, "used", "%s %s (%s): input %s on no net" % (tool, name, change, pin))
+        elif direction == "OUTPUT" and not any(loads(net, name) for net in nets):
+            faults.add(where, "used", "%s %s (%s): output %s drives nothing (%s)" % (
+                tool, name, change, pin, " and ".join(nets) or "no net"))
+
+
+def check_pins(where, tool, rows, macros, found, faults, used=None, loads=None):
+    """found(name) gives {pin: [nets]} of a spare, or None where the spare is absent. loads(net, name) tells whether
+    the net reaches a pin or port other than the spare's own, for the spares that are used."""
+    used = used or {}
     for name, row in sorted(rows.items()):
         connected = found(name)
         if connected is None:
@@ -430,6 +523,9 @@ def check_pins(where, tool, rows, macros, found, faults):
         cell_pins = macros.get(row["cell"])
         if cell_pins is None:
             faults.add(where, "cell", "%s: the cell LEFs have no %s" % (name, row["cell"]))
+            continue
+        if name in used:
+            check_used(where, tool, name, used[name][0], cell_pins, connected, loads, faults)
             continue
         for pin, direction in sorted(cell_pins.items()):
             nets = [net for net in connected.get(pin, []) if net]
@@ -453,20 +549,30 @@ def check_pins(where, tool, rows, macros, found, faults):
             faults.add(where, "input", "%s %s: %s has no pin %s" % (tool, name, row["cell"], pin))
 
 
-def check_reach(where, tool, users, clusters, faults):
-    """users holds (net, user) pairs, the user being an instance, a port or an assignment."""
-    for net, user in users:
+def check_reach(where, tool, users, clusters, faults, loads=None):
+    """users holds (net, user, pin) triples, the user being an instance, a port or an assignment, and the pin None
+    where it is not known. loads holds the (net, instance, pin) triples that a change joined to a tie net."""
+    loads = loads or {}
+    for net, user, pin in users:
         match = SPARE_NET.match(net)
         if not match:
             continue
         cluster = match.group(1)
         if cluster not in clusters:
             faults.add(where, "tie", "%s: %s on %s, a net of no cluster of the map" % (tool, user, net))
-        elif user not in clusters[cluster]:
-            faults.add(where, "tie", "%s: %s of cluster %s reaches %s" % (tool, net, cluster, user))
+        elif user not in clusters[cluster] and (net, user, pin) not in loads:
+            faults.add(where, "tie", "%s: %s of cluster %s reaches %s" % (
+                tool, net, cluster, user if pin is None or user.startswith("port ") else "%s/%s" % (user, pin)))
 
 
-def check_revision(level, revision, rows, clusters, plan, macros, def_path, netlist_path, faults):
+def check_loads(where, tool, loads, joined, faults):
+    """Every pin that a change in force joins to a tie net is on it."""
+    for (net, instance, pin), change in sorted(loads.items()):
+        if not joined(net, instance, pin):
+            faults.add(where, "used", "%s %s/%s (%s): not on %s" % (tool, instance, pin, change, net))
+
+
+def check_revision(level, revision, rows, clusters, plan, macros, def_path, netlist_path, faults, in_force):
     where = "%s %s" % (level, revision)
     pattern = name_pattern(plan["kinds"])
 
@@ -502,13 +608,17 @@ def check_revision(level, revision, rows, clusters, plan, macros, def_path, netl
             faults.add(where, "missing", "DEF nets connect %s, which is no component" % name)
 
         # connections and tie nets
+        nets = layout["nets"]
         check_pins(where, "DEF", rows, macros,
-                   lambda name: layout["pins"].get(name, {}) if name in components else None, faults)
+                   lambda name: layout["pins"].get(name, {}) if name in components else None, faults,
+                   in_force["spares"], lambda net, name: any(instance != name for instance, _ in nets.get(net, [])))
         users = []
         for net, connections in layout["nets"].items():
             for instance, pin in connections:
-                users.append((net, "port %s" % pin if instance == "PIN" else instance))
-        check_reach(where, "DEF", users, clusters, faults)
+                users.append((net, "port %s" % pin if instance == "PIN" else instance, pin))
+        check_reach(where, "DEF", users, clusters, faults, in_force["ties"])
+        check_loads(where, "DEF", in_force["ties"],
+                    lambda net, instance, pin: (instance, pin) in nets.get(net, []), faults)
         for cluster in sorted(clusters):
             for side in ("lo", "hi"):
                 if tie_net(cluster, side) not in layout["nets"]:
@@ -550,15 +660,31 @@ def check_revision(level, revision, rows, clusters, plan, macros, def_path, netl
             faults.add(where, "file", "netlist %s is connected by position" % name)
     for name in sorted(instance for instance in instances if instance.startswith("spare_") and instance not in rows):
         faults.add(where, "unmapped", "netlist holds %s (%s), which the map lacks" % (name, instances[name][0]))
-    check_pins(where, "netlist", rows, macros,
-               lambda name: {pin: [net] for pin, net in instances[name][1].items()} if name in instances else None,
-               faults)
     users = []
     for name, (_, connections, other) in instances.items():
+        for pin, expression in connections.items():
+            users.extend((net, name, pin) for net in names_in(expression))
+        for expression in other:
+            users.extend((net, name, None) for net in names_in(expression))
+    users.extend((net, "%s %s" % (usage, net), None) for usage, net in loose)
+
+    # A used spare's output must reach another instance's pin, a port or an assignment. Pins are matched by their
+    # whole expression, so that another bit of the same bus does not count.
+    reached = defaultdict(set)
+    for name, (_, connections, other) in instances.items():
         for expression in list(connections.values()) + other:
-            users.extend((net, name) for net in names_in(expression))
-    users.extend((net, "%s %s" % (usage, net)) for usage, net in loose)
-    check_reach(where, "netlist", users, clusters, faults)
+            reached[expression].add(name)
+    loose_names = {net for _, net in loose}
+
+    def loads(expression, name):
+        return bool(reached[expression] - {name}) or bool(names_in(expression) & loose_names)
+
+    check_pins(where, "netlist", rows, macros,
+               lambda name: {pin: [net] for pin, net in instances[name][1].items()} if name in instances else None,
+               faults, in_force["spares"], loads)
+    check_reach(where, "netlist", users, clusters, faults, in_force["ties"])
+    check_loads(where, "netlist", in_force["ties"],
+                lambda net, instance, pin: instance in instances and instances[instance][1].get(pin) == net, faults)
     return counts
 
 
@@ -589,6 +715,9 @@ def main():
                         help="read this netlist for a level in every build")
     parser.add_argument("--lef", action="append", default=[],
                         help="a cell LEF, instead of the kit's R, L and SL cell LEFs under $FLOW_HOME")
+    parser.add_argument("--used", help="changes that use spares; their spares must be off the tie nets and in use")
+    parser.add_argument("--release", help="the layouts' release, whose changes and earlier ones are in force "
+                                          "(every change of --used without it)")
     parser.add_argument("--expect-fail", nargs="?", const="any", choices=["any"] + CATEGORIES,
                         help="succeed only on a failure, and with a category given, on one that holds a fault of it")
     args = parser.parse_args()
@@ -628,7 +757,16 @@ def main():
         faults.add("cells", "file", "%s can't be read (%s)" % (error.filename, error.strerror))
 
     plan = read_plan(args.plan, faults)
-    for where in ("cells", "plan"):
+    used = None
+    if args.release and not args.used:
+        parser.error("--release needs --used")
+    if args.used:
+        try:
+            release = release_number(args.release) if args.release else None
+        except ValueError as error:
+            parser.error("--release: %s" % error)
+        used = read_used(args.used, release, faults)
+    for where in ("cells", "plan", "used"):
         for _, category, message in faults.of(where):
             print("%s: %s" % (where, message))
 
@@ -636,11 +774,24 @@ def main():
         if not plan:
             print("%s: not checked without a usable plan" % level)
             continue
+        if args.used and not used:
+            print("%s: not checked without a usable list of changes" % level)
+            continue
         mapped = read_map(level, path, plan, faults)
+        in_force = used[0][level] if used else {"spares": {}, "ties": {}}
         if mapped:
             rows, clusters = mapped
             ties = sum(1 for row in rows.values() if row["kind"] in TIES)
             print("%s map: %d clusters, %d spares, %d ties (%s)" % (level, len(clusters), len(rows) - ties, ties, path))
+            if used:
+                check_use_column(level, rows, clusters, in_force, used[1][level], faults)
+                taken = defaultdict(list)
+                for name, (change, _) in in_force["spares"].items():
+                    taken[change].append(name)
+                for (net, instance, pin), change in in_force["ties"].items():
+                    taken[change].append("%s/%s on %s" % (instance, pin, net))
+                for change, names in sorted(taken.items()):
+                    print("%s used by %s: %s" % (level, change, ", ".join(sorted(names))))
         else:
             print("%s map: not usable, so the level is not checked (%s)" % (level, path))
         for _, category, message in faults.of("%s map" % level):
@@ -651,7 +802,8 @@ def main():
             revision = os.path.basename(os.path.normpath(build))
             def_path = overrides.get(("def", level), os.path.join(build, level, "6_final.def"))
             netlist_path = overrides.get(("netlist", level), os.path.join(build, level, "6_final.v"))
-            counts = check_revision(level, revision, rows, clusters, plan, macros, def_path, netlist_path, faults)
+            counts = check_revision(level, revision, rows, clusters, plan, macros, def_path, netlist_path, faults,
+                                    in_force)
             found = faults.of("%s %s" % (level, revision))
             print("%s %s: %d clusters, %d spares, %d ties in the DEF, %s" % (
                 level, revision, counts["clusters"], counts["spares"], counts["ties"], plural(len(found), "fault")))

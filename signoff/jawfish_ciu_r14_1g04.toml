@@ -7,28 +7,9 @@ synth = "build/eco/functional/synth/1_synth.v"
 def = "build/r14/1g04/jawfish_ciu/6_final.def"
 gds = "build/r14/1g04/jawfish_ciu/6_final.gds"
 
-# The top's layout is release 1.3's, unchanged, so every key and the wiring of every layer are kept. Its
-# GDS and timing views hold the changed directory.
-[frozen]
-start = "build/spares/1g04/jawfish_ciu/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "netlist", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+# The top's layout is release 1.3's byte for byte, and its GDS and timing views hold the changed directory. It has
+# no [frozen] table, because the sign-off's frozen check refuses a final layout equal to its start; make
+# own_r14_unchanged compares the DEFs by checksum.
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -41,4 +41,8 @@ pd0: change, 20 cells at (46.4, 29.8), farthest 1.92 um, beside ^g_bank\[0\]\.u_
 pd1: change, 20 cells at (17.6, 42.7), farthest 2.00 um, beside ^g_bank\[1\]\.u_bank\.u_pending\.
 pd2: change, 20 cells at (47.5, 49.7), farthest 5.40 um, beside ^g_bank\[2\]\.u_bank\.u_pending\.
 pd3: change, 20 cells at (65.6, 22.3), farthest 2.88 um, beside ^g_bank\[3\]\.u_bank\.u_pending\.
+vc1: aoi22_0, sdff_1 used by R4-5 (release 1.4), 16 of 18 left: inv 3, buf 2, nand2 3, nor2 2, ao22 1, oa22 1, oai22 1, xor2 1, sdff 1, icg 1
+vc2: nand2_2 used by R4-5 (release 1.4), 17 of 18 left: inv 3, buf 2, nand2 2, nor2 2, ao22 1, oa22 1, aoi22 1, oai22 1, xor2 1, sdff 2, icg 1
+vc2: tie net spare_vc2_lo also drives remap5182/B for R8-3 (release 1.4)
 ciu_directory: 558 spares and 86 tie cells in 43 clusters, 1.58% of 35330 placed cells
+ciu_directory: 3 spares used by changes, 555 free

@@ -23,3 +23,4 @@ hz0: change, 20 cells at (21.6, 82.0), farthest 2.64 um, beside ^u_hazard\.(vali
 hz1: change, 20 cells at (36.0, 56.9), farthest 4.94 um, beside ^u_hazard\.(release_record|compare_record|done_entry)\[
 mt0: change, 20 cells at (54.0, 104.0), farthest 3.81 um, beside ^u_meter\.bucket\[
 ciu_lane: 306 spares and 48 tie cells in 24 clusters, 1.26% of 24358 placed cells
+ciu_lane: 0 spares used by changes, 306 free

@@ -34,3 +34,4 @@ aq1: change, 20 cells at (278.9, 207.2), farthest 9.18 um, beside ^u_arbiter\.g_
 aq2: change, 20 cells at (298.3, 202.9), farthest 10.54 um, beside ^u_arbiter\.g_queue\[2\]\.
 aq3: change, 20 cells at (265.8, 201.0), farthest 10.93 um, beside ^u_arbiter\.g_queue\[3\]\.
 jawfish_ciu: 426 spares and 64 tie cells in 32 clusters, 1.48% of 28689 placed cells
+jawfish_ciu: 0 spares used by changes, 426 free

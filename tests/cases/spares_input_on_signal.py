@@ -10,7 +10,7 @@ if re.search(r"^COMPONENTS ", text, re.M):
     pairs = []
     for net in re.finditer(r"^    - (spare_\S+_lo) (.*?)(?= \+ |;)", nets.group(0), re.M | re.S):
         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", net.group(2)):
-            if not instance.endswith(("_tielo", "_tiehi")):
+            if instance.startswith("spare_") and not instance.endswith(("_tielo", "_tiehi")):
                 pairs.append((instance, pin, nets.start() + net.start(2)))
     instance, pin, start = min(pairs)
     joined = "( %s %s )" % (instance, pin)
