@@ -78,7 +78,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=hazard",
-      "+test=victim",
+      "+test=victim,duplicate_victim",
       "+test=idle",
       "+test=occupancy",
       "+test=credits"

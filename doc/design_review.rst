@@ -1,7 +1,7 @@
 Jawfish-CIU design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims. Rows R5-1 to R5-7 come from the same kind of review of the arbiter's aside register, a change after release 1.0, with its cases run as directed simulations of the arbiter alone. Rows R6-1 to R6-4 come from the same kind of review of release 1.2's arbiter, whose queues issue their oldest unblocked line, given the requirements, the changed plan, the Interface specification and the RTL of both releases, with its cases run as directed simulations of the arbiter alone and a timing query of release 1.1's routed top. Rows R7-1 to R7-12 come from the same kind of review of release 1.3's spare cells, given the requirements, the plan, the spare maps and scripts, the spared layouts of both revisions and their sign-off configurations, with timing queries and checks of the spared netlists and layouts.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims. Rows R5-1 to R5-7 come from the same kind of review of the arbiter's aside register, a change after release 1.0, with its cases run as directed simulations of the arbiter alone. Rows R6-1 to R6-4 come from the same kind of review of release 1.2's arbiter, whose queues issue their oldest unblocked line, given the requirements, the changed plan, the Interface specification and the RTL of both releases, with its cases run as directed simulations of the arbiter alone and a timing query of release 1.1's routed top. Rows R7-1 to R7-12 come from the same kind of review of release 1.3's spare cells, given the requirements, the plan, the spare maps and scripts, the spared layouts of both revisions and their sign-off configurations, with timing queries and checks of the spared netlists and layouts. Rows R8-1 to R8-5 come from the same kind of review of release 1.4's fix of R4-5, given the requirements, the changed plan and Interface specification, the RTL patch and the metal-change scripts, with its cases run as directed simulations of the victim unit alone on the RTL of releases 1.3 and 1.4. That review also worked through the new flop's value in and after a core reset and in scan shift, a duplicate while the notice queue is full or the error is raised, the window of R4-6 and the hold of the flop's leaf with one more sink (R7-6), and found that they hold.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +145,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - R4-5
      - A writeback done for a line that is both in the spare and in a table way, which only a duplicate dirty eviction can cause, against the mesh stop's rules. The RTL frees the spare and leaves the way valid, so later writes to the line are held until a core reset, and the reference model frees the way instead. Neither raises ``VICTIM_OVERFLOW``.
      - low
-     - Open: outside the mesh stop's rules, and not stated in the Interface. A fix as a metal-only change on release 1.3's spares is mapped, timed and proved on copies of the spared directory (R35), and no release carries it.
-     - not covered
+     - Fixed in release 1.4: such a writeback done reads the set under bank 0's notice priority and clears the way in the cycle after it frees the spare, and a new flop keeps the flight stage from counting the victim down twice (plan, Dirty victims). The change is made in metal alone on release 1.3's spares in both revisions, proved equal to the fixed RTL (R36).
+     - ``+test=duplicate_victim``, which fails on release 1.3's RTL and passes on release 1.4's and on the routed netlists of the changed directory (R36)
    * - R4-6
      - A notice in the same cycle as a lookup, with the spare taken or freed at the head of the notice queue.
      - low
@@ -287,3 +287,28 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - Fixed in the plan and the configurations; the fix is mapped in R35.
      - runs/r35_r4_5_on_spares.rst
+   * - R8-1
+     - The notice priority for the spare's line takes bank 0's cycle while dirty evictions into a full set alternate with their writeback dones: bank 0 took 54 lines in 104 cycles, against 104 in release 1.3. The full-queue rule also takes bank 0's cycle while the other ports are idle, as in release 1.3, so 128 writeback dones back to back stop a lane alone on bank 0 for 128 cycles. The Interface still promised one line a cycle.
+     - medium
+     - Open. The cost is now stated in the Interface (Throughput and latency) and the plan (Dirty victims). Freeing the spare at the pop of its writeback done, which needs no priority, was not mapped onto the spares. Within the workload's traffic the least lane keeps 990 lines per 1,000 cycles.
+     - the review's directed simulations of the victim unit; the sustained workload (R36)
+   * - R8-2
+     - A second writeback done for a duplicate finds no entry and counts both counts down, so with another victim spilled and pending the marks clear and a write to that victim's line passes it. Release 1.3 kept the mark, because its first writeback done left the way for the second.
+     - medium
+     - Open, outside the mesh stop's rules, which send one writeback done for a line. The Interface (Dirty victims) now states the case. Detecting a duplicate at the head of the notice queue and raising ``VICTIM_OVERFLOW`` needs a line compare that the spares cannot give.
+     - the review's directed simulation of the victim unit
+   * - R8-3
+     - A duplicate into a set that is not full takes both ways, and the writeback done cleared only way 0, so writes to the line stayed held until a core reset. Full sets are rare, so most duplicates land this way.
+     - medium
+     - Fixed in release 1.4: the flight stage clears every way that holds its line. In metal, the NOR3 that made way 1's clear has its way-0 input moved to the victim cluster's tie-low net, proved equal to the fixed RTL in both revisions (R36).
+     - ``+test=duplicate_victim`` (both ways)
+   * - R8-4
+     - The reference model freed every copy while the RTL left one way, the message model could not hold two copies, and the pipeline model has neither the notice priority nor the new flop.
+     - medium
+     - Fixed for the reference and message models: the reference model frees every entry of the line, as the RTL now does, and the message model holds the spare and one duplicate, with release 1.3's rule among the broken runs (Protocol models). The pipeline model is unchanged and listed there.
+     - ``make model``, ``make -C model broken``, ``+test=duplicate_victim``
+   * - R8-5
+     - Duplicates that spill into a table that already holds 128 pending victims raise ``VICTIM_OVERFLOW``, while the Interface said that a duplicate raises no error of its own.
+     - low
+     - Fixed in the Interface (Dirty victims): a duplicate counts toward the bound of 128 like any victim.
+     - the review's directed simulation of the victim unit

@@ -476,7 +476,7 @@ Core reset
 A core reset clears everything on ``clk``. ``hdrN_ready`` and ``cmdN_valid`` are 0 from the 7th rising edge of ``clk`` after ``rst_n`` falls (``CREDIT_START`` - 1), because the reset reaches the partitions through registers. After the reset:
 
 * ``hdrN_ready`` is 0 until each lane has swept its tag map to 0 (256 cycles) and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose;
-* the occupancy and dirty-victim tables are empty, and notices are taken from the first cycle after the reset;
+* the occupancy and dirty-victim tables are empty, and notices are taken from the 4th rising edge of ``clk`` after ``rst_n`` rises, because the reset reaches the directory through registers; a notice sampled earlier may be lost, which loses no victim, because no header is taken before ``RESET_QUIET`` and every writeback comes sooner;
 * the class registers, ``DEFAULT_TAG`` and the lanes' and directory's copies return to their reset values;
 * the register port's current access, if any, is carried out again by the core once it leaves reset, since no register has a side effect on read.
 

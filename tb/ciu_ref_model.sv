@@ -211,13 +211,17 @@ package ciu_ref_model;
       else overflow_count++;
     endfunction
 
+    // A duplicate dirty eviction, against the mesh stop's rules, can leave the line in both ways or in a way and the
+    // spare entry. Its one writeback done ends every copy, and counts the spare's copy down once.
     function void writeback_done(logic [37:0] line);
       int set_index;
+      bit found;
       set_index = victim_set(line);
+      found = 0;
       for (int way = 0; way < 2; way++) begin
         if (valid[set_index][way] && tag[set_index][way] == line[37:7]) begin
           valid[set_index][way] = 0;
-          return;
+          found = 1;
         end
       end
       if (spare_valid && spare_line == line) begin
@@ -225,7 +229,7 @@ package ciu_ref_model;
         if (!sticky && overflow_count > 0) overflow_count--;
         return;
       end
-      if (sticky) return;
+      if (found || sticky) return;
       if (overflow_count > 0) overflow_count--;
       // marks follow the spilled victims alone, and also age out in the design within 2,048 cycles
       if (spill_count == 0) return;

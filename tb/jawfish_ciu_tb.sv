@@ -1708,6 +1708,9 @@ module jawfish_ciu_tb;
     longint mask_cycle;
     longint last;
     longint stream_first;
+    logic [37:0] storm_lines [$];
+    longint storm_start;
+    int storm_dones;
     watchdog_cycles = 110_000;
     mesh.round_trip = 30;
     power_on();
@@ -2143,6 +2146,36 @@ module jawfish_ciu_tb;
     drain(3000);
     check_quiet_status();
 
+    // Writeback dones arrive every cycle while the lines of banks 1 to 3 read their victim sets and those of bank 0
+    // find no victim in theirs. Bank 0's table port is free for the notices, so lane 2, alone on bank 0, keeps one
+    // line a cycle.
+    program_map(0, 2, map_word(5, 2, 4'b0000), used);
+    program_map(1, 2, map_word(6, 2, 4'b0000), used);
+    program_map(2, 2, map_word(8, 3, 4'b0000), used);
+    program_map(3, 2, map_word(11, 2, 4'b0000), used);
+    storm_start = cycle;
+    for (int way = 0; way < 2; way++)
+      for (int s = 0; s < 64; s++) storm_lines.push_back({2'd1, 22'h2_F800, 7'(way + 2), 7'(s) ^ 7'(way + 2)});
+    foreach (storm_lines[i]) mesh.dirty_directed(31, 7, storm_lines[i], cycle, 600);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = 0; n < 12; n++)
+        offer(lane, make_header({2'(lane), 22'h3_0000, 7'(n), lane == 2, 12'd0}, 0, 1, 0, 2, 0), storm_start + 450);
+    wait_cycles(int'(storm_start + 603 - cycle));
+    start_window(128);
+    wait_cycles(128);
+    storm_dones = 0;
+    foreach (storm_lines[i])
+      if (victim_closed.exists(storm_lines[i]) && victim_closed[storm_lines[i]] >= window_start
+          && victim_closed[storm_lines[i]] < window_stop) storm_dones++;
+    if (storm_dones < 120) not_reached($sformatf("%0d writeback dones in the 128 cycles of the window", storm_dones));
+    $display("writeback dones every cycle: %0d of them, lanes took %0d, %0d, %0d and %0d lines in 128 cycles", storm_dones,
+             window_lines[0], window_lines[1], window_lines[2], window_lines[3]);
+    if (lane_rate(2) < 985)
+      fail($sformatf("lane 2, alone on bank 0 whose lines read no victim set, took %0d lines in 128 cycles of writeback dones",
+                     window_lines[2]));
+    drain(3000);
+    check_quiet_status();
+
     // a mesh stop past its bound: 131 dirty victims in one set raise VICTIM_OVERFLOW
     for (int k = 0; k < 131; k++) bound_lines.push_back({2'd1, 22'h2_C400 + 22'(k / 128), 7'(k % 128), 7'(11 ^ (k % 128))});
     foreach (bound_lines[k]) offer(0, line_header(bound_lines[k], 0, 0));
@@ -2171,6 +2204,136 @@ module jawfish_ciu_tb;
     drain(2000);
     check_entries(used);
     check_quiet_status();
+  endtask
+
+  // A duplicate dirty eviction, which the mesh stop's rules forbid, leaves two copies of one line in the victim table:
+  // in a way and the spare entry, in the spare entry and a way, in both ways, and in a way and the spare entry while
+  // VICTIM_OVERFLOW is raised. The line's one writeback done ends both copies, so the held write and every later write
+  // to the line leave within 14 cycles, and the next victims of the set find the spare entry and the ways free.
+  task automatic test_duplicate_victim();
+    bit used [SLICES][CLASSES];
+    logic [37:0] set_lines [6];
+    logic [37:0] bound_lines [$];
+    logic [37:0] line;
+    string name;
+    longint start_cycle;
+    longint seen;
+    int lane;
+    int set_index;
+    int ways_held;
+    bit in_spare;
+    watchdog_cycles = cycle + 40_000;
+    mesh.round_trip = 30;
+    power_on();
+    program_map(0, 0, map_word(5, 2, 4'b1111), used);
+    program_map(1, 0, map_word(6, 2, 4'b1111), used);
+    program_map(2, 0, map_word(8, 3, 4'b1111), used);
+    program_map(3, 0, map_word(11, 2, 4'b1111), used);
+    wait_ready();
+
+    for (int order = 0; order < 4; order++) begin
+      for (int k = 0; k < 6; k++) set_lines[k] = {2'd1, 22'h2_F000, 7'(k), 7'(60 + order) ^ 7'(k)};
+      line = set_lines[0];
+      set_index = victim_set(line);
+
+      // a mesh stop past its bound: 131 victims in one set, the third in the spare entry, which its writeback frees
+      if (order == 3) begin
+        for (int k = 0; k < 131; k++) bound_lines.push_back({2'd1, 22'h2_F100 + 22'(k / 128), 7'(k % 128), 7'(90 ^ (k % 128))});
+        foreach (bound_lines[k]) mesh.dirty_directed(31, 7, bound_lines[k], cycle, k == 2 ? 200 : 900);
+        wait_cycles(220);
+        if (!model.victims.sticky || model.victims.spare_valid)
+          not_reached("VICTIM_OVERFLOW not raised, or the spare entry not freed after it");
+        check_quiet_status();
+      end
+      start_cycle = cycle;
+
+      // way first, then the copy into the spare entry of the full set
+      if (order == 0 || order == 3) begin
+        name = order == 0 ? "way, then spare" : "way, then spare, with VICTIM_OVERFLOW";
+        mesh.dirty_directed(31, 7, line, cycle, 300);
+        mesh.dirty_directed(31, 7, set_lines[1], cycle, order == 0 ? 700 : 600);
+        mesh.notice_directed(EVICT_DIRTY, 31, 7, line);
+        wait_cycles(20);
+      end
+
+      // spare entry first, then the copy into a way that a writeback done has freed
+      if (order == 1) begin
+        name = "spare, then way";
+        mesh.dirty_directed(31, 7, set_lines[1], cycle, 150);
+        mesh.dirty_directed(31, 7, set_lines[2], cycle, 700);
+        mesh.dirty_directed(31, 7, line, cycle, 300);
+        wait_cycles(170);
+        if (!victim_closed.exists(set_lines[1])) not_reached($sformatf("duplicate %s: no way of set %0d was freed", name, set_index));
+        mesh.notice_directed(EVICT_DIRTY, 31, 7, line);
+        wait_cycles(20);
+      end
+
+      // both copies in the two ways of the set
+      if (order == 2) begin
+        name = "both ways";
+        mesh.dirty_directed(31, 7, line, cycle, 300);
+        mesh.notice_directed(EVICT_DIRTY, 31, 7, line);
+        wait_cycles(20);
+      end
+
+      ways_held = 0;
+      for (int way = 0; way < 2; way++)
+        if (model.victims.valid[set_index][way] && model.victims.tag[set_index][way] == line[37:7]) ways_held++;
+      in_spare = model.victims.spare_valid && model.victims.spare_line == line;
+      if (ways_held + int'(in_spare) != 2 || (order == 2) == in_spare)
+        not_reached($sformatf("duplicate %s: line %h is in %0d ways and %0d spare entry", name, line, ways_held, in_spare));
+      check_register(ADDR_DIRECTORY + DIR_OVERFLOW_COUNT + 4 * order);
+
+      // a write held for the victim
+      offer(order, line_header(line, 0, 1));
+      wait_command(line, start_cycle, 600, seen);
+      if (seen < 0 || !victim_closed.exists(line))
+        fail($sformatf("duplicate %s: held write to line %h never left after the writeback done", name, line));
+      else if (seen > victim_closed[line] + 14)
+        fail($sformatf("duplicate %s: held write to line %h left %0d cycles after the writeback done", name, line,
+                       seen - victim_closed[line]));
+      wait_cycles(20);
+
+      // writes taken after the writeback done, through the other three banks
+      for (int step = 1; step < LANES; step++) begin
+        lane = (order + step) % LANES;
+        start_cycle = cycle;
+        offer(lane, line_header(line, 0, 2));
+        wait_command(line, start_cycle, 200, seen);
+        if (seen < 0)
+          fail($sformatf("duplicate %s: write to line %h through lane %0d, taken after the writeback done, never issued",
+                         name, line, lane));
+        else if (seen > take_cycle_of[line] + 14)
+          fail($sformatf("duplicate %s: write to line %h through lane %0d, taken after the writeback done, waited %0d cycles",
+                         name, line, lane, seen - take_cycle_of[line]));
+        wait_cycles(20);
+      end
+      check_register(ADDR_DIRECTORY + DIR_OVERFLOW_COUNT + 4 * order);
+
+      // two more victims take what the copies left free, so another line of the set is not held
+      mesh.dirty_directed(31, 7, set_lines[3], cycle, 200);
+      mesh.dirty_directed(31, 7, set_lines[4], cycle, 250);
+      wait_cycles(20);
+      start_cycle = cycle;
+      offer((2 + order) % 4, line_header(set_lines[5], 0, 3));
+      wait_command(set_lines[5], start_cycle, 600, seen);
+      if (seen < 0)
+        fail($sformatf("duplicate %s: line %h of the set never issued", name, set_lines[5]));
+      else if (seen > take_cycle_of[set_lines[5]] + 14)
+        fail($sformatf("duplicate %s: line %h of the set waited %0d cycles, held for a spill", name, set_lines[5],
+                       seen - take_cycle_of[set_lines[5]]));
+      check_register(ADDR_DIRECTORY + DIR_OVERFLOW_COUNT + 4 * order);
+
+      // only a core reset ends VICTIM_OVERFLOW and the lines held for its set
+      if (order == 3) begin
+        wait_cycles(700);
+        core_reset_pulse(8);
+        wait_ready();
+      end
+      drain(2000);
+      check_quiet_status();
+    end
+    check_entries(used);
   endtask
 
   // idle partitions, notices into an idle directory, meter refill
@@ -2419,6 +2582,25 @@ module jawfish_ciu_tb;
     check_occupancy(10, 5);
     check_injected(10, 5);
 
+    // An OCCUPANCY read of bank 0 meets a drain of another entry of the bank, one that holds no lines. The 29th
+    // decrement, which forces the drain, is moved one cycle at a time from the read's request, so that one drain falls
+    // in the cycle after the read reaches the bank, and the read must wait for it rather than be lost.
+    for (int step = 0; step < 32; step++) begin
+      for (int i = 0; i < 28; i++) mesh.notice_directed(EVICT_CLEAN, 28, 6, {2'd0, 36'h0_A700_0000} + 38'(i));
+      wait_cycles(40);
+      fork
+        check_register(occupancy_address(24, 1));
+        begin
+          while (reg_req !== 1'b1) @(posedge clk);
+          repeat (step) @(posedge clk);
+          mesh.notice_directed(EVICT_CLEAN, 28, 6, {2'd0, 36'h0_A700_0000} + 38'(28));
+        end
+      join
+      wait_cycles(20);
+    end
+    check_occupancy(28, 6);
+    check_occupancy(24, 1);
+
     // every entry of every bank with a decrement pending, read in one order and then in the other
     write_register(occ_limit_address(3), 32'h000F_FFFF);
     write_register(occ_limit_address(5), 32'h000F_FFFF);
@@ -2646,8 +2828,8 @@ module jawfish_ciu_tb;
     check_quiet_status();
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "random": test_random();
@@ -2655,11 +2837,25 @@ module jawfish_ciu_tb;
       "reg_reset": test_reg_reset();
       "hazard": test_hazard();
       "victim": test_victim();
+      "duplicate_victim": test_duplicate_victim();
       "idle": test_idle();
       "occupancy": test_occupancy();
       "credits": test_credits();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Tests named in one run, separated by commas, follow each other, each from its own power-on, because the sign-off
+  // bench takes at most twelve runs.
+  task automatic run_tests();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   endtask
 
   initial begin
@@ -2693,7 +2889,7 @@ module jawfish_ciu_tb;
       credits_used[ch] = 0;
     end
     first_edge = 0;
-    run_test();
+    run_tests();
     finish_run();
   end
 
