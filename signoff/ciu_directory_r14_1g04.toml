@@ -37,6 +37,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The workload runs the core clock at the revision's period, which the power check holds to the SDC's.
+[power]
+workload = "+test=workload +seed=1 +draws=8 +period_ns=0.9615"
+
+[[goal]]
+figure = "period_ns"
+max = 0.9615
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]

@@ -11,6 +11,14 @@ gds = "build/r14/1g04/jawfish_ciu/6_final.gds"
 # no [frozen] table, because the sign-off's frozen check refuses a final layout equal to its start; make
 # own_r14_unchanged compares the DEFs by checksum.
 
+# The workload runs the core clock at the revision's period, which the power check holds to the SDC's.
+[power]
+workload = "+test=workload +seed=1 +draws=8 +period_ns=0.9615"
+
+[[goal]]
+figure = "period_ns"
+max = 0.9615
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
