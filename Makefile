@@ -1145,7 +1145,38 @@ own_spares_r14_bad:
 
 .PHONY: own_masks own_masks_bad own_spares_r14 own_spares_r14_bad
 
-OWN_R14_CHECKS := own_r14_proof own_r14_qualify own_r14_unchanged own_masks own_spares_r14
+# the testbench with the routed directory of each revision in place of its RTL, with the cells' and the SRAMs' models
+bench_netlist:
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R14_DIR)/1g00/ciu_directory --work build/own/bench_netlist/1g00
+
+bench_netlist_1g04:
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R14_DIR)/1g04/ciu_directory --work build/own/bench_netlist/1g04
+
+# release 1.3's spared directory, on which the duplicate-victim case must fail
+bench_netlist_bad:
+	@SIM="$(SIM)" scripts/bench_netlist.sh $(SPARE_DIR)/1g00/ciu_directory --run '+test=victim,duplicate_victim' \
+	  --work build/own/bench_netlist/bad; status=$$?; \
+	if [ $$status -ne 0 ]; then echo "bench_netlist_bad: PASS (release 1.3's directory fails the duplicate-victim case)"; \
+	else echo "bench_netlist_bad: FAIL (release 1.3's directory passed the duplicate-victim case)"; exit 1; fi
+
+.PHONY: bench_netlist bench_netlist_1g04 bench_netlist_bad
+
+# worst setup and hold path through each net that the change touched, per revision and corner (run record R36)
+R14_PATH_NETS := r4_5_full_or_spare r4_5_flight_spare_n r4_5_flight_counted_n _06421_ _07008_ _07009_ _08951_ _08998_ \
+	_09000_ _10788_ _14408_ _25472_ _25484_ net3208 net799 net800 clknet_leaf_86__08085_
+
+$(foreach revision,$(REVISIONS),$(foreach corner,slow fast,$(R14_DIR)/paths/$(revision)_$(corner).tsv)): \
+	  $(R14_DIR)/paths/%.tsv: eco/spares/paths.tcl
+	@mkdir -p $(@D)
+	DESIGN=ciu_directory BUILD_DIR=$(R14_DIR)/$(word 1,$(subst _, ,$*))/ciu_directory THREADS=$(THREADS) MODE=func \
+	CORNER=$(word 2,$(subst _, ,$*)) PATHS_SDC=$(call SDC_$(word 1,$(subst _, ,$*)),ciu_directory,func) PATHS_OUT=$@ \
+	PATHS_NETS="$(R14_PATH_NETS)" $(PNR) eco/spares/paths.tcl > $(R14_DIR)/paths/$*.log 2>&1 || { tail -20 $(R14_DIR)/paths/$*.log; exit 1; }
+
+r14_paths: $(foreach revision,$(REVISIONS),$(foreach corner,slow fast,$(R14_DIR)/paths/$(revision)_$(corner).tsv))
+
+.PHONY: r14_paths
+
+OWN_R14_CHECKS := own_r14_proof own_r14_qualify own_r14_unchanged own_masks own_spares_r14 bench_netlist bench_netlist_1g04
 
 # the change without its moved AND input, which the proof must find different
 own_r14_proof_bad: $(R14_DIR)/1g00/ciu_directory/6_final.v $(R14_DIR)/synth/ciu_directory/equiv.log
