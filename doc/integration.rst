@@ -3,7 +3,7 @@ Jawfish-CIU integration notes
 
 Jawfish-CIU is delivered as one hard block, ``jawfish_ciu``, in ASAP7. It contains four copies of the lane partition (``ciu_lane``), one directory partition (``ciu_directory``) and the top level's own logic. The die is 344.736 x 216.270 um (Jawfish-CIU plan, Outlines). Signals are routed on M1 to M7, the block's grid runs up to M9, and its supply pins are on M9.
 
-Two revisions of release 1.3 are handed over. They share the RTL, floorplan, pins, macros, power grid, clock tree and spare cells, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.3 is release 1.2 with spare cells in the base layers of every level (Spare cells, below). Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
+Two revisions of release 1.4 are handed over. They share the RTL, floorplan, pins, macros, power grid, clock tree and spare cells, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.4 is release 1.3 with a change of metal and vias alone in the directory, which mends its dirty-victim table for a duplicate dirty eviction (Metal change of release 1.4, below). The lanes' and the top's layouts are release 1.3's unchanged, and the top's GDS and timing views hold the changed directory. Release 1.3 is release 1.2 with spare cells in the base layers of every level (Spare cells, below). Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +14,17 @@ Two revisions of release 1.3 are handed over. They share the RTL, floorplan, pin
      - views in ``build/handoff/``
    * - first
      - 1.000 ns (1.00 GHz)
-     - the partitions' routed layouts and the functional ECO's layout of the top, with spare cells
+     - the partitions' routed layouts and the functional ECO's layout of the top, with spare cells, the directory changed in metal
      - ``1g00/``
    * - second
      - 0.9615 ns (1.04 GHz)
-     - timing ECO on the layouts without spares, with the same spare cells put in afterwards
+     - timing ECO on the layouts without spares, with the same spare cells put in afterwards and the same change in metal
      - ``1g04/``
 
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions of release 1.3, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. Each needs its revision's spared layouts and constraints first, and fails while they are missing. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
+``make handoff`` builds both revisions of release 1.4, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. Each needs its revision's layouts and constraints first, and fails while they are missing. ``make handoff RELEASE_DIR=build/spares`` writes release 1.3's instead. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +43,8 @@ Hand-off views
      - extracted parasitics of the level's own nets
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints of the functional and scan shift modes
+   * - ``<level>_scan_chains.txt``
+     - each scan chain of the level with its clock and length and its flops in shift order
 
 Chip integration needs the ``jawfish_ciu`` files. The partitions' files are included for flat or hierarchical timing of the block, where each partition's netlist and parasitics are linked under its instances (``u_lane0`` to ``u_lane3``, ``u_directory``).
 
@@ -143,6 +145,41 @@ Every level carries clusters of spare cells in its base layers, in both revision
      - 64
 
 Every spare input is tied, every spare output is open, and no spare is in a scan chain or on a clock net, so the spares appear in the netlists and views as cells with constant outputs that drive nothing. They are in the leakage of the power figures. A metal-only change cuts the chosen inputs from their tie net, joins them to signals, and joins the spare's output where the fix needs it. It may change M1 to M6 and the vias between them in a partition, and M1 to M7 and their vias in the top. Cells, wells, implants, gates and contacts are not changed, and M8 and M9 carry only the top's grid. A change inside a partition also changes that partition's abstract and timing views, which ``make handoff`` writes again. The steps and the checks of such a change are described in the ECO scripts' own document.
+
+Metal change of release 1.4
+---------------------------
+
+Release 1.4 changes the directory's victim unit (design review, R4-5 and R8-3) in metal and vias alone, the same in both revisions. A writeback done of a line that a duplicate dirty eviction left in the spare entry and a table way, or in both ways, now ends every copy, so later writes to the line are no longer held until a core reset. The change takes three spares and moves two inputs of existing gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare or pin
+     - cluster
+     - use
+   * - ``spare_vc1_aoi22_0``
+     - ``vc1``
+     - the notice priority also for a writeback done of the spare's line
+   * - ``spare_vc1_sdff_1``
+     - ``vc1``
+     - the new flop ``flight_spare``, on the leaf clock net ``clknet_leaf_86__08085_`` and in scan chain 0
+   * - ``spare_vc2_nand2_2``
+     - ``vc2``
+     - the flight stage's count-down without the spare's victim
+   * - ``remap5133/B``
+     - 
+     - moved to the net on its input A
+   * - ``remap5182/B``
+     - ``vc2``
+     - moved to the tie-low net ``spare_vc2_lo``, so that way 1 is cleared on its own hit
+
+Cluster ``vc1`` keeps 16 of its 18 spares and ``vc2`` 17, and every other cluster is whole. ``eco/spares/used.json`` lists the spares that each change takes, and the maps give each spare's use.
+
+The masks that differ from release 1.3's are M2, M3, M4, M5 and M6 and the vias V1 to V5, in the directory's GDS and, because it holds the directory, in the top's. No base layer and no mask of M1, M7 to M9 or V6 to V8 differs, so a chip that holds release 1.3 needs ten new masks.
+
+The new flop joins the directory's scan chain 0 (chip chain 16) after ``u_victims.flight_ways[1]``, which then holds 1,894 flops. Every scan flop has only an inverting output, so a bit shifted through that chain now leaves it as it entered, where it left inverted in release 1.3. The chain files of the hand-off name every flop in shift order. The flop has no reset. It reloads from the head of the notice queue in every cycle, its value counts only while the flight stage holds a notice, and that stage is empty from a core reset on.
+
+The directory's timing views change with the change, and its abstract is release 1.3's byte for byte. The top's views are written again with the directory's new views, and its timing is unchanged within 0.1 ps (run record R36).
 
 Pins
 ----
@@ -319,17 +356,21 @@ The following are not checked by any run:
 Open items
 ----------
 
-No item stands in the sign-off pending list. These stay open:
+No item of the sign-off command stands in the pending list. ``signoff/pending`` holds one row of the project's own: the lanes and the top of release 1.4 carry no ``[frozen]`` table, because the sign-off's frozen check refuses a final layout that equals its start, and ``make own_r14_unchanged`` compares them with release 1.3's by checksum instead. These stay open:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - a duplicate dirty eviction
-     - outside the mesh stop's rules; the RTL frees the spare entry and keeps the table way, so later writes to the line are held until a core reset (design review R4-5); its fix on the spares is mapped in R35
+   * - notice priority
+     - a lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none while up to 128 writeback dones arrive back to back with the notice queue full (design review R8-1, Interface specification, Throughput and latency)
+   * - a second writeback done of one line
+     - outside the mesh stop's rules; it can clear the mark of another spilled victim, so a write to that victim's line is no longer held for it (design review R8-2)
    * - protocol models
-     - one bank and one channel in the pipeline model, no queue depth or command credits in the message model (Protocol models, Arbiter against the RTL)
+     - one bank and one channel in the pipeline model, no queue depth or command credits in the message model (Protocol models, Arbiter against the RTL); the pipeline model has neither the notice priority nor ``flight_spare``, and the message model's duplicate is limited to one lane (design review R8-4)
+   * - surviving mutant
+     - the top's mutant 30, a reset synchronizer stage stuck at 1, which ends the core reset one edge earlier; the ports give only lower bounds on that edge (run record R37)
    * - the top's cells after synthesis
      - 19,245 after synthesis, 6.9% over the specification's 18,000 and within the sign-off command's bar of 1.5 times that count
    * - spare cells

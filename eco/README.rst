@@ -146,3 +146,37 @@ A fix takes its spares from the clusters nearest the logic it changes, by the na
 
 Such a change is made on the spared database like an ECO round: ``open.tcl``, the connections by odb calls, and routing of only the changed nets. The layout and the netlist then carry the fix, and the sign-off configuration of the level takes ``[frozen]`` with ``base_layers`` kept, which shows that no cell was added, moved or removed.
 
+Release 1.4: review rows R4-5 and R8-3 in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 mends the directory's victim unit (design review, R4-5 and R8-3) on release 1.3's spared directory of both revisions, by a change of metal and vias alone. The RTL change is ``spares/r4_5_fix.patch`` against release 1.3's sources, and ``rtl/`` holds its result. A writeback done of the spare entry's line whose set holds a valid way takes bank 0's port under the notice priority, so that the way is cleared in the cycle after the spare is freed, a new flop (``flight_spare``) keeps the flight stage from counting that victim down twice, and the flight stage clears every way that holds its line.
+
+``spares/metal.tcl`` runs a change on the routed database: it records every cell and every net's pins, runs the change's script (``spares/r4_5_fix.tcl``), stops if any cell was added, removed, moved, resized or changed status, removes the wires of the signal nets whose pins changed, routes them incrementally, writes the chain file with the spare flop in its place, and extracts. Fill is not touched, and clock nets keep their wires while the router adds the branch to a new pin. The script names each pin by the net it must leave, and each spare by its mapped place, so it stops on a layout that differs from the one it was written for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the fix
+     - spares and pins
+   * - ``head_needs_read`` without the spare match
+     - ``remap5133/B`` moved to the net on its input A
+   * - notice priority also for the spare's line
+     - ``spare_vc1_aoi22_0`` (inputs from the inverted spare match and both queue-count bits), its output on inputs A2 and A3 of the AO331 ``_31936_``
+   * - ``flight_spare``
+     - ``spare_vc1_sdff_1`` on the leaf clock net ``clknet_leaf_86__08085_``, D from the spare match, SE on ``scan_en``, put into chain 0 after ``u_victims.flight_ways[1]``
+   * - no second count-down
+     - ``spare_vc2_nand2_2`` of ``flight_valid`` and the flop's inverted output, in place of ``_37066_/A``'s input
+   * - every way cleared (R8-3)
+     - ``remap5182/B``, the way-0 hit of way 1's clear, moved to ``spare_vc2_lo``
+
+The change takes three of the 36 spares of clusters ``vc1`` and ``vc2`` and one pin of ``vc2``'s tie-low net. ``vc1`` keeps 16 of its 18 spares and ``vc2`` 17, and ``spares/used.json`` lists what each change takes, which the maps' ``use`` column repeats. In each revision 18 signal nets are routed again and one clock net gains a branch, and the router moved one jog of the untouched net ``_29939_`` by 36 nm on M2 and M3. The router left no violation. The wires lie on M1 to M6 and the vias between them, and the mask list, the GDS layers that differ from release 1.3's, holds M2 to M6 and V1 to V5 for the directory and the same for the top, whose GDS holds the directory (run record R36). Chain 0 of the directory now holds 1,894 flops. Every scan flop inverts, so a bit shifted through that chain now arrives as it entered, where it arrived inverted before.
+
+``make r14`` builds both revisions into ``build/r14/<revision>/<level>``: the changed directory with its views and GDS, the lanes linked from release 1.3 and the top's layout copied from release 1.3 with new views and a new GDS. The checks:
+
+* ``own_r14_proof``: the fixed RTL is synthesized into ``build/r14/synth/ciu_directory`` and proved equal to the RTL, and each revision's routed netlist is proved equal to that netlist, register by register, with the directory's own clock (``$(ECO_CHECK)``). ``own_r14_proof_bad`` takes the change without its moved AND input, which the proof finds different.
+* ``own_r14_qualify``: each mode and corner of the directory and the top is timed on release 1.3's and release 1.4's layouts, one session each, and compared. The endpoints differ only by the spare flop's data and scan inputs, and setup, hold and the electrical limits still hold (``spares/qualify.py``).
+* ``own_r14_unchanged``: the lanes' and the top's DEF, netlist and parasitics are release 1.3's byte for byte. The sign-off's frozen check refuses a final layout equal to its start, so this check stands in for it on those levels. ``own_r14_unchanged_bad`` shows it failing on the changed directory.
+* ``own_masks``: the mask list above (``scripts/mask_layers.py``). ``own_masks_bad`` moves one spare by one site and must see base layers change.
+* ``own_spares_r14``: every used spare is off its tie nets and every other one is tied as release 1.3 left it. ``own_spares_r14_bad`` judges release 1.3's layouts as release 1.4's and an unused input joined to a signal.
+
+The directory's sign-off configurations (``signoff/ciu_directory_r14.toml``, ``signoff/ciu_directory_r14_1g04.toml``) keep ports, pins, pin order, outline, placement, base layers and clock tree against release 1.3's spared directory of the same revision, and the wiring of every layer but for the nets that the change touched. Their goals hold cells added, moved, removed and resized at 0.

@@ -34,6 +34,40 @@ ciu_directory_1g04,setup_slack_ns,0.015342
 ciu_directory_1g04,synth_cells,30288
 ciu_directory_1g04,timed_endpoints,32894
 ciu_directory_1g04,wire_length_um,301336
+ciu_directory_r14,bench_header_to_command_cycles,13
+ciu_directory_r14,bench_lane_lines_per_kcycle,990
+ciu_directory_r14,bench_shared_lines_per_kcycle,554
+ciu_directory_r14,bench_window_start_ns,4674
+ciu_directory_r14,bench_window_stop_ns,7174
+ciu_directory_r14,cell_area_um2,5636.58
+ciu_directory_r14,core_area_um2,14348.2
+ciu_directory_r14,die_area_um2,15020
+ciu_directory_r14,excepted_endpoints,0
+ciu_directory_r14,exceptions,2
+ciu_directory_r14,hold_slack_ns,0.014354
+ciu_directory_r14,period_ns,1
+ciu_directory_r14,power_mw,35.8361
+ciu_directory_r14,setup_slack_ns,0.039308
+ciu_directory_r14,synth_cells,30517
+ciu_directory_r14,timed_endpoints,32898
+ciu_directory_r14,wire_length_um,301878
+ciu_directory_r14_1g04,bench_header_to_command_cycles,13
+ciu_directory_r14_1g04,bench_lane_lines_per_kcycle,990
+ciu_directory_r14_1g04,bench_shared_lines_per_kcycle,554
+ciu_directory_r14_1g04,bench_window_start_ns,4674
+ciu_directory_r14_1g04,bench_window_stop_ns,7174
+ciu_directory_r14_1g04,cell_area_um2,5636.58
+ciu_directory_r14_1g04,core_area_um2,14348.2
+ciu_directory_r14_1g04,die_area_um2,15020
+ciu_directory_r14_1g04,excepted_endpoints,0
+ciu_directory_r14_1g04,exceptions,2
+ciu_directory_r14_1g04,hold_slack_ns,0.014372
+ciu_directory_r14_1g04,period_ns,0.9615
+ciu_directory_r14_1g04,power_mw,36.3791
+ciu_directory_r14_1g04,setup_slack_ns,0.01527
+ciu_directory_r14_1g04,synth_cells,30517
+ciu_directory_r14_1g04,timed_endpoints,32898
+ciu_directory_r14_1g04,wire_length_um,301879
 ciu_directory_spares,bench_header_to_command_cycles,13
 ciu_directory_spares,bench_lane_lines_per_kcycle,990
 ciu_directory_spares,bench_shared_lines_per_kcycle,554
@@ -105,6 +139,40 @@ ciu_lane_1g04,setup_slack_ns,0.012611
 ciu_lane_1g04,synth_cells,21589
 ciu_lane_1g04,timed_endpoints,25390
 ciu_lane_1g04,wire_length_um,184488
+ciu_lane_r14,bench_header_to_command_cycles,13
+ciu_lane_r14,bench_lane_lines_per_kcycle,990
+ciu_lane_r14,bench_shared_lines_per_kcycle,554
+ciu_lane_r14,bench_window_start_ns,4674
+ciu_lane_r14,bench_window_stop_ns,7174
+ciu_lane_r14,cell_area_um2,4380.77
+ciu_lane_r14,core_area_um2,8187.19
+ciu_lane_r14,die_area_um2,8594.5
+ciu_lane_r14,excepted_endpoints,0
+ciu_lane_r14,exceptions,2
+ciu_lane_r14,hold_slack_ns,0.009247
+ciu_lane_r14,period_ns,1
+ciu_lane_r14,power_mw,6.29521
+ciu_lane_r14,setup_slack_ns,0.022424
+ciu_lane_r14,synth_cells,21589
+ciu_lane_r14,timed_endpoints,25390
+ciu_lane_r14,wire_length_um,184741
+ciu_lane_r14_1g04,bench_header_to_command_cycles,13
+ciu_lane_r14_1g04,bench_lane_lines_per_kcycle,990
+ciu_lane_r14_1g04,bench_shared_lines_per_kcycle,554
+ciu_lane_r14_1g04,bench_window_start_ns,4674
+ciu_lane_r14_1g04,bench_window_stop_ns,7174
+ciu_lane_r14_1g04,cell_area_um2,4381.23
+ciu_lane_r14_1g04,core_area_um2,8187.19
+ciu_lane_r14_1g04,die_area_um2,8594.5
+ciu_lane_r14_1g04,excepted_endpoints,0
+ciu_lane_r14_1g04,exceptions,2
+ciu_lane_r14_1g04,hold_slack_ns,0.00944
+ciu_lane_r14_1g04,period_ns,0.9615
+ciu_lane_r14_1g04,power_mw,6.42346
+ciu_lane_r14_1g04,setup_slack_ns,0.012613
+ciu_lane_r14_1g04,synth_cells,21589
+ciu_lane_r14_1g04,timed_endpoints,25390
+ciu_lane_r14_1g04,wire_length_um,184753
 ciu_lane_spares,bench_header_to_command_cycles,13
 ciu_lane_spares,bench_lane_lines_per_kcycle,990
 ciu_lane_spares,bench_shared_lines_per_kcycle,554
