@@ -284,6 +284,42 @@ jawfish_ciu_eco_1g04,setup_slack_ns,0.030713
 jawfish_ciu_eco_1g04,synth_cells,19245
 jawfish_ciu_eco_1g04,timed_endpoints,36176
 jawfish_ciu_eco_1g04,wire_length_um,464032
+jawfish_ciu_r14,bench_header_to_command_cycles,13
+jawfish_ciu_r14,bench_lane_lines_per_kcycle,990
+jawfish_ciu_r14,bench_shared_lines_per_kcycle,554
+jawfish_ciu_r14,bench_window_start_ns,4674
+jawfish_ciu_r14,bench_window_stop_ns,7174
+jawfish_ciu_r14,cell_area_um2,5219.77
+jawfish_ciu_r14,core_area_um2,73348.9
+jawfish_ciu_r14,die_area_um2,74556.1
+jawfish_ciu_r14,excepted_endpoints,340
+jawfish_ciu_r14,exceptions,14
+jawfish_ciu_r14,hold_slack_ns,0.00414
+jawfish_ciu_r14,max_delays_ns,1
+jawfish_ciu_r14,period_ns,1
+jawfish_ciu_r14,power_mw,65.2543
+jawfish_ciu_r14,setup_slack_ns,0.045561
+jawfish_ciu_r14,synth_cells,19245
+jawfish_ciu_r14,timed_endpoints,36176
+jawfish_ciu_r14,wire_length_um,464471
+jawfish_ciu_r14_1g04,bench_header_to_command_cycles,13
+jawfish_ciu_r14_1g04,bench_lane_lines_per_kcycle,990
+jawfish_ciu_r14_1g04,bench_shared_lines_per_kcycle,554
+jawfish_ciu_r14_1g04,bench_window_start_ns,4674
+jawfish_ciu_r14_1g04,bench_window_stop_ns,7174
+jawfish_ciu_r14_1g04,cell_area_um2,5219.77
+jawfish_ciu_r14_1g04,core_area_um2,73348.9
+jawfish_ciu_r14_1g04,die_area_um2,74556.1
+jawfish_ciu_r14_1g04,excepted_endpoints,340
+jawfish_ciu_r14_1g04,exceptions,14
+jawfish_ciu_r14_1g04,hold_slack_ns,0.004151
+jawfish_ciu_r14_1g04,max_delays_ns,1
+jawfish_ciu_r14_1g04,period_ns,0.9615
+jawfish_ciu_r14_1g04,power_mw,66.4607
+jawfish_ciu_r14_1g04,setup_slack_ns,0.0306
+jawfish_ciu_r14_1g04,synth_cells,19245
+jawfish_ciu_r14_1g04,timed_endpoints,36176
+jawfish_ciu_r14_1g04,wire_length_um,464471
 jawfish_ciu_spares,bench_header_to_command_cycles,13
 jawfish_ciu_spares,bench_lane_lines_per_kcycle,990
 jawfish_ciu_spares,bench_shared_lines_per_kcycle,554
