@@ -125,6 +125,8 @@ ECO_DIR := build/eco
 FIX_DIR := $(ECO_DIR)/functional
 SPARE_DIR := build/spares
 REVISIONS := 1g00 1g04
+# the release that the own checks and the hand-off read, release 1.4's unless named
+RELEASE_DIR ?= build/r14
 LAYOUT_frozen = build/$(1)/6_final
 LAYOUT_1g00 = $(FIX_DIR)/$(1)/6_final
 LAYOUT_1g04 = build/$(1)/eco/final
@@ -370,7 +372,6 @@ OWN_CHECKS := own_flat_timing own_slvt own_idle_power own_scan_shift own_floorpl
 # The checks read the final netlists of the 1.00 GHz revision of the release that RELEASE_DIR holds, release 1.4's
 # unless named. OWN_STAGE=placed tries them on the placed netlists of the frozen build, and every check that needs a
 # clock tree then fails.
-RELEASE_DIR ?= $(R14_DIR)
 OWN_STAGE ?= final
 OWN_BUILD = $(if $(filter placed,$(OWN_STAGE)),build,$(RELEASE_DIR)/1g00)
 

@@ -343,9 +343,9 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions of release 1.3 were built from a clean checkout of commit ff66344 with one ``make -j 3 signoff``, run with the release bars. The build rebuilt release 1.1's databases from the reverse of release 1.2's change, equal byte for byte to those of release 1.2's build, then the functional ECO of the top and the timing ECO rounds, again equal byte for byte, and then the spares of every level in both revisions. The 1.00 GHz revision was judged by the whole sign-off at every level (run R33): ``ciu_lane_spares``, ``ciu_directory_spares`` and ``jawfish_ciu_spares`` give SIGNOFF PASS, with the top's static drop at 0.97% against its 1.6%, and the spares added 1.45%, 1.82% and 1.71% of the levels' cells. The 1.04 GHz revision, the same spares in release 1.2's 1.04 GHz layouts, was judged by its own configurations (run R34), and every level gives SIGNOFF PASS at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy (79.6 ps at SS), the floorplan check, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, and the spare check.
+Both revisions of release 1.4 were built and judged by one ``make -j 3 signoff`` of a clean clone, with the release bars (run R39). The build made release 1.1's databases from their frozen sources, the functional ECO and the timing ECO rounds of release 1.2, release 1.3's spares in both revisions and release 1.4's change in metal, every file equal to the working build's. ``ciu_lane_r14``, ``ciu_directory_r14`` and ``jawfish_ciu_r14`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the changed directory, its timing against release 1.3's, the mask list, the spare check, the lanes and the top unchanged from release 1.3, and the testbench on the routed directory of each revision.
 
-``make handoff`` wrote the views of each revision of release 1.3 from that build, and ``make own_model_arcs`` compared every view with flat timing of its own layout (Timing models against flat timing).
+``make handoff`` wrote the views of each revision of release 1.4 from that build. ``make own_model_arcs`` compared every view of release 1.4 with flat timing of its own layout on the working build (R36), whose files equal the clean build's, and every arc lies within 3 ps on the optimistic side (Timing models against flat timing).
 
 The following are not checked by any run:
 

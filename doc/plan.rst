@@ -654,7 +654,7 @@ A standard cluster holds 12 spares and a change cluster 18, each with one low an
      - 2
      - 1
 
-The counts follow the fixes that this block has needed. The fix of review row R4-5, mapped onto spares in run record R35, takes one state bit, two spare gates and one moved input of an existing gate, and most fixes of a control error are of that size: a term added to or removed from an enable, a compare qualified by one more condition, or a state bit that remembers a case. The standard mix therefore gives every place on the die the gates of two or three such fixes and one state bit, and the change mix, beside the logic that has changed since RTL freeze or is most likely to change, gives a second state bit, the inverting forms of both complex gates and a clock gate.
+The counts follow the fixes that this block has needed. The fix of review row R4-5, made in release 1.4 (run record R36), takes one state bit, two spare gates and one moved input of an existing gate, and most fixes of a control error are of that size: a term added to or removed from an enable, a compare qualified by one more condition, or a state bit that remembers a case. The standard mix therefore gives every place on the die the gates of two or three such fixes and one state bit, and the change mix, beside the logic that has changed since RTL freeze or is most likely to change, gives a second state bit, the inverting forms of both complex gates and a clock gate.
 
 Spares serve a fix in the shared logic of a unit, not one repeated in every entry of a table. A term added to the rule of every hazard entry takes 66 gates, and one to every arbiter queue entry 24, against 21 NAND2, 19 NOR2 and 9 AO22 of the lane within 20 um of its entry state (design review, R7-4). One more address compare takes 38 XOR2 and about as many gates to reduce them. Such fixes, like release 1.2's queues (60 flops and 900 cells), take a functional ECO with new base layers.
 
@@ -692,6 +692,8 @@ Every level carries at least 1% of its placed cells as spares, and the tie cells
      - 64
      - 1.48%
 
+Release 1.4's change of review rows R4-5 and R8-3 takes ``spare_vc1_aoi22_0``, ``spare_vc1_sdff_1`` and ``spare_vc2_nand2_2``, and joins one input of an existing gate to ``spare_vc2_lo`` (``eco/spares/used.json``). Cluster ``vc1`` then holds 16 of its 18 spares, with one flop and no AOI22 left, and ``vc2`` 17, with one NAND2 fewer. The directory keeps 555 spares, and every other cluster of every level is whole. The maps' ``use`` column names the change that took each spare.
+
 Clusters
 ~~~~~~~~
 
@@ -717,7 +719,7 @@ Change clusters stand at the centre of the registers of the units named below.
    * - directory
      - ``vc0``, ``vc1``, ``vc2``
      - the victim table's valid bits, the queue head's compare with the spare entry (at 200.5 um, 30.0 um, where synthesis placed it), and the flight stage with the overflow counter
-     - review rows R4-3 to R4-5 all lay in the victim logic, and R4-5 is still open; a first map with two clusters at the registers' centres left R4-5's fix 21.6 ps short at SS (R35)
+     - review rows R4-3 to R4-5 all lay in the victim logic; a first map with two clusters at the registers' centres left R4-5's fix 21.6 ps short at SS (R35)
    * - directory
      - ``pd0`` to ``pd3``
      - each bank's pending-decrement table and drain
