@@ -144,7 +144,7 @@ Every level carries clusters of spare cells in its base layers, in both revision
      - 426
      - 64
 
-Every spare input is tied, every spare output is open, and no spare is in a scan chain or on a clock net, so the spares appear in the netlists and views as cells with constant outputs that drive nothing. They are in the leakage of the power figures. A metal-only change cuts the chosen inputs from their tie net, joins them to signals, and joins the spare's output where the fix needs it. It may change M1 to M6 and the vias between them in a partition, and M1 to M7 and their vias in the top. Cells, wells, implants, gates and contacts are not changed, and M8 and M9 carry only the top's grid. A change inside a partition also changes that partition's abstract and timing views, which ``make handoff`` writes again. The steps and the checks of such a change are described in the ECO scripts' own document.
+Every unused spare has its inputs tied and its output open, and is in no scan chain and on no clock net, so the unused spares appear in the netlists and views as cells with constant outputs that drive nothing. They are in the leakage of the power figures. A metal-only change cuts the chosen inputs from their tie net, joins them to signals, and joins the spare's output where the fix needs it. It may change M1 to M6 and the vias between them in a partition, and M1 to M7 and their vias in the top. Cells, wells, implants, gates and contacts are not changed, and M8 and M9 carry only the top's grid. A change inside a partition also changes that partition's abstract and timing views, which ``make handoff`` writes again. The steps and the checks of such a change are described in the ECO scripts' own document.
 
 Metal change of release 1.4
 ---------------------------

@@ -3,7 +3,7 @@ R36: release 1.4, review rows R4-5 and R8-3 in metal on the spared directory
 
 Release 1.4 makes R4-5's fix, mapped on paper in R35, for real on release 1.3's spared directory of both revisions, and adds R8-3, which the review of the change found: a duplicate dirty eviction into a set that is not full took both ways, and the writeback done cleared only way 0. ``make r14`` runs ``eco/spares/metal.tcl`` with ``eco/spares/r4_5_fix.tcl`` on ``build/spares/<revision>/ciu_directory``. The R8-3 part is one more moved input: way 1's clear was a NOR3 of way 1's hit terms and way 0's hit, and that input now sits on the victim cluster's tie-low net. The change was first made without it and timed, then made again with it. Both revisions below are the second.
 
-The run builds from the working tree of commits 2e23128 to c09d818 on a build whose releases 1.1 to 1.3 equal, file for file, a build of commit 7b4306d (R38). The script's report, the same in both revisions but for the slack::
+The working build ran from commit 2e23128, which added R8-3, to commit 48d4c2d, whose later changes are configurations' comments, the 1.04 GHz workload period, checks and records, on a build whose releases 1.1 to 1.3 equal, file for file, a build of commit 7b4306d (R38). The script's report, the same in both revisions but for the slack::
 
    metal change r4_5_fix: cells added, removed, resized or moved 0
    metal change r4_5_fix: signal nets routed again 18: _06421_ _07008_ _07009_ _08951_ _08998_ _09000_ _10788_ _14408_ _25472_ net3208 net799 net800 r4_5_flight_counted_n r4_5_flight_spare_n r4_5_full_or_spare spare_vc1_lo spare_vc2_hi spare_vc2_lo
@@ -153,3 +153,56 @@ Proofs, masks, spares and chains
 * The directory's chain 0 holds 1,894 flops, with ``spare_vc1_sdff_1`` after ``u_victims.flight_ways[1]``. The scan shift passes every chain of both revisions (longest 1,894 flops, 1,958 shift cycles), the floorplan check traces the chains in the routed layout with the used spare flop on chain 0 and the 49 unused ones on none, and it fails on release 1.3's directory with release 1.4's map.
 * The four-state reset passes on the RTL and on the routed netlists of both revisions (660 samples known after reset).
 * The lanes' and the top's DEF, netlist and parasitics equal release 1.3's byte for byte (``make own_r14_unchanged``).
+
+Sign-off of the working build
+-----------------------------
+
+All six configurations of release 1.4 were run with ``--record`` on the working build, and each gives SIGNOFF PASS with the lock check: ``ciu_lane_r14`` and ``_1g04`` (28 checks passed), ``ciu_directory_r14`` and ``_1g04`` (29), ``jawfish_ciu_r14`` and ``_1g04`` (29). The directory's frozen check keeps ports, pins, pin order, outline, placement, base layers and clock tree, and the wiring of every layer but the change's nets, with ``cells_added``, ``cells_moved``, ``cells_removed`` and ``cells_resized`` at 0 and ``nets_rerouted`` 20, the script's 18 signal nets and one clock net and the one untouched net above. Static drop is 0.26% in the lane, 0.18% in the directory and 0.97% (0.99% at 1.04 GHz) at the top, and the directory's synthesized netlist of the fixed RTL holds 30,517 cells against release 1.3's 30,288.
+
+The worst setup path at SS and the worst hold path at FF of each level, from the sign-off's timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - path
+     - hold at FF (ps)
+     - path
+   * - ``ciu_lane_r14``
+     - +22.4
+     - ``u_meter.bucket[72]$_SDFF_PP0_`` to ``u_meter.bucket[92]$_SDFF_PP0_``
+     - +9.2
+     - ``bank_credit[2]`` to ``u_egress.returned[2]$_SDFF_PP0_``
+   * - ``ciu_lane_r14_1g04``
+     - +12.6
+     - ``u_decode.write_offset[2]$_DFFE_PP_`` to ``u_splitter.remaining[10]$_DFFE_PP_``
+     - +9.4
+     - ``bank_credit[2]`` to ``u_egress.returned[2]$_SDFF_PP0_``
+   * - ``ciu_directory_r14``
+     - +39.3
+     - ``g_bank[0].u_bank.u_occupancy.u_macro`` to ``g_bank[0].u_bank.s2_occupancy[19]$_DFF_P_``
+     - +14.4
+     - ``g_bank[0].u_bank.s1_record[32]$_DFF_P_`` to ``g_bank[0].u_bank.s1_record[31]$_DFF_P_``
+   * - ``ciu_directory_r14_1g04``
+     - +15.3
+     - ``g_bank[2].u_bank.s1_from_table$_DFF_P_`` to ``g_bank[2].u_bank.s2_occupancy[19]$_DFF_P_``
+     - +14.4
+     - ``g_bank[0].u_bank.s1_record[32]$_DFF_P_`` to ``g_bank[0].u_bank.s1_record[31]$_DFF_P_``
+   * - ``jawfish_ciu_r14``
+     - +45.6
+     - ``u_arbiter.aside_turn[1]$_SDFF_PP0_`` to ``u_arbiter.g_queue[0].u_queue.head_ready$_SDFF_PP0_``
+     - +4.1
+     - ``u_arbiter.g_queue[2].u_queue.write_select[0]$_SDFFE_PP1P_`` to ``u_arbiter.g_queue[2].u_queue.write_select[1]$_SDFFE_PP0P_``
+   * - ``jawfish_ciu_r14_1g04``
+     - +30.6
+     - ``u_arbiter.g_queue[3].u_queue.read_select[3]$_SDFFE_PP0P_`` to ``u_arbiter.channel_command[23]$_DFF_P_``
+     - +4.2
+     - ``u_arbiter.g_queue[2].u_queue.write_select[0]$_SDFFE_PP1P_`` to ``u_arbiter.g_queue[2].u_queue.write_select[1]$_SDFFE_PP0P_``
+
+The lanes' and the top's figures equal release 1.3's (R33, R34), and the directory's too, because the tightest paths of the directory do not pass through the change.
+
+Not run
+-------
+
+The TT corner was not checked for the change beyond the sign-off's own runs. Flat timing of the whole hierarchy was run on release 1.4's netlists by the own check and gives release 1.3's figures (+8.0 ps and +4.8 ps setup at SS, +4.4 ps hold at FF, skew 79.6 ps).

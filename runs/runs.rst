@@ -567,3 +567,47 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 
      - ``r35_r4_5_on_spares.rst``
+   * - R36
+     - 2e23128 to 2f52b93 (working build)
+     - ciu_directory, both revisions; lanes and top
+     - R4-5 and R8-3 in metal on release 1.3's spared directory; sign-off of all six release 1.4 levels with record
+     - directory +39.3 (+15.3 at 1.04 GHz); top +45.6 (+30.6)
+     - 0
+     - directory +14.4; top +4.1 (+4.2)
+     - 0
+     - 0
+     - unchanged (0 cells added, moved, removed or resized)
+     - ``r36_release_1_4_metal.rst``
+   * - R37
+     - fcdfd61
+     - all (RTL)
+     - testbench of release 1.4: duplicate-victim case, mutants, routed directory netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r37_testbench_release_1_4.rst``
+   * - R38
+     - 6cf6522 (against 7b4306d)
+     - all
+     - release sources as frozen copies; releases 1.1 to 1.3 rebuilt, 186 files equal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r38_release_sources.rst``
+   * - R39
+     - 48d4c2d, 66c65f7 (clean clone)
+     - all, both revisions
+     - release 1.4: one make signoff with the release bars
+     - lane +22.4, directory +39.3, top +45.6 (1.04 GHz: +12.6, +15.3, +30.6)
+     - 0
+     - +9.2, +14.4, +4.1 (+9.4, +14.4, +4.2)
+     - 0
+     - 0
+     - 
+     - ``r39_release_1_4.rst``
