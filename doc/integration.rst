@@ -343,7 +343,7 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions of release 1.4 were built and judged by one ``make -j 3 signoff`` of a clean clone, with the release bars (run R39). The build made release 1.1's databases from their frozen sources, the functional ECO and the timing ECO rounds of release 1.2, release 1.3's spares in both revisions and release 1.4's change in metal, every file equal to the working build's. ``ciu_lane_r14``, ``ciu_directory_r14`` and ``jawfish_ciu_r14`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the changed directory, its timing against release 1.3's, the mask list, the spare check, the lanes and the top unchanged from release 1.3, and the testbench on the routed directory of each revision.
+Both revisions of release 1.4 were built and judged by one ``make -j 3 signoff`` of a clean clone, with the release bars (run R39). The build made release 1.1's databases from their frozen sources, the functional ECO and the timing ECO rounds of release 1.2, release 1.3's spares in both revisions and release 1.4's change in metal, every file equal to the working build's. ``ciu_lane_r14``, ``ciu_directory_r14`` and ``jawfish_ciu_r14`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the changed directory, its timing against release 1.3's, the mask list, the spare check, the lanes and the top unchanged from release 1.3, and the testbench on the routed directory of each revision. The 1.04 GHz idle power of the clean build was still running when these notes were written, and gave 11.99% on the working build, whose files are equal.
 
 ``make handoff`` wrote the views of each revision of release 1.4 from that build. ``make own_model_arcs`` compared every view of release 1.4 with flat timing of its own layout on the working build (R36), whose files equal the clean build's, and every arc lies within 3 ps on the optimistic side (Timing models against flat timing).
 
