@@ -52,7 +52,7 @@ Own checks of the clean build, in the same clone (the checks of release 1.4's ch
      - PASS: 2.21% and 2.32%; every level
    * - idle power, 1.00 GHz
      - PASS, 11.98%
-   * - scan shift, 1.00 GHz and 1.04 GHz
+   * - scan shift, 1.00 GHz
      - PASS, longest chain 2,091 flops, the directory's chain 0 1,894
    * - timing ECO constraints and rounds' qualification
      - PASS
@@ -65,5 +65,5 @@ Own checks of the clean build, in the same clone (the checks of release 1.4's ch
    * - testbench on the routed directory, both revisions
      - 12 of 12 runs each
 
-The 1.04 GHz idle power was still running when this record was written; on the working build, whose files are equal, it gave 11.99% (R36). ``make own_model_arcs`` was run on the working build only (R36).
+Not finished when this record was written: the 1.04 GHz idle power, then the 1.04 GHz scan shift and ``make signoff``'s own repeat of the checks of the change, which had already passed run by hand in the clone. On the working build, whose files are equal, the 1.04 GHz idle power gave 11.99% and the 1.04 GHz scan shift passed (R36). A second run of the 1.04 GHz idle power, started by hand beside the make's own run in the same work folder, failed to build its testbench when the make's run cleared that folder (``the gate-level testbench did not build``). That failure is of the two runs sharing a folder; it is listed here and was not repeated. ``make own_model_arcs`` was run on the working build only (R36).
 
