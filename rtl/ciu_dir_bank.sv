@@ -45,7 +45,7 @@ module ciu_dir_bank
   // Lines held for an overflowed set can wait hundreds of cycles, and every line in flight
   // reserves an entry, so four entries leave room for two held lines at full rate.
   localparam int HOLD_ENTRIES = 6;
-  localparam int PENDING_BITS = 5;
+  localparam int PENDING_BITS = 7;
   localparam logic [1:0] BANK_ID = 2'(BANK);
 
   // input queue
@@ -331,7 +331,7 @@ module ciu_dir_bank
     s2_table_hit <= |tag_hit;
     s2_matched <= s1_matched || s1_notice_match;
     s2_dirty <= s1_notice_match ? notice_dirty : s1_dirty;
-    s2_overflow <= s1_overflow;
+    s2_overflow <= s1_overflow && !overflow_clear;
   end
 
   always_ff @(posedge clk) begin

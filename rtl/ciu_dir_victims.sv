@@ -54,6 +54,8 @@ module ciu_dir_victims
   logic [7:0] spill_count;
   logic [8:0] spill_sum;
   logic [7:0] next_spill;
+  logic spill_drained;
+  logic marks_dropped;
   logic spill_up;
   logic spill_down;
 
@@ -270,18 +272,25 @@ module ciu_dir_victims
   // spilled victims alone, so that the spare's victim keeps no set marked
   assign spill_up = head_spill && !overflow_sticky && !next_sticky;
   assign spill_down = head_down && !head_spare_done;
-  assign spill_sum = {1'b0, spill_count} + 9'(spill_up) - 9'(flight_down) - 9'(spill_down);
-  assign next_spill = spill_sum[8] ? 8'd0 : spill_sum[7:0];
-  assign clear_marks = spill_count != 8'd0 && next_spill == 8'd0;
-  assign marks_clear = spill_count == 8'd0;
+  // The count-downs belong to older notices than a spill of the same cycle, so they are applied first. The marks
+  // are cleared when they take the count to 0, also when that spill counts it up again and keeps its own mark.
+  assign spill_sum = {1'b0, spill_count} - 9'(flight_down) - 9'(spill_down);
+  assign spill_drained = spill_sum[8] || spill_sum[7:0] == 8'd0;
+  assign next_spill = (spill_drained ? 8'd0 : spill_sum[7:0]) + 8'(spill_up);
+  assign clear_marks = spill_count != 8'd0 && spill_drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_count <= '0;
+      marks_dropped <= 1'b0;
     end else begin
       spill_count <= next_spill;
+      marks_dropped <= clear_marks;
     end
   end
+
+  // lines looked up before the marks were cleared are released with the lines that wait for them
+  assign marks_clear = spill_count == 8'd0 || marks_dropped;
 
   // mark ageing, stopped by the sticky error
   always_ff @(posedge clk) begin
