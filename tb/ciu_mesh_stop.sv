@@ -29,6 +29,11 @@ package ciu_mesh_stop;
     int writeback_delay;
   endclass
 
+  class timed_notice;
+    notice_t notice;
+    longint drive_cycle;
+  endclass
+
   class mesh_stop;
     ciu_random random;
 
@@ -64,6 +69,8 @@ package ciu_mesh_stop;
     notice_t directed_notices[$];
     notice_t hit_notices[$];
     scheduled_eviction scheduled[$];
+    timed_notice timed[$];
+    int timed_late;
     bit flushing;
 
     // pins for the next cycle
@@ -89,6 +96,7 @@ package ciu_mesh_stop;
       credit_freeze = 0;
       flushing = 0;
       commands_taken = 0;
+      timed_late = 0;
       credit_start_edge = 0;
       for (int s = 0; s < SLICES; s++) for (int c = 0; c < CLASSES; c++) resident_count[s][c] = 0;
       reset_assert();
@@ -173,6 +181,34 @@ package ciu_mesh_stop;
       scheduled.push_back(item);
     endfunction
 
+    // A notice sampled by the unit at drive_cycle + 1, ahead of every other notice. One that meets another timed
+    // notice goes out late and is counted in timed_late.
+    function void notice_at(logic [1:0] kind, int slice, int class_index, logic [37:0] line, longint drive_cycle);
+      timed_notice item;
+      int index;
+      item = new();
+      item.notice.kind = kind;
+      item.notice.slice = 5'(slice);
+      item.notice.cls = 3'(class_index);
+      item.notice.line = line;
+      item.drive_cycle = drive_cycle;
+      index = timed.size();
+      while (index > 0 && timed[index - 1].drive_cycle > drive_cycle) index--;
+      timed.insert(index, item);
+    endfunction
+
+    // eviction of a resident line at a set cycle, whose writeback done, if dirty, the caller sends with notice_at
+    function bit evict_at(logic [37:0] line, bit dirty, longint drive_cycle);
+      logic [4:0] slice;
+      logic [2:0] class_index;
+      if (!resident.exists(line)) return 0;
+      slice = resident[line][4:0];
+      class_index = resident[line][7:5];
+      remove_resident(line);
+      notice_at(dirty ? EVICT_DIRTY : EVICT_CLEAN, int'(slice), int'(class_index), line, drive_cycle);
+      return 1;
+    endfunction
+
     function void notice_directed(logic [1:0] kind, int slice, int class_index, logic [37:0] line);
       notice_t made;
       made.kind = kind;
@@ -255,7 +291,7 @@ package ciu_mesh_stop;
 
     function bit idle();
       return completions.size() == 0 && writebacks.size() == 0 && directed_notices.size() == 0
-             && hit_notices.size() == 0 && scheduled.size() == 0 && !flushing;
+             && hit_notices.size() == 0 && scheduled.size() == 0 && timed.size() == 0 && !flushing;
     endfunction
 
     // pins for the cycle after now
@@ -318,6 +354,12 @@ package ciu_mesh_stop;
       // notices start only with the credits after a reset
       if (now + 1 < credit_start_edge) return;
       notice_sent = 0;
+      if (timed.size() > 0 && timed[0].drive_cycle <= now) begin
+        if (timed[0].drive_cycle < now) timed_late++;
+        notice = timed[0].notice;
+        void'(timed.pop_front());
+        notice_sent = 1;
+      end
       for (int i = 0; i < scheduled.size(); i++) begin
         if (scheduled[i].drive_cycle <= now) begin
           if (resident.exists(scheduled[i].line))
@@ -326,7 +368,7 @@ package ciu_mesh_stop;
           break;
         end
       end
-      if (directed_notices.size() > 0) begin
+      if (!notice_sent && directed_notices.size() > 0) begin
         notice = directed_notices.pop_front();
         notice_sent = 1;
       end

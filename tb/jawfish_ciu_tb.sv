@@ -190,6 +190,14 @@ module jawfish_ciu_tb;
   longint class_first [LANES][CLASSES];
   longint class_last [LANES][CLASSES];
 
+  // clean and dirty evictions of one slice and class sampled from count_first to count_last
+  int count_slice = -1;
+  int count_class = -1;
+  longint count_first = 0;
+  longint count_last = -1;
+  int counted_clean = 0;
+  int counted_dirty = 0;
+
   // errors and finish
 
   function automatic void fail(string text);
@@ -519,6 +527,10 @@ module jawfish_ciu_tb;
 
   function automatic void take_notice();
     model.notice(evict_kind, int'(evict_slice), int'(evict_class), evict_line, cycle);
+    if (int'(evict_slice) == count_slice && int'(evict_class) == count_class && cycle >= count_first && cycle <= count_last) begin
+      if (evict_kind == EVICT_CLEAN) counted_clean++;
+      if (evict_kind == EVICT_DIRTY) counted_dirty++;
+    end
     if (evict_kind == EVICT_DIRTY) begin
       victim_open[evict_line] = cycle;
       victim_dirty[evict_line] = cycle;
@@ -2336,6 +2348,146 @@ module jawfish_ciu_tb;
     check_entries(used);
   endtask
 
+  // Three victims fill set P and its spare entry, a2 spills into set A and its writeback done brings the spilled count
+  // back to 0, and b2 spills into set B at spill_edge, so that the count's return to 0 and the new spill meet at every
+  // alignment. Edge e is sampled at cycle start + e. The header of another line of set A is taken at header_edge.
+  task automatic spill_case(int variant, int spill_edge, int header_edge, output longint left);
+    logic [37:0] p [3];
+    logic [37:0] a [3];
+    logic [37:0] b [3];
+    logic [37:0] a_line;
+    logic [37:0] b_line;
+    logic [37:0] done_lines [8];
+    logic [37:0] b_writes [$];
+    logic [37:0] victims [$];
+    int dirty_edges [$];
+    longint start;
+    longint a2_done;
+    longint b2_done;
+    longint release_limit;
+    longint seen;
+    longint b_last;
+    int lane;
+    string name;
+
+    for (int k = 0; k < 3; k++) begin
+      p[k] = spill_line(variant, 17, k);
+      a[k] = spill_line(variant, 18, k);
+      b[k] = spill_line(variant, 19, k);
+    end
+    a_line = spill_line(variant, 18, 3);
+    b_line = spill_line(variant, 19, 3);
+    name = $sformatf("spill at edge %0d, %s header at edge %0d", spill_edge, header_edge == 20 ? "a3" : "a4", header_edge);
+    lane = variant % LANES;
+    start = cycle + 4;
+
+    // notices
+    victims = '{p[0], p[1], p[2], a[0], a[1], a[2], b[0], b[1], b[2]};
+    dirty_edges = '{0, 1, 2, 3, 4, 5, 6, 7, spill_edge};
+    foreach (victims[k]) mesh.notice_at(EVICT_DIRTY, 31, 7, victims[k], start + dirty_edges[k] - 1);
+    mesh.notice_at(EVICT_WRITEBACK_DONE, 0, 0, a[2], start + 50 - 1);
+    done_lines = '{p[0], p[1], p[2], a[0], b[2], a[1], b[0], b[1]};
+    foreach (done_lines[k]) mesh.notice_at(EVICT_WRITEBACK_DONE, 0, 0, done_lines[k], start + 300 + k - 1);
+
+    // writes
+    offer(lane, line_header(a_line, 0, 1), start + header_edge);
+    b_writes = '{b[2], b_line};
+    foreach (b_writes[k]) offer((lane + 1 + k) % LANES, line_header(b_writes[k], 0, 2), start + 100);
+
+    // only set B marked once both spills are in
+    wait_cycles(int'(start + 60 - cycle));
+    if (model.victims.spill_count != 1 || !model.victims.overflowed[19] || model.victims.overflowed[18]
+        || !model.victims.spare_valid || model.victims.spare_line != p[2])
+      not_reached($sformatf("%s: spilled count %0d, set A marked %0d, set B marked %0d, spare entry %0d", name,
+                            model.victims.spill_count, model.victims.overflowed[18], model.victims.overflowed[19],
+                            model.victims.spare_valid));
+    check_register(ADDR_DIRECTORY + DIR_OVERFLOW_COUNT + 4 * (variant % BANKS));
+
+    wait_command(a_line, start, int'(start + 400 - cycle), seen);
+    wait_lines(b_writes, start, int'(start + 400 - cycle), b_last);
+    foreach (victims[k])
+      if (!victim_dirty.exists(victims[k]) || victim_dirty[victims[k]] != start + dirty_edges[k])
+        not_reached($sformatf("%s: dirty eviction of line %h not at edge %0d", name, victims[k], dirty_edges[k]));
+    foreach (done_lines[k])
+      if (!victim_closed.exists(done_lines[k]) || victim_closed[done_lines[k]] != start + 300 + k)
+        not_reached($sformatf("%s: writeback done of line %h not at edge %0d", name, done_lines[k], 300 + k));
+    if (!victim_closed.exists(a[2]) || victim_closed[a[2]] != start + 50 || mesh.timed_late != 0)
+      not_reached($sformatf("%s: writeback done of a2 not at edge 50", name));
+    if (!take_cycle_of.exists(a_line) || take_cycle_of[a_line] != start + header_edge)
+      not_reached($sformatf("%s: header not taken at its edge", name));
+    left = seen < 0 ? -1 : seen - start;
+
+    // A line looked up while set A was marked is released by a2's writeback done. One taken later is not held.
+    a2_done = victim_closed[a[2]];
+    release_limit = (take_cycle_of[a_line] > a2_done ? take_cycle_of[a_line] : a2_done) + 14;
+    if (seen < 0)
+      fail($sformatf("%s: write to line %h of set A never left", name, a_line));
+    else if (header_edge == 20 && seen <= a2_done)
+      fail($sformatf("%s: write to line %h of marked set A left at edge %0d, before a2's writeback done", name, a_line,
+                     seen - start));
+    else if (seen > release_limit)
+      fail($sformatf("%s: write to line %h of set A left at edge %0d, %0d cycles after a2's writeback done and %0d after its header",
+                     name, a_line, seen - start, seen - a2_done, seen - take_cycle_of[a_line]));
+
+    // b2 and another line of set B wait for b2's writeback done, since set B stays marked
+    b2_done = victim_closed[b[2]];
+    foreach (b_writes[k]) begin
+      if (!command_cycle_of.exists(b_writes[k]) || command_cycle_of[b_writes[k]] <= start)
+        fail($sformatf("%s: write to line %h of set B never left", name, b_writes[k]));
+      else if (command_cycle_of[b_writes[k]] <= b2_done)
+        fail($sformatf("%s: write to line %h of marked set B left at edge %0d, before b2's writeback done", name,
+                       b_writes[k], command_cycle_of[b_writes[k]] - start));
+      else if (command_cycle_of[b_writes[k]] > b2_done + 14)
+        fail($sformatf("%s: write to line %h of set B left %0d cycles after b2's writeback done", name, b_writes[k],
+                       command_cycle_of[b_writes[k]] - b2_done));
+    end
+    drain(1000);
+  endtask
+
+  function automatic logic [37:0] spill_line(int variant, int set_index, int index);
+    return {2'd1, 22'h2_C800 + 22'(variant), 7'(index), 7'(set_index) ^ 7'(index)};
+  endfunction
+
+  // The spilled count returns to 0 at a2's writeback done in the cycle before, or a few cycles before, b2 spills. Every
+  // mark must be cleared then, so a line of set A held for its mark leaves and a later one is not held, while b2 keeps
+  // set B marked.
+  task automatic test_spill_clear();
+    bit used [SLICES][CLASSES];
+    int header_edges [12] = '{46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56, 70};
+    int variant;
+    longint left;
+    string a4_edges;
+    watchdog_cycles = cycle + 60_000;
+    mesh.round_trip = 20;
+    mesh.round_trip_spread = 0;
+    mesh.slot_hold_min = 1;
+    mesh.slot_hold_max = 1;
+    mesh.evict_percent = 0;
+    mesh.credit_freeze = 0;
+    power_on();
+    program_map(0, 0, map_word(5, 2, 4'b1111), used);
+    program_map(1, 0, map_word(6, 2, 4'b1111), used);
+    program_map(2, 0, map_word(8, 3, 4'b1111), used);
+    program_map(3, 0, map_word(11, 2, 4'b1111), used);
+    wait_ready();
+
+    variant = 0;
+    for (int spill_edge = 51; spill_edge <= 56; spill_edge++) begin
+      spill_case(variant, spill_edge, 20, left);
+      $display("spilled count, spill at edge %0d: a3 from edge 20 left at edge %0d", spill_edge, left);
+      variant++;
+      a4_edges = "";
+      foreach (header_edges[i]) begin
+        spill_case(variant, spill_edge, header_edges[i], left);
+        a4_edges = {a4_edges, $sformatf(" %0d:%0d", header_edges[i], left)};
+        variant++;
+      end
+      $display("spilled count, spill at edge %0d: a4 header and command edges%s", spill_edge, a4_edges);
+    end
+    check_quiet_status();
+    check_entries(used);
+  endtask
+
   // idle partitions, notices into an idle directory, meter refill
 
   task automatic idle_access(int address, logic [31:0] data, bit write);
@@ -2511,9 +2663,11 @@ module jawfish_ciu_tb;
     bit used [SLICES][CLASSES];
     logic [37:0] lines [8];
     logic [37:0] drain_lines [$];
+    int drain_runs [2] = '{80, 129};
+    int drain_levels [2] = '{29, 125};
     logic [37:0] entry_base;
     bit allocated;
-    watchdog_cycles = 160_000;
+    watchdog_cycles = 200_000;
     mesh.round_trip = 30;
     power_on();
     program_map(0, 1, map_word(2, 3, 4'b1111), used);
@@ -2558,21 +2712,33 @@ module jawfish_ciu_tb;
     wait_cycles(20);
     check_occupancy(9, 1);
 
-    // evictions on consecutive cycles into an idle bank, one entry
+    // Evictions on consecutive cycles into an idle bank, one entry, in a run past the 31 decrements that a 5-bit
+    // pending entry holds and in one past the 127 of a 7-bit entry. The second run's 129 include the line allocated
+    // after the first.
     program_map(0, 4, map_word(2, 0, 4'b1111), used);
-    offer(0, make_header({2'd0, 36'h0_A300_0000, 6'd0}, 0, 1, 0, 4, 0));
-    offer(0, make_header({2'd0, 36'h0_A300_0040, 6'd0}, 16 * 64, 1, 0, 4, 0));
-    drain(2000);
-    check_occupancy(2, 0);
-    wait_cycles(20);
-    for (int i = 0; i < mesh.resident_lines.size(); i++) begin
-      if (mesh.resident[mesh.resident_lines[i]] == {3'd0, 5'd2}) drain_lines.push_back(mesh.resident_lines[i]);
+    for (int run = 0; run < 2; run++) begin
+      if (run == 0) begin
+        offer(0, make_header({2'd0, 36'h0_A300_0000, 6'd0}, 0, 1, 0, 4, 0));
+        offer(0, make_header({2'd0, 36'h0_A300_0040, 6'd0}, 16 * 64, 1, 0, 4, 0));
+      end else begin
+        offer(0, make_header({2'd0, 36'h0_A300_0080, 6'd0}, 0, 1, 0, 4, 0));
+        offer(0, make_header({2'd0, 36'h0_A300_00C0, 6'd0}, 0, 1, 0, 4, 0));
+      end
+      drain(2000);
+      check_occupancy(2, 0);
+      wait_cycles(20);
+      drain_lines.delete();
+      for (int i = 0; i < mesh.resident_lines.size(); i++) begin
+        if (mesh.resident[mesh.resident_lines[i]] == {3'd0, 5'd2}) drain_lines.push_back(mesh.resident_lines[i]);
+      end
+      if (drain_lines.size() != drain_runs[run])
+        not_reached($sformatf("%0d lines of slice 2 class 0 resident, %0d wanted", drain_lines.size(), drain_runs[run]));
+      foreach (drain_lines[i]) void'(mesh.evict_directed(drain_lines[i], 0, cycle, 0));
+      wait_cycles(20 + drain_lines.size());
+      check_occupancy(2, 0);
+      allocate_line({2'd0, 36'h0_A400_0000} + 38'(run), 4, allocated);
+      check_occupancy(2, 0);
     end
-    foreach (drain_lines[i]) void'(mesh.evict_directed(drain_lines[i], 0, cycle, 0));
-    wait_cycles(20 + drain_lines.size());
-    check_occupancy(2, 0);
-    allocate_line({2'd0, 36'h0_A400_0000}, 4, allocated);
-    check_occupancy(2, 0);
 
     // a stream of lines into one entry stops at the limit
     offer(0, make_header({2'd0, 36'h0_A200_0000, 6'd0}, 40 * 64, 1, 0, 3, 0));
@@ -2582,21 +2748,26 @@ module jawfish_ciu_tb;
     check_occupancy(10, 5);
     check_injected(10, 5);
 
-    // An OCCUPANCY read of bank 0 meets a drain of another entry of the bank, one that holds no lines. The 29th
-    // decrement, which forces the drain, is moved one cycle at a time from the read's request, so that one drain falls
-    // in the cycle after the read reaches the bank, and the read must wait for it rather than be lost.
-    for (int step = 0; step < 32; step++) begin
-      for (int i = 0; i < 28; i++) mesh.notice_directed(EVICT_CLEAN, 28, 6, {2'd0, 36'h0_A700_0000} + 38'(i));
-      wait_cycles(40);
-      fork
-        check_register(occupancy_address(24, 1));
-        begin
-          while (reg_req !== 1'b1) @(posedge clk);
-          repeat (step) @(posedge clk);
-          mesh.notice_directed(EVICT_CLEAN, 28, 6, {2'd0, 36'h0_A700_0000} + 38'(28));
-        end
-      join
-      wait_cycles(20);
+    // An OCCUPANCY read of bank 0 meets a drain of another entry of the bank, one that holds no lines. The decrement
+    // that forces the drain, the 29th of a 5-bit pending entry or the 125th of a 7-bit one, is moved one cycle at a
+    // time from the read's request, so that one drain falls in the cycle after the read reaches the bank, and the read
+    // must wait for it rather than be lost. In the longer run a read of the entry first applies what it holds.
+    foreach (drain_levels[run]) begin
+      for (int step = 0; step < 32; step++) begin
+        if (run > 0) check_register(occupancy_address(28, 6));
+        for (int i = 0; i < drain_levels[run] - 1; i++)
+          mesh.notice_directed(EVICT_CLEAN, 28, 6, {2'd0, 36'h0_A700_0000} + 38'(i));
+        wait_cycles(drain_levels[run] + 11);
+        fork
+          check_register(occupancy_address(24, 1));
+          begin
+            while (reg_req !== 1'b1) @(posedge clk);
+            repeat (step) @(posedge clk);
+            mesh.notice_directed(EVICT_CLEAN, 28, 6, {2'd0, 36'h0_A700_0000} + 38'(drain_levels[run] - 1));
+          end
+        join
+        wait_cycles(20);
+      end
     end
     check_occupancy(28, 6);
     check_occupancy(24, 1);
@@ -2637,6 +2808,117 @@ module jawfish_ciu_tb;
         for (int c = 0; c < CLASSES; c++) check_occupancy(s, c);
     end
     check_entries(used);
+    check_quiet_status();
+  endtask
+
+  // Lane (bank + 1) % 4, alone on its bank, writes 4 KB of slice bank, class 0 back to back while the mesh stop sends
+  // one notice a cycle from t0 - 50 on. Mode 0 evicts resident lines of slice bank + 4, class 1 clean. Mode 1 evicts
+  // lines of slice bank + 8, class 2 dirty, each set holding at most two of them, with each writeback done 201 cycles
+  // later in between. Mode 2 evicts lines of the lane's own slice and class, which its lines apply every cycle.
+  task automatic rate_case(int bank, int mode, output int commands);
+    logic [43:0] base;
+    logic [37:0] first_line;
+    logic [37:0] victims [$];
+    int lane;
+    int slice;
+    int class_index;
+    int other_slice;
+    int other_class;
+    int writes;
+    int wanted;
+    int evictions;
+    int bound;
+    int lag;
+    longint t0;
+    string name;
+    lane = (bank + 1) % LANES;
+    slice = bank;
+    class_index = 0;
+    other_slice = mode == 2 ? slice : bank + 4 * (mode + 1);
+    other_class = mode == 2 ? class_index : mode + 1;
+    name = $sformatf("bank %0d, %s evictions of slice %0d class %0d", bank, mode == 1 ? "dirty" : "clean", other_slice,
+                     other_class);
+    base = {2'd3, 42'h0_D000_0000} + (44'(bank) << 24) + (44'(mode) << 20);
+
+    // resident lines to evict
+    wanted = mode == 1 ? 1025 : 2050;
+    if (mode < 2) begin
+      writes = (wanted + 63) / 64 + 1;
+      for (int i = 0; i < writes; i++) offer(lane, make_header(base + 44'(4096 * i), 0, 1, 0, 32 * other_class + other_slice, 0));
+      drain(8000);
+      first_line = base[43:6];
+      for (int i = 0; i < 64 * writes; i++) if (mesh.resident.exists(first_line + 38'(i))) victims.push_back(first_line + 38'(i));
+    end else begin
+      foreach (mesh.resident_lines[i])
+        if (mesh.resident[mesh.resident_lines[i]] == {3'(class_index), 5'(slice)}) victims.push_back(mesh.resident_lines[i]);
+    end
+    if (victims.size() < wanted)
+      not_reached($sformatf("%s: %0d lines resident, %0d wanted", name, victims.size(), wanted));
+
+    // writes and notices
+    for (int i = 0; i < 40; i++) offer(lane, make_header(base + 44'h8_0000 + 44'(4096 * i), 0, 1, 0, 32 * class_index + slice, 0));
+    t0 = cycle + 300;
+    lag = 100;
+    for (int j = 0; j < wanted && j < victims.size(); j++) begin
+      if (mode == 1) begin
+        void'(mesh.evict_at(victims[j], 1, t0 - 51 + 2 * j));
+        mesh.notice_at(EVICT_WRITEBACK_DONE, 0, 0, victims[j], t0 - 50 + 2 * (j + lag));
+      end else begin
+        void'(mesh.evict_at(victims[j], 0, t0 - 51 + j));
+      end
+    end
+    count_slice = other_slice;
+    count_class = other_class;
+    count_first = t0 - 50;
+    count_last = t0 + 1999;
+    counted_clean = 0;
+    counted_dirty = 0;
+    window_start = t0;
+    window_stop = t0 + 2000;
+    for (int l = 0; l < LANES; l++) window_lines[l] = 0;
+    wait_cycles(int'(t0 + 2000 - cycle));
+    commands = window_lines[lane];
+    evictions = mode == 1 ? counted_dirty : counted_clean;
+    drain(4000);
+    count_slice = -1;
+    if (evictions != wanted || mesh.timed_late != 0)
+      not_reached($sformatf("%s: %0d evictions sampled from t0 - 50 to t0 + 1,999, %0d late", name, evictions, mesh.timed_late));
+    if (mode == 1 && model.overflow_cycle >= 0) not_reached($sformatf("%s: a victim set filled", name));
+
+    // A bank gives up at most one line cycle for every 125 evictions that no line or register read applies in between.
+    bound = mode == 2 ? 2000 : 2000 - evictions / 125;
+    if (bound < 1970) bound = 1970;
+    $display("eviction rate, %s: lane %0d issued %0d commands in 2,000 cycles with %0d evictions, at least %0d expected",
+             name, lane, commands, evictions, bound);
+    if (commands < bound)
+      fail($sformatf("%s: lane %0d issued %0d commands from t0 to t0 + 1,999, fewer than %0d (%0d evictions)", name, lane,
+                     commands, bound, evictions));
+
+    // counts exact across the drains
+    check_occupancy(other_slice, other_class);
+    check_injected(other_slice, other_class);
+    if (mode < 2) begin
+      check_occupancy(slice, class_index);
+      check_injected(slice, class_index);
+    end
+  endtask
+
+  task automatic test_eviction_rate();
+    bit used [SLICES][CLASSES];
+    int commands;
+    watchdog_cycles = cycle + 300_000;
+    mesh.round_trip = OUTSTANDING - 14;
+    mesh.round_trip_spread = 0;
+    mesh.slot_hold_min = 1;
+    mesh.slot_hold_max = 1;
+    mesh.evict_percent = 0;
+    mesh.credit_freeze = 0;
+    power_on();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int tag = 0; tag < 256; tag++) program_map(lane, tag, map_word(tag % 32, tag / 32, 4'b1111), used);
+    wait_ready();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int mode = 0; mode < 3; mode++) rate_case(bank, mode, commands);
     check_quiet_status();
   endtask
 
@@ -2838,8 +3120,10 @@ module jawfish_ciu_tb;
       "hazard": test_hazard();
       "victim": test_victim();
       "duplicate_victim": test_duplicate_victim();
+      "spill_clear": test_spill_clear();
       "idle": test_idle();
       "occupancy": test_occupancy();
+      "eviction_rate": test_eviction_rate();
       "credits": test_credits();
       default: fail($sformatf("unknown test %s", name));
     endcase
