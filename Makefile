@@ -63,14 +63,16 @@ routed_partitions:
 	done
 
 # layout stages: output, script, input, common inputs
-FLOW_COMMON = flow/common.tcl flow/settings/$(DESIGN).tcl $(BUILD_DIR)/1_synth.sdc $(ROUTED_VIEWS)
+# A level laid out again beneath an unchanged parent takes its pins from PIN_PLACEMENT, a file of place_pin commands.
+PIN_PLACEMENT ?=
+FLOW_COMMON = flow/common.tcl flow/settings/$(DESIGN).tcl $(BUILD_DIR)/1_synth.sdc $(ROUTED_VIEWS) $(PIN_PLACEMENT)
 
 define layout_stage
 $(BUILD_DIR)/$(1).sha: $(BUILD_DIR)/$(3) flow/$(2).tcl $(4) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sha
-	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) $(if $(PIN_PLACEMENT),PIN_PLACEMENT=$(PIN_PLACEMENT)) \
 	$$(PNR) flow/$(2).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 
 $(2): $(BUILD_DIR)/$(1).odb
@@ -104,7 +106,8 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUI
 # sources of each release
 # rtl/ and tb/ hold the RTL of record. Every earlier release's RTL and testbench stand in releases/<release>/, a
 # frozen copy with its checksums, which the design files of that release list: release 1.1 for the frozen layouts,
-# release 1.2 for its functional ECO of the top and for release 1.3, which changed no RTL. A release that changes
+# release 1.2 for its functional ECO of the top and for release 1.3, which changed no RTL, and release 1.4 for its
+# change in metal. A release that changes
 # the RTL first copies rtl/ and tb/ into releases/ under the number of the release that they held.
 RELEASE_SOURCES := $(sort $(wildcard releases/*/SHA256SUMS))
 
@@ -125,8 +128,8 @@ ECO_DIR := build/eco
 FIX_DIR := $(ECO_DIR)/functional
 SPARE_DIR := build/spares
 REVISIONS := 1g00 1g04
-# the release that the own checks and the hand-off read, release 1.4's unless named
-RELEASE_DIR ?= build/r14
+# the release that the own checks and the hand-off read, release 1.5's unless named
+RELEASE_DIR ?= build/r15
 LAYOUT_frozen = build/$(1)/6_final
 LAYOUT_1g00 = $(FIX_DIR)/$(1)/6_final
 LAYOUT_1g04 = build/$(1)/eco/final
@@ -282,14 +285,14 @@ bench:
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
-# Release 1.4 is judged: every level of both revisions, the directory with review row R4-5's change in metal. The
-# 1.00 GHz levels start once their change is in, while the timing ECO rounds of the 1.04 GHz revision, its spares
-# and its change follow.
-SIGNOFF_LEVELS := $(addsuffix _r14,$(LEVELS))
-SIGNOFF_TOPS := jawfish_ciu_r14
+# Release 1.5 is judged: every level of both revisions, the directory laid out again. The 1.00 GHz levels start once
+# their layouts are in, while the timing ECO rounds of the 1.04 GHz revision and its spares follow. Release 1.4's
+# change in metal is not built here (make r14 builds it).
+SIGNOFF_LEVELS := $(addsuffix _r15,$(LEVELS))
+SIGNOFF_TOPS := jawfish_ciu_r15
 SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(addsuffix _1g04,$(SIGNOFF_LEVELS))
 
-.PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_r14_build signoff_eco_build signoff_r14_1g04_build \
+.PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_r15_build signoff_eco_build signoff_r15_1g04_build \
 	$(addprefix signoff_,$(SIGNOFF_RUNS))
 
 signoff_build:
@@ -301,29 +304,29 @@ signoff_fix_build: signoff_build
 signoff_spares_build: signoff_fix_build
 	$(MAKE) spares_1g00 THREADS=$(THREADS)
 
-signoff_r14_build: signoff_spares_build
-	$(MAKE) r14_1g00 THREADS=$(THREADS)
+signoff_r15_build: signoff_spares_build
+	$(MAKE) r15_1g00 THREADS=$(THREADS)
 
-# The rounds follow the 1.00 GHz spares and change, because the makes would otherwise link the same partitions' files.
-signoff_eco_build: signoff_r14_build
+# The rounds follow the 1.00 GHz spares and layouts, because the makes would otherwise link the same partitions' files.
+signoff_eco_build: signoff_r15_build
 	$(MAKE) eco THREADS=$(THREADS)
 	$(MAKE) spares_1g04 THREADS=$(THREADS)
 
-signoff_r14_1g04_build: signoff_eco_build
-	$(MAKE) r14_1g04 THREADS=$(THREADS)
+signoff_r15_1g04_build: signoff_eco_build
+	$(MAKE) r15_1g04 THREADS=$(THREADS)
 
 $(addprefix signoff_,$(SIGNOFF_RUNS)): signoff_%:
 	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff_$* > build/signoff_$*.log 2>&1; \
 	  echo $$? > build/signoff_$*.status; tail -3 build/signoff_$*.log
 
-$(addprefix signoff_,$(addsuffix _r14,$(PARTITIONS_jawfish_ciu))): signoff_r14_build
-signoff_jawfish_ciu_r14: $(addprefix signoff_,$(addsuffix _r14,$(PARTITIONS_jawfish_ciu))) signoff_r14_build
-$(addprefix signoff_,$(addsuffix _r14_1g04,$(PARTITIONS_jawfish_ciu))): signoff_r14_1g04_build
-signoff_jawfish_ciu_r14_1g04: $(addprefix signoff_,$(addsuffix _r14_1g04,$(PARTITIONS_jawfish_ciu)))
+$(addprefix signoff_,$(addsuffix _r15,$(PARTITIONS_jawfish_ciu))): signoff_r15_build
+signoff_jawfish_ciu_r15: $(addprefix signoff_,$(addsuffix _r15,$(PARTITIONS_jawfish_ciu))) signoff_r15_build
+$(addprefix signoff_,$(addsuffix _r15_1g04,$(PARTITIONS_jawfish_ciu))): signoff_r15_1g04_build
+signoff_jawfish_ciu_r15_1g04: $(addprefix signoff_,$(addsuffix _r15_1g04,$(PARTITIONS_jawfish_ciu)))
 
-signoff: signoff_jawfish_ciu_r14 signoff_jawfish_ciu_r14_1g04
+signoff: signoff_jawfish_ciu_r15 signoff_jawfish_ciu_r15_1g04
 	@status=0; for run in $(SIGNOFF_RUNS); do test "$$(cat build/signoff_$$run.status)" = 0 || status=1; done; \
-	for check in release_sources xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) $(OWN_R14_CHECKS); do \
+	for check in release_sources xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) $(OWN_R15_CHECKS); do \
 	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
@@ -340,19 +343,19 @@ bench_slow_draw:
 OWN_FIX_CHECKS := xstate_netlist xstate_netlist_1g04
 
 xstate:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON)
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON)
 
 xstate_bad:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --broken
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --broken
 
 xstate_netlist:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --netlist $(RELEASE_DIR)/1g00
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --netlist $(RELEASE_DIR)/1g00
 
 xstate_netlist_1g04:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --netlist $(RELEASE_DIR)/1g04
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --netlist $(RELEASE_DIR)/1g04
 
 xstate_netlist_bad:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R14_JSON) --netlist $(RELEASE_DIR)/1g00 --broken
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --netlist $(RELEASE_DIR)/1g00 --broken
 
 .PHONY: xstate xstate_bad xstate_netlist xstate_netlist_1g04 xstate_netlist_bad
 
@@ -404,11 +407,18 @@ own_scan_shift_bad:
 # utilization, channels between partitions and scan chains of every placed level
 # The routed layout gives the hold buffers at SRAM inputs. The top's chains are traced in the release's routed
 # layout, which holds release 1.2's new flops.
+# The partitions' placed layouts and spare maps are release 1.5's: the lane's of release 1.1 and 1.3, the directory's
+# its new ones.
+FLOORPLAN_PLACED_ciu_lane = build/ciu_lane/3_3_dpl.def
+FLOORPLAN_PLACED_ciu_directory = $(R15_BASE)/3_3_dpl.def
+FLOORPLAN_MAP_ciu_lane = eco/spares/ciu_lane.csv
+FLOORPLAN_MAP_ciu_directory = $(R15_MAPS)/ciu_directory.csv
+
 own_floorplan:
-	@status=0; for level in $(PARTITIONS_jawfish_ciu); do \
-	  python3 scripts/check_floorplan.py --design $$level --def build/$$level/3_3_dpl.def \
-	    --routed-def $(RELEASE_DIR)/1g00/$$level/6_final.def --spare-map eco/spares/$$level.csv || status=1; \
-	done; \
+	@status=0; \
+	$(foreach level,$(PARTITIONS_jawfish_ciu),python3 scripts/check_floorplan.py --design $(level) \
+	  --def $(FLOORPLAN_PLACED_$(level)) --routed-def $(RELEASE_DIR)/1g00/$(level)/6_final.def \
+	  --spare-map $(FLOORPLAN_MAP_$(level)) || status=1;) \
 	python3 scripts/check_floorplan.py --design jawfish_ciu --def $(RELEASE_DIR)/1g00/jawfish_ciu/6_final.def \
 	  --routed-def $(RELEASE_DIR)/1g00/jawfish_ciu/6_final.def --spare-map eco/spares/jawfish_ciu.csv || status=1; \
 	exit $$status
@@ -829,32 +839,33 @@ spare_maps: $(foreach level,$(LEVELS),$(foreach revision,$(REVISIONS),$(call SPA
 	done
 
 SPARE_MAP_DIR ?= eco/spares
+SPARE_USED ?= eco/spares/used.json
 
 spare_map_level:
 	@mkdir -p $(SPARE_MAP_DIR)
-	python3 scripts/spare_map.py --plan eco/spares/plan.json --used eco/spares/used.json --level $(DESIGN) \
+	python3 scripts/spare_map.py --plan eco/spares/plan.json --used $(SPARE_USED) --level $(DESIGN) \
 	  $(foreach revision,$(REVISIONS),--def $(call SPARE_START_$(revision),$(DESIGN))/6_final.def) \
 	  $(foreach lef,$(call SPARE_LEFS,$(DESIGN)),--lef $(lef)) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --out $(SPARE_MAP_DIR)/$(DESIGN).csv --report $(SPARE_MAP_DIR)/$(DESIGN).txt
 
-# revision, level, its folder
+# revision, level, its folder, the start folder, the spare map
 define spare_level
 $(3)/1_synth.sdc: $(call SDC_$(1),$(2),func)
 	@mkdir -p $$(@D)
 	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $$< > $$@
 
-$(3)/scan_chains.txt: $(call SPARE_START_$(1),$(2))/scan_chains.txt
+$(3)/scan_chains.txt: $(4)/scan_chains.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(3)/spares_placed.odb $(3)/spares_placed.def &: $(call SPARE_START_$(1),$(2))/6_final.odb \
-	  $(call SPARE_START_$(1),$(2))/6_final.spef $(3)/1_synth.sdc eco/spares/$(2).csv eco/spares/insert.tcl \
+$(3)/spares_placed.odb $(3)/spares_placed.def &: $(4)/6_final.odb \
+	  $(4)/6_final.spef $(3)/1_synth.sdc $(5) eco/spares/insert.tcl \
 	  eco/settings/$(2).tcl flow/settings/$(2).tcl flow/settings/$(2)_back.tcl $(ECO_FLOW) \
 	  $(foreach partition,$(PARTITIONS_$(2)),$(foreach corner,SS FF,$(SPARE_DIR)/$(1)/$(partition)/views/$(partition)_$(corner).lib))
 	@mkdir -p $(3)/logs
 	rm -f $(3)/reports/eco.rpt
-	DESIGN=$(2) BUILD_DIR=$(3) THREADS=$$(THREADS) ECO_ROUND=spares ECO_START=$(call SPARE_START_$(1),$(2)) \
-	SPARE_MAP=eco/spares/$(2).csv \
+	DESIGN=$(2) BUILD_DIR=$(3) THREADS=$$(THREADS) ECO_ROUND=spares ECO_START=$(4) \
+	SPARE_MAP=$(5) \
 	$$(PNR) eco/spares/insert.tcl > $(3)/logs/spares_insert.log 2>&1 || { tail -20 $(3)/logs/spares_insert.log; exit 1; }
 
 $(3)/spares_held.def: $(3)/spares_placed.def scripts/spare_hold.py
@@ -897,7 +908,7 @@ $(3)/6_final.gds: $(3)/6_final.def scripts/merge_gds.py $(call eco_gds_lefs,$(SP
 endef
 
 $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS), \
-	$(eval $(call spare_level,$(revision),$(level),$(SPARE_DIR)/$(revision)/$(level)))))
+	$(eval $(call spare_level,$(revision),$(level),$(SPARE_DIR)/$(revision)/$(level),$(call SPARE_START_$(revision),$(level)),eco/spares/$(level).csv))))
 
 SPARE_OUTPUTS = $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(addprefix $(SPARE_DIR)/$(revision)/$(level)/, \
 	6_final.gds 6_final.v 6_final.spef scan_chains.txt views/$(level).lef $(foreach corner,$(CORNERS),views/$(level)_$(corner).lib))))
@@ -1254,3 +1265,210 @@ own_spares_bad:
 	exit $$status
 
 .PHONY: own_spares own_spares_bad own_spare_maps own_spare_maps_bad
+
+# release 1.5, the directory laid out again from the RTL of record
+# The directory is implemented as release 1.1's was, with its pins copied from release 1.1's routed directory so
+# that the top's wiring still meets them. Its 1.04 GHz revision is a timing ECO round of it, as release 1.2's was,
+# and both revisions get spare cells as release 1.3's did, from a map of their own. The lanes and the top keep
+# release 1.3's layouts; the top gets new timing views and GDS, because it holds the new directory. The change in
+# metal of release 1.4 is not needed here, and its rules above build release 1.4 alone.
+R15_DIR := build/r15
+R15_JSON := designs/jawfish_ciu_r15.json
+R15_PINS := $(R15_DIR)/pins/ciu_directory.tcl
+R15_BASE := $(R15_DIR)/base/ciu_directory
+R15_ECO := $(R15_DIR)/eco/ciu_directory
+R15_MAPS := eco/spares/r15
+R15_START_1g00 := $(R15_BASE)
+R15_START_1g04 := $(R15_ECO)
+R15_FINAL := 6_final.odb 6_final.def 6_final.v 6_final.spef
+
+$(R15_PINS): build/ciu_directory/6_final.def scripts/pin_placement.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_placement.py --def $< --out $@
+
+# 1.00 GHz layout of the directory
+ifneq ($(BUILD_DIR),$(R15_BASE))
+$(addprefix $(R15_BASE)/,$(R15_FINAL) scan_chains.txt) &: $(R15_PINS) FORCE
+	$(MAKE) $(R15_BASE)/6_final.def DESIGN=ciu_directory DESIGN_JSON=designs/ciu_directory_r15.json BUILD_DIR=$(R15_BASE) \
+	  PIN_PLACEMENT=$(R15_PINS) THREADS=$(THREADS)
+endif
+
+# 1.04 GHz layout, a timing ECO round on it
+$(R15_ECO)/1_synth.sdc: $(call SDC_1g04,ciu_directory,func)
+	@mkdir -p $(@D)
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+
+$(R15_ECO)/scan_chains.txt: $(R15_BASE)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R15_ECO)/6_final.odb: $(R15_BASE)/6_final.odb $(R15_BASE)/6_final.spef $(R15_ECO)/1_synth.sdc eco/round1_ciu_directory.tcl \
+	  eco/settings/ciu_directory.tcl flow/settings/ciu_directory.tcl flow/settings/ciu_directory_back.tcl $(ECO_FLOW)
+	@mkdir -p $(R15_ECO)/logs
+	DESIGN=ciu_directory BUILD_DIR=$(R15_ECO) THREADS=$(THREADS) ECO_ROUND=1 ECO_START=$(R15_BASE) \
+	$(PNR) eco/round1_ciu_directory.tcl > $(R15_ECO)/logs/eco_1.log 2>&1 || { tail -20 $(R15_ECO)/logs/eco_1.log; exit 1; }
+
+$(R15_ECO)/6_final.def $(R15_ECO)/6_final.v $(R15_ECO)/6_final.spef: $(R15_ECO)/6_final.odb
+	@test -f $@
+
+# spare map of the new directory, from both revisions' routed layouts (written into eco/spares/r15 and committed)
+r15_spare_map: $(R15_BASE)/6_final.def $(R15_ECO)/6_final.def
+	$(MAKE) --no-print-directory spare_map_level DESIGN=ciu_directory SPARE_MAP_DIR=$(or $(R15_MAP_DIR),$(R15_MAPS)) \
+	  SPARE_START_1g00=$(R15_BASE) SPARE_START_1g04=$(R15_ECO) SPARE_USED=$(R15_MAPS)/used.json
+
+$(foreach revision,$(REVISIONS),$(eval $(call spare_level,$(revision),ciu_directory,$(R15_DIR)/$(revision)/ciu_directory,$(R15_START_$(revision)),$(R15_MAPS)/ciu_directory.csv)))
+
+# revision, its folder
+define r15_revision
+# the lanes as release 1.3 left them, the DEF copied because the frozen check refuses a final layout that is its start
+$(addprefix $(2)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib)) &: \
+	  $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef \
+	  $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib))
+	rm -rf $(2)/ciu_lane
+	mkdir -p $(2)/ciu_lane/views
+	cp -l $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds) $(2)/ciu_lane/
+	cp -l $(SPARE_DIR)/$(1)/ciu_lane/views/* $(2)/ciu_lane/views/
+	rm $(2)/ciu_lane/6_final.def
+	cp -p $(SPARE_DIR)/$(1)/ciu_lane/6_final.def $(2)/ciu_lane/
+
+# the top's layout as release 1.3 left it, with the new directory's views and GDS
+$(addprefix $(2)/jawfish_ciu/,$(R14_LINKED)) &: $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED))
+	mkdir -p $(2)/jawfish_ciu
+	cp -lf $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED)) $(2)/jawfish_ciu/
+	rm $(2)/jawfish_ciu/6_final.def
+	cp -p $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(2)/jawfish_ciu/
+
+$(2)/jawfish_ciu/views/jawfish_ciu_%.lib: $(2)/jawfish_ciu/6_final.odb $(2)/jawfish_ciu/6_final.spef \
+	  $(call SDC_$(1),jawfish_ciu,func) flow/views.tcl flow/views_reset.tcl \
+	  $(foreach partition,$(PARTITIONS_jawfish_ciu),$(foreach corner,$(CORNERS),$(2)/$(partition)/views/$(partition)_$(corner).lib))
+	@mkdir -p $$(@D) $(2)/jawfish_ciu/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/jawfish_ciu THREADS=$$(THREADS) VIEW_CORNER=$$* VIEW_DIR=$$(@D) \
+	VIEW_DB=$(2)/jawfish_ciu/6_final.odb VIEW_SPEF=$(2)/jawfish_ciu/6_final.spef \
+	VIEW_SDC=$(call SDC_$(1),jawfish_ciu,func) PARTITION_VIEWS=$(2)/%/views \
+	$$(PNR) flow/views_reset.tcl > $(2)/jawfish_ciu/logs/7_views_$$*.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/7_views_$$*.log; exit 1; }
+
+$(2)/jawfish_ciu/views/jawfish_ciu.lef: $(2)/jawfish_ciu/views/jawfish_ciu_SS.lib
+	@test -f $$@
+
+$(2)/jawfish_ciu/6_final.gds: $(2)/jawfish_ciu/6_final.def scripts/merge_gds.py $(call eco_gds_lefs,$(2),jawfish_ciu) \
+	  $(call eco_gds_cells,$(2),jawfish_ciu)
+	@mkdir -p $(2)/jawfish_ciu/logs
+	python3 scripts/merge_gds.py --def $$< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(call eco_gds_lefs,$(2),jawfish_ciu),--lef $(lef)) \
+	  $(foreach gds,$(call eco_gds_cells,$(2),jawfish_ciu),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $$@ > $(2)/jawfish_ciu/logs/6_final_gds.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/6_final_gds.log; exit 1; }
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call r15_revision,$(revision),$(R15_DIR)/$(revision))))
+
+R15_OUTPUTS_OF = $(foreach level,$(LEVELS),$(addprefix $(R15_DIR)/$(1)/$(level)/, \
+	6_final.gds 6_final.v 6_final.def 6_final.spef scan_chains.txt views/$(level).lef \
+	$(foreach corner,$(CORNERS),views/$(level)_$(corner).lib)))
+
+.PHONY: r15 r15_1g00 r15_1g04 r15_spare_map
+
+r15_1g00 r15_1g04: r15_%: $(call R15_OUTPUTS_OF,%)
+	@grep -h "eco round spares: \|router violations" $(R15_DIR)/$*/ciu_directory/reports/eco.rpt $(R15_DIR)/$*/ciu_directory/reports/spares.rpt
+
+r15: r15_1g00 r15_1g04
+
+# the project's own checks of release 1.5
+# proof of the new directory: its netlist synthesized from the RTL of record against that RTL, and the routed
+# netlist of each revision against that netlist, register by register, with the level's own clocks
+$(R15_BASE)/equiv.log: $(R15_BASE)/1_synth.v
+	BUILD_DIR=$(R15_BASE) THREADS=$(THREADS) EQUIV_RTL="$(call json_files,designs/ciu_directory_r15.json)" \
+	EQUIV_CLOCKS="$(call level_clocks,ciu_directory)" EQUIV_BLACKBOXES="" \
+	$(EQUIV) ciu_directory $< synth > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(foreach revision,$(REVISIONS),$(R15_DIR)/$(revision)/ciu_directory/equiv.log): %/equiv.log: %/6_final.v \
+	  $(R15_BASE)/equiv.log tools/eco_check.sh
+	THREADS=$(THREADS) $(ECO_CHECK) ciu_directory "$(call level_clocks,ciu_directory)" $(R15_BASE)/1_synth.v $< \
+	  $(R15_BASE)/reports/1_synth_libs.txt $(R15_BASE)/equiv_synth/in/ref.v.boxes $*/equiv.json > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+own_r15_proof: $(foreach revision,$(REVISIONS),$(R15_DIR)/$(revision)/ciu_directory/equiv.log) $(R15_BASE)/equiv.log
+	@for log in $^; do echo "$$log: $$(grep -h Verdict $$log | tail -1)"; done
+
+# the timing ECO round of the new directory, qualified against the new 1.00 GHz layout at the new period
+$(foreach side,baseline round,$(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS), \
+	$(eval $(call eco_measure,$(R15_DIR)/qualify/$(side),ciu_directory,$(mode),$(corner), \
+	  $(if $(filter baseline,$(side)),$(R15_BASE),$(R15_ECO)),)))))
+
+$(R15_DIR)/qualify/%/ciu_directory.tsv: $(call eco_views,$(R15_DIR)/qualify/%,ciu_directory)
+	cat $^ > $@
+
+$(R15_DIR)/qualify/ciu_directory.rst: $(R15_DIR)/qualify/round/ciu_directory.tsv $(R15_DIR)/qualify/baseline/ciu_directory.tsv \
+	  $(R15_ECO)/6_final.def $(R15_BASE)/6_final.def eco/qualify.py
+	python3 eco/qualify.py --level ciu_directory --round 1 --baseline $(R15_DIR)/qualify/baseline/ciu_directory.tsv \
+	  --figures $< --start-def $(R15_BASE)/6_final.def --final-def $(R15_ECO)/6_final.def \
+	  --route-report $(R15_ECO)/reports/eco.rpt --placement-report $(R15_ECO)/reports/eco_placement.rpt \
+	  --out $@.new > $(R15_DIR)/qualify/ciu_directory.log; \
+	  status=$$?; cat $(R15_DIR)/qualify/ciu_directory.log; test $$status -eq 0 && mv $@.new $@
+
+own_r15_eco_qualify: $(R15_DIR)/qualify/ciu_directory.rst
+
+# The lanes and the top keep release 1.3's layouts byte for byte: DEF, netlist and parasitics.
+R15_UNCHANGED := $(foreach revision,$(REVISIONS),$(foreach level,ciu_lane jawfish_ciu,$(revision)/$(level)))
+
+own_r15_unchanged: $(foreach layout,$(R15_UNCHANGED),$(addprefix $(R15_DIR)/$(layout)/,$(R14_UNCHANGED_FILES)))
+	@status=0; for layout in $(R15_UNCHANGED); do for file in $(R14_UNCHANGED_FILES); do \
+	  old=$$(sha256sum < $(SPARE_DIR)/$$layout/$$file | cut -c1-16); new=$$(sha256sum < $(R15_DIR)/$$layout/$$file | cut -c1-16); \
+	  if [ "$$old" = "$$new" ]; then echo "$$layout/$$file: equal to release 1.3's ($$new)"; \
+	  else echo "$$layout/$$file: differs from release 1.3's ($$old, $$new)"; status=1; fi; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "own_r15_unchanged: PASS"; else echo "own_r15_unchanged: FAIL"; fi; exit $$status
+
+# the new directory, which must differ
+own_r15_unchanged_bad:
+	@mkdir -p build/own
+	@$(MAKE) --no-print-directory own_r15_unchanged R15_UNCHANGED=1g00/ciu_directory > build/own/r15_unchanged_bad.log 2>&1; status=$$?; \
+	cat build/own/r15_unchanged_bad.log; \
+	if [ $$status -ne 0 ]; then echo "own_r15_unchanged_bad: PASS (the new directory differs)"; \
+	else echo "own_r15_unchanged_bad: FAIL (the new directory was taken as unchanged)"; exit 1; fi
+
+# spares of release 1.5: the new directory's against its own map, where every spare is tied, and the lanes' and
+# the top's against release 1.3's maps
+own_spares_r15:
+	@status=0; \
+	python3 scripts/own_spares.py --level ciu_directory --map $(R15_MAPS)/ciu_directory.csv --plan $(SPARES_PLAN) \
+	  --used $(R15_MAPS)/used.json --build $(R15_DIR)/1g00 --build $(R15_DIR)/1g04 || status=1; \
+	python3 scripts/own_spares.py --maps-dir $(SPARES_MAPS) --levels ciu_lane,jawfish_ciu --plan $(SPARES_PLAN) \
+	  --build $(R15_DIR)/1g00 --build $(R15_DIR)/1g04 || status=1; \
+	exit $$status
+
+# The map of the new directory is made again from the plan and both revisions' layouts and must equal its file.
+own_spare_maps_r15:
+	@$(MAKE) --no-print-directory r15_spare_map R15_MAP_DIR=build/own/spare_maps_r15 > /dev/null; \
+	if cmp -s build/own/spare_maps_r15/ciu_directory.csv $(R15_MAPS)/ciu_directory.csv; then \
+	  echo "own_spare_maps_r15: PASS (the new directory's map is as planned)"; \
+	else echo "own_spare_maps_r15: FAIL (the new directory's map differs from the plan's)"; exit 1; fi
+
+# release 1.3's spared directory judged by the new map, which must fail
+own_spares_r15_bad:
+	python3 scripts/own_spares.py --level ciu_directory --map $(R15_MAPS)/ciu_directory.csv --plan $(SPARES_PLAN) \
+	  --used $(R15_MAPS)/used.json --build $(R15_DIR)/1g00 --def ciu_directory=$(SPARE_DIR)/1g00/ciu_directory/6_final.def \
+	  --netlist ciu_directory=$(SPARE_DIR)/1g00/ciu_directory/6_final.v --expect-fail
+
+# the testbench with the routed directory of each revision in place of its RTL
+bench_netlist_r15:
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R15_DIR)/1g00/ciu_directory --work build/own/bench_netlist_r15/1g00
+
+bench_netlist_r15_1g04:
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R15_DIR)/1g04/ciu_directory --work build/own/bench_netlist_r15/1g04
+
+# release 1.3's spared directory, on which the new marks and eviction cases must fail
+bench_netlist_r15_bad:
+	@status=0; for run in '+test=spill_clear' '+test=eviction_rate'; do \
+	  SIM="$(SIM)" scripts/bench_netlist.sh $(SPARE_DIR)/1g00/ciu_directory --run "$$run" \
+	    --work build/own/bench_netlist_r15/bad > build/own/bench_netlist_r15_bad.log 2>&1; \
+	  if [ $$? -ne 0 ]; then echo "bench_netlist_r15_bad: $$run fails on release 1.3's directory, as it must"; \
+	  else echo "bench_netlist_r15_bad: FAIL ($$run passed on release 1.3's directory)"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: own_r15_proof own_r15_eco_qualify own_r15_unchanged own_r15_unchanged_bad own_spares_r15 own_spare_maps_r15 \
+	own_spares_r15_bad bench_netlist_r15 bench_netlist_r15_1g04 bench_netlist_r15_bad
+
+OWN_R15_CHECKS := own_r15_proof own_r15_eco_qualify own_r15_unchanged own_spares_r15 own_spare_maps_r15 bench_netlist_r15 \
+	bench_netlist_r15_1g04

@@ -356,12 +356,22 @@ if {$design eq "jawfish_ciu"} {
   }
 }
 
+# A level laid out again under a parent that is not keeps its pins where the parent's wires meet them.
 lassign $settings(pin_layers) horizontal_layer vertical_layer
-if {$settings(clock_pin) ne ""} {
-  place_pin -pin_name $settings(clock_pin) -layer $vertical_layer \
-    -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus [expr {[$bterm getName] eq $settings(clock_pin) ? "FIRM" : "PLACED"}]
+    }
+  }
+} else {
+  if {$settings(clock_pin) ne ""} {
+    place_pin -pin_name $settings(clock_pin) -layer $vertical_layer \
+      -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+  }
+  place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -corner_avoidance 2.0
 }
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -corner_avoidance 2.0
 
 # tie cells
 insert_tiecells TIELOx1_ASAP7_75t_R/L
