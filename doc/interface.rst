@@ -264,12 +264,12 @@ One command is issued for every line of every write. Lines of one lane to one ba
      - reserved
      - driven 0
 
-Allocate is the tag-map entry's allocate bit for the header's PH, cleared when the class's bucket in the lane holds less than one line (``metered`` is then 1), and cleared when the class's occupancy in the slice has reached its ``OCC_LIMIT`` (see `Occupancy`_). A line that is not allocated is still issued, and the mesh stop writes it to memory.
+Allocate is the tag-map entry's allocate bit for the header's PH, cleared when the class's bucket in the lane holds less than one line (``metered`` is then 1), and cleared when the class's occupancy in the slice has reached its ``OCC_LIMIT`` (see `Occupancy`_). A line that is not allocated is still issued, and the mesh stop writes it to memory. A line that leaves the meter with allocate 1 spends one line from its class's bucket, and other lines spend nothing. Every bucket is full after a core reset. A line is decided on the bucket at the start of its cycle, and that cycle's refill and spend are applied together before the cap at ``METER_BURST``, so a lower ``METER_BURST`` cuts every bucket at once.
 
 Channel and bank
 ~~~~~~~~~~~~~~~~
 
-A line goes to bank ``slice[1:0]``. Bank k issues on channel k while channel k holds a credit. A command whose own channel has no credit may leave on another channel that holds a credit and has no command of its own bank in that cycle, the lowest such channel first. The channel says nothing about the line, and the mesh stop routes each command by its slice field.
+A line goes to bank ``slice[1:0]``. Bank k issues on channel k while channel k holds a credit. A command whose own channel has no credit leaves on the lowest other channel that holds a credit and has no command of its own bank in that cycle, lower banks choosing first. The channel says nothing about the line, and the mesh stop routes each command by its slice field.
 
 Credits
 ~~~~~~~
@@ -279,7 +279,7 @@ The unit's credit counters are 0 after a core reset. The mesh stop returns the c
 Completions
 -----------
 
-A completion names the lane and hazard entry of an issued command. The mesh stop sends exactly one completion for each command, once the line's write is globally visible, and never before the command is issued. Up to four completions arrive in one cycle, in slots 0 to 3, and two slots of one cycle never name the same lane and entry. The round trip from command to completion is M cycles; the unit reaches its full rate while M + 14 is at most ``OUTSTANDING`` = 66.
+A completion names the lane and hazard entry of an issued command. The mesh stop sends exactly one completion for each command, once the line's write is globally visible, and never before the command is issued. A completion is sampled at the earliest at the ``clk`` edge after the one at which its command is sampled. Up to four completions arrive in one cycle, in slots 0 to 3, and two slots of one cycle never name the same lane and entry. The round trip from command to completion is M cycles; the unit reaches its full rate while M + 14 is at most ``OUTSTANDING`` = 66.
 
 A completion frees its hazard entry, and releases the line (if any) that is parked on that entry, in the cycle after it is sampled.
 
@@ -303,7 +303,7 @@ Each bank holds, for every slice of its own and every class, the occupancy (20 b
 
 A notice and a line can meet on one occupancy entry. A notice sampled at the pins before the cycle in which the line's header was taken is counted before the line is compared with the limit. A notice sampled after the line's command has left is counted after the line's own update. In between, the order is free, and both orders give the same count once both have been applied.
 
-Decrements wait in the bank's pending table in flops until the entry's next update or a drain cycle. A register read of ``OCCUPANCY`` returns the count with the pending decrements already subtracted, so it is exact at any time.
+Decrements wait in the bank's pending table, a 7-bit count in flops for each slice and class, until a line or a register read of that slice and class applies them. An entry that reaches 125 decrements is applied in a cycle of its own (Throughput and latency). A register read of ``OCCUPANCY`` returns the count with the pending decrements already subtracted, so it is exact at any time.
 
 The order of two lines to one entry is the order in which the bank takes them, and every line's update is seen by the next one.
 
@@ -316,11 +316,11 @@ A dirty eviction is pending from the cycle in which it is sampled at the pins un
 * a line whose command has not left by the 2nd cycle after the dirty eviction was sampled waits for the writeback done, wherever it is in the unit, and leaves at the earliest in the 3rd cycle after the writeback done was sampled;
 * a line whose header was taken after the writeback done was sampled is not held for that victim.
 
-Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``, and one spare entry. A table entry holds a valid bit and ``line[37:7]``, and the spare entry a valid bit and the whole line. A dirty eviction whose set is full counts up the bank's 8-bit overflow counter. It is kept in the spare entry if that entry is free, and then only writes to its own line are held for it. Otherwise it is spilled. It marks its set as overflowed, and while a set is overflowed every line of that set is held. A writeback done of the spare entry's line frees the entry. That writeback done, and each one that finds no entry, counts the overflow counter down, never below 0. The counter therefore holds the pending victims that found their set full, the spare entry's included, and reads as ``OVERFLOW_COUNT``.
+Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``, and one spare entry. A table entry holds a valid bit and ``line[37:7]``, and the spare entry a valid bit and the whole line. A dirty eviction whose set is full counts up the bank's 8-bit overflow counter. It is kept in the spare entry if that entry is free, and then only writes to its own line are held for it. Otherwise it is spilled. It marks its set as overflowed, and while a set is overflowed every line of that set is held. A writeback done of the spare entry's line frees the entry. That writeback done, and each one that finds no entry, counts the overflow counter down, never below 0. The counter therefore holds the pending victims that found their set full, the spare entry's included, and reads as ``OVERFLOW_COUNT``. A dirty eviction sampled in the cycle after a writeback done of its set, or later while that writeback done still waits in the notice queue for a table port, finds the set as it was before that writeback done, so it may take the spare entry or spill although a way is free.
 
-A second count holds the spilled victims alone. A spill counts it up, and a writeback done that finds no entry counts it down, never below 0. Every mark is cleared when this count returns to 0, so the spare entry's victim never keeps a set marked. Marks also age. Every 1,024 cycles the marks set since the previous step become old and the old ones are dropped, so a mark lasts 1,024 to 2,048 cycles, longer than ``WRITEBACK_MAX``. These steps count only cycles in which the directory's clock runs, and the clock runs while any line is held for a mark.
+A second count holds the spilled victims alone. A spill counts it up, and a writeback done that finds no entry counts it down, never below 0. Every mark is cleared when this count returns to 0, so the spare entry's victim never keeps a set marked. A writeback done is counted down before any later spill is counted up, so a spill that follows the writeback done that returns the count to 0, in the next cycle or later, marks only its own set. Marks also age. Every 1,024 cycles the marks set since the previous step become old and the old ones are dropped, so a mark lasts 1,024 to 2,048 cycles, longer than ``WRITEBACK_MAX``. These steps count only cycles in which the directory's clock runs, and the clock runs while any line is held for a mark.
 
-A held line waits in the bank's six-entry hold buffer, and a bank takes a line only while its hold buffer has room for every line in flight between its take and its hold decision. Each entry compares every dirty eviction and writeback done with its own line, whether it waits for a victim, for a mark or, already released, for a command credit. A dirty eviction of its line holds it again under the rule above, and the matching writeback done releases it. A line held only for a mark is released when the spilled count returns to 0, and at the latest at the second age step after it was held, which is within 2,048 cycles. Any victim of its own was sampled before its header was taken, so that victim's writeback done has been sampled by then. A held line keeps the allocate and occupancy decision made when its bank took it, and is not counted again when it is released.
+A held line waits in the bank's six-entry hold buffer, and a bank takes a line only while its hold buffer has room for every line in flight between its take and its hold decision. Each entry compares every dirty eviction and writeback done with its own line, whether it waits for a victim, for a mark or, already released, for a command credit. A dirty eviction of its line holds it again under the rule above, and the matching writeback done releases it. Other lines of the set may still pass for some cycles after the spilling dirty eviction is sampled, and from which cycle they are held is free. A line held only for a mark is released when the spilled count returns to 0, and leaves at the latest 14 cycles after the writeback done that returns it while no other line competes for its bank or channel. Without that writeback done it is released at the latest at the second age step after it was held, which is within 2,048 cycles. Any victim of its own was sampled before its header was taken, so that victim's writeback done has been sampled by then. A held line keeps the allocate and occupancy decision made when its bank took it, and is not counted again when it is released.
 
 With at most 128 writebacks pending the overflow counter never passes 128. When it would, the mesh stop has broken its bound: the sticky error ``VICTIM_OVERFLOW`` is raised, the counter stays at 128, marks neither age nor clear, and every line in an overflowed set is held until the next core reset. The spare entry is still freed by its writeback done.
 
@@ -338,12 +338,12 @@ Writes to one line from one lane leave in the order in which their headers were 
 
 Writes to one line from two lanes are not ordered by the unit; their order is free.
 
-A register write to the tag map and lookups in the same lane are ordered by the cycle in which the write reaches the SRAM. A header decoded in that cycle or later sees the new entry. The register write is acknowledged once it is in the SRAM, so a header taken after the register port's acknowledge always sees it.
+A register write to the tag map or to ``DEFAULT_TAG`` and lookups in the same lane are ordered by the cycle in which the write takes effect, for the tag map the cycle in which it reaches the SRAM. A header decoded in that cycle or later sees the new value. The register write is acknowledged once it has taken effect, so a header taken after the register port's acknowledge always sees it.
 
 Registers
 ---------
 
-Register accesses are 32 bits wide. Reads have no side effect. The copies of class registers in the lanes and the directory are written only by the top when its own class register is written, and a register-port write to a copy does nothing. A write to a read-only register, or any access to an unlisted address, is acknowledged and does nothing, and its read data are 0.
+Register accesses are 32 bits wide. Reads have no side effect. Bits outside a register's listed fields are not stored and read 0. The read data of every write are 0. The copies of class registers in the lanes and the directory are written only by the top when its own class register is written, and a register-port write to a copy does nothing. A write to a read-only register, or any access to an unlisted address, is acknowledged and does nothing, and its read data are 0.
 
 Top
 ~~~
@@ -365,7 +365,7 @@ Top
      - ``STATUS``
      - RO
      - 0
-     - [0] initialization done, [4:1] ``VICTIM_OVERFLOW`` of banks 0 to 3
+     - [0] initialization done, 1 once every lane takes headers after a core reset, [4:1] ``VICTIM_OVERFLOW`` of banks 0 to 3
    * - 0x0100 + 16c
      - ``WAY_MASK`` of class c
      - RW
@@ -456,14 +456,14 @@ Directory (base 0x5000)
      - ``OVERFLOW_COUNT`` of bank b
      - RO
      - 0
-     - [7:0] pending victims that found their set full, the spare entry's included
+     - [7:0] pending victims that found their set full (Dirty victims), the spare entry's included
 
 The four banks' victim tables always hold the same victims, because every dirty eviction and writeback done reaches all of them. Their valid bits, spare entry, overflow marks and both counts are therefore kept once for the directory, and the four ``VICTIM_OVERFLOW`` bits and the four ``OVERFLOW_COUNT`` registers always read alike.
 
 Register port
 -------------
 
-The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The handshake relies on the stated clocks: a ``reg_clk`` cycle (10 ns) is longer than the few ``clk`` cycles that the core side takes to see the request fall and drop its acknowledge, and a reset lasts at least ``RESET_MIN`` cycles. A core reset can make the core side carry out again an access that the front end has already completed, which is harmless because no register has a side effect on read and a repeated write writes the same value. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers, and takes about 12 ``reg_clk`` cycles. An access to a tag map waits for the lane's initialization sweep.
+The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The handshake relies on the stated clocks: a ``reg_clk`` cycle (10 ns) is longer than the few ``clk`` cycles that the core side takes to see the request fall and drop its acknowledge, and a reset lasts at least ``RESET_MIN`` cycles. A core reset can make the core side carry out again an access that the front end has already completed, which is harmless because no register has a side effect on read and a repeated write writes the same value. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers. The core side's part ends within one ``reg_clk`` cycle, so an access is acknowledged at the 6th ``reg_clk`` edge after the edge that samples its request, whatever the phase between the clocks. It takes longer when the request is sampled in the cycle of the previous acknowledge, which must fall first, when it reaches a tag map during the lane's initialization sweep, which it waits for, and across a reset (Resets).
 
 Resets
 ------
@@ -473,9 +473,9 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-A core reset clears everything on ``clk``. ``hdrN_ready`` and ``cmdN_valid`` are 0 from the 7th rising edge of ``clk`` after ``rst_n`` falls (``CREDIT_START`` - 1), because the reset reaches the partitions through registers. After the reset:
+A core reset clears everything on ``clk``. ``hdrN_ready`` and ``cmdN_valid`` are 0 when sampled at the 7th rising edge of ``clk`` after ``rst_n`` falls (``CREDIT_START`` - 1) and at every later edge of the reset, because the reset reaches the partitions through registers. After the reset:
 
-* ``hdrN_ready`` is 0 until each lane has swept its tag map to 0 (256 cycles) and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose;
+* ``hdrN_ready`` is 0 until each lane has swept its tag map to 0 (256 cycles) and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose, and rises within 8 cycles after that;
 * the occupancy and dirty-victim tables are empty, and notices are taken from the 4th rising edge of ``clk`` after ``rst_n`` rises, because the reset reaches the directory through registers; a notice sampled earlier may be lost, which loses no victim, because no header is taken before ``RESET_QUIET`` and every writeback comes sooner;
 * the class registers, ``DEFAULT_TAG`` and the lanes' and directory's copies return to their reset values;
 * the register port's current access, if any, is carried out again by the core once it leaves reset, since no register has a side effect on read.
@@ -492,7 +492,9 @@ Throughput and latency
 
 A lane takes one line per cycle while no other lane sends lines to the same bank in that cycle, the mesh stop returns credits at the rate of its commands, and M + 14 is at most ``OUTSTANDING``. Lanes that send to one bank share that bank's one line a cycle. A line held for its victim after it left its bank stops no other line. The unit keeps one such line aside, and taking it aside costs up to two cycles of every bank that holds such a line at that moment. While n more such lines of one bank wait, that bank takes 6 - n lines in six cycles until their writeback done, and it stops only while six wait. A line's command leaves at most 14 cycles after its header is taken, when no other line competes for its bank or channel.
 
-Bank 0 also gives its line's cycle to the dirty-victim table in two cases (Dirty victims): for a writeback done of the spare entry's line whose set holds a valid way, and while the two-entry notice queue is full with a writeback done at its head that must read the table. Lines of bank 0 then wait, and their commands leave later by the cycles so taken. A lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none for as many cycles as writeback dones arrive back to back while the queue is full, at most 128. The other banks never give up a cycle for a notice.
+Bank 0 also gives its line's cycle to the dirty-victim table in two cases (Dirty victims): for a writeback done of the spare entry's line whose set holds a valid way, and while the two-entry notice queue is full with a writeback done at its head that must read the table. Lines of bank 0 then wait, and their commands leave later by the cycles so taken. A lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none for as many cycles as writeback dones arrive back to back while the queue is full, at most 128.
+
+Clean and dirty evictions cost a bank line cycles only through its pending table (Occupancy). An entry that reaches 125 decrements since a line or register read of its slice and class last applied them takes the bank's next cycle for a drain, ahead of any line. Each drain so applies at least 125 evictions, so the line cycles that a bank gives up to drains never exceed its clean and dirty evictions since the core reset divided by 125, and no eviction costs a cycle while lines or register reads of its slice and class apply the decrements first. At one notice a cycle that is 8 line cycles in 1,000 on average, so a lane alone on its bank takes 1,984 lines in 2,000 cycles while evictions of another slice and class of the bank arrive one a cycle from 50 cycles before. The drains fall together only when many entries of the bank stand just below 125 at once, up to 64 in a row. Writeback dones cost the other banks nothing.
 
 Scan
 ----

@@ -56,7 +56,7 @@ The late inputs pass at most three gates to the registers: the pop through the s
 Directory bank
 ~~~~~~~~~~~~~~
 
-A bank takes a line into its input register and reads the occupancy word (index ``{slice[4:2], class}``) and, when the presence bit of the victim set is 1, the victim set. The update stage folds in the entry's pending decrements, which stop at zero, then compares the occupancy with ``OCC_LIMIT`` and adds the line. Decrements are applied before the increment, so a decrement that meets a count of zero is lost rather than taken from a later line. Results of every stage between the read and the write landing in the SRAM are forwarded, so back-to-back lines to one index see each other's updates. Clean and dirty evictions never take a line's slot. They count into the pending-decrement table in flops, which holds up to 31 decrements for each of the bank's 64 entries. An entry that reaches 29, two below the maximum because the fold lands two cycles after the request, forces a drain cycle, in which the bank folds that entry into the SRAM instead of taking a line, the lowest entry first. A register read of ``OCCUPANCY`` or ``INJECTED`` takes a slot after any drain and ahead of lines.
+A bank takes a line into its input register and reads the occupancy word (index ``{slice[4:2], class}``) and, when the presence bit of the victim set is 1, the victim set. The update stage folds in the entry's pending decrements, which stop at zero, then compares the occupancy with ``OCC_LIMIT`` and adds the line. Decrements are applied before the increment, so a decrement that meets a count of zero is lost rather than taken from a later line. Results of every stage between the read and the write landing in the SRAM are forwarded, so back-to-back lines to one index see each other's updates. Clean and dirty evictions count into the pending-decrement table in flops, which holds up to 127 decrements for each of the bank's 64 entries, and are folded in by the next line or register read of the entry. An entry that reaches 125, two below the maximum because the fold lands two cycles after the request, forces a drain cycle, in which the bank folds that entry into the SRAM instead of taking a line, the lowest entry first. A drain therefore costs a line cycle for at least 125 evictions of one entry, 8 in 1,000 cycles on average at one notice a cycle, where 5-bit entries cost about 34 and a lane alone on its bank fell to 966 lines. Entries wide enough never to drain (20 bits) would add about 2,400 um2, a third of the directory's cell area, which its fixed outline does not hold, and a second table port would take a macro a bank. Synthesis of the 7-bit entries gave 32,090 cells and 6,859 um2, against 30,301 cells and 6,566 um2 for 5 bits. A register read of ``OCCUPANCY`` or ``INJECTED`` takes a slot after any drain and ahead of lines.
 
 A line that matches a pending victim, in the table or in the spare entry, or that falls in an overflowed set, enters the bank's six-entry hold buffer and is released by the matching writeback done. Each hold-buffer entry compares every dirty eviction and writeback done with its line until the line leaves, as the arbiter's queue entries do, so a line that was released and waits for a credit is held again by a new dirty eviction of its line. Notices applied between a line's table read and its hold decision are compared with that line in both directions. Every dirty eviction and writeback done is written into all four banks' tables, because the slice comes from the steering tag and a later write to the victim's line may reach any bank.
 
@@ -373,7 +373,7 @@ Resets
    * - reset alone
      - effect
    * - core (``rst_n``)
-     - Everything on ``clk`` is reset, including the mesh stop's side of the channels. The occupancy and victim tables are emptied in one cycle through valid and presence bits in flops, and notices are taken from the first cycle after the reset. The lanes sweep their tag maps to 0 in 256 cycles. ``hdrN_ready`` stays low until the sweep has ended and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose. The register domain keeps running, and an access that the reset interrupted is performed again.
+     - Everything on ``clk`` is reset, including the mesh stop's side of the channels. The occupancy and victim tables are emptied in one cycle through valid and presence bits in flops, and notices are taken from the 4th rising edge of ``clk`` after ``rst_n`` rises. The lanes sweep their tag maps to 0 in 256 cycles. ``hdrN_ready`` stays low until the sweep has ended and ``RESET_QUIET`` = 4,096 cycles have passed since ``rst_n`` rose. The register domain keeps running, and an access that the reset interrupted is performed again.
    * - register port (``reg_rst_n``)
      - The front end on ``reg_clk`` is reset and its access in progress is abandoned without ``reg_ack``. It takes no new request until the synchronized acknowledge is low. The core domain keeps running and finishes the abandoned access, which has no side effect.
 
@@ -442,7 +442,7 @@ At 100 MHz the longest chain (2,031 flops) loads in about 20 us.
 Dirty victims
 -------------
 
-The victim table's set index, entry and overflow rule are given in the Interface specification, Dirty victims. Each 64-bit word of ``ciu_regfile_128x64`` holds the set's two ways of ``{valid, line[37:7]}``, and the write mask selects the way. Because the set index is ``line[6:0] ^ line[13:7]``, the stored ``line[37:7]`` and the set give back the whole line, so a match is exact and only an overflowed set holds lines that have no victim. A victim that finds its set full is kept whole in a spare entry in flops while that entry is free, so a lone overflow holds no line but its own. This matters for the rate, because a held line keeps its hazard entry until its writeback done, and at the workload's round trip a lane has no entry to spare. The valid bits of both ways, the spare entry and the overflow mark of each set are kept once for the four identical tables, in flops beside them, with one 8-bit overflow counter that also counts the spare's victim. The marks follow a second count of the spilled victims alone, so the spare's victim never keeps a set marked.
+The victim table's set index, entry and overflow rule are given in the Interface specification, Dirty victims. Each 64-bit word of ``ciu_regfile_128x64`` holds the set's two ways of ``{valid, line[37:7]}``, and the write mask selects the way. Because the set index is ``line[6:0] ^ line[13:7]``, the stored ``line[37:7]`` and the set give back the whole line, so a match is exact and only an overflowed set holds lines that have no victim. A victim that finds its set full is kept whole in a spare entry in flops while that entry is free, so a lone overflow holds no line but its own. This matters for the rate, because a held line keeps its hazard entry until its writeback done, and at the workload's round trip a lane has no entry to spare. The valid bits of both ways, the spare entry and the overflow mark of each set are kept once for the four identical tables, in flops beside them, with one 8-bit overflow counter that also counts the spare's victim. The marks follow a second count of the spilled victims alone, so the spare's victim never keeps a set marked. The count-downs of a cycle are applied before its spill, so the marks are cleared whenever the count-downs take the count to 0, also when a spill counts it up again in that cycle and marks its own set. The cycle after such a clear also releases the lines held for a mark and drops the mark of every line between its lookup and its hold decision, because their lookups read the marks before the clear.
 
 Spills that overlap would keep that count above 0, and with it every mark and every line held for one. Marks are therefore kept in two 128-bit vectors that a 10-bit timer swaps every 1,024 cycles. A spill marks the recent vector, the swap moves it to the older one and drops the older, and a set is overflowed while either vector marks it. Each hold-buffer entry held for a mark notes the swaps since it was held and is released at the second. Every mark that could have held it was set before it was held, and its victim's writeback done comes within ``WRITEBACK_MAX`` = 1,000 cycles of that, so the release is safe and comes within 2,048 cycles. The timer counts the gated clock, which only lengthens a mark, and a bank stays awake while an entry waits for a mark. Once ``VICTIM_OVERFLOW`` is raised the swaps stop.
 
@@ -558,10 +558,12 @@ Release 1.0 delivered the 1.00 GHz revision of the RTL at RTL freeze with the re
 
 Release 1.2 mends the second held line of review row R5-1 by a functional ECO on release 1.1's routed top, not by a new implementation, so that the partitions, the floorplan, the grid and the clock tree that were signed off stay as they are. The ECO replaces only the logic whose function changed, and its new flops join the clock nets of their own queues and the scan chains of their neighbours. It has its own sign-off configuration, with a ``[frozen]`` table from release 1.1's routed top and at most 5% of the top's cells added or moved. The 1.04 GHz revision of release 1.2 comes from the ECO's databases by the same timing ECO rounds, against a baseline measured again at 0.9615 ns on them, so that its endpoint counts include the new flops. The steps are described in the ECO scripts' own document.
 
+Release 1.5 changes the directory's pending-decrement entries from 5 to 7 bits, which adds 512 flops, and the clearing of its overflow marks. A change of that size is beyond the spares and a functional ECO, so the directory is implemented again from the RTL of record with release 1.1's floorplan settings, and its pins are copied from release 1.1's routed directory, which every later release kept. The top's wiring then meets them as before, and the lanes and the top keep release 1.3's layouts, with new timing views and GDS of the top. The directory's 1.04 GHz revision is one timing ECO round on the new layout, qualified against its own baseline at 0.9615 ns, and both revisions get spare cells from a map of their own, as in release 1.3. Release 1.4's change in metal is no longer needed by the new layout.
+
 Release sources
 ---------------
 
-``rtl/`` and ``tb/`` hold the RTL and testbench of record, those of the latest release, 1.4. Every earlier release whose layouts are still built keeps its own sources as a frozen copy with the checksums of its files, ``releases/<release>/rtl``, ``releases/<release>/tb`` and ``releases/<release>/SHA256SUMS``, and the design files of that release list the copy. Release 1.1's copy builds the layouts from which every later release starts, and release 1.2's serves its functional ECO and release 1.3, whose sources are release 1.2's. ``make release_sources`` checks each copy against its checksums, and ``make signoff`` and CI run it. A copy is never edited. The change between two releases is kept beside the ECO that made it (``eco/functional/arbiter_queue.patch``, ``eco/spares/r4_5_fix.patch``) for reading, and no rule applies it.
+``rtl/`` and ``tb/`` hold the RTL and testbench of record, those of the latest release, 1.5. Every earlier release whose layouts are still built keeps its own sources as a frozen copy with the checksums of its files, ``releases/<release>/rtl``, ``releases/<release>/tb`` and ``releases/<release>/SHA256SUMS``, and the design files of that release list the copy. Release 1.1's copy builds the layouts from which every later release starts, release 1.2's serves its functional ECO and release 1.3, whose sources are release 1.2's, and release 1.4's serves its change in metal, which ``make r14`` builds. ``make release_sources`` checks each copy against its checksums, and ``make signoff`` and CI run it. A copy is never edited. The change between two releases is kept beside the ECO that made it (``eco/functional/arbiter_queue.patch``, ``eco/spares/r4_5_fix.patch``) for reading, and no rule applies it.
 
 A release that changes the RTL first copies ``rtl/`` and ``tb/`` as they are into ``releases/<release of record>`` with their checksums, points that release's design files to the copy, and only then changes ``rtl/`` and ``tb/``. Each release so adds one folder and reads no other release's, however many releases follow.
 
