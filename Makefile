@@ -1159,14 +1159,14 @@ own_spares_r14_bad:
 
 # the testbench with the routed directory of each revision in place of its RTL, with the cells' and the SRAMs' models
 bench_netlist:
-	SIM="$(SIM)" scripts/bench_netlist.sh $(R14_DIR)/1g00/ciu_directory --work build/own/bench_netlist/1g00
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R14_DIR)/1g00/ciu_directory --design designs/ciu_directory_r14.json --work build/own/bench_netlist/1g00
 
 bench_netlist_1g04:
-	SIM="$(SIM)" scripts/bench_netlist.sh $(R14_DIR)/1g04/ciu_directory --work build/own/bench_netlist/1g04
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R14_DIR)/1g04/ciu_directory --design designs/ciu_directory_r14.json --work build/own/bench_netlist/1g04
 
 # release 1.3's spared directory, on which the duplicate-victim case must fail
 bench_netlist_bad:
-	@SIM="$(SIM)" scripts/bench_netlist.sh $(SPARE_DIR)/1g00/ciu_directory --run '+test=victim,duplicate_victim' \
+	@SIM="$(SIM)" scripts/bench_netlist.sh $(SPARE_DIR)/1g00/ciu_directory --design designs/ciu_directory_r14.json --run '+test=victim,duplicate_victim' \
 	  --work build/own/bench_netlist/bad; status=$$?; \
 	if [ $$status -ne 0 ]; then echo "bench_netlist_bad: PASS (release 1.3's directory fails the duplicate-victim case)"; \
 	else echo "bench_netlist_bad: FAIL (release 1.3's directory passed the duplicate-victim case)"; exit 1; fi

@@ -1,7 +1,7 @@
 ECOs
 ====
 
-Release 1.2 of Jawfish-CIU is made from the routed databases of release 1.1 by two ECOs. A functional ECO puts the arbiter's new queue logic (design review, R5-1) into the routed top and gives the 1.00 GHz revision. Timing ECO rounds on that revision give the 1.04 GHz revision. Release 1.3 puts spare cells into the routed databases of release 1.2, in both revisions, and release 1.4 mends review row R4-5 in the directory by a change of metal alone on those spares. The scripts of release 1.1 are not touched, and its RTL and testbench stand in ``releases/1.1`` as a frozen copy, so ``make`` still rebuilds its databases, and every ECO starts from them.
+Release 1.2 of Jawfish-CIU is made from the routed databases of release 1.1 by two ECOs. A functional ECO puts the arbiter's new queue logic (design review, R5-1) into the routed top and gives the 1.00 GHz revision. Timing ECO rounds on that revision give the 1.04 GHz revision. Release 1.3 puts spare cells into the routed databases of release 1.2, in both revisions, and release 1.4 mends review row R4-5 in the directory by a change of metal alone on those spares. Release 1.5 lays the directory out again, so release 1.4's change in metal is no longer part of the release build. The scripts of release 1.1 are not touched, and its RTL and testbench stand in ``releases/1.1`` as a frozen copy, so ``make`` still rebuilds its databases, and every ECO starts from them.
 
 Functional ECO
 --------------
@@ -180,3 +180,26 @@ The change takes three of the 36 spares of clusters ``vc1`` and ``vc2`` and one 
 * ``own_spares_r14``: every used spare is off its tie nets and every other one is tied as release 1.3 left it. ``own_spares_r14_bad`` judges release 1.3's layouts as release 1.4's and an unused input joined to a signal.
 
 The directory's sign-off configurations (``signoff/ciu_directory_r14.toml``, ``signoff/ciu_directory_r14_1g04.toml``) keep ports, pins, pin order, outline, placement, base layers and clock tree against release 1.3's spared directory of the same revision, and the wiring of every layer but for the nets that the change touched. Their goals hold cells added, moved, removed and resized at 0.
+
+Release 1.5: the directory laid out again
+-----------------------------------------
+
+Release 1.5 widens the directory's pending-decrement entries from 5 to 7 bits (512 flops) and changes how its overflow marks are cleared (Interface specification, Occupancy and Dirty victims). That is beyond the spares and a functional ECO, so the directory is implemented again from the RTL of record, with release 1.1's floorplan settings. The floorplan takes its pins from ``PIN_PLACEMENT``, a file of ``place_pin`` commands that ``scripts/pin_placement.py`` writes from release 1.1's routed directory, so every pin of the new layout stands where releases 1.1 to 1.4 have it and the top's wiring meets it unchanged. The lanes and the top keep release 1.3's layouts byte for byte, and the top gets new timing views and a new GDS.
+
+``make r15`` builds ``build/r15``:
+
+#. ``base/ciu_directory``, the 1.00 GHz layout, by the flow's own stages.
+#. ``eco/ciu_directory``, one timing ECO round on it (``round1_ciu_directory.tcl``, as in release 1.2), at 0.9615 ns.
+#. ``<revision>/ciu_directory``, each revision with spare cells by the flow of release 1.3, from ``spares/r15/ciu_directory.csv``. ``make r15_spare_map`` writes that map from both revisions' routed layouts, and ``spares/r15/used.json`` lists no change, so every spare is tied.
+#. ``<revision>/ciu_lane`` and ``<revision>/jawfish_ciu``, release 1.3's layouts with the top's new views and GDS.
+
+The checks:
+
+* ``own_r15_proof``: the new directory's netlist synthesized from the RTL of record is proved equal to that RTL, and each revision's routed netlist equal to that netlist, register by register, with the directory's own clock.
+* ``own_r15_eco_qualify``: the round is qualified against the new 1.00 GHz layout measured at 0.9615 ns, per mode and corner, with the endpoint counts compared (``qualify.py``).
+* ``own_r15_unchanged``: the lanes' and the top's DEF, netlist and parasitics are release 1.3's byte for byte. ``own_r15_unchanged_bad`` must fail on the new directory.
+* ``own_spares_r15`` and ``own_spare_maps_r15``: the directory's spares against the new map, which must equal one made again from the plan and the layouts, and the lanes' and the top's against release 1.3's maps. ``own_spares_r15_bad`` judges release 1.3's directory by the new map.
+* ``bench_netlist_r15`` and ``bench_netlist_r15_1g04``: the whole bench on each revision's routed directory. ``bench_netlist_r15_bad`` runs ``spill_clear`` and ``eviction_rate`` on release 1.3's directory, where both must fail.
+
+Release 1.4's change in metal (``spares/metal.tcl``, ``spares/r4_5_fix.tcl``, ``spares/r4_5_fix.patch``) and its checks (``own_r14_*``, ``own_masks``, ``bench_netlist``) stay in the tree and run on release 1.4's layouts with ``make r14``. They run as released at commit 66c65f7, and ``make signoff`` and CI no longer build them.
+
