@@ -68,6 +68,23 @@ ciu_directory_r14_1g04,setup_slack_ns,0.01527
 ciu_directory_r14_1g04,synth_cells,30517
 ciu_directory_r14_1g04,timed_endpoints,32898
 ciu_directory_r14_1g04,wire_length_um,301879
+ciu_directory_r15,bench_header_to_command_cycles,13
+ciu_directory_r15,bench_lane_lines_per_kcycle,992
+ciu_directory_r15,bench_shared_lines_per_kcycle,554
+ciu_directory_r15,bench_window_start_ns,4674
+ciu_directory_r15,bench_window_stop_ns,7174
+ciu_directory_r15,cell_area_um2,6060.79
+ciu_directory_r15,core_area_um2,14348.2
+ciu_directory_r15,die_area_um2,15020
+ciu_directory_r15,excepted_endpoints,0
+ciu_directory_r15,exceptions,2
+ciu_directory_r15,hold_slack_ns,0.009383
+ciu_directory_r15,period_ns,1
+ciu_directory_r15,power_mw,35.9316
+ciu_directory_r15,setup_slack_ns,0.040145
+ciu_directory_r15,synth_cells,32082
+ciu_directory_r15,timed_endpoints,34982
+ciu_directory_r15,wire_length_um,322411
 ciu_directory_spares,bench_header_to_command_cycles,13
 ciu_directory_spares,bench_lane_lines_per_kcycle,990
 ciu_directory_spares,bench_shared_lines_per_kcycle,554
@@ -173,6 +190,42 @@ ciu_lane_r14_1g04,setup_slack_ns,0.012613
 ciu_lane_r14_1g04,synth_cells,21589
 ciu_lane_r14_1g04,timed_endpoints,25390
 ciu_lane_r14_1g04,wire_length_um,184753
+ciu_lane_r15,bench_header_to_command_cycles,13
+ciu_lane_r15,bench_lane_lines_per_kcycle,992
+ciu_lane_r15,bench_shared_lines_per_kcycle,554
+ciu_lane_r15,bench_window_start_ns,4674
+ciu_lane_r15,bench_window_stop_ns,7174
+ciu_lane_r15,cell_area_um2,4380.77
+ciu_lane_r15,core_area_um2,8187.19
+ciu_lane_r15,die_area_um2,8594.5
+ciu_lane_r15,excepted_endpoints,0
+ciu_lane_r15,exceptions,2
+ciu_lane_r15,hold_slack_ns,0.009247
+ciu_lane_r15,period_ns,1
+ciu_lane_r15,power_mw,6.2877
+ciu_lane_r15,setup_slack_ns,0.022424
+ciu_lane_r15,spare_cells_pct,1.45332
+ciu_lane_r15,synth_cells,21589
+ciu_lane_r15,timed_endpoints,25390
+ciu_lane_r15,wire_length_um,184741
+ciu_lane_r15_1g04,bench_header_to_command_cycles,13
+ciu_lane_r15_1g04,bench_lane_lines_per_kcycle,992
+ciu_lane_r15_1g04,bench_shared_lines_per_kcycle,554
+ciu_lane_r15_1g04,bench_window_start_ns,4674
+ciu_lane_r15_1g04,bench_window_stop_ns,7174
+ciu_lane_r15_1g04,cell_area_um2,4381.23
+ciu_lane_r15_1g04,core_area_um2,8187.19
+ciu_lane_r15_1g04,die_area_um2,8594.5
+ciu_lane_r15_1g04,excepted_endpoints,0
+ciu_lane_r15_1g04,exceptions,2
+ciu_lane_r15_1g04,hold_slack_ns,0.00944
+ciu_lane_r15_1g04,period_ns,0.9615
+ciu_lane_r15_1g04,power_mw,6.42729
+ciu_lane_r15_1g04,setup_slack_ns,0.012613
+ciu_lane_r15_1g04,spare_cells_pct,1.45284
+ciu_lane_r15_1g04,synth_cells,21589
+ciu_lane_r15_1g04,timed_endpoints,25390
+ciu_lane_r15_1g04,wire_length_um,184753
 ciu_lane_spares,bench_header_to_command_cycles,13
 ciu_lane_spares,bench_lane_lines_per_kcycle,990
 ciu_lane_spares,bench_shared_lines_per_kcycle,554
