@@ -1,7 +1,7 @@
 Jawfish-CIU design review
 =========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims. Rows R5-1 to R5-7 come from the same kind of review of the arbiter's aside register, a change after release 1.0, with its cases run as directed simulations of the arbiter alone. Rows R6-1 to R6-4 come from the same kind of review of release 1.2's arbiter, whose queues issue their oldest unblocked line, given the requirements, the changed plan, the Interface specification and the RTL of both releases, with its cases run as directed simulations of the arbiter alone and a timing query of release 1.1's routed top. Rows R7-1 to R7-12 come from the same kind of review of release 1.3's spare cells, given the requirements, the plan, the spare maps and scripts, the spared layouts of both revisions and their sign-off configurations, with timing queries and checks of the spared netlists and layouts. Rows R8-1 to R8-5 come from the same kind of review of release 1.4's fix of R4-5, given the requirements, the changed plan and Interface specification, the RTL patch and the metal-change scripts, with its cases run as directed simulations of the victim unit alone on the RTL of releases 1.3 and 1.4. That review also worked through the new flop's value in and after a core reset and in scan shift, a duplicate while the notice queue is full or the error is raised, the window of R4-6 and the hold of the flop's leaf with one more sink (R7-6), and found that they hold.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Each fault below was shown by a failing case and has been fixed in the plan or the Interface specification unless the row says otherwise. Rows R2-1 to R2-3 come from a second review of the plan, and their fixes are stated in the plan under Resets. Rows R3-1 to R3-6 were worked out with the spare victim entry, a change after RTL freeze, and rows R4-1 to R4-10 come from a review of the changed plan by a reviewer who had no part in the change, given the requirements and the plan and hunting failing cases, with three of its cases run as directed simulations of the directory alone. Their rules are stated in the Interface specification under Dirty victims. Rows R5-1 to R5-7 come from the same kind of review of the arbiter's aside register, a change after release 1.0, with its cases run as directed simulations of the arbiter alone. Rows R6-1 to R6-4 come from the same kind of review of release 1.2's arbiter, whose queues issue their oldest unblocked line, given the requirements, the changed plan, the Interface specification and the RTL of both releases, with its cases run as directed simulations of the arbiter alone and a timing query of release 1.1's routed top. Rows R7-1 to R7-12 come from the same kind of review of release 1.3's spare cells, given the requirements, the plan, the spare maps and scripts, the spared layouts of both revisions and their sign-off configurations, with timing queries and checks of the spared netlists and layouts. Rows R8-1 to R8-5 come from the same kind of review of release 1.4's fix of R4-5, given the requirements, the changed plan and Interface specification, the RTL patch and the metal-change scripts, with its cases run as directed simulations of the victim unit alone on the RTL of releases 1.3 and 1.4. That review also worked through the new flop's value in and after a core reset and in scan shift, a duplicate while the notice queue is full or the error is raised, the window of R4-6 and the hold of the flop's leaf with one more sink (R7-6), and found that they hold. Rows R9-1 and R9-2 come from the same kind of review of release 1.5's directory change, given the requirements, the Interface specification and plan and the RTL change, with directed and random simulations of the whole unit on the RTL and a model of the drain request. It traced the lookups on both sides of a clear of the marks, clears that fall on an age step, the spilled count's bound, the sticky error and the update stage at 7 bits, and found that they hold.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,13 @@ The plan was reviewed against the requirements before design work, by working co
      - low
      - Fixed in the Interface (Dirty victims): a duplicate counts toward the bound of 128 like any victim.
      - the review's directed simulation of the victim unit
+   * - R9-1
+     - Drains came at most one every two cycles, the lowest entry first. With five entries of bank 0 at 124 pending decrements, evictions of entries 0, 63, 1, 63, 2, 63, 3 and 63 on consecutive cycles let entries 0 to 3 drain ahead of entry 63, which passed 127 and wrapped: ``OCCUPANCY`` of slice 28, class 7 read 128 with no line resident, and a write under an ``OCC_LIMIT`` of 64 was not allocated. Release 1.4's 5-bit entries had the same fault.
+     - high
+     - Fixed in release 1.5: the entry being drained is left out of the next drain request, so drains follow each other in every cycle and no waiting entry passes 127.
+     - ``+test=drain_order``
+   * - R9-2
+     - An entry that reaches 125 while the directory's clock is stopped gets its drain request only when the clock runs again. A line of the same entry then takes it first and applies the count, and the drain that follows applies nothing. The same happens when a line takes the entry in the cycle in which its count first reads 125. The Interface said that a drain applies at least 125 evictions and that no eviction costs a cycle while lines apply the count.
+     - low
+     - Fixed in the Interface (Throughput and latency): a drain is requested only after 125 evictions of its entry, so the bound of one cycle for 125 evictions holds, and a drain can apply nothing. Checking the entry again in the drain cycle would put a 64-to-1 selection into the bank's take decision.
+     - the review's directed simulation

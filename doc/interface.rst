@@ -494,7 +494,7 @@ A lane takes one line per cycle while no other lane sends lines to the same bank
 
 Bank 0 also gives its line's cycle to the dirty-victim table in two cases (Dirty victims): for a writeback done of the spare entry's line whose set holds a valid way, and while the two-entry notice queue is full with a writeback done at its head that must read the table. Lines of bank 0 then wait, and their commands leave later by the cycles so taken. A lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none for as many cycles as writeback dones arrive back to back while the queue is full, at most 128.
 
-Clean and dirty evictions cost a bank line cycles only through its pending table (Occupancy). An entry that reaches 125 decrements since a line or register read of its slice and class last applied them takes the bank's next cycle for a drain, ahead of any line. Each drain so applies at least 125 evictions, so the line cycles that a bank gives up to drains never exceed its clean and dirty evictions since the core reset divided by 125, and no eviction costs a cycle while lines or register reads of its slice and class apply the decrements first. At one notice a cycle that is 8 line cycles in 1,000 on average, so a lane alone on its bank takes 1,984 lines in 2,000 cycles while evictions of another slice and class of the bank arrive one a cycle from 50 cycles before. The drains fall together only when many entries of the bank stand just below 125 at once, up to 64 in a row. Writeback dones cost the other banks nothing.
+Clean and dirty evictions cost a bank line cycles only through its pending table (Occupancy). An entry that reaches 125 decrements since a line or register read of its slice and class last applied them is drained in a cycle of its own, ahead of any line, once the directory's clock runs, and the drains of several entries follow each other, the lowest entry first. A drain is requested only after 125 evictions of its entry, so the line cycles that a bank gives up to drains never exceed its clean and dirty evictions since the core reset divided by 125. A drain can still come after a line of its entry has applied the count, and then applies nothing. At one notice a cycle that is 8 line cycles in 1,000 on average, so a lane alone on its bank takes 1,984 lines in 2,000 cycles while evictions of another slice and class of the bank arrive one a cycle from 50 cycles before. The drains fall together only when many entries of the bank stand just below 125 at once, up to 64 in a row. Writeback dones cost the other banks nothing.
 
 Scan
 ----

@@ -56,7 +56,7 @@ The late inputs pass at most three gates to the registers: the pop through the s
 Directory bank
 ~~~~~~~~~~~~~~
 
-A bank takes a line into its input register and reads the occupancy word (index ``{slice[4:2], class}``) and, when the presence bit of the victim set is 1, the victim set. The update stage folds in the entry's pending decrements, which stop at zero, then compares the occupancy with ``OCC_LIMIT`` and adds the line. Decrements are applied before the increment, so a decrement that meets a count of zero is lost rather than taken from a later line. Results of every stage between the read and the write landing in the SRAM are forwarded, so back-to-back lines to one index see each other's updates. Clean and dirty evictions count into the pending-decrement table in flops, which holds up to 127 decrements for each of the bank's 64 entries, and are folded in by the next line or register read of the entry. An entry that reaches 125, two below the maximum because the fold lands two cycles after the request, forces a drain cycle, in which the bank folds that entry into the SRAM instead of taking a line, the lowest entry first. A drain therefore costs a line cycle for at least 125 evictions of one entry, 8 in 1,000 cycles on average at one notice a cycle, where 5-bit entries cost about 34 and a lane alone on its bank fell to 966 lines. Entries wide enough never to drain (20 bits) would add about 2,400 um2, a third of the directory's cell area, which its fixed outline does not hold, and a second table port would take a macro a bank. Synthesis of the 7-bit entries gave 32,090 cells and 6,859 um2, against 30,301 cells and 6,566 um2 for 5 bits. A register read of ``OCCUPANCY`` or ``INJECTED`` takes a slot after any drain and ahead of lines.
+A bank takes a line into its input register and reads the occupancy word (index ``{slice[4:2], class}``) and, when the presence bit of the victim set is 1, the victim set. The update stage folds in the entry's pending decrements, which stop at zero, then compares the occupancy with ``OCC_LIMIT`` and adds the line. Decrements are applied before the increment, so a decrement that meets a count of zero is lost rather than taken from a later line. Results of every stage between the read and the write landing in the SRAM are forwarded, so back-to-back lines to one index see each other's updates. Clean and dirty evictions count into the pending-decrement table in flops, which holds up to 127 decrements for each of the bank's 64 entries, and are folded in by the next line or register read of the entry. An entry that reaches 125, two below the maximum because the fold lands two cycles after the request, forces a drain cycle, in which the bank folds that entry into the SRAM instead of taking a line, the lowest entry first. The entry being drained is left out of the next request, so drains can follow each other in every cycle and keep pace with one notice a cycle. With a cycle skipped after each drain, as before release 1.5, an entry waiting at the level could be passed by lower entries that reached it later and wrap, losing 128 decrements (design review, R9-1). A drain therefore costs a line cycle for at least 125 evictions of one entry, 8 in 1,000 cycles on average at one notice a cycle, where 5-bit entries cost about 34 and a lane alone on its bank fell to 966 lines. Entries wide enough never to drain (20 bits) would add about 2,400 um2, a third of the directory's cell area, which its fixed outline does not hold, and a second table port would take a macro a bank. Synthesis of the 7-bit entries gave 32,090 cells and 6,859 um2, against 30,301 cells and 6,566 um2 for 5 bits. A register read of ``OCCUPANCY`` or ``INJECTED`` takes a slot after any drain and ahead of lines.
 
 A line that matches a pending victim, in the table or in the spare entry, or that falls in an overflowed set, enters the bank's six-entry hold buffer and is released by the matching writeback done. Each hold-buffer entry compares every dirty eviction and writeback done with its line until the line leaves, as the arbiter's queue entries do, so a line that was released and waits for a credit is held again by a new dirty eviction of its line. Notices applied between a line's table read and its hold decision are compared with that line in both directions. Every dirty eviction and writeback done is written into all four banks' tables, because the slice comes from the steering tag and a later write to the victim's line may reach any bank.
 

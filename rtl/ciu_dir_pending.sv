@@ -20,6 +20,7 @@ module ciu_dir_pending #(
 
   logic [PENDING_BITS-1:0] count [64];
   logic [63:0] nearly_full;
+  logic [63:0] drain_waiting;
   logic [7:0] group_enable;
   logic [7:0] group_clk;
 
@@ -72,16 +73,19 @@ module ciu_dir_pending #(
   end
 
   // drain request, lowest row first
+  // The row being drained is left out of the next request, because it clears only at the end of its drain, so drains
+  // follow each other at the notice rate and no waiting row passes its largest count.
+  assign drain_waiting = nearly_full & ~({63'd0, drain_valid} << drain_index);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
       drain_index <= '0;
     end else begin
-      // skip a cycle after each drain because its row clears only at the end of it
-      drain_valid <= |nearly_full && !drain_valid;
+      drain_valid <= |drain_waiting;
       drain_index <= '0;
       for (int index = 63; index >= 0; index--) begin
-        if (nearly_full[index]) begin
+        if (drain_waiting[index]) begin
           drain_index <= 6'(index);
         end
       end
