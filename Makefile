@@ -1458,9 +1458,9 @@ bench_netlist_r15:
 bench_netlist_r15_1g04:
 	SIM="$(SIM)" scripts/bench_netlist.sh $(R15_DIR)/1g04/ciu_directory --work build/own/bench_netlist_r15/1g04
 
-# release 1.3's spared directory, on which the new marks and eviction cases must fail
+# release 1.3's spared directory, on which the new marks, eviction and drain cases must fail
 bench_netlist_r15_bad:
-	@status=0; for run in '+test=spill_clear' '+test=eviction_rate'; do \
+	@status=0; for run in '+test=spill_clear' '+test=eviction_rate' '+test=drain_order'; do \
 	  SIM="$(SIM)" scripts/bench_netlist.sh $(SPARE_DIR)/1g00/ciu_directory --run "$$run" \
 	    --work build/own/bench_netlist_r15/bad > build/own/bench_netlist_r15_bad.log 2>&1; \
 	  if [ $$? -ne 0 ]; then echo "bench_netlist_r15_bad: $$run fails on release 1.3's directory, as it must"; \

@@ -2922,6 +2922,131 @@ module jawfish_ciu_tb;
     check_quiet_status();
   endtask
 
+  // Bank 0's entries 0 to lower - 1 (slices 0 and 4) and entry 63 (slice 28, class 7) are brought to level pending
+  // decrements by clean evictions one a cycle, entry after entry. Each then takes one more in turn, with one of entry
+  // 63 beside every lower entry's, so that drain requests meet while entry 63 keeps counting. Level 124 is one below
+  // the drain of a 7-bit pending entry and 28 one below that of a 5-bit one.
+  task automatic drain_order_case(int number, int level, int lower, bit top_first, ref bit used [SLICES][CLASSES]);
+    int entries [$];
+    int order [$];
+    logic [37:0] lines [64][$];
+    logic [37:0] base;
+    logic [37:0] extra_line;
+    logic [7:0] place;
+    int wanted [64];
+    int entry;
+    int count;
+    int late_before;
+    int allocated_before;
+    bit allocated;
+    bit expected;
+    longint t;
+    longint seen;
+    string name;
+    name = $sformatf("%0d lower entries at %0d, entry 63 %s", lower, level, top_first ? "first" : "second");
+    for (int e = 0; e < lower; e++) entries.push_back(e);
+    entries.push_back(63);
+    base = {2'd1, 8'(number), 28'd0};
+
+    // A count that the unit lost stays lost, so every case starts from its own power-on.
+    power_on();
+    foreach (entries[i]) program_map(0, 128 + entries[i], map_word(4 * (entries[i] / 8), entries[i] % 8, 4'b1111), used);
+    wait_ready();
+
+    // Each lower entry holds level + 4 lines and entry 63 level + lower. At level 28 entry 63 keeps 36 more, so that
+    // a count that lost 32 also refuses the line at the limit of 64.
+    foreach (entries[i]) begin
+      entry = entries[i];
+      wanted[entry] = entry == 63 ? level + lower + (level < 64 ? 36 : 0) : level + 4;
+      for (int k = 0; k < wanted[entry]; k += 64) begin
+        count = wanted[entry] - k < 64 ? wanted[entry] - k : 64;
+        offer(0, make_header({base + 38'(4096 * i + k), 6'd0}, (64 * count) % 4096, 1, 0, 128 + entry, 0));
+      end
+    end
+    drain(8000);
+    foreach (mesh.resident_lines[i]) begin
+      place = mesh.resident[mesh.resident_lines[i]];
+      entry = 8 * int'(place[4:2]) + int'(place[7:5]);
+      if (place[1:0] == 2'd0 && (entry < lower || entry == 63)) lines[entry].push_back(mesh.resident_lines[i]);
+    end
+    foreach (entries[i]) begin
+      entry = entries[i];
+      if (lines[entry].size() != wanted[entry])
+        not_reached($sformatf("%s: entry %0d holds %0d lines, %0d wanted", name, entry, lines[entry].size(), wanted[entry]));
+      check_occupancy(4 * (entry / 8), entry % 8);
+    end
+
+    // evictions up to the level, then in turn
+    late_before = mesh.timed_late;
+    t = cycle + 20;
+    foreach (entries[i])
+      for (int k = 0; k < level; k++) begin
+        void'(mesh.evict_at(lines[entries[i]].pop_front(), 0, t));
+        t++;
+      end
+    t += 5;
+    for (int e = 0; e < lower; e++) begin
+      if (top_first) order.push_back(63);
+      order.push_back(e);
+      if (!top_first) order.push_back(63);
+    end
+    foreach (order[k]) begin
+      void'(mesh.evict_at(lines[order[k]].pop_front(), 0, t));
+      t++;
+    end
+    wait_cycles(int'(t - cycle) + 30);
+    if (mesh.timed_late != late_before) not_reached($sformatf("%s: %0d evictions late", name, mesh.timed_late - late_before));
+
+    // one line of entry 63 at a limit of 64
+    write_register(occ_limit_address(7), 64);
+    expected = mesh.resident_count[28][7] < 64;
+    allocated_before = unmetered_by_class[7];
+    extra_line = base + 38'(4096 * entries.size());
+    offer(0, line_header(extra_line, 128 + 63));
+    wait_command(extra_line, cycle, 300, seen);
+    wait_cycles(40);
+    allocated = unmetered_by_class[7] != allocated_before;
+    if (seen < 0) fail($sformatf("%s: line %h of slice 28 class 7 not issued", name, extra_line));
+    else if (allocated != expected)
+      fail($sformatf("%s: line of slice 28 class 7 allocate %0d with %0d lines resident and limit 64", name, allocated,
+                     mesh.resident_count[28][7] - allocated));
+    write_register(occ_limit_address(7), 32'h000F_FFFF);
+    foreach (entries[i]) check_occupancy(4 * (entries[i] / 8), entries[i] % 8);
+  endtask
+
+  task automatic test_drain_order();
+    bit used [SLICES][CLASSES];
+    int levels [2] = '{124, 28};
+    int lowers [3] = '{4, 8, 16};
+    int number;
+    int left;
+    watchdog_cycles = cycle + 300_000;
+    mesh.round_trip = 30;
+    mesh.round_trip_spread = 0;
+    mesh.slot_hold_min = 1;
+    mesh.slot_hold_max = 1;
+    mesh.evict_percent = 0;
+    mesh.credit_freeze = 0;
+
+    // An earlier test of the run can leave more lines than the mesh stop may flush after a core reset, so they are
+    // evicted before the first one.
+    left = mesh.resident_lines.size();
+    if (left > 0) begin
+      while (mesh.resident_lines.size() > 0) void'(mesh.evict_directed(mesh.resident_lines[$], 0, cycle, 0));
+      drain(left + 2000);
+    end
+
+    number = 0;
+    foreach (levels[l])
+      foreach (lowers[n])
+        for (int top_first = 0; top_first < 2; top_first++) begin
+          drain_order_case(number, levels[l], lowers[n], top_first, used);
+          number++;
+        end
+    check_entries(used);
+    check_quiet_status();
+  endtask
+
   // credits from CREDIT_START, none lost; register and tag-map writes during lookups
 
   task automatic test_credits();
@@ -3124,6 +3249,7 @@ module jawfish_ciu_tb;
       "idle": test_idle();
       "occupancy": test_occupancy();
       "eviction_rate": test_eviction_rate();
+      "drain_order": test_drain_order();
       "credits": test_credits();
       default: fail($sformatf("unknown test %s", name));
     endcase
