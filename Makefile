@@ -1331,12 +1331,32 @@ $(addprefix $(2)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef $(foreac
 	rm $(2)/ciu_lane/6_final.def
 	cp -p $(SPARE_DIR)/$(1)/ciu_lane/6_final.def $(2)/ciu_lane/
 
-# the top's layout as release 1.3 left it, with the new directory's views and GDS
-$(addprefix $(2)/jawfish_ciu/,$(R14_LINKED)) &: $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED))
-	mkdir -p $(2)/jawfish_ciu
-	cp -lf $(addprefix $(SPARE_DIR)/$(1)/jawfish_ciu/,$(R14_LINKED)) $(2)/jawfish_ciu/
-	rm $(2)/jawfish_ciu/6_final.def
-	cp -p $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(2)/jawfish_ciu/
+# The top keeps release 1.3's cells and placement. Its wires that run inside the directory's outline, in the band
+# where they reach its pins, met release 1.3's directory, so the nets that have them are routed again against the
+# new directory's abstract (eco/partition_wires.tcl).
+$(2)/jawfish_ciu/1_synth.sdc: $(call SDC_$(1),jawfish_ciu,func)
+	@mkdir -p $$(@D)
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $$< > $$@
+
+$(2)/jawfish_ciu/scan_chains.txt: $(SPARE_DIR)/$(1)/jawfish_ciu/scan_chains.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/jawfish_ciu/wires_nets.txt: $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(2)/ciu_directory/views/ciu_directory.lef \
+	  scripts/partition_nets.py
+	@mkdir -p $$(@D)
+	python3 scripts/partition_nets.py --def $$< --instance u_directory --lef $(2)/ciu_directory/views/ciu_directory.lef \
+	  --layers M1,M2,M3,M4,M5,M6 --out $$@
+
+$(addprefix $(2)/jawfish_ciu/,$(R15_FINAL)) &: $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.spef \
+	  $(2)/jawfish_ciu/wires_nets.txt $(2)/jawfish_ciu/1_synth.sdc eco/partition_wires.tcl eco/settings/jawfish_ciu.tcl \
+	  flow/common.tcl flow/corners.tcl flow/settings/jawfish_ciu.tcl flow/settings/jawfish_ciu_back.tcl \
+	  $(foreach partition,$(PARTITIONS_jawfish_ciu),$(2)/$(partition)/views/$(partition).lef \
+	    $(foreach corner,$(CORNERS),$(2)/$(partition)/views/$(partition)_$(corner).lib))
+	@mkdir -p $(2)/jawfish_ciu/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/jawfish_ciu THREADS=$$(THREADS) WIRES_START=$(SPARE_DIR)/$(1)/jawfish_ciu \
+	WIRES_NETS=$(2)/jawfish_ciu/wires_nets.txt \
+	$$(PNR) eco/partition_wires.tcl > $(2)/jawfish_ciu/logs/partition_wires.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/partition_wires.log; exit 1; }
 
 $(2)/jawfish_ciu/views/jawfish_ciu_%.lib: $(2)/jawfish_ciu/6_final.odb $(2)/jawfish_ciu/6_final.spef \
 	  $(call SDC_$(1),jawfish_ciu,func) flow/views.tcl flow/views_reset.tcl \
@@ -1409,21 +1429,22 @@ $(R15_DIR)/qualify/ciu_directory.rst: $(R15_DIR)/qualify/round/ciu_directory.tsv
 
 own_r15_eco_qualify: $(R15_DIR)/qualify/ciu_directory.rst
 
-# The lanes and the top keep release 1.3's layouts byte for byte: DEF, netlist and parasitics.
-R15_UNCHANGED := $(foreach revision,$(REVISIONS),$(foreach level,ciu_lane jawfish_ciu,$(revision)/$(level)))
+# The lanes keep release 1.3's layouts byte for byte: DEF, netlist and parasitics. The top's netlist, written again
+# from its rewired layout in another order, is held to release 1.3's by the sign-off's frozen table.
+R15_UNCHANGED := $(foreach revision,$(REVISIONS),$(addprefix $(revision)/ciu_lane/,$(R14_UNCHANGED_FILES)))
 
-own_r15_unchanged: $(foreach layout,$(R15_UNCHANGED),$(addprefix $(R15_DIR)/$(layout)/,$(R14_UNCHANGED_FILES)))
-	@status=0; for layout in $(R15_UNCHANGED); do for file in $(R14_UNCHANGED_FILES); do \
-	  old=$$(sha256sum < $(SPARE_DIR)/$$layout/$$file | cut -c1-16); new=$$(sha256sum < $(R15_DIR)/$$layout/$$file | cut -c1-16); \
-	  if [ "$$old" = "$$new" ]; then echo "$$layout/$$file: equal to release 1.3's ($$new)"; \
-	  else echo "$$layout/$$file: differs from release 1.3's ($$old, $$new)"; status=1; fi; \
-	done; done; \
+own_r15_unchanged: $(addprefix $(R15_DIR)/,$(R15_UNCHANGED))
+	@status=0; for file in $(R15_UNCHANGED); do \
+	  old=$$(sha256sum < $(SPARE_DIR)/$$file | cut -c1-16); new=$$(sha256sum < $(R15_DIR)/$$file | cut -c1-16); \
+	  if [ "$$old" = "$$new" ]; then echo "$$file: equal to release 1.3's ($$new)"; \
+	  else echo "$$file: differs from release 1.3's ($$old, $$new)"; status=1; fi; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "own_r15_unchanged: PASS"; else echo "own_r15_unchanged: FAIL"; fi; exit $$status
 
 # the new directory, which must differ
 own_r15_unchanged_bad:
 	@mkdir -p build/own
-	@$(MAKE) --no-print-directory own_r15_unchanged R15_UNCHANGED=1g00/ciu_directory > build/own/r15_unchanged_bad.log 2>&1; status=$$?; \
+	@$(MAKE) --no-print-directory own_r15_unchanged R15_UNCHANGED=1g00/ciu_directory/6_final.def > build/own/r15_unchanged_bad.log 2>&1; status=$$?; \
 	cat build/own/r15_unchanged_bad.log; \
 	if [ $$status -ne 0 ]; then echo "own_r15_unchanged_bad: PASS (the new directory differs)"; \
 	else echo "own_r15_unchanged_bad: FAIL (the new directory was taken as unchanged)"; exit 1; fi

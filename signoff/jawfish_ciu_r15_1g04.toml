@@ -7,22 +7,30 @@ synth = "build/eco/functional/synth/1_synth.v"
 def = "build/r15/1g04/jawfish_ciu/6_final.def"
 gds = "build/r15/1g04/jawfish_ciu/6_final.gds"
 
-# The top's layout is release 1.3's byte for byte, and make own_r15_unchanged compares its DEF, netlist and
-# parasitics with release 1.3's. Its GDS and timing views hold the new directory. The sign-off's frozen check
-# refuses a start equal to the final layout, so the start is release 1.2's layout of this revision, as in release
-# 1.3's configuration: all is kept but for the spare cells, their tie cells and tie nets, and the fill around them.
+# The top keeps release 1.3's cells, placement and fill. Its nets with wires inside the directory's outline, in the
+# band where they reach its pins, are routed again against the new directory's abstract (eco/partition_wires.tcl),
+# so the start is release 1.3's layout of this revision: everything is kept but for the wiring below M8, where only
+# those nets changed. The GDS and the timing views hold the new directory.
 [frozen]
-start = "build/jawfish_ciu/eco/final.def"
+start = "build/spares/1g04/jawfish_ciu/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "netlist", "base_layers"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare cells, their tie cells and tie nets are new and take no part in function, scan or the clock tree; fill is removed and placed again around them"
+layers = ["M8", "M9", "V7", "V8"]
 
-# spare and tie cells added, against the cells of the start layout; the plan allows 2% of a level's cells
 [[goal]]
-figure = "spare_cells_pct"
-value = "100 * cells_added / (placed_cells - cells_added + cells_removed)"
-max = 2.0
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # The workload runs the core clock at the revision's period, which the power check holds to the SDC's.
 [power]
