@@ -1281,6 +1281,8 @@ R15_MAPS := eco/spares/r15
 R15_START_1g00 := $(R15_BASE)
 R15_START_1g04 := $(R15_ECO)
 R15_FINAL := 6_final.odb 6_final.def 6_final.v 6_final.spef
+R15_WIRED_1g00 := jawfish_ciu
+R15_WIRED_1g04 := jawfish_ciu_wired
 
 $(R15_PINS): build/ciu_directory/6_final.def scripts/pin_placement.py
 	@mkdir -p $(@D)
@@ -1348,15 +1350,31 @@ $(2)/jawfish_ciu/wires_nets.txt: $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(2)/
 	python3 scripts/partition_nets.py --def $$< --instance u_directory --lef $(2)/ciu_directory/views/ciu_directory.lef \
 	  --layers M1,M2,M3,M4,M5,M6 --out $$@
 
-$(addprefix $(2)/jawfish_ciu/,$(R15_FINAL)) &: $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.spef \
-	  $(2)/jawfish_ciu/wires_nets.txt $(2)/jawfish_ciu/1_synth.sdc eco/partition_wires.tcl eco/settings/jawfish_ciu.tcl \
-	  flow/common.tcl flow/corners.tcl flow/settings/jawfish_ciu.tcl flow/settings/jawfish_ciu_back.tcl \
-	  $(foreach partition,$(PARTITIONS_jawfish_ciu),$(2)/$(partition)/views/$(partition).lef \
+$(addprefix $(2)/$(R15_WIRED_$(1))/,$(R15_FINAL)) &: $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def \
+	  $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.spef $(2)/jawfish_ciu/wires_nets.txt $(2)/$(R15_WIRED_$(1))/1_synth.sdc \
+	  eco/partition_wires.tcl eco/settings/jawfish_ciu.tcl flow/common.tcl flow/corners.tcl flow/settings/jawfish_ciu.tcl \
+	  flow/settings/jawfish_ciu_back.tcl $(foreach partition,$(PARTITIONS_jawfish_ciu),$(2)/$(partition)/views/$(partition).lef \
 	    $(foreach corner,$(CORNERS),$(2)/$(partition)/views/$(partition)_$(corner).lib))
-	@mkdir -p $(2)/jawfish_ciu/logs
-	DESIGN=jawfish_ciu BUILD_DIR=$(2)/jawfish_ciu THREADS=$$(THREADS) WIRES_START=$(SPARE_DIR)/$(1)/jawfish_ciu \
+	@mkdir -p $(2)/$(R15_WIRED_$(1))/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/$(R15_WIRED_$(1)) THREADS=$$(THREADS) WIRES_START=$(SPARE_DIR)/$(1)/jawfish_ciu \
 	WIRES_NETS=$(2)/jawfish_ciu/wires_nets.txt \
-	$$(PNR) eco/partition_wires.tcl > $(2)/jawfish_ciu/logs/partition_wires.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/partition_wires.log; exit 1; }
+	$$(PNR) eco/partition_wires.tcl > $(2)/$(R15_WIRED_$(1))/logs/partition_wires.log 2>&1 \
+	  || { tail -20 $(2)/$(R15_WIRED_$(1))/logs/partition_wires.log; exit 1; }
+
+ifeq ($(1),1g04)
+$(2)/$(R15_WIRED_$(1))/1_synth.sdc: $(2)/jawfish_ciu/1_synth.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# At 0.9615 ns the rewired nets left the top 0.9 ps short at SS in the flow's extraction (R41), so a round of
+# threshold swaps and sizes follows, as the release's own timing ECO rounds of the top did.
+$(addprefix $(2)/jawfish_ciu/,$(R15_FINAL)) &: $(addprefix $(2)/$(R15_WIRED_$(1))/,$(R15_FINAL)) $(2)/jawfish_ciu/1_synth.sdc \
+	  eco/round2_jawfish_ciu.tcl $(ECO_FLOW) eco/settings/jawfish_ciu.tcl flow/settings/jawfish_ciu.tcl \
+	  flow/settings/jawfish_ciu_back.tcl
+	@mkdir -p $(2)/jawfish_ciu/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/jawfish_ciu THREADS=$$(THREADS) ECO_ROUND=r15 ECO_START=$(2)/$(R15_WIRED_$(1)) \
+	$$(PNR) eco/round2_jawfish_ciu.tcl > $(2)/jawfish_ciu/logs/eco_r15.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/eco_r15.log; exit 1; }
+endif
 
 $(2)/jawfish_ciu/views/jawfish_ciu_%.lib: $(2)/jawfish_ciu/6_final.odb $(2)/jawfish_ciu/6_final.spef \
 	  $(call SDC_$(1),jawfish_ciu,func) flow/views.tcl flow/views_reset.tcl \

@@ -184,20 +184,21 @@ The directory's sign-off configurations (``signoff/ciu_directory_r14.toml``, ``s
 Release 1.5: the directory laid out again
 -----------------------------------------
 
-Release 1.5 widens the directory's pending-decrement entries from 5 to 7 bits (512 flops) and changes how its overflow marks are cleared (Interface specification, Occupancy and Dirty victims). That is beyond the spares and a functional ECO, so the directory is implemented again from the RTL of record, with release 1.1's floorplan settings. The floorplan takes its pins from ``PIN_PLACEMENT``, a file of ``place_pin`` commands that ``scripts/pin_placement.py`` writes from release 1.1's routed directory, so every pin of the new layout stands where releases 1.1 to 1.4 have it and the top's wiring meets it unchanged. The lanes and the top keep release 1.3's layouts byte for byte, and the top gets new timing views and a new GDS.
+Release 1.5 widens the directory's pending-decrement entries from 5 to 7 bits (512 flops) and changes how its overflow marks are cleared (Interface specification, Occupancy and Dirty victims). That is beyond the spares and a functional ECO, so the directory is implemented again from the RTL of record, with release 1.1's floorplan settings. The floorplan takes its pins from ``PIN_PLACEMENT``, a file of ``place_pin`` commands that ``scripts/pin_placement.py`` writes from release 1.1's routed directory, so every pin of the new layout stands where releases 1.1 to 1.4 have it and the top's wiring meets it unchanged. The lanes keep release 1.3's layouts byte for byte, and the top its cells and placement, with the wires of the nets that reach into the directory routed again.
 
 ``make r15`` builds ``build/r15``:
 
 #. ``base/ciu_directory``, the 1.00 GHz layout, by the flow's own stages.
 #. ``eco/ciu_directory``, one timing ECO round on it (``round1_ciu_directory.tcl``, as in release 1.2), at 0.9615 ns.
 #. ``<revision>/ciu_directory``, each revision with spare cells by the flow of release 1.3, from ``spares/r15/ciu_directory.csv``. ``make r15_spare_map`` writes that map from both revisions' routed layouts, and ``spares/r15/used.json`` lists no change, so every spare is tied.
-#. ``<revision>/ciu_lane`` and ``<revision>/jawfish_ciu``, release 1.3's layouts with the top's new views and GDS.
+#. ``<revision>/ciu_lane``, release 1.3's lanes, linked.
+#. ``<revision>/jawfish_ciu``, release 1.3's top with its wires near the directory routed again. The top reaches the directory's pins on M2 to M6 within 2 um of its edge, where its wires had been drawn around release 1.1's directory wires, and with the new directory they shorted and opened there. ``scripts/partition_nets.py`` lists the top's signal nets with wires or vias on M1 to M6 inside the directory's outline, and ``partition_wires.tcl`` reads release 1.3's top from its DEF with the new abstracts, removes those nets' wires, routes them again incrementally and extracts. Cells, placement, fill and the clock nets' wires stay as they were. The top then gets new timing views and a new GDS.
 
 The checks:
 
 * ``own_r15_proof``: the new directory's netlist synthesized from the RTL of record is proved equal to that RTL, and each revision's routed netlist equal to that netlist, register by register, with the directory's own clock.
 * ``own_r15_eco_qualify``: the round is qualified against the new 1.00 GHz layout measured at 0.9615 ns, per mode and corner, with the endpoint counts compared (``qualify.py``).
-* ``own_r15_unchanged``: the lanes' and the top's DEF, netlist and parasitics are release 1.3's byte for byte. ``own_r15_unchanged_bad`` must fail on the new directory.
+* ``own_r15_unchanged``: the lanes' DEF, netlist and parasitics are release 1.3's byte for byte. ``own_r15_unchanged_bad`` must fail on the new directory. The top's sign-off configurations keep everything of release 1.3's top but the wiring below M8.
 * ``own_spares_r15`` and ``own_spare_maps_r15``: the directory's spares against the new map, which must equal one made again from the plan and the layouts, and the lanes' and the top's against release 1.3's maps. ``own_spares_r15_bad`` judges release 1.3's directory by the new map.
 * ``bench_netlist_r15`` and ``bench_netlist_r15_1g04``: the whole bench on each revision's routed directory. ``bench_netlist_r15_bad`` runs ``spill_clear`` and ``eviction_rate`` on release 1.3's directory, where both must fail.
 

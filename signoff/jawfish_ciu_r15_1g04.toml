@@ -9,11 +9,12 @@ gds = "build/r15/1g04/jawfish_ciu/6_final.gds"
 
 # The top keeps release 1.3's cells, placement and fill. Its nets with wires inside the directory's outline, in the
 # band where they reach its pins, are routed again against the new directory's abstract (eco/partition_wires.tcl),
-# so the start is release 1.3's layout of this revision: everything is kept but for the wiring below M8, where only
-# those nets changed. The GDS and the timing views hold the new directory.
+# and a timing round of threshold swaps and sizes follows at this period. The start is release 1.3's layout of this
+# revision: ports, pins, outline, clock tree, placement and logic are kept, and the wiring of M8 and M9, while the
+# netlist and the base layers take the swapped cells. The GDS and the timing views hold the new directory.
 [frozen]
 start = "build/spares/1g04/jawfish_ciu/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "netlist", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 layers = ["M8", "M9", "V7", "V8"]
 
 [[goal]]
@@ -28,9 +29,6 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 # The workload runs the core clock at the revision's period, which the power check holds to the SDC's.
 [power]
