@@ -192,7 +192,7 @@ Release 1.5 widens the directory's pending-decrement entries from 5 to 7 bits (5
 #. ``eco/ciu_directory``, one timing ECO round on it (``round1_ciu_directory.tcl``, as in release 1.2), at 0.9615 ns.
 #. ``<revision>/ciu_directory``, each revision with spare cells by the flow of release 1.3, from ``spares/r15/ciu_directory.csv``. ``make r15_spare_map`` writes that map from both revisions' routed layouts, and ``spares/r15/used.json`` lists no change, so every spare is tied.
 #. ``<revision>/ciu_lane``, release 1.3's lanes, linked.
-#. ``<revision>/jawfish_ciu``, release 1.3's top with its wires near the directory routed again. The top reaches the directory's pins on M2 to M6 within 2 um of its edge, where its wires had been drawn around release 1.1's directory wires, and with the new directory they shorted and opened there. ``scripts/partition_nets.py`` lists the top's signal nets with wires or vias on M1 to M6 inside the directory's outline, and ``partition_wires.tcl`` reads release 1.3's top from its DEF with the new abstracts, removes those nets' wires, routes them again incrementally and extracts. Cells, placement, fill and the clock nets' wires stay as they were. The top then gets new timing views and a new GDS.
+#. ``<revision>/jawfish_ciu``, release 1.3's top with its wires near the directory routed again. The top reaches the directory's pins on M2 to M6 within 2 um of its edge, where its wires had been drawn around release 1.1's directory wires, and with the new directory they shorted and opened there. ``scripts/partition_nets.py`` lists the top's signal nets with wires or vias on M1 to M6 inside the directory's outline, and ``partition_wires.tcl`` reads release 1.3's top from its DEF with the new abstracts, removes those nets' wires, routes them again incrementally and extracts. Cells, placement, fill and the clock nets' wires stay as they were. At 0.9615 ns the rewired top (``1g04/jawfish_ciu_wired``) then gets a round of threshold swaps and sizes (``round2_jawfish_ciu.tcl``, run as a round of this release), which swapped 5 cells and kept every wire. The top then gets new timing views and a new GDS.
 
 The checks:
 
