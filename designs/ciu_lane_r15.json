@@ -69,7 +69,7 @@
       "+test=hazard",
       "+test=victim,duplicate_victim,spill_clear",
       "+test=idle",
-      "+test=occupancy,eviction_rate,drain_order",
+      "+test=occupancy,eviction_rate,drain_order,drain_every",
       "+test=credits"
     ]
   },

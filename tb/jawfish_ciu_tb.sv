@@ -3047,6 +3047,84 @@ module jawfish_ciu_tb;
     check_quiet_status();
   endtask
 
+  // Every pending entry of every bank takes 130 clean evictions with no line or register read of its slice and class
+  // in between, so an entry that never drains wraps its 7-bit count and its OCCUPANCY read is wrong. Lane b sends
+  // 132 lines to each entry of bank b under tag k, entry k of the bank, and the evictions go round the 256 entries
+  // one a cycle.
+  task automatic test_drain_every();
+    bit used [SLICES][CLASSES];
+    logic [37:0] lines [256][$];
+    logic [37:0] base;
+    logic [37:0] entry_base;
+    logic [37:0] line;
+    logic [7:0] place;
+    int evictions = 130;
+    int wanted = 132;
+    int index;
+    int left;
+    int late_before;
+    longint t;
+    watchdog_cycles = cycle + 300_000;
+    mesh.round_trip = 30;
+    mesh.round_trip_spread = 0;
+    mesh.slot_hold_min = 1;
+    mesh.slot_hold_max = 1;
+    mesh.evict_percent = 0;
+    mesh.credit_freeze = 0;
+
+    // lines left by an earlier test of the run
+    left = mesh.resident_lines.size();
+    if (left > 0) begin
+      while (mesh.resident_lines.size() > 0) void'(mesh.evict_directed(mesh.resident_lines[$], 0, cycle, 0));
+      drain(left + 2000);
+    end
+
+    power_on();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = 0; k < 64; k++) program_map(bank, k, map_word(4 * (k / 8) + bank, k % 8, 4'b1111), used);
+    wait_ready();
+
+    // resident lines
+    base = {2'd2, 36'h0_B000_0000};
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = 0; k < 64; k++) begin
+        entry_base = base + 38'(256 * (64 * bank + k));
+        offer(bank, make_header({entry_base, 6'd0}, 0, 1, 0, k, 0));
+        offer(bank, make_header({entry_base + 38'd64, 6'd0}, 0, 1, 0, k, 0));
+        offer(bank, make_header({entry_base + 38'd128, 6'd0}, 64 * (wanted - 128), 1, 0, k, 0));
+      end
+    drain(20_000);
+    foreach (mesh.resident_lines[i]) begin
+      line = mesh.resident_lines[i];
+      if (line >= base && line < base + 38'(256 * 256)) begin
+        index = int'((line - base) / 256);
+        place = mesh.resident[line];
+        if (place != {3'(index % 8), 5'(4 * ((index % 64) / 8) + index / 64)})
+          fail($sformatf("line %h resident in slice %0d class %0d", line, place[4:0], place[7:5]));
+        else
+          lines[index].push_back(line);
+      end
+    end
+    foreach (lines[i])
+      if (lines[i].size() != wanted)
+        not_reached($sformatf("bank %0d entry %0d holds %0d lines, %0d wanted", i / 64, i % 64, lines[i].size(), wanted));
+
+    // evictions round the entries
+    late_before = mesh.timed_late;
+    t = cycle + 20;
+    for (int n = 0; n < evictions; n++)
+      foreach (lines[i]) begin
+        if (lines[i].size() > 0) void'(mesh.evict_at(lines[i].pop_front(), 0, t));
+        t++;
+      end
+    wait_cycles(int'(t - cycle) + 40);
+    if (mesh.timed_late != late_before) not_reached($sformatf("%0d evictions late", mesh.timed_late - late_before));
+
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < CLASSES; c++) check_occupancy(s, c);
+    check_quiet_status();
+  endtask
+
   // credits from CREDIT_START, none lost; register and tag-map writes during lookups
 
   task automatic test_credits();
@@ -3250,6 +3328,7 @@ module jawfish_ciu_tb;
       "occupancy": test_occupancy();
       "eviction_rate": test_eviction_rate();
       "drain_order": test_drain_order();
+      "drain_every": test_drain_every();
       "credits": test_credits();
       default: fail($sformatf("unknown test %s", name));
     endcase
