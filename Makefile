@@ -1430,9 +1430,10 @@ own_r15_proof: $(foreach revision,$(REVISIONS),$(R15_DIR)/$(revision)/ciu_direct
 	@for log in $^; do echo "$$log: $$(grep -h Verdict $$log | tail -1)"; done
 
 # the timing ECO round of the new directory, qualified against the new 1.00 GHz layout at the new period
+R15_QUALIFY_baseline := $(R15_BASE)
+R15_QUALIFY_round := $(R15_ECO)
 $(foreach side,baseline round,$(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS), \
-	$(eval $(call eco_measure,$(R15_DIR)/qualify/$(side),ciu_directory,$(mode),$(corner), \
-	  $(if $(filter baseline,$(side)),$(R15_BASE),$(R15_ECO)),)))))
+	$(eval $(call eco_measure,$(R15_DIR)/qualify/$(side),ciu_directory,$(mode),$(corner),$(R15_QUALIFY_$(side)),)))))
 
 $(R15_DIR)/qualify/%/ciu_directory.tsv: $(call eco_views,$(R15_DIR)/qualify/%,ciu_directory)
 	cat $^ > $@

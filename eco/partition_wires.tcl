@@ -18,6 +18,9 @@ foreach partition $settings(partitions) {
 }
 read_corner_libraries
 read_def $start_dir/6_final.def
+# A DEF carries no rules for the supply pins, which later rounds need to join new fill.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
