@@ -3,7 +3,7 @@ Jawfish-CIU integration notes
 
 Jawfish-CIU is delivered as one hard block, ``jawfish_ciu``, in ASAP7. It contains four copies of the lane partition (``ciu_lane``), one directory partition (``ciu_directory``) and the top level's own logic. The die is 344.736 x 216.270 um (Jawfish-CIU plan, Outlines). Signals are routed on M1 to M7, the block's grid runs up to M9, and its supply pins are on M9.
 
-Two revisions of release 1.4 are handed over. They share the RTL, floorplan, pins, macros, power grid, clock tree and spare cells, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.4 is release 1.3 with a change of metal and vias alone in the directory, which mends its dirty-victim table for a duplicate dirty eviction (Metal change of release 1.4, below). The lanes' and the top's layouts are release 1.3's unchanged, and the top's GDS and timing views hold the changed directory. Release 1.3 is release 1.2 with spare cells in the base layers of every level (Spare cells, below). Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
+Two revisions of release 1.5 are handed over. They share the RTL, floorplan, pins, macros, power grid, clock tree and spare cells, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.5 lays the directory out again from its new RTL (wider pending-decrement entries, a new drain order and the clearing of overflow marks beside a new spill), with the same outline and pins as every earlier release, so its abstract has release 1.4's pins and its timing views and GDS are new. The top keeps release 1.3's cells and placement, and the wires of its nets that reach into the directory are routed again, so the top's GDS, parasitics and timing views are new too; at 1.04 GHz five of its cells take a faster threshold. The lanes are release 1.3's unchanged. Release 1.4 is release 1.3 with a change of metal and vias alone in the directory, which mends its dirty-victim table for a duplicate dirty eviction (Metal change of release 1.4, below). The lanes' and the top's layouts are release 1.3's unchanged, and the top's GDS and timing views hold the changed directory. Release 1.3 is release 1.2 with spare cells in the base layers of every level (Spare cells, below). Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +14,17 @@ Two revisions of release 1.4 are handed over. They share the RTL, floorplan, pin
      - views in ``build/handoff/``
    * - first
      - 1.000 ns (1.00 GHz)
-     - the partitions' routed layouts and the functional ECO's layout of the top, with spare cells, the directory changed in metal
+     - the lanes' routed layouts and the functional ECO's layout of the top, with spare cells, and the directory laid out again, with its own spare cells
      - ``1g00/``
    * - second
      - 0.9615 ns (1.04 GHz)
-     - timing ECO on the layouts without spares, with the same spare cells put in afterwards and the same change in metal
+     - timing ECO on the layouts without spares, with the same spare cells put in afterwards; the directory's round on its new layout
      - ``1g04/``
 
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions of release 1.4, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. Each needs its revision's layouts and constraints first, and fails while they are missing. ``make handoff RELEASE_DIR=build/spares`` writes release 1.3's instead. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
+``make handoff`` builds both revisions of release 1.5, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. Each needs its revision's layouts and constraints first, and fails while they are missing. ``make handoff RELEASE_DIR=build/r14`` or ``RELEASE_DIR=build/spares`` writes release 1.4's or 1.3's instead, once ``make r14`` or ``make spares`` has built them. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ The comparison does not cover the ``shift`` mode, hold of the reset inputs (whic
 Spare cells
 -----------
 
-Every level carries clusters of spare cells in its base layers, in both revisions, at the same places and with the same names, so that one change of the metal and via masks serves both revisions. The kinds, mixes and clusters are given in the Jawfish-CIU plan (Spare cells), and ``eco/spares/<level>.csv`` maps every spare and tie cell by name, cell and place. Instances are named ``spare_<cluster>_<kind>_<index>``, and each cluster's tie cells ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi`` drive the tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
+Every level carries clusters of spare cells in its base layers, in both revisions, at the same places and with the same names, so that one change of the metal and via masks serves both revisions. The kinds, mixes and clusters are given in the Jawfish-CIU plan (Spare cells), and ``eco/spares/<level>.csv`` maps every spare and tie cell by name, cell and place, release 1.5's directory in ``eco/spares/r15/ciu_directory.csv``. Instances are named ``spare_<cluster>_<kind>_<index>``, and each cluster's tie cells ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi`` drive the tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +146,17 @@ Every level carries clusters of spare cells in its base layers, in both revision
 
 Every unused spare has its inputs tied and its output open, and is in no scan chain and on no clock net, so the unused spares appear in the netlists and views as cells with constant outputs that drive nothing. They are in the leakage of the power figures. A metal-only change cuts the chosen inputs from their tie net, joins them to signals, and joins the spare's output where the fix needs it. It may change M1 to M6 and the vias between them in a partition, and M1 to M7 and their vias in the top. Cells, wells, implants, gates and contacts are not changed, and M8 and M9 carry only the top's grid. A change inside a partition also changes that partition's abstract and timing views, which ``make handoff`` writes again. The steps and the checks of such a change are described in the ECO scripts' own document.
 
+Release 1.5's directory
+-----------------------
+
+Release 1.5's directory is a new layout: every layer of it differs from release 1.4's, so it needs a full mask set, not a change of metal. Its outline, ports, pins (layer, place and size of each) and pin order are release 1.4's, which the sign-off's frozen table holds, so a parent that was routed to release 1.4's directory meets the same pins. A parent's wires that run inside the directory's outline near its pins, as the top's do within 2 um of its edge, must be checked against the new abstract, whose obstructions differ: the top's 1,524 such nets were routed again for this release (``eco/partition_wires.tcl``). The top's change is therefore in M2 to M7 and their vias at 1.00 GHz, and at 1.04 GHz also in the threshold implants of five swapped cells. The lanes' masks do not change.
+
+Timing views of the new directory differ from release 1.4's. At 0.9615 ns its output ``cmd_data[14]`` leaves 413 ps after its clock pin at SS, and the top's path from there into its arbiter queue took the threshold swaps. Its spare cells are new (558 spares and 86 tie cells in 43 clusters, ``eco/spares/r15/ciu_directory.csv``), and none is used.
+
 Metal change of release 1.4
 ---------------------------
 
-Release 1.4 changes the directory's victim unit (design review, R4-5 and R8-3) in metal and vias alone, the same in both revisions. A writeback done of a line that a duplicate dirty eviction left in the spare entry and a table way, or in both ways, now ends every copy, so later writes to the line are no longer held until a core reset. The change takes three spares and moves two inputs of existing gates:
+Release 1.4 changes the directory's victim unit (design review, R4-5 and R8-3) in metal and vias alone, the same in both revisions. Release 1.5 carries the same function in its new layout and does not use this change. A writeback done of a line that a duplicate dirty eviction left in the spare entry and a table way, or in both ways, now ends every copy, so later writes to the line are no longer held until a core reset. The change takes three spares and moves two inputs of existing gates:
 
 .. list-table::
    :header-rows: 1
