@@ -73,18 +73,36 @@ ciu_directory_r15,bench_lane_lines_per_kcycle,992
 ciu_directory_r15,bench_shared_lines_per_kcycle,554
 ciu_directory_r15,bench_window_start_ns,4674
 ciu_directory_r15,bench_window_stop_ns,7174
-ciu_directory_r15,cell_area_um2,6060.79
+ciu_directory_r15,cell_area_um2,6063.24
 ciu_directory_r15,core_area_um2,14348.2
 ciu_directory_r15,die_area_um2,15020
 ciu_directory_r15,excepted_endpoints,0
 ciu_directory_r15,exceptions,2
-ciu_directory_r15,hold_slack_ns,0.009383
+ciu_directory_r15,hold_slack_ns,0.012838
 ciu_directory_r15,period_ns,1
-ciu_directory_r15,power_mw,35.9316
-ciu_directory_r15,setup_slack_ns,0.040145
-ciu_directory_r15,synth_cells,32082
+ciu_directory_r15,power_mw,35.8884
+ciu_directory_r15,setup_slack_ns,0.012431
+ciu_directory_r15,synth_cells,32487
 ciu_directory_r15,timed_endpoints,34982
-ciu_directory_r15,wire_length_um,322411
+ciu_directory_r15,wire_length_um,312461
+ciu_directory_r15_1g04,bench_header_to_command_cycles,13
+ciu_directory_r15_1g04,bench_lane_lines_per_kcycle,992
+ciu_directory_r15_1g04,bench_shared_lines_per_kcycle,554
+ciu_directory_r15_1g04,bench_window_start_ns,4674
+ciu_directory_r15_1g04,bench_window_stop_ns,7174
+ciu_directory_r15_1g04,cell_area_um2,6063.24
+ciu_directory_r15_1g04,core_area_um2,14348.2
+ciu_directory_r15_1g04,die_area_um2,15020
+ciu_directory_r15_1g04,eco_cells_pct,1.67577
+ciu_directory_r15_1g04,excepted_endpoints,0
+ciu_directory_r15_1g04,exceptions,2
+ciu_directory_r15_1g04,hold_slack_ns,0.012837
+ciu_directory_r15_1g04,period_ns,0.9615
+ciu_directory_r15_1g04,power_mw,36.4708
+ciu_directory_r15_1g04,setup_slack_ns,0.010029
+ciu_directory_r15_1g04,synth_cells,32487
+ciu_directory_r15_1g04,timed_endpoints,34982
+ciu_directory_r15_1g04,wire_length_um,312434
 ciu_directory_spares,bench_header_to_command_cycles,13
 ciu_directory_spares,bench_lane_lines_per_kcycle,990
 ciu_directory_spares,bench_shared_lines_per_kcycle,554
@@ -373,6 +391,42 @@ jawfish_ciu_r14_1g04,setup_slack_ns,0.0306
 jawfish_ciu_r14_1g04,synth_cells,19245
 jawfish_ciu_r14_1g04,timed_endpoints,36176
 jawfish_ciu_r14_1g04,wire_length_um,464471
+jawfish_ciu_r15,bench_header_to_command_cycles,13
+jawfish_ciu_r15,bench_lane_lines_per_kcycle,992
+jawfish_ciu_r15,bench_shared_lines_per_kcycle,554
+jawfish_ciu_r15,bench_window_start_ns,4674
+jawfish_ciu_r15,bench_window_stop_ns,7174
+jawfish_ciu_r15,cell_area_um2,5219.77
+jawfish_ciu_r15,core_area_um2,73348.9
+jawfish_ciu_r15,die_area_um2,74556.1
+jawfish_ciu_r15,excepted_endpoints,340
+jawfish_ciu_r15,exceptions,14
+jawfish_ciu_r15,hold_slack_ns,0.003907
+jawfish_ciu_r15,max_delays_ns,1
+jawfish_ciu_r15,period_ns,1
+jawfish_ciu_r15,power_mw,65.2661
+jawfish_ciu_r15,setup_slack_ns,0.044134
+jawfish_ciu_r15,synth_cells,19245
+jawfish_ciu_r15,timed_endpoints,36176
+jawfish_ciu_r15,wire_length_um,463417
+jawfish_ciu_r15_1g04,bench_header_to_command_cycles,13
+jawfish_ciu_r15_1g04,bench_lane_lines_per_kcycle,992
+jawfish_ciu_r15_1g04,bench_shared_lines_per_kcycle,554
+jawfish_ciu_r15_1g04,bench_window_start_ns,4674
+jawfish_ciu_r15_1g04,bench_window_stop_ns,7174
+jawfish_ciu_r15_1g04,cell_area_um2,5219.77
+jawfish_ciu_r15_1g04,core_area_um2,73348.9
+jawfish_ciu_r15_1g04,die_area_um2,74556.1
+jawfish_ciu_r15_1g04,excepted_endpoints,340
+jawfish_ciu_r15_1g04,exceptions,14
+jawfish_ciu_r15_1g04,hold_slack_ns,0.004151
+jawfish_ciu_r15_1g04,max_delays_ns,1
+jawfish_ciu_r15_1g04,period_ns,0.9615
+jawfish_ciu_r15_1g04,power_mw,66.5639
+jawfish_ciu_r15_1g04,setup_slack_ns,0.026478
+jawfish_ciu_r15_1g04,synth_cells,19245
+jawfish_ciu_r15_1g04,timed_endpoints,36176
+jawfish_ciu_r15_1g04,wire_length_um,463602
 jawfish_ciu_spares,bench_header_to_command_cycles,13
 jawfish_ciu_spares,bench_lane_lines_per_kcycle,990
 jawfish_ciu_spares,bench_shared_lines_per_kcycle,554
