@@ -350,9 +350,9 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions of release 1.4 were built and judged by one ``make -j 3 signoff`` of a clean clone, with the release bars (run R39). The build made release 1.1's databases from their frozen sources, the functional ECO and the timing ECO rounds of release 1.2, release 1.3's spares in both revisions and release 1.4's change in metal, every file equal to the working build's. ``ciu_lane_r14``, ``ciu_directory_r14`` and ``jawfish_ciu_r14`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, idle power, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the changed directory, its timing against release 1.3's, the mask list, the spare check, the lanes and the top unchanged from release 1.3, and the testbench on the routed directory of each revision. The 1.04 GHz idle power of the clean build was still running when these notes were written, and gave 11.99% on the working build, whose files are equal.
+Both revisions of release 1.5 were built on the working build and judged by the sign-off command on every level, once writing the record and once with the release bars (run R42); ``ciu_lane_r15``, ``ciu_directory_r15`` and ``jawfish_ciu_r15`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. The idle-power check of both revisions was still running when these notes were written (R42).
 
-``make handoff`` wrote the views of each revision of release 1.4 from that build. ``make own_model_arcs`` compared every view of release 1.4 with flat timing of its own layout on the working build (R36), whose files equal the clean build's, and every arc lies within 3 ps on the optimistic side (Timing models against flat timing).
+``make handoff`` wrote the views of each revision of release 1.5 from that build, 30 files a revision. ``make own_model_arcs`` was not run for release 1.5; release 1.4's views passed it (R36), and the new directory's and the top's views were written by the same flow, one session a corner.
 
 The following are not checked by any run:
 
@@ -363,13 +363,15 @@ The following are not checked by any run:
 Open items
 ----------
 
-No item of the sign-off command stands in the pending list. ``signoff/pending`` holds one row of the project's own: the lanes and the top of release 1.4 carry no ``[frozen]`` table, because the sign-off's frozen check refuses a final layout that equals its start, and ``make own_r14_unchanged`` compares them with release 1.3's by checksum instead. These stay open:
+No item of the sign-off command stands in the pending list. ``signoff/pending`` holds one row of the project's own: release 1.4's lanes and top carry no ``[frozen]`` table, because the sign-off's frozen check refuses a final layout that equals its start, and ``make own_r14_unchanged`` compares them with release 1.3's by checksum instead; release 1.5's configurations take earlier layouts as their start. These stay open:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
+   * - drains that apply nothing
+     - a drain can follow a line of its entry that has applied the count first, for instance when the directory's gated clock starts again, and then costs a line cycle for nothing; the bound of one cycle for 125 evictions holds (design review R9-2, Interface specification, Throughput and latency)
    * - notice priority
      - a lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none while up to 128 writeback dones arrive back to back with the notice queue full (design review R8-1, Interface specification, Throughput and latency)
    * - a second writeback done of one line

@@ -773,10 +773,10 @@ Targets and results
      - 554 and 513, seeds 1 and 2 (R33)
    * - cells, lane, directory, top
      - 44,000, 44,000, 18,000
-     - 21,589, 30,288, 19,245 after synthesis (R33); the top is 6.9% over with release 1.2's queues
+     - 21,589, 32,487 (release 1.5's directory, R42; 30,288 before), 19,245 after synthesis (R33); the top is 6.9% over with release 1.2's queues
    * - utilization, lane and directory
      - 54%, 52%
-     - 56.0%, 52.2% in the routed layouts, with their hold buffers at SRAM inputs (R21, R29); the spares add 0.48, 0.50 and 0.08 points to the sign-off's routed figures (R33)
+     - 56.0%, and 54.8% for release 1.5's directory (52.2% before), in the routed layouts with their hold buffers at SRAM inputs (R21, R29, R42); the spares add 0.48, 0.50 and 0.08 points to the sign-off's routed figures (R33)
    * - channels between partitions
      - at most 12 um
      - 11.7 to 11.9 um (R33)
@@ -791,7 +791,7 @@ Targets and results
      - 11.98% (R33), the spares' leakage included
    * - static IR drop, partition and top
      - 0.4%, 1.6%
-     - lane 0.26%, directory 0.18%, top 0.97% (R33)
+     - lane 0.26%, directory 0.30% in release 1.5 (0.18% before), top 0.97% (R33, R42)
    * - hold buffers at SRAM inputs
      - none planned
-     - lane none at 42 SRAM inputs, directory 16 at 1,144 (R21, R23, unchanged in R33)
+     - lane none at 42 SRAM inputs, directory 16 at 1,144 (R21, R23, unchanged in R33) and 8 in release 1.5 (R42)

@@ -611,3 +611,37 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 
      - ``r39_release_1_4.rst``
+   * - R40
+     - 6bb40de to b517a4a
+     - ciu_directory RTL, testbench
+     - release 1.5's RTL: marks cleared beside a new spill, 7-bit pending entries, drains in consecutive cycles; four new cases, each failing on release 1.4's RTL
+     - synthesis 32,495 cells
+     - 
+     - 
+     - 
+     - 
+     - 6,859 um2 at 7 bits (6,566 at 5)
+     - ``r40_release_1_5_rtl.rst``
+   * - R41
+     - 7738368 to eb5dd75
+     - ciu_directory both revisions; top rewired
+     - the directory laid out again with release 1.1's pins, its timing ECO round and spares; the top's 1,524 nets near it routed again, and at 1.04 GHz a round of threshold swaps
+     - directory +1.5 (+4.8 at 1.04 GHz); top +9.9 (+7.5), flow's extraction
+     - 0
+     - directory +12.0; top +4.2 (+4.4)
+     - 16 tracks at global route
+     - 0
+     - utilization 54.8%
+     - ``r41_release_1_5_layout.rst``
+   * - R42
+     - 1b78249 (record), b517a4a (bench)
+     - all, both revisions
+     - release 1.5's sign-off with record and then with the release bars; the own checks
+     - lane +22.4, directory +12.4, top +44.1 (1.04 GHz: +12.6, +10.0, +26.5)
+     - 0
+     - +9.2, +12.8, +3.9 (+9.4, +12.8, +4.2)
+     - 0
+     - 0
+     - 
+     - ``r42_release_1_5_signoff.rst``
+
