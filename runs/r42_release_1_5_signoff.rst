@@ -56,7 +56,7 @@ Every level of both revisions of release 1.5 was judged on the working build: fi
      - 28 of 30, 20 of 20
    * - ``jawfish_ciu_r15_1g04``
      - PASS
-     - running when this record was written
+     - PASS
      - +26.5 ps (+30.6)
      - +4.2 ps (+4.2)
      - 0.99%
@@ -103,4 +103,4 @@ The project's own checks on the same layouts (logs under ``build/own``):
 
 ``make handoff`` wrote 30 files a revision from these layouts, each list of checksums checking. The 1.00 GHz top had been rewired before the rewiring script added the supply pins' rules (commit eb5dd75), so it was laid out again with that script afterwards: its DEF, netlist, parasitics, GDS, abstract and timing views equal the signed-off ones byte for byte.
 
-Not run for release 1.5: ``make own_model_arcs`` (the timing models against flat timing) and a clean-clone build of the layouts.
+``make own_model_arcs`` compared every view of every level, corner and revision of release 1.5 with flat timing of its own layout: every arc lies within 3.0 ps on the optimistic side (PASS). Not run for release 1.5: a clean-clone build of the layouts. ``.ci/run`` on a clean clone of commit eb5dd75 with an empty ``HOME`` passed its 21 steps in 77 minutes, at low priority beside these runs.
