@@ -350,7 +350,7 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions of release 1.5 were built on the working build and judged by the sign-off command on every level, once writing the record and once with the release bars (run R42); ``ciu_lane_r15``, ``ciu_directory_r15`` and ``jawfish_ciu_r15`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. The idle-power check of both revisions was still running when these notes were written (R42).
+Both revisions of release 1.5 were built on the working build and judged by the sign-off command on every level, once writing the record and once with the release bars (run R42); ``ciu_lane_r15``, ``ciu_directory_r15`` and ``jawfish_ciu_r15`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. Idle power is 11.98% and 11.99% of the workload's (R42).
 
 ``make handoff`` wrote the views of each revision of release 1.5 from that build, 30 files a revision. ``make own_model_arcs`` compared every view of release 1.5 with flat timing of its own layout, and every arc lies within 3 ps on the optimistic side (Timing models against flat timing).
 

@@ -97,7 +97,7 @@ The project's own checks on the same layouts (logs under ``build/own``):
    * - ``bench_netlist_r15_bad``
      - release 1.3's directory fails ``spill_clear``, ``eviction_rate`` and ``drain_order``, each on its own errors
    * - ``own_idle_power``, ``own_eco_idle_power``
-     - still running when this record was written (the gate-level build of the whole unit, at low priority beside the sign-off runs)
+     - PASS: 11.98% (idle 4.024 mW, workload 33.574 mW) and 11.99%; the first 1.00 GHz run, at low priority beside the sign-off runs, failed when its testbench build passed the check's time-out of 3,600 s, and the run made again without other load passed
    * - ``own_eco_constraints``, ``own_eco_qualify``, ``release_sources``
      - PASS
 
