@@ -1,20 +1,20 @@
 {
   "top": "ciu_lane",
   "files": [
-    "rtl/ciu_pkg.sv",
-    "rtl/ciu_clock_gate.sv",
-    "rtl/ciu_sync.sv",
-    "rtl/ciu_reset_sync.sv",
-    "rtl/ciu_sram_256x32.sv",
-    "rtl/ciu_lane_input.sv",
-    "rtl/ciu_lane_decode.sv",
-    "rtl/ciu_lane_init.sv",
-    "rtl/ciu_lane_config.sv",
-    "rtl/ciu_lane_splitter.sv",
-    "rtl/ciu_lane_hazard.sv",
-    "rtl/ciu_lane_meter.sv",
-    "rtl/ciu_lane_egress.sv",
-    "rtl/ciu_lane.sv"
+    "releases/1.5/rtl/ciu_pkg.sv",
+    "releases/1.5/rtl/ciu_clock_gate.sv",
+    "releases/1.5/rtl/ciu_sync.sv",
+    "releases/1.5/rtl/ciu_reset_sync.sv",
+    "releases/1.5/rtl/ciu_sram_256x32.sv",
+    "releases/1.5/rtl/ciu_lane_input.sv",
+    "releases/1.5/rtl/ciu_lane_decode.sv",
+    "releases/1.5/rtl/ciu_lane_init.sv",
+    "releases/1.5/rtl/ciu_lane_config.sv",
+    "releases/1.5/rtl/ciu_lane_splitter.sv",
+    "releases/1.5/rtl/ciu_lane_hazard.sv",
+    "releases/1.5/rtl/ciu_lane_meter.sv",
+    "releases/1.5/rtl/ciu_lane_egress.sv",
+    "releases/1.5/rtl/ciu_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -32,29 +32,29 @@
   "bench": {
     "top": "jawfish_ciu_tb",
     "files": [
-      "rtl/ciu_regfile_64x64.sv",
-      "rtl/ciu_regfile_128x64.sv",
-      "rtl/ciu_dir_input_queue.sv",
-      "rtl/ciu_dir_pending.sv",
-      "rtl/ciu_dir_victims.sv",
-      "rtl/ciu_dir_hold_buffer.sv",
-      "rtl/ciu_dir_config.sv",
-      "rtl/ciu_dir_bank.sv",
-      "rtl/ciu_directory.sv",
-      "rtl/ciu_top_fifo.sv",
-      "rtl/ciu_top_xbar_bank.sv",
-      "rtl/ciu_top_xbar.sv",
-      "rtl/ciu_top_cmd_queue.sv",
-      "rtl/ciu_top_arbiter.sv",
-      "rtl/ciu_top_completion.sv",
-      "rtl/ciu_top_class_regs.sv",
-      "rtl/ciu_top_reg_frontend.sv",
-      "rtl/ciu_top_reg_handler.sv",
-      "rtl/ciu_top_reset.sv",
-      "rtl/jawfish_ciu.sv",
-      "tb/ciu_ref_model.sv",
-      "tb/ciu_mesh_stop.sv",
-      "tb/jawfish_ciu_tb.sv"
+      "releases/1.5/rtl/ciu_regfile_64x64.sv",
+      "releases/1.5/rtl/ciu_regfile_128x64.sv",
+      "releases/1.5/rtl/ciu_dir_input_queue.sv",
+      "releases/1.5/rtl/ciu_dir_pending.sv",
+      "releases/1.5/rtl/ciu_dir_victims.sv",
+      "releases/1.5/rtl/ciu_dir_hold_buffer.sv",
+      "releases/1.5/rtl/ciu_dir_config.sv",
+      "releases/1.5/rtl/ciu_dir_bank.sv",
+      "releases/1.5/rtl/ciu_directory.sv",
+      "releases/1.5/rtl/ciu_top_fifo.sv",
+      "releases/1.5/rtl/ciu_top_xbar_bank.sv",
+      "releases/1.5/rtl/ciu_top_xbar.sv",
+      "releases/1.5/rtl/ciu_top_cmd_queue.sv",
+      "releases/1.5/rtl/ciu_top_arbiter.sv",
+      "releases/1.5/rtl/ciu_top_completion.sv",
+      "releases/1.5/rtl/ciu_top_class_regs.sv",
+      "releases/1.5/rtl/ciu_top_reg_frontend.sv",
+      "releases/1.5/rtl/ciu_top_reg_handler.sv",
+      "releases/1.5/rtl/ciu_top_reset.sv",
+      "releases/1.5/rtl/jawfish_ciu.sv",
+      "releases/1.5/tb/ciu_ref_model.sv",
+      "releases/1.5/tb/ciu_mesh_stop.sv",
+      "releases/1.5/tb/jawfish_ciu_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_lane0",
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/ciu_ref_model.sv",
+  "model": "releases/1.5/tb/ciu_ref_model.sv",
   "macros": [
     "fakeram7_256x32"
   ],
