@@ -45,7 +45,9 @@ module ciu_dir_bank
   // Lines held for an overflowed set can wait hundreds of cycles, and every line in flight
   // reserves an entry, so four entries leave room for two held lines at full rate.
   localparam int HOLD_ENTRIES = 6;
-  localparam int PENDING_BITS = 7;
+  // An entry asks for its drain at 128, and the seven bits below take the evictions that can reach it while drains
+  // share the bank with lines and register reads.
+  localparam int PENDING_BITS = 8;
   localparam logic [1:0] BANK_ID = 2'(BANK);
 
   // input queue
@@ -88,10 +90,10 @@ module ciu_dir_bank
     .scan_en(scan_en),
     .notice_valid(notice_decrement),
     .notice_index({notice_slice[4:2], notice_class}),
-    .take_possible(op_possible),
     .take_valid(op_take),
     .take_index(op_index),
     .take_count(pending_count),
+    .drain_taken(drain_go),
     .drain_valid(drain_valid),
     .drain_index(drain_index)
   );
@@ -153,6 +155,7 @@ module ciu_dir_bank
   logic cfg_pending;
   logic [5:0] cfg_pending_index;
   logic drain_go;
+  logic drain_yield;
   logic cfg_go;
   logic line_room;
   logic [3:0] credit_available;
@@ -160,8 +163,10 @@ module ciu_dir_bank
   assign lines_in_flight = 2'(s1_valid && s1_line) + 2'(s2_valid && s2_line);
 
   // slot choice, drain first
-  assign drain_go = drain_valid;
-  assign cfg_go = !drain_valid && cfg_pending;
+  // A drain never takes the slot right after a drain or a register read while a line or a register read waits, so
+  // either waits for one drain at most, and drains still get every other slot.
+  assign drain_go = drain_valid && !(drain_yield && (cfg_pending || candidate_valid));
+  assign cfg_go = !drain_go && cfg_pending;
   // count a credit while it is still in the input register to keep the loop at CMD_QUEUE_DEPTH
   assign credit_available = credit_count + 4'(cmd_credit);
   assign line_room = 4'(lines_in_flight) < credit_available
@@ -205,8 +210,10 @@ module ciu_dir_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      drain_yield <= 1'b0;
     end else begin
       s1_valid <= op_take;
+      drain_yield <= drain_go || cfg_go;
     end
   end
 

@@ -1,28 +1,22 @@
 module ciu_dir_pending #(
-  parameter int PENDING_BITS = 5
+  parameter int PENDING_BITS = 8
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic notice_valid,
   input  logic [5:0] notice_index,
-  input  logic take_possible,
   input  logic take_valid,
   input  logic [5:0] take_index,
   output logic [PENDING_BITS-1:0] take_count,
+  input  logic drain_taken,
   output logic drain_valid,
   output logic [5:0] drain_index
 );
 
-  // A drain is requested at two below the largest count, because the request is registered
-  // and a notice can land in that cycle as well as in the drain's own cycle.
-  localparam logic [PENDING_BITS-1:0] DRAIN_LEVEL = PENDING_BITS'((1 << PENDING_BITS) - 3);
-
   logic [PENDING_BITS-1:0] count [64];
   logic [63:0] nearly_full;
   logic [63:0] drain_waiting;
-  logic [7:0] group_enable;
-  logic [7:0] group_clk;
 
   logic [PENDING_BITS-1:0] incremented;
 
@@ -31,51 +25,43 @@ module ciu_dir_pending #(
   // one incrementer for every row, since at most one notice arrives a cycle
   assign incremented = count[notice_index] + 1'b1;
 
-  // one gate per slice of eight classes, opened for any slot that might be taken because the
-  // take decision settles too late for the gate
-  for (genvar group = 0; group < 8; group++) begin : g_group
-    assign group_enable[group] = !rst_n
-                                 || (notice_valid && notice_index[5:3] == 3'(group))
-                                 || (take_possible && take_index[5:3] == 3'(group));
+  // one gate per row, opened only for a notice or a take of that row, so a row loads without a hold path
+  for (genvar row = 0; row < 64; row++) begin : g_row
+    logic taken;
+    logic counted;
+    logic row_clk;
+    logic [PENDING_BITS-1:0] row_count;
+
+    assign taken = take_valid && take_index == 6'(row);
+    assign counted = notice_valid && notice_index == 6'(row);
 
     ciu_clock_gate u_gate (
       .clk(clk),
-      .enable(group_enable[group]),
+      .enable(!rst_n || counted || taken),
       .test_enable(scan_en),
-      .gated_clk(group_clk[group])
+      .gated_clk(row_clk)
     );
 
-    for (genvar row = 0; row < 8; row++) begin : g_row
-      localparam logic [5:0] INDEX = 6'(8 * group + row);
-      logic taken;
-      logic counted;
-      logic [PENDING_BITS-1:0] row_count;
-
-      assign taken = take_valid && take_index == INDEX;
-      assign counted = notice_valid && notice_index == INDEX;
-
-      always_ff @(posedge group_clk[group]) begin
-        if (!rst_n) begin
-          row_count <= '0;
-        end else begin
-          if (taken) begin
-            row_count <= PENDING_BITS'(counted);
-          end else if (counted) begin
-            row_count <= incremented;
-          end
-        end
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        row_count <= '0;
+      end else if (taken) begin
+        row_count <= PENDING_BITS'(counted);
+      end else begin
+        row_count <= incremented;
       end
-
-      assign count[INDEX] = row_count;
-
-      assign nearly_full[INDEX] = row_count >= DRAIN_LEVEL;
     end
+
+    assign count[row] = row_count;
+
+    // the top bit asks for the drain
+    assign nearly_full[row] = row_count[PENDING_BITS-1];
   end
 
   // drain request, lowest row first
-  // The row being drained is left out of the next request, because it clears only at the end of its drain, so drains
-  // follow each other at the notice rate and no waiting row passes its largest count.
-  assign drain_waiting = nearly_full & ~({63'd0, drain_valid} << drain_index);
+  // The row being drained is left out of the next request, because it clears only at the end of its drain. A drain
+  // that gave its cycle to a line or a register read is asked for again.
+  assign drain_waiting = nearly_full & ~({63'd0, drain_taken} << drain_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
