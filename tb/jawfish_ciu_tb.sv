@@ -3125,6 +3125,323 @@ module jawfish_ciu_tb;
     check_quiet_status();
   endtask
 
+  // drains against lines and register reads
+
+  // Entry e of a bank is slice 4 (e / 8) + bank, class e % 8, and tag 32 class + slice steers to it.
+  localparam int DRAIN_BANK = 1;
+
+  logic [37:0] drain_lines_of [64][$];
+  int drain_wanted [64];
+
+  function automatic int entry_slice(int entry);
+    return 4 * (entry / 8) + DRAIN_BANK;
+  endfunction
+
+  function automatic int entry_tag(int entry);
+    return 32 * (entry % 8) + entry_slice(entry);
+  endfunction
+
+  // a clean eviction sampled at the given edge
+  function automatic void evict_at_edge(int entry, longint notice_edge);
+    if (drain_lines_of[entry].size() == 0) not_reached($sformatf("entry %0d has no resident line left to evict", entry));
+    else void'(mesh.evict_at(drain_lines_of[entry].pop_front(), 0, notice_edge - 1));
+  endfunction
+
+  // lines left by an earlier test or case, evicted so that the flush after the next core reset stays short
+  task automatic evict_leftovers();
+    int left;
+    left = mesh.resident_lines.size();
+    if (left > 0) begin
+      while (mesh.resident_lines.size() > 0) void'(mesh.evict_directed(mesh.resident_lines[$], 0, cycle, 0));
+      drain(left + 2000);
+    end
+  endtask
+
+  // Every case starts from its own power-on, with drain_wanted[e] lines resident in entry e of the bank.
+  task automatic drain_load(logic [37:0] base, ref bit used [SLICES][CLASSES]);
+    logic [7:0] place;
+    logic [37:0] line;
+    int count;
+    int entry;
+    evict_leftovers();
+    power_on();
+    for (int e = 0; e < 64; e++) program_map(0, entry_tag(e), map_word(entry_slice(e), e % 8, 4'b1111), used);
+    wait_ready();
+
+    for (int e = 0; e < 64; e++)
+      for (int k = 0; k < drain_wanted[e]; k += 64) begin
+        count = drain_wanted[e] - k < 64 ? drain_wanted[e] - k : 64;
+        offer(0, make_header({base + 38'(4096 * e + k), 6'd0}, (64 * count) % 4096, 1, 0, entry_tag(e), 0));
+      end
+    drain(20_000);
+
+    for (int e = 0; e < 64; e++) drain_lines_of[e].delete();
+    foreach (mesh.resident_lines[i]) begin
+      line = mesh.resident_lines[i];
+      place = mesh.resident[line];
+      entry = 8 * int'(place[4:2]) + int'(place[7:5]);
+      if (line >= base && line < base + 38'(4096 * 64) && place[1:0] == 2'(DRAIN_BANK)) drain_lines_of[entry].push_back(line);
+    end
+    for (int e = 0; e < 64; e++)
+      if (drain_lines_of[e].size() != drain_wanted[e])
+        not_reached($sformatf("entry %0d holds %0d lines, %0d wanted", e, drain_lines_of[e].size(), drain_wanted[e]));
+  endtask
+
+  // level clean evictions of each entry of the list, round the list one a cycle from edge first
+  function automatic longint evict_round(int entries [$], int level, longint first);
+    longint notice_edge;
+    notice_edge = first;
+    for (int k = 0; k < level; k++)
+      foreach (entries[i]) begin
+        evict_at_edge(entries[i], notice_edge);
+        notice_edge++;
+      end
+    return notice_edge;
+  endfunction
+
+  // The loaded entries stand one eviction below level and reach it at edges t, t + 1 and so on, in entry order. A
+  // 64-byte write to target is taken at edge t + offset, and its command must leave within 14 cycles.
+  task automatic drain_line_case(int number, int level, int entries [$], int target, int offset,
+                                 ref bit used [SLICES][CLASSES], output int latency);
+    logic [37:0] base;
+    logic [37:0] line;
+    longint t;
+    longint seen;
+    int late_before;
+    string name;
+    name = $sformatf("%0d entries to %0d, header at t%s%0d", entries.size(), level, offset < 0 ? "" : "+", offset);
+    base = {2'd2, 9'(number), 27'd0};
+    line = base + 38'(4096 * 64);
+    for (int e = 0; e < 64; e++) drain_wanted[e] = 0;
+    foreach (entries[i]) drain_wanted[entries[i]] = level + 1;
+    drain_load(base, used);
+
+    late_before = mesh.timed_late;
+    t = evict_round(entries, level - 1, cycle + 30) + 5;
+    foreach (entries[i]) evict_at_edge(entries[i], t + i);
+    offer(0, make_header({line, 6'd0}, 64, 1, 0, entry_tag(target), 0), t + offset);
+    wait_command(line, 0, int'(t + offset - cycle) + 200, seen);
+    latency = -1;
+    if (!take_cycle_of.exists(line) || take_cycle_of[line] != t + offset) begin
+      not_reached($sformatf("%s: header not taken at edge t%s%0d", name, offset < 0 ? "" : "+", offset));
+    end else if (seen < 0) begin
+      fail($sformatf("%s: command of line %h never left", name, line));
+    end else begin
+      latency = int'(seen - take_cycle_of[line]);
+      if (latency > 14)
+        fail($sformatf("%s: command left at cycle %0d, %0d cycles after its header was taken at %0d", name, seen, latency,
+                       take_cycle_of[line]));
+    end
+    wait_cycles(int'(t + entries.size() - cycle) + 40);
+    if (mesh.timed_late != late_before) not_reached($sformatf("%s: %0d evictions late", name, mesh.timed_late - late_before));
+
+    foreach (entries[i]) check_occupancy(entry_slice(entries[i]), entries[i] % 8);
+    check_occupancy(entry_slice(target), target % 8);
+  endtask
+
+  task automatic drain_settings();
+    watchdog_cycles = cycle + 20_000_000;
+    mesh.round_trip = 30;
+    mesh.round_trip_spread = 0;
+    mesh.slot_hold_min = 1;
+    mesh.slot_hold_max = 1;
+    mesh.evict_percent = 0;
+    mesh.credit_freeze = 0;
+  endtask
+
+  // Eight classes of one slice, then 32 and 63 entries of the bank, reach the drain level on consecutive cycles while
+  // one line passes through the bank. Release 1.5 drains at 125 and the 8-bit pending table at 128, so both levels
+  // are run.
+  task automatic test_drain_line();
+    bit used [SLICES][CLASSES];
+    int entries [$];
+    int levels [2] = '{125, 128};
+    int counts [3] = '{8, 32, 63};
+    string latencies;
+    int target;
+    int latency;
+    int worst;
+    int worst_offset;
+    int number;
+    drain_settings();
+    number = 0;
+    foreach (levels[l])
+    foreach (counts[v]) begin
+      entries.delete();
+      if (counts[v] == 8) for (int c = 0; c < 8; c++) entries.push_back(24 + c);
+      else for (int e = 0; e < counts[v]; e++) entries.push_back(e);
+      target = counts[v] == 63 ? 63 : 48;
+      worst = -1;
+      worst_offset = 0;
+      latencies = "";
+      for (int offset = -8; offset <= counts[v] + 10; offset++) begin
+        drain_line_case(number, levels[l], entries, target, offset, used, latency);
+        latencies = {latencies, $sformatf(" %0d", latency)};
+        if (latency > worst) begin
+          worst = latency;
+          worst_offset = offset;
+        end
+        number++;
+      end
+      $display("drain_line: %0d entries to %0d, header offsets -8 to %0d, longest header to command %0d cycles at offset %0d",
+               counts[v], levels[l], counts[v] + 10, worst, worst_offset);
+      $display("drain_line: cycles by offset:%s", latencies);
+    end
+    evict_leftovers();
+    check_quiet_status();
+  endtask
+
+  // Entries 0 to 31 of the bank reach level at edges t to t + 31 while an OCCUPANCY read of entry 40 reaches the
+  // bank. The read's request edge is stepped over the window one clk cycle at a time, by moving t against reg_clk.
+  // Entry 40 has two evictions pending that the read must apply.
+  task automatic drain_register_case(int number, int level, int phase, int step, ref bit used [SLICES][CLASSES],
+                                     output int edges, output int request_edge);
+    logic [37:0] base;
+    int entries [$];
+    longint t;
+    longint first;
+    longint request_cycle;
+    int late_before;
+    string name;
+    base = {2'd3, 9'(number), 27'd0};
+    for (int e = 0; e < 64; e++) drain_wanted[e] = 0;
+    for (int e = 0; e < 32; e++) begin
+      entries.push_back(e);
+      drain_wanted[e] = level + 1;
+    end
+    drain_wanted[40] = 5;
+    drain_load(base, used);
+
+    late_before = mesh.timed_late;
+    @(posedge reg_clk);
+    repeat (phase) @(posedge clk);
+    first = cycle + 30;
+    evict_at_edge(40, first);
+    evict_at_edge(40, first + 1);
+    t = evict_round(entries, level - 1, first + 2) + 5;
+    foreach (entries[i]) evict_at_edge(entries[i], t + i);
+
+    while (cycle < t + 10 * step - 12) @(posedge clk);
+    edges = -1;
+    request_cycle = -1;
+    fork
+      check_occupancy(entry_slice(40), 0);
+      begin
+        @(posedge reg_clk iff reg_req === 1'b1);
+        request_cycle = cycle;
+        edges = 0;
+        do begin
+          @(posedge reg_clk);
+          edges++;
+        end while (reg_ack !== 1'b1 && edges < 40);
+      end
+    join
+    request_edge = int'(request_cycle - t);
+    name = $sformatf("level %0d, request sampled at t%s%0d", level, request_edge < 0 ? "" : "+", request_edge);
+    if (edges < 5 || edges > 6)
+      fail($sformatf("%s (cycle %0d): reg_ack sampled high at reg_clk edge %0d after the request", name, request_cycle,
+                     edges));
+    wait_cycles(int'(t + 32 - cycle) + 40);
+    if (mesh.timed_late != late_before) not_reached($sformatf("%s: %0d evictions late", name, mesh.timed_late - late_before));
+    foreach (entries[i]) check_occupancy(entry_slice(entries[i]), entries[i] % 8);
+  endtask
+
+  task automatic test_drain_register();
+    bit used [SLICES][CLASSES];
+    int levels [2] = '{125, 128};
+    string acks;
+    int edges;
+    int request_edge;
+    int worst;
+    int worst_edge;
+    int number;
+    drain_settings();
+    worst = -1;
+    worst_edge = 0;
+    number = 0;
+    foreach (levels[l]) begin
+      acks = "";
+      for (int step = -3; step <= 4; step++)
+        for (int phase = 0; phase < 10; phase++) begin
+          drain_register_case(number, levels[l], phase, step, used, edges, request_edge);
+          acks = {acks, $sformatf(" %0d:%0d", request_edge, edges)};
+          if (edges > worst) begin
+            worst = edges;
+            worst_edge = request_edge;
+          end
+          number++;
+        end
+      $display("drain_register: level %0d, request edge from t and reg_clk edge of reg_ack:%s", levels[l], acks);
+    end
+    $display("drain_register: %0d reads, latest reg_ack at reg_clk edge %0d, request sampled at t%s%0d", number, worst,
+             worst_edge < 0 ? "" : "+", worst_edge);
+    evict_leftovers();
+    check_quiet_status();
+  endtask
+
+  // Lane 0 sends a line of entry 0 every other cycle while entries 1 to 63 are brought one eviction below level and
+  // then reach it in entry order, so that the highest entries drain last. Every later eviction goes to entry 63, then
+  // 62, 61 and 60, for as long as their lines last, so the entries that wait longest keep counting until they drain.
+  // Register reads take further cycles of the bank.
+  task automatic drain_share_case(int number, int level, ref bit used [SLICES][CLASSES]);
+    logic [37:0] base;
+    logic [37:0] line_base;
+    int entries [$];
+    longint first;
+    longint t;
+    longint notice_edge;
+    longint stop;
+    int late_before;
+    int lines;
+    base = {2'd1, 8'(2 * number), 28'd0};
+    line_base = {2'd1, 8'(2 * number + 1), 28'd0};
+    for (int e = 0; e < 64; e++) drain_wanted[e] = e == 0 ? 0 : e < 60 ? level + 1 : level + 75;
+    for (int e = 1; e < 64; e++) entries.push_back(e);
+    drain_load(base, used);
+
+    late_before = mesh.timed_late;
+    first = cycle + 100;
+    t = evict_round(entries, level - 1, first) + 5;
+    foreach (entries[i]) evict_at_edge(entries[i], t + i);
+    notice_edge = t + entries.size();
+    for (int e = 63; e >= 60; e--)
+      while (drain_lines_of[e].size() > 0) begin
+        evict_at_edge(e, notice_edge);
+        notice_edge++;
+      end
+
+    // lines of entry 0 from before the first eviction until after the last
+    stop = notice_edge + 40;
+    lines = 0;
+    for (longint c = first - 40; c < stop; c += 2) begin
+      offer(0, make_header({line_base + 38'(lines), 6'd0}, 64, 1, 0, entry_tag(0), 0), c);
+      lines++;
+    end
+    // register reads of entry 0 back to back while the drains wait, each taking one more of the bank's cycles
+    fork
+      wait_cycles(int'(stop - cycle) + 20);
+      begin
+        while (cycle < t) @(posedge clk);
+        while (cycle < notice_edge) check_register(occupancy_address(entry_slice(0), 0));
+      end
+    join
+    if (mesh.timed_late != late_before) not_reached($sformatf("%0d evictions late", mesh.timed_late - late_before));
+    drain(4000);
+    $display("drain_share: level %0d, %0d lines of entry 0 from cycle %0d, entries 1 to 63 at the level from %0d, last eviction at %0d",
+             level, lines, first - 40, t, notice_edge - 1);
+    for (int e = 0; e < 64; e++) check_occupancy(entry_slice(e), e % 8);
+  endtask
+
+  // levels at which a pending table of 7 or 8 bits asks for its drain
+  task automatic test_drain_share();
+    bit used [SLICES][CLASSES];
+    int levels [3] = '{64, 125, 128};
+    drain_settings();
+    foreach (levels[l]) drain_share_case(l, levels[l], used);
+    evict_leftovers();
+    check_quiet_status();
+  endtask
+
   // credits from CREDIT_START, none lost; register and tag-map writes during lookups
 
   task automatic test_credits();
@@ -3329,6 +3646,9 @@ module jawfish_ciu_tb;
       "eviction_rate": test_eviction_rate();
       "drain_order": test_drain_order();
       "drain_every": test_drain_every();
+      "drain_line": test_drain_line();
+      "drain_register": test_drain_register();
+      "drain_share": test_drain_share();
       "credits": test_credits();
       default: fail($sformatf("unknown test %s", name));
     endcase
