@@ -2924,8 +2924,8 @@ module jawfish_ciu_tb;
 
   // Bank 0's entries 0 to lower - 1 (slices 0 and 4) and entry 63 (slice 28, class 7) are brought to level pending
   // decrements by clean evictions one a cycle, entry after entry. Each then takes one more in turn, with one of entry
-  // 63 beside every lower entry's, so that drain requests meet while entry 63 keeps counting. Level 124 is one below
-  // the drain of a 7-bit pending entry and 28 one below that of a 5-bit one.
+  // 63 beside every lower entry's, so that drain requests meet while entry 63 keeps counting. Level 127 is one below
+  // the drain of an 8-bit pending entry, 124 one below that of a 7-bit one and 28 one below that of a 5-bit one.
   task automatic drain_order_case(int number, int level, int lower, bit top_first, ref bit used [SLICES][CLASSES]);
     int entries [$];
     int order [$];
@@ -3016,7 +3016,7 @@ module jawfish_ciu_tb;
 
   task automatic test_drain_order();
     bit used [SLICES][CLASSES];
-    int levels [2] = '{124, 28};
+    int levels [3] = '{127, 124, 28};
     int lowers [3] = '{4, 8, 16};
     int number;
     int left;
@@ -3047,9 +3047,9 @@ module jawfish_ciu_tb;
     check_quiet_status();
   endtask
 
-  // Every pending entry of every bank takes 130 clean evictions with no line or register read of its slice and class
-  // in between, so an entry that never drains wraps its 7-bit count and its OCCUPANCY read is wrong. Lane b sends
-  // 132 lines to each entry of bank b under tag k, entry k of the bank, and the evictions go round the 256 entries
+  // Every pending entry of every bank takes 260 clean evictions with no line or register read of its slice and class
+  // in between, so an entry that never drains wraps its 8-bit count and its OCCUPANCY read is wrong. Lane b sends
+  // 262 lines to each entry of bank b under tag k, entry k of the bank, and the evictions go round the 256 entries
   // one a cycle.
   task automatic test_drain_every();
     bit used [SLICES][CLASSES];
@@ -3058,8 +3058,9 @@ module jawfish_ciu_tb;
     logic [37:0] entry_base;
     logic [37:0] line;
     logic [7:0] place;
-    int evictions = 130;
-    int wanted = 132;
+    int evictions = 260;
+    int wanted = 262;
+    int count;
     int index;
     int left;
     int late_before;
@@ -3088,16 +3089,17 @@ module jawfish_ciu_tb;
     base = {2'd2, 36'h0_B000_0000};
     for (int bank = 0; bank < BANKS; bank++)
       for (int k = 0; k < 64; k++) begin
-        entry_base = base + 38'(256 * (64 * bank + k));
-        offer(bank, make_header({entry_base, 6'd0}, 0, 1, 0, k, 0));
-        offer(bank, make_header({entry_base + 38'd64, 6'd0}, 0, 1, 0, k, 0));
-        offer(bank, make_header({entry_base + 38'd128, 6'd0}, 64 * (wanted - 128), 1, 0, k, 0));
+        entry_base = base + 38'(512 * (64 * bank + k));
+        for (int i = 0; i < wanted; i += 64) begin
+          count = wanted - i < 64 ? wanted - i : 64;
+          offer(bank, make_header({entry_base + 38'(i), 6'd0}, (64 * count) % 4096, 1, 0, k, 0));
+        end
       end
-    drain(20_000);
+    drain(30_000);
     foreach (mesh.resident_lines[i]) begin
       line = mesh.resident_lines[i];
-      if (line >= base && line < base + 38'(256 * 256)) begin
-        index = int'((line - base) / 256);
+      if (line >= base && line < base + 38'(512 * 256)) begin
+        index = int'((line - base) / 512);
         place = mesh.resident[line];
         if (place != {3'(index % 8), 5'(4 * ((index % 64) / 8) + index / 64)})
           fail($sformatf("line %h resident in slice %0d class %0d", line, place[4:0], place[7:5]));
