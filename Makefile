@@ -128,8 +128,8 @@ ECO_DIR := build/eco
 FIX_DIR := $(ECO_DIR)/functional
 SPARE_DIR := build/spares
 REVISIONS := 1g00 1g04
-# the release that the own checks and the hand-off read, release 1.5's unless named
-RELEASE_DIR ?= build/r15
+# the release that the own checks and the hand-off read, release 1.6's unless named
+RELEASE_DIR ?= build/r16
 LAYOUT_frozen = build/$(1)/6_final
 LAYOUT_1g00 = $(FIX_DIR)/$(1)/6_final
 LAYOUT_1g04 = build/$(1)/eco/final
@@ -285,14 +285,14 @@ bench:
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
-# Release 1.5 is judged: every level of both revisions, the directory laid out again. The 1.00 GHz levels start once
+# Release 1.6 is judged: every level of both revisions, the directory laid out again. The 1.00 GHz levels start once
 # their layouts are in, while the timing ECO rounds of the 1.04 GHz revision and its spares follow. Release 1.4's
-# change in metal is not built here (make r14 builds it).
-SIGNOFF_LEVELS := $(addsuffix _r15,$(LEVELS))
-SIGNOFF_TOPS := jawfish_ciu_r15
+# change in metal and release 1.5's layouts are not built here (make r14 and make r15 build them).
+SIGNOFF_LEVELS := $(addsuffix _r16,$(LEVELS))
+SIGNOFF_TOPS := jawfish_ciu_r16
 SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(addsuffix _1g04,$(SIGNOFF_LEVELS))
 
-.PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_r15_build signoff_eco_build signoff_r15_1g04_build \
+.PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_r16_build signoff_eco_build signoff_r16_1g04_build \
 	$(addprefix signoff_,$(SIGNOFF_RUNS))
 
 signoff_build:
@@ -304,29 +304,29 @@ signoff_fix_build: signoff_build
 signoff_spares_build: signoff_fix_build
 	$(MAKE) spares_1g00 THREADS=$(THREADS)
 
-signoff_r15_build: signoff_spares_build
-	$(MAKE) r15_1g00 THREADS=$(THREADS)
+signoff_r16_build: signoff_spares_build
+	$(MAKE) r16_1g00 THREADS=$(THREADS)
 
 # The rounds follow the 1.00 GHz spares and layouts, because the makes would otherwise link the same partitions' files.
-signoff_eco_build: signoff_r15_build
+signoff_eco_build: signoff_r16_build
 	$(MAKE) eco THREADS=$(THREADS)
 	$(MAKE) spares_1g04 THREADS=$(THREADS)
 
-signoff_r15_1g04_build: signoff_eco_build
-	$(MAKE) r15_1g04 THREADS=$(THREADS)
+signoff_r16_1g04_build: signoff_eco_build
+	$(MAKE) r16_1g04 THREADS=$(THREADS)
 
 $(addprefix signoff_,$(SIGNOFF_RUNS)): signoff_%:
 	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff_$* > build/signoff_$*.log 2>&1; \
 	  echo $$? > build/signoff_$*.status; tail -3 build/signoff_$*.log
 
-$(addprefix signoff_,$(addsuffix _r15,$(PARTITIONS_jawfish_ciu))): signoff_r15_build
-signoff_jawfish_ciu_r15: $(addprefix signoff_,$(addsuffix _r15,$(PARTITIONS_jawfish_ciu))) signoff_r15_build
-$(addprefix signoff_,$(addsuffix _r15_1g04,$(PARTITIONS_jawfish_ciu))): signoff_r15_1g04_build
-signoff_jawfish_ciu_r15_1g04: $(addprefix signoff_,$(addsuffix _r15_1g04,$(PARTITIONS_jawfish_ciu)))
+$(addprefix signoff_,$(addsuffix _r16,$(PARTITIONS_jawfish_ciu))): signoff_r16_build
+signoff_jawfish_ciu_r16: $(addprefix signoff_,$(addsuffix _r16,$(PARTITIONS_jawfish_ciu))) signoff_r16_build
+$(addprefix signoff_,$(addsuffix _r16_1g04,$(PARTITIONS_jawfish_ciu))): signoff_r16_1g04_build
+signoff_jawfish_ciu_r16_1g04: $(addprefix signoff_,$(addsuffix _r16_1g04,$(PARTITIONS_jawfish_ciu)))
 
-signoff: signoff_jawfish_ciu_r15 signoff_jawfish_ciu_r15_1g04
+signoff: signoff_jawfish_ciu_r16 signoff_jawfish_ciu_r16_1g04
 	@status=0; for run in $(SIGNOFF_RUNS); do test "$$(cat build/signoff_$$run.status)" = 0 || status=1; done; \
-	for check in release_sources xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) $(OWN_R15_CHECKS); do \
+	for check in release_sources xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) $(OWN_R16_CHECKS); do \
 	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
@@ -343,19 +343,19 @@ bench_slow_draw:
 OWN_FIX_CHECKS := xstate_netlist xstate_netlist_1g04
 
 xstate:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON)
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R16_JSON)
 
 xstate_bad:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --broken
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R16_JSON) --broken
 
 xstate_netlist:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --netlist $(RELEASE_DIR)/1g00
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R16_JSON) --netlist $(RELEASE_DIR)/1g00
 
 xstate_netlist_1g04:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --netlist $(RELEASE_DIR)/1g04
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R16_JSON) --netlist $(RELEASE_DIR)/1g04
 
 xstate_netlist_bad:
-	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R15_JSON) --netlist $(RELEASE_DIR)/1g00 --broken
+	SIM="$(SIM)" scripts/xstate_reset.sh --design $(R16_JSON) --netlist $(RELEASE_DIR)/1g00 --broken
 
 .PHONY: xstate xstate_bad xstate_netlist xstate_netlist_1g04 xstate_netlist_bad
 
@@ -407,12 +407,12 @@ own_scan_shift_bad:
 # utilization, channels between partitions and scan chains of every placed level
 # The routed layout gives the hold buffers at SRAM inputs. The top's chains are traced in the release's routed
 # layout, which holds release 1.2's new flops.
-# The partitions' placed layouts and spare maps are release 1.5's: the lane's of release 1.1 and 1.3, the directory's
+# The partitions' placed layouts and spare maps are release 1.6's: the lane's of release 1.1 and 1.3, the directory's
 # its new ones.
 FLOORPLAN_PLACED_ciu_lane = build/ciu_lane/3_3_dpl.def
-FLOORPLAN_PLACED_ciu_directory = $(R15_BASE)/3_3_dpl.def
+FLOORPLAN_PLACED_ciu_directory = $(R16_BASE)/3_3_dpl.def
 FLOORPLAN_MAP_ciu_lane = eco/spares/ciu_lane.csv
-FLOORPLAN_MAP_ciu_directory = $(R15_MAPS)/ciu_directory.csv
+FLOORPLAN_MAP_ciu_directory = $(R16_MAPS)/ciu_directory.csv
 
 own_floorplan:
 	@status=0; \
@@ -1266,7 +1266,8 @@ own_spares_bad:
 
 .PHONY: own_spares own_spares_bad own_spare_maps own_spare_maps_bad
 
-# release 1.5, the directory laid out again from the RTL of record
+# release 1.5, the directory laid out again from its frozen RTL
+# make r15 builds release 1.5 alone; make signoff and CI build release 1.6 in its place.
 # The directory is implemented as release 1.1's was, with its pins copied from release 1.1's routed directory so
 # that the top's wiring still meets them. Its 1.04 GHz revision is a timing ECO round of it, as release 1.2's was,
 # and both revisions get spare cells as release 1.3's did, from a map of their own. The lanes and the top keep
@@ -1512,3 +1513,250 @@ bench_netlist_r15_bad:
 
 OWN_R15_CHECKS := own_r15_proof own_r15_eco_qualify own_r15_unchanged own_spares_r15 own_spare_maps_r15 bench_netlist_r15 \
 	bench_netlist_r15_1g04
+
+# release 1.6
+# The directory is implemented from the RTL of record as release 1.1's was, with its pins copied from release 1.1's
+# routed directory so that the top's wiring still meets them. Its 1.04 GHz revision is a timing ECO round of it, as
+# release 1.2's was, and both revisions get spare cells as release 1.3's did, from a map of their own. The lanes and
+# the top keep release 1.3's layouts; the top gets new timing views and GDS, because it holds the new directory.
+# Release 1.5's directory and top are not needed here, and the rules above build release 1.5 alone.
+R16_DIR := build/r16
+R16_JSON := designs/jawfish_ciu_r16.json
+R16_PINS := $(R16_DIR)/pins/ciu_directory.tcl
+R16_BASE := $(R16_DIR)/base/ciu_directory
+R16_ECO := $(R16_DIR)/eco/ciu_directory
+R16_MAPS := eco/spares/r16
+R16_START_1g00 := $(R16_BASE)
+R16_START_1g04 := $(R16_ECO)
+R16_FINAL := 6_final.odb 6_final.def 6_final.v 6_final.spef
+R16_WIRED_1g00 := jawfish_ciu
+R16_WIRED_1g04 := jawfish_ciu_wired
+
+$(R16_PINS): build/ciu_directory/6_final.def scripts/pin_placement.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_placement.py --def $< --out $@
+
+# 1.00 GHz layout of the directory
+ifneq ($(BUILD_DIR),$(R16_BASE))
+$(addprefix $(R16_BASE)/,$(R16_FINAL) scan_chains.txt) &: $(R16_PINS) FORCE
+	$(MAKE) $(R16_BASE)/6_final.def DESIGN=ciu_directory DESIGN_JSON=designs/ciu_directory_r16.json BUILD_DIR=$(R16_BASE) \
+	  PIN_PLACEMENT=$(R16_PINS) THREADS=$(THREADS)
+endif
+
+# 1.04 GHz layout, a timing ECO round on it
+$(R16_ECO)/1_synth.sdc: $(call SDC_1g04,ciu_directory,func)
+	@mkdir -p $(@D)
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+
+$(R16_ECO)/scan_chains.txt: $(R16_BASE)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R16_ECO)/6_final.odb: $(R16_BASE)/6_final.odb $(R16_BASE)/6_final.spef $(R16_ECO)/1_synth.sdc eco/round1_ciu_directory.tcl \
+	  eco/settings/ciu_directory.tcl flow/settings/ciu_directory.tcl flow/settings/ciu_directory_back.tcl $(ECO_FLOW)
+	@mkdir -p $(R16_ECO)/logs
+	DESIGN=ciu_directory BUILD_DIR=$(R16_ECO) THREADS=$(THREADS) ECO_ROUND=1 ECO_START=$(R16_BASE) \
+	$(PNR) eco/round1_ciu_directory.tcl > $(R16_ECO)/logs/eco_1.log 2>&1 || { tail -20 $(R16_ECO)/logs/eco_1.log; exit 1; }
+
+$(R16_ECO)/6_final.def $(R16_ECO)/6_final.v $(R16_ECO)/6_final.spef: $(R16_ECO)/6_final.odb
+	@test -f $@
+
+# spare map of the new directory, from both revisions' routed layouts (written into eco/spares/r16 and committed)
+r16_spare_map: $(R16_BASE)/6_final.def $(R16_ECO)/6_final.def
+	$(MAKE) --no-print-directory spare_map_level DESIGN=ciu_directory SPARE_MAP_DIR=$(or $(R16_MAP_DIR),$(R16_MAPS)) \
+	  SPARE_START_1g00=$(R16_BASE) SPARE_START_1g04=$(R16_ECO) SPARE_USED=$(R16_MAPS)/used.json
+
+$(foreach revision,$(REVISIONS),$(eval $(call spare_level,$(revision),ciu_directory,$(R16_DIR)/$(revision)/ciu_directory,$(R16_START_$(revision)),$(R16_MAPS)/ciu_directory.csv)))
+
+# revision, its folder
+define r16_revision
+# the lanes as release 1.3 left them, the DEF copied because the frozen check refuses a final layout that is its start
+$(addprefix $(2)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib)) &: \
+	  $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds views/ciu_lane.lef \
+	  $(foreach corner,$(CORNERS),views/ciu_lane_$(corner).lib))
+	rm -rf $(2)/ciu_lane
+	mkdir -p $(2)/ciu_lane/views
+	cp -l $(addprefix $(SPARE_DIR)/$(1)/ciu_lane/,$(R14_LINKED) 6_final.gds) $(2)/ciu_lane/
+	cp -l $(SPARE_DIR)/$(1)/ciu_lane/views/* $(2)/ciu_lane/views/
+	rm $(2)/ciu_lane/6_final.def
+	cp -p $(SPARE_DIR)/$(1)/ciu_lane/6_final.def $(2)/ciu_lane/
+
+# The top keeps release 1.3's cells and placement. Its wires that run inside the directory's outline, in the band
+# where they reach its pins, met release 1.3's directory, so the nets that have them are routed again against the
+# new directory's abstract (eco/partition_wires.tcl).
+$(2)/jawfish_ciu/1_synth.sdc: $(call SDC_$(1),jawfish_ciu,func)
+	@mkdir -p $$(@D)
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $$< > $$@
+
+$(2)/jawfish_ciu/scan_chains.txt: $(SPARE_DIR)/$(1)/jawfish_ciu/scan_chains.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/jawfish_ciu/wires_nets.txt: $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def $(2)/ciu_directory/views/ciu_directory.lef \
+	  scripts/partition_nets.py
+	@mkdir -p $$(@D)
+	python3 scripts/partition_nets.py --def $$< --instance u_directory --lef $(2)/ciu_directory/views/ciu_directory.lef \
+	  --layers M1,M2,M3,M4,M5,M6 --out $$@
+
+$(addprefix $(2)/$(R16_WIRED_$(1))/,$(R16_FINAL)) &: $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.def \
+	  $(SPARE_DIR)/$(1)/jawfish_ciu/6_final.spef $(2)/jawfish_ciu/wires_nets.txt $(2)/$(R16_WIRED_$(1))/1_synth.sdc \
+	  eco/partition_wires.tcl eco/settings/jawfish_ciu.tcl flow/common.tcl flow/corners.tcl flow/settings/jawfish_ciu.tcl \
+	  flow/settings/jawfish_ciu_back.tcl $(foreach partition,$(PARTITIONS_jawfish_ciu),$(2)/$(partition)/views/$(partition).lef \
+	    $(foreach corner,$(CORNERS),$(2)/$(partition)/views/$(partition)_$(corner).lib))
+	@mkdir -p $(2)/$(R16_WIRED_$(1))/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/$(R16_WIRED_$(1)) THREADS=$$(THREADS) WIRES_START=$(SPARE_DIR)/$(1)/jawfish_ciu \
+	WIRES_NETS=$(2)/jawfish_ciu/wires_nets.txt \
+	$$(PNR) eco/partition_wires.tcl > $(2)/$(R16_WIRED_$(1))/logs/partition_wires.log 2>&1 \
+	  || { tail -20 $(2)/$(R16_WIRED_$(1))/logs/partition_wires.log; exit 1; }
+
+ifeq ($(1),1g04)
+$(2)/$(R16_WIRED_$(1))/1_synth.sdc: $(2)/jawfish_ciu/1_synth.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# At 0.9615 ns the rewired nets can leave the top short at SS in the flow's extraction, so a round of threshold
+# swaps and sizes follows, as the release's own timing ECO rounds of the top did.
+$(addprefix $(2)/jawfish_ciu/,$(R16_FINAL)) &: $(addprefix $(2)/$(R16_WIRED_$(1))/,$(R16_FINAL)) $(2)/jawfish_ciu/1_synth.sdc \
+	  eco/round2_jawfish_ciu.tcl $(ECO_FLOW) eco/settings/jawfish_ciu.tcl flow/settings/jawfish_ciu.tcl \
+	  flow/settings/jawfish_ciu_back.tcl
+	@mkdir -p $(2)/jawfish_ciu/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/jawfish_ciu THREADS=$$(THREADS) ECO_ROUND=r16 ECO_START=$(2)/$(R16_WIRED_$(1)) \
+	$$(PNR) eco/round2_jawfish_ciu.tcl > $(2)/jawfish_ciu/logs/eco_r16.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/eco_r16.log; exit 1; }
+endif
+
+$(2)/jawfish_ciu/views/jawfish_ciu_%.lib: $(2)/jawfish_ciu/6_final.odb $(2)/jawfish_ciu/6_final.spef \
+	  $(call SDC_$(1),jawfish_ciu,func) flow/views.tcl flow/views_reset.tcl \
+	  $(foreach partition,$(PARTITIONS_jawfish_ciu),$(foreach corner,$(CORNERS),$(2)/$(partition)/views/$(partition)_$(corner).lib))
+	@mkdir -p $$(@D) $(2)/jawfish_ciu/logs
+	DESIGN=jawfish_ciu BUILD_DIR=$(2)/jawfish_ciu THREADS=$$(THREADS) VIEW_CORNER=$$* VIEW_DIR=$$(@D) \
+	VIEW_DB=$(2)/jawfish_ciu/6_final.odb VIEW_SPEF=$(2)/jawfish_ciu/6_final.spef \
+	VIEW_SDC=$(call SDC_$(1),jawfish_ciu,func) PARTITION_VIEWS=$(2)/%/views \
+	$$(PNR) flow/views_reset.tcl > $(2)/jawfish_ciu/logs/7_views_$$*.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/7_views_$$*.log; exit 1; }
+
+$(2)/jawfish_ciu/views/jawfish_ciu.lef: $(2)/jawfish_ciu/views/jawfish_ciu_SS.lib
+	@test -f $$@
+
+$(2)/jawfish_ciu/6_final.gds: $(2)/jawfish_ciu/6_final.def scripts/merge_gds.py $(call eco_gds_lefs,$(2),jawfish_ciu) \
+	  $(call eco_gds_cells,$(2),jawfish_ciu)
+	@mkdir -p $(2)/jawfish_ciu/logs
+	python3 scripts/merge_gds.py --def $$< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(call eco_gds_lefs,$(2),jawfish_ciu),--lef $(lef)) \
+	  $(foreach gds,$(call eco_gds_cells,$(2),jawfish_ciu),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $$@ > $(2)/jawfish_ciu/logs/6_final_gds.log 2>&1 || { tail -20 $(2)/jawfish_ciu/logs/6_final_gds.log; exit 1; }
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call r16_revision,$(revision),$(R16_DIR)/$(revision))))
+
+R16_OUTPUTS_OF = $(foreach level,$(LEVELS),$(addprefix $(R16_DIR)/$(1)/$(level)/, \
+	6_final.gds 6_final.v 6_final.def 6_final.spef scan_chains.txt views/$(level).lef \
+	$(foreach corner,$(CORNERS),views/$(level)_$(corner).lib)))
+
+.PHONY: r16 r16_1g00 r16_1g04 r16_spare_map
+
+r16_1g00 r16_1g04: r16_%: $(call R16_OUTPUTS_OF,%)
+	@grep -h "eco round spares: \|router violations" $(R16_DIR)/$*/ciu_directory/reports/eco.rpt $(R16_DIR)/$*/ciu_directory/reports/spares.rpt
+
+r16: r16_1g00 r16_1g04
+
+# the project's own checks of release 1.6
+# proof of the new directory: its netlist synthesized from the RTL of record against that RTL, and the routed
+# netlist of each revision against that netlist, register by register, with the level's own clocks
+$(R16_BASE)/equiv.log: $(R16_BASE)/1_synth.v
+	BUILD_DIR=$(R16_BASE) THREADS=$(THREADS) EQUIV_RTL="$(call json_files,designs/ciu_directory_r16.json)" \
+	EQUIV_CLOCKS="$(call level_clocks,ciu_directory)" EQUIV_BLACKBOXES="" \
+	$(EQUIV) ciu_directory $< synth > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(foreach revision,$(REVISIONS),$(R16_DIR)/$(revision)/ciu_directory/equiv.log): %/equiv.log: %/6_final.v \
+	  $(R16_BASE)/equiv.log tools/eco_check.sh
+	THREADS=$(THREADS) $(ECO_CHECK) ciu_directory "$(call level_clocks,ciu_directory)" $(R16_BASE)/1_synth.v $< \
+	  $(R16_BASE)/reports/1_synth_libs.txt $(R16_BASE)/equiv_synth/in/ref.v.boxes $*/equiv.json > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+own_r16_proof: $(foreach revision,$(REVISIONS),$(R16_DIR)/$(revision)/ciu_directory/equiv.log) $(R16_BASE)/equiv.log
+	@for log in $^; do echo "$$log: $$(grep -h Verdict $$log | tail -1)"; done
+
+# the timing ECO round of the new directory, qualified against the new 1.00 GHz layout at the new period
+R16_QUALIFY_baseline := $(R16_BASE)
+R16_QUALIFY_round := $(R16_ECO)
+$(foreach side,baseline round,$(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS), \
+	$(eval $(call eco_measure,$(R16_DIR)/qualify/$(side),ciu_directory,$(mode),$(corner),$(R16_QUALIFY_$(side)),)))))
+
+$(R16_DIR)/qualify/%/ciu_directory.tsv: $(call eco_views,$(R16_DIR)/qualify/%,ciu_directory)
+	cat $^ > $@
+
+$(R16_DIR)/qualify/ciu_directory.rst: $(R16_DIR)/qualify/round/ciu_directory.tsv $(R16_DIR)/qualify/baseline/ciu_directory.tsv \
+	  $(R16_ECO)/6_final.def $(R16_BASE)/6_final.def eco/qualify.py
+	python3 eco/qualify.py --level ciu_directory --round 1 --baseline $(R16_DIR)/qualify/baseline/ciu_directory.tsv \
+	  --figures $< --start-def $(R16_BASE)/6_final.def --final-def $(R16_ECO)/6_final.def \
+	  --route-report $(R16_ECO)/reports/eco.rpt --placement-report $(R16_ECO)/reports/eco_placement.rpt \
+	  --out $@.new > $(R16_DIR)/qualify/ciu_directory.log; \
+	  status=$$?; cat $(R16_DIR)/qualify/ciu_directory.log; test $$status -eq 0 && mv $@.new $@
+
+own_r16_eco_qualify: $(R16_DIR)/qualify/ciu_directory.rst
+
+# The lanes keep release 1.3's layouts byte for byte: DEF, netlist and parasitics. The top's netlist, written again
+# from its rewired layout in another order, is held to release 1.3's by the sign-off's frozen table.
+R16_UNCHANGED := $(foreach revision,$(REVISIONS),$(addprefix $(revision)/ciu_lane/,$(R14_UNCHANGED_FILES)))
+
+own_r16_unchanged: $(addprefix $(R16_DIR)/,$(R16_UNCHANGED))
+	@status=0; for file in $(R16_UNCHANGED); do \
+	  old=$$(sha256sum < $(SPARE_DIR)/$$file | cut -c1-16); new=$$(sha256sum < $(R16_DIR)/$$file | cut -c1-16); \
+	  if [ "$$old" = "$$new" ]; then echo "$$file: equal to release 1.3's ($$new)"; \
+	  else echo "$$file: differs from release 1.3's ($$old, $$new)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own_r16_unchanged: PASS"; else echo "own_r16_unchanged: FAIL"; fi; exit $$status
+
+# the new directory, which must differ
+own_r16_unchanged_bad:
+	@mkdir -p build/own
+	@$(MAKE) --no-print-directory own_r16_unchanged R16_UNCHANGED=1g00/ciu_directory/6_final.def > build/own/r16_unchanged_bad.log 2>&1; status=$$?; \
+	cat build/own/r16_unchanged_bad.log; \
+	if [ $$status -ne 0 ]; then echo "own_r16_unchanged_bad: PASS (the new directory differs)"; \
+	else echo "own_r16_unchanged_bad: FAIL (the new directory was taken as unchanged)"; exit 1; fi
+
+# spares of release 1.6: the new directory's against its own map, where every spare is tied, and the lanes' and
+# the top's against release 1.3's maps
+own_spares_r16:
+	@status=0; \
+	python3 scripts/own_spares.py --level ciu_directory --map $(R16_MAPS)/ciu_directory.csv --plan $(SPARES_PLAN) \
+	  --used $(R16_MAPS)/used.json --build $(R16_DIR)/1g00 --build $(R16_DIR)/1g04 || status=1; \
+	python3 scripts/own_spares.py --maps-dir $(SPARES_MAPS) --levels ciu_lane,jawfish_ciu --plan $(SPARES_PLAN) \
+	  --build $(R16_DIR)/1g00 --build $(R16_DIR)/1g04 || status=1; \
+	exit $$status
+
+# The map of the new directory is made again from the plan and both revisions' layouts and must equal its file.
+own_spare_maps_r16:
+	@$(MAKE) --no-print-directory r16_spare_map R16_MAP_DIR=build/own/spare_maps_r16 > /dev/null; \
+	if cmp -s build/own/spare_maps_r16/ciu_directory.csv $(R16_MAPS)/ciu_directory.csv; then \
+	  echo "own_spare_maps_r16: PASS (the new directory's map is as planned)"; \
+	else echo "own_spare_maps_r16: FAIL (the new directory's map differs from the plan's)"; exit 1; fi
+
+# release 1.3's spared directory judged by the new map, which must fail
+own_spares_r16_bad:
+	python3 scripts/own_spares.py --level ciu_directory --map $(R16_MAPS)/ciu_directory.csv --plan $(SPARES_PLAN) \
+	  --used $(R16_MAPS)/used.json --build $(R16_DIR)/1g00 --def ciu_directory=$(SPARE_DIR)/1g00/ciu_directory/6_final.def \
+	  --netlist ciu_directory=$(SPARE_DIR)/1g00/ciu_directory/6_final.v --expect-fail
+
+# the testbench with the routed directory of each revision in place of its RTL
+bench_netlist_r16:
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R16_DIR)/1g00/ciu_directory --work build/own/bench_netlist_r16/1g00
+
+bench_netlist_r16_1g04:
+	SIM="$(SIM)" scripts/bench_netlist.sh $(R16_DIR)/1g04/ciu_directory --work build/own/bench_netlist_r16/1g04
+
+# release 1.5's routed directory, on which the cases of a line and a register read behind drains must fail
+bench_netlist_r16_bad: $(R15_DIR)/1g00/ciu_directory/6_final.v
+	@status=0; for run in '+test=drain_line' '+test=drain_register'; do \
+	  SIM="$(SIM)" scripts/bench_netlist.sh $(R15_DIR)/1g00/ciu_directory --run "$$run" \
+	    --work build/own/bench_netlist_r16/bad > build/own/bench_netlist_r16_bad.log 2>&1; \
+	  if [ $$? -ne 0 ]; then echo "bench_netlist_r16_bad: $$run fails on release 1.5's directory, as it must"; \
+	  else echo "bench_netlist_r16_bad: FAIL ($$run passed on release 1.5's directory)"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: own_r16_proof own_r16_eco_qualify own_r16_unchanged own_r16_unchanged_bad own_spares_r16 own_spare_maps_r16 \
+	own_spares_r16_bad bench_netlist_r16 bench_netlist_r16_1g04 bench_netlist_r16_bad
+
+OWN_R16_CHECKS := own_r16_proof own_r16_eco_qualify own_r16_unchanged own_spares_r16 own_spare_maps_r16 bench_netlist_r16 \
+	bench_netlist_r16_1g04

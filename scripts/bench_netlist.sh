@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 usage() {
   echo "usage: $0 NETLIST_DIR [--design FILE] [--run PLUSARGS]... [--work DIR]" >&2
   echo "  NETLIST_DIR: a routed level's folder, whose 6_final.v replaces that level's RTL in the testbench" >&2
-  echo "  --design FILE: the level's design JSON, for the RTL around it and the bench runs (default designs/ciu_directory_r15.json)" >&2
+  echo "  --design FILE: the level's design JSON, for the RTL around it and the bench runs (default designs/ciu_directory_r16.json)" >&2
   echo "  --run PLUSARGS: one bench run, such as '+test=duplicate_victim'; may repeat (default every run of the design)" >&2
   echo "  --work DIR: folder of the simulations (default build/own/bench_netlist/<netlist folder with / as _>)" >&2
   exit 2
@@ -14,7 +14,7 @@ usage() {
 [ $# -ge 1 ] || usage
 netlist_dir=${1%/}
 shift
-design=designs/ciu_directory_r15.json
+design=designs/ciu_directory_r16.json
 work=""
 runs=()
 while [ $# -gt 0 ]; do

@@ -30,9 +30,9 @@ fi
 # kit models, then the design and the testbench in the design's own order
 ls rtl/models/*.sv > "$work/files.f"
 echo tb/cells/ICGx1_ASAP7_75t_R.sv >> "$work/files.f"
-if ! python3 -c 'import json; d = json.load(open("designs/jawfish_ciu_r15.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+if ! python3 -c 'import json; d = json.load(open("designs/jawfish_ciu_r16.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
     >> "$work/files.f"; then
-  echo "bench_slow_draw: FAIL (designs/jawfish_ciu_r15.json could not be read)"
+  echo "bench_slow_draw: FAIL (designs/jawfish_ciu_r16.json could not be read)"
   exit 1
 fi
 

@@ -25,7 +25,7 @@ step() {
 }
 
 # testbench on the RTL
-for level in ciu_lane_r15 ciu_directory_r15 jawfish_ciu_r15; do
+for level in ciu_lane_r16 ciu_directory_r16 jawfish_ciu_r16; do
   step bench_$level signoff run signoff/$level.toml -j $threads --only $bench_checks --out build/signoff_${level}_bench
 done
 step bench_slow_draw scripts/bench_slow_draw.sh
@@ -51,10 +51,10 @@ step floorplan_check_hold_chains bash -c "python3 tests/cases/floorplan_hold_cha
 step early_ciu_lane make early DESIGN=ciu_lane THREADS=$threads EARLY_INPUT=build/ciu_lane/3_3_dpl.def
 step early_ciu_directory make early DESIGN=ciu_directory THREADS=$threads
 step early_jawfish_ciu make early DESIGN=jawfish_ciu THREADS=$threads
-step synth_ciu_directory_r15 make synth DESIGN=ciu_directory DESIGN_JSON=designs/ciu_directory_r15.json \
-  BUILD_DIR=build/r15/base/ciu_directory THREADS=$threads
-step early_ciu_directory_r15 signoff run signoff/ciu_directory_r15.toml -j $threads --early build/r15/base/ciu_directory/1_synth.v \
-  --out build/signoff_ciu_directory_r15_early
+step synth_ciu_directory_r16 make synth DESIGN=ciu_directory DESIGN_JSON=designs/ciu_directory_r16.json \
+  BUILD_DIR=build/r16/base/ciu_directory THREADS=$threads
+step early_ciu_directory_r16 signoff run signoff/ciu_directory_r16.toml -j $threads --early build/r16/base/ciu_directory/1_synth.v \
+  --out build/signoff_ciu_directory_r16_early
 step synth_jawfish_ciu_eco make build/eco/functional/synth/equiv.log THREADS=$threads
 step early_jawfish_ciu_eco signoff run signoff/jawfish_ciu_eco.toml -j $threads --early build/eco/functional/synth/1_synth.v \
   --out build/signoff_jawfish_ciu_eco_early

@@ -115,7 +115,7 @@ def main():
     if liberty_models.main_args(liberty_models.kit_libraries(), list(netlists.values()), SRAMS, cells) != 0:
         print("%s: FAIL (cell models could not be written)" % label)
         return 1
-    bench = json.load(open("designs/jawfish_ciu_r15.json"))["bench"]
+    bench = json.load(open("designs/jawfish_ciu_r16.json"))["bench"]
     sources = ["rtl/ciu_pkg.sv", cells] + ["rtl/models/%s.sv" % sram for sram in SRAMS]
     sources += [netlists["ciu_lane"], netlists["ciu_directory"], netlists["jawfish_ciu"]]
     sources += bench["files"] + ["scripts/own_power_window.sv"]

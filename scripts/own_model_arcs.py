@@ -14,8 +14,10 @@ SRAMS = {"ciu_lane": ["fakeram7_256x32"], "ciu_directory": ["fakeregfile_64x64",
 KINDS = ["setup", "hold", "output_max", "output_min"]
 
 # layout, constraints suffix and views of each revision below the build folder, with % for the level; both
-# revisions are release 1.5's layouts by default, and release 1.4's, 1.3's, 1.2's and 1.1's can be named too
+# revisions are release 1.6's layouts by default, and release 1.5's, 1.4's, 1.3's, 1.2's and 1.1's can be named too
 REVISIONS = {
+    "r16_1g00": ("r16/1g00/%/6_final", "", "r16/1g00/%/views"),
+    "r16_1g04": ("r16/1g04/%/6_final", "_1g04", "r16/1g04/%/views"),
     "r15_1g00": ("r15/1g00/%/6_final", "", "r15/1g00/%/views"),
     "r15_1g04": ("r15/1g04/%/6_final", "_1g04", "r15/1g04/%/views"),
     "r14_1g00": ("r14/1g00/%/6_final", "", "r14/1g00/%/views"),
@@ -118,7 +120,7 @@ def main():
     parser.add_argument("--work", default="build/own/model_arcs")
     parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--corners", default="SS,TT,FF")
-    parser.add_argument("--revisions", default="r15_1g00,r15_1g04")
+    parser.add_argument("--revisions", default="r16_1g00,r16_1g04")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=3.0)
     parser.add_argument("--model", action="append", default=[],

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: $0 [--design FILE] [--netlist BUILD] [--work DIR] [--broken]" >&2
-  echo "  --design FILE: the design's JSON, whose files are simulated (default designs/jawfish_ciu_r15.json)" >&2
+  echo "  --design FILE: the design's JSON, whose files are simulated (default designs/jawfish_ciu_r16.json)" >&2
   echo "  --netlist BUILD: simulate the routed netlists of BUILD/<level>/6_final.v instead of the RTL" >&2
   echo "  --work DIR: folder of the simulation (default build/tb/xstate/<mode>, build/own/xstate_netlist/<mode>)" >&2
   echo "  --broken: run on a copy whose reset synchronizer has lost its reset; expected to FAIL" >&2
@@ -12,7 +12,7 @@ usage() {
 }
 
 mode=design
-design=designs/jawfish_ciu_r15.json
+design=designs/jawfish_ciu_r16.json
 netlist=""
 work=""
 while [ $# -gt 0 ]; do
