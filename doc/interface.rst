@@ -303,7 +303,7 @@ Each bank holds, for every slice of its own and every class, the occupancy (20 b
 
 A notice and a line can meet on one occupancy entry. A notice sampled at the pins before the cycle in which the line's header was taken is counted before the line is compared with the limit. A notice sampled after the line's command has left is counted after the line's own update. In between, the order is free, and both orders give the same count once both have been applied.
 
-Decrements wait in the bank's pending table, a 7-bit count in flops for each slice and class, until a line or a register read of that slice and class applies them. An entry that reaches 125 decrements is applied in a cycle of its own (Throughput and latency). A register read of ``OCCUPANCY`` returns the count with the pending decrements already subtracted, so it is exact at any time.
+Decrements wait in the bank's pending table, an 8-bit count in flops for each slice and class, until a line or a register read of that slice and class applies them. An entry that reaches 128 decrements is applied in a cycle of its own (Throughput and latency). A register read of ``OCCUPANCY`` returns the count with the pending decrements already subtracted, so it is exact at any time.
 
 The order of two lines to one entry is the order in which the bank takes them, and every line's update is seen by the next one.
 
@@ -313,7 +313,7 @@ Dirty victims
 A dirty eviction is pending from the cycle in which it is sampled at the pins until a writeback done of the same line is sampled. The unit holds back writes to a line whose dirty eviction is pending, in every bank, whatever bank the victim's slice belongs to, and in the arbiter. Exactly:
 
 * a command of the line may still leave in the 1st or 2nd cycle after the dirty eviction was sampled, because it was already chosen for its channel, and the mesh stop must order such a command behind the writeback;
-* a line whose command has not left by the 2nd cycle after the dirty eviction was sampled waits for the writeback done, wherever it is in the unit, and leaves at the earliest in the 3rd cycle after the writeback done was sampled;
+* a line whose command has not left by the 2nd cycle after the dirty eviction was sampled waits for the writeback done, wherever it is in the unit, and leaves at the earliest in the 3rd cycle after the writeback done was sampled and at the latest in the 14th while no other line competes for its bank or channel;
 * a line whose header was taken after the writeback done was sampled is not held for that victim.
 
 Each bank keeps the pending victims in a two-way table of 128 sets, indexed by ``line[6:0] ^ line[13:7]``, and one spare entry. A table entry holds a valid bit and ``line[37:7]``, and the spare entry a valid bit and the whole line. A dirty eviction whose set is full counts up the bank's 8-bit overflow counter. It is kept in the spare entry if that entry is free, and then only writes to its own line are held for it. Otherwise it is spilled. It marks its set as overflowed, and while a set is overflowed every line of that set is held. A writeback done of the spare entry's line frees the entry. That writeback done, and each one that finds no entry, counts the overflow counter down, never below 0. The counter therefore holds the pending victims that found their set full, the spare entry's included, and reads as ``OVERFLOW_COUNT``. A dirty eviction sampled in the cycle after a writeback done of its set, or later while that writeback done still waits in the notice queue for a table port, finds the set as it was before that writeback done, so it may take the spare entry or spill although a way is free.
@@ -463,7 +463,7 @@ The four banks' victim tables always hold the same victims, because every dirty 
 Register port
 -------------
 
-The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The handshake relies on the stated clocks: a ``reg_clk`` cycle (10 ns) is longer than the few ``clk`` cycles that the core side takes to see the request fall and drop its acknowledge, and a reset lasts at least ``RESET_MIN`` cycles. A core reset can make the core side carry out again an access that the front end has already completed, which is harmless because no register has a side effect on read and a repeated write writes the same value. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers. The core side's part ends within one ``reg_clk`` cycle, so an access is acknowledged at the 6th ``reg_clk`` edge after the edge that samples its request, whatever the phase between the clocks. It takes longer when the request is sampled in the cycle of the previous acknowledge, which must fall first, when it reaches a tag map during the lane's initialization sweep, which it waits for, and across a reset (Resets).
+The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The handshake relies on the stated clocks: a ``reg_clk`` cycle (10 ns) is longer than the few ``clk`` cycles that the core side takes to see the request fall and drop its acknowledge, and a reset lasts at least ``RESET_MIN`` cycles. A core reset can make the core side carry out again an access that the front end has already completed, which is harmless because no register has a side effect on read and a repeated write writes the same value. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers. The core side's part ends within one ``reg_clk`` cycle, so ``reg_ack`` is sampled high at the 5th or 6th ``reg_clk`` edge after the edge that samples the request, by the access and the phase between the clocks. Writes of ``OCC_LIMIT``, ``METER_RATE`` and ``METER_BURST``, which are copied into the directory or the lanes, some tag-map writes and some directory reads can take the 6th. It takes longer when the request is sampled in the cycle of the previous acknowledge, which must fall first, when it reaches a tag map during the lane's initialization sweep, which it waits for, and across a reset (Resets).
 
 Resets
 ------
@@ -494,7 +494,7 @@ A lane takes one line per cycle while no other lane sends lines to the same bank
 
 Bank 0 also gives its line's cycle to the dirty-victim table in two cases (Dirty victims): for a writeback done of the spare entry's line whose set holds a valid way, and while the two-entry notice queue is full with a writeback done at its head that must read the table. Lines of bank 0 then wait, and their commands leave later by the cycles so taken. A lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none for as many cycles as writeback dones arrive back to back while the queue is full, at most 128.
 
-Clean and dirty evictions cost a bank line cycles only through its pending table (Occupancy). An entry that reaches 125 decrements since a line or register read of its slice and class last applied them is drained in a cycle of its own, ahead of any line, once the directory's clock runs, and the drains of several entries follow each other, the lowest entry first. A drain is requested only after 125 evictions of its entry, so the line cycles that a bank gives up to drains never exceed its clean and dirty evictions since the core reset divided by 125. A drain can still come after a line of its entry has applied the count, and then applies nothing. At one notice a cycle that is 8 line cycles in 1,000 on average, so a lane alone on its bank takes 1,984 lines in 2,000 cycles while evictions of another slice and class of the bank arrive one a cycle from 50 cycles before. The drains fall together only when many entries of the bank stand just below 125 at once, up to 64 in a row. Writeback dones cost the other banks nothing.
+Clean and dirty evictions cost a bank line cycles only through its pending table (Occupancy). An entry that reaches 128 decrements since a line or register read of its slice and class last applied them is drained in a cycle of its own once the directory's clock runs, the lowest such entry first. A drain takes the bank's cycle ahead of lines and register reads, but not in the cycle after a drain or a register read while a line or a register read waits, so either waits for one drain at most, and the drains of several entries follow each other in consecutive cycles only while nothing else waits. A register read of the bank can delay a line by one more cycle. A drain is requested only after 128 evictions of its entry, so the line cycles that a bank gives up to drains never exceed its clean and dirty evictions since the core reset divided by 128. A drain can still come after a line of its entry has applied the count, and then applies nothing. At one notice a cycle that is 8 line cycles in 1,000 on average, so a lane alone on its bank takes 1,985 lines in 2,000 cycles while evictions of another slice and class of the bank arrive one a cycle from 50 cycles before. Writeback dones cost the other banks nothing.
 
 Scan
 ----

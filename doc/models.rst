@@ -163,7 +163,7 @@ The victim part is run in three configurations, because the first two together e
 
 The pipeline model leaves out the splitter, the meter and the crossbar, and holds the arbiter only in the victim part. The bank part has one occupancy entry, so the index compare of the forwarding is not exercised, and one victim set, so the hash, the presence bits, the notice queue and the read-port contention between lines and notices are left out. A notice is written into the victim table at the end of the cycle in which it reaches the bank. Completions and notices are free to arrive in any cycle after their command or eviction, and the mesh stop's bounds are not used.
 
-The victim part has one set, so the hash, the presence bits of other sets and the lines of other sets are not modelled, and the presence bit is that of the one set. It has one bank and one channel, leaves out occupancy and allocate, and has no core reset (R3-5 and R4-7). The age timer and ``WRITEBACK_MAX`` are replaced by the age step and the rule above, so the 2,048-cycle bound is checked in steps, and the gated clock is not modelled. With at most three victims the overflow count never nears 128, so ``VICTIM_OVERFLOW`` is not modelled. Its mesh stop never evicts a line dirty again while the line's writeback is pending, so the duplicate of R4-5 is checked in the message model alone. A writeback done of the spare entry's line still frees the entry at the head of the notice queue without reading the set, and the model has no ``flight_spare`` flop. For traffic within the mesh stop's rules the outcomes are the same as in release 1.4, because the read that release 1.4 makes for the spare entry's line then finds no way of that line, and its flight stage counts nothing down. The line slot that bank 0 gives up for that read is not modelled, so no line is delayed by it. No configuration holds both an overflowed set and the wait for a command credit, so a released line that waits for a credit in a marked set is checked only in its parts. The aside register is held only in ``pipeline_release`` and ``pipeline_aside``, where no set overflows. With one set, a spill in the cycle of the writeback done that returns the spilled count to 0 marks that same set again, so the model cannot show other sets' marks kept past that point, which release 1.4's RTL did; the testbench's ``spill_clear`` case covers it.
+The victim part has one set, so the hash, the presence bits of other sets and the lines of other sets are not modelled, and the presence bit is that of the one set. It has one bank and one channel, leaves out occupancy and allocate, and has no core reset (R3-5 and R4-7). The age timer and ``WRITEBACK_MAX`` are replaced by the age step and the rule above, so the 2,048-cycle bound is checked in steps, and the gated clock is not modelled. With at most three victims the overflow count never nears 128, so ``VICTIM_OVERFLOW`` is not modelled. Its mesh stop never evicts a line dirty again while the line's writeback is pending, so the duplicate of R4-5 is checked in the message model alone. A writeback done of the spare entry's line still frees the entry at the head of the notice queue without reading the set, and the model has no ``flight_spare`` flop. For traffic within the mesh stop's rules the outcomes are the same as in release 1.4, because the read that release 1.4 makes for the spare entry's line then finds no way of that line, and its flight stage counts nothing down. The line slot that bank 0 gives up for that read is not modelled, so no line is delayed by it. No configuration holds both an overflowed set and the wait for a command credit, so a released line that waits for a credit in a marked set is checked only in its parts. The aside register is held only in ``pipeline_release`` and ``pipeline_aside``, where no set overflows. With one set, a spill in the cycle of the writeback done that returns the spilled count to 0 marks that same set again, so the model cannot show whether other sets' marks are kept past that point, which the testbench's ``spill_clear`` case checks.
 
 The stall bound is the checked form of the Interface specification's rate rule for held lines (Throughput and latency) at the model's size. In the RTL a queue that holds two held lines and a ready one can lose a second cycle, because it may show its second held line in the cycle after the first moved aside, while the register's flop still reads free. ``pipeline_release``, whose queue holds 2 lines, reaches only the first lost cycle, and ``pipeline_aside`` with a queue of 3 reaches the second, which a limit of 1 reports there. The count of lines in six cycles is not checked.
 

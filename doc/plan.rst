@@ -56,7 +56,7 @@ The late inputs pass at most three gates to the registers: the pop through the s
 Directory bank
 ~~~~~~~~~~~~~~
 
-A bank takes a line into its input register and reads the occupancy word (index ``{slice[4:2], class}``) and, when the presence bit of the victim set is 1, the victim set. The update stage folds in the entry's pending decrements, which stop at zero, then compares the occupancy with ``OCC_LIMIT`` and adds the line. Decrements are applied before the increment, so a decrement that meets a count of zero is lost rather than taken from a later line. Results of every stage between the read and the write landing in the SRAM are forwarded, so back-to-back lines to one index see each other's updates. Clean and dirty evictions count into the pending-decrement table in flops, which holds up to 127 decrements for each of the bank's 64 entries, and are folded in by the next line or register read of the entry. An entry that reaches 125, two below the maximum because the fold lands two cycles after the request, forces a drain cycle, in which the bank folds that entry into the SRAM instead of taking a line, the lowest entry first. The entry being drained is left out of the next request, so drains can follow each other in every cycle and keep pace with one notice a cycle. With a cycle skipped after each drain, as before release 1.5, an entry waiting at the level could be passed by lower entries that reached it later and wrap, losing 128 decrements (design review, R9-1). A drain therefore costs a line cycle for at least 125 evictions of one entry, 8 in 1,000 cycles on average at one notice a cycle, where 5-bit entries cost about 34 and a lane alone on its bank fell to 966 lines. Entries wide enough never to drain (20 bits) would add about 2,400 um2, a third of the directory's cell area, which its fixed outline does not hold, and a second table port would take a macro a bank. Synthesis of the 7-bit entries gave 32,090 cells and 6,859 um2, against 30,301 cells and 6,566 um2 for 5 bits. A register read of ``OCCUPANCY`` or ``INJECTED`` takes a slot after any drain and ahead of lines.
+A bank takes a line into its input register and reads the occupancy word (index ``{slice[4:2], class}``) and, when the presence bit of the victim set is 1, the victim set. The update stage folds in the entry's pending decrements, which stop at zero, then compares the occupancy with ``OCC_LIMIT`` and adds the line. Decrements are applied before the increment, so a decrement that meets a count of zero is lost rather than taken from a later line. Results of every stage between the read and the write landing in the SRAM are forwarded, so back-to-back lines to one index see each other's updates. Clean and dirty evictions count into the pending-decrement table in flops, which holds up to 255 decrements for each of the bank's 64 entries, and are folded in by the next line or register read of the entry. An entry whose count reaches 128 (its top bit) asks for a drain cycle, in which the bank folds that entry into the SRAM instead of taking a line, the lowest entry first. The entry being drained is left out of the next request, so drains can follow each other in every cycle. After a drain or a register read, a drain gives the slot to a waiting line or register read, so either waits for one drain at most and a line that no other line competes with keeps its 14 cycles, while drains still get every other slot. An entry can take more evictions while it waits. Every entry drained ahead of it in its busy period reached 128 in that period, so it took at least one of the notices, which come one a cycle, and drains take at least every other cycle, one cycle more for each register read. A waiting entry therefore takes at most one eviction for each other entry drained ahead of it, 63 in all, two for the registered request and one for each register read of the bank, which the seven bits below the top bit hold. A drain costs a line cycle for at least 128 evictions of one entry, 8 in 1,000 cycles on average at one notice a cycle. Entries wide enough never to drain (20 bits) would add about 2,400 um2, a third of the directory's cell area, which its fixed outline does not hold, and a second table port would take a macro a bank. Each row has its own clock gate, opened only for a notice or a take of that row, so a row loads the shared incrementer's value or its cleared count with no hold path, which keeps the eighth bit within the directory's utilization bar. A register read of ``OCCUPANCY`` or ``INJECTED`` takes a slot ahead of lines.
 
 A line that matches a pending victim, in the table or in the spare entry, or that falls in an overflowed set, enters the bank's six-entry hold buffer and is released by the matching writeback done. Each hold-buffer entry compares every dirty eviction and writeback done with its line until the line leaves, as the arbiter's queue entries do, so a line that was released and waits for a credit is held again by a new dirty eviction of its line. Notices applied between a line's table read and its hold decision are compared with that line in both directions. Every dirty eviction and writeback done is written into all four banks' tables, because the slice comes from the steering tag and a later write to the victim's line may reach any bank.
 
@@ -558,12 +558,12 @@ Release 1.0 delivered the 1.00 GHz revision of the RTL at RTL freeze with the re
 
 Release 1.2 mends the second held line of review row R5-1 by a functional ECO on release 1.1's routed top, not by a new implementation, so that the partitions, the floorplan, the grid and the clock tree that were signed off stay as they are. The ECO replaces only the logic whose function changed, and its new flops join the clock nets of their own queues and the scan chains of their neighbours. It has its own sign-off configuration, with a ``[frozen]`` table from release 1.1's routed top and at most 5% of the top's cells added or moved. The 1.04 GHz revision of release 1.2 comes from the ECO's databases by the same timing ECO rounds, against a baseline measured again at 0.9615 ns on them, so that its endpoint counts include the new flops. The steps are described in the ECO scripts' own document.
 
-Release 1.5 changes the directory's pending-decrement entries from 5 to 7 bits, which adds 512 flops, and the clearing of its overflow marks. A change of that size is beyond the spares and a functional ECO, so the directory is implemented again from the RTL of record with release 1.1's floorplan settings, and its pins are copied from release 1.1's routed directory, which every later release kept. The top's wiring then meets them as before, and the lanes and the top keep release 1.3's layouts, with new timing views and GDS of the top. The directory's 1.04 GHz revision is one timing ECO round on the new layout, qualified against its own baseline at 0.9615 ns, and both revisions get spare cells from a map of their own, as in release 1.3. Release 1.4's change in metal is no longer needed by the new layout.
+Release 1.5 changed the directory's pending-decrement entries and the clearing of its overflow marks, and release 1.6 its drain slots, entries of 8 bits and a clock gate per row. Changes of that size are beyond the spares and a functional ECO, so the directory is implemented again from the RTL of record with release 1.1's floorplan settings, and its pins are copied from release 1.1's routed directory, which every later release kept. The top's wiring then meets them as before, and the lanes and the top keep release 1.3's layouts, with the top's wires near the directory routed again and new timing views and GDS of the top. The directory's 1.04 GHz revision is one timing ECO round on the new layout, qualified against its own baseline at 0.9615 ns, and both revisions get spare cells from a map of their own, as in release 1.3. Release 1.4's change in metal and release 1.5's layouts are not needed by release 1.6's, and ``make r14`` and ``make r15`` build them alone.
 
 Release sources
 ---------------
 
-``rtl/`` and ``tb/`` hold the RTL and testbench of record, those of the latest release, 1.5. Every earlier release whose layouts are still built keeps its own sources as a frozen copy with the checksums of its files, ``releases/<release>/rtl``, ``releases/<release>/tb`` and ``releases/<release>/SHA256SUMS``, and the design files of that release list the copy. Release 1.1's copy builds the layouts from which every later release starts, release 1.2's serves its functional ECO and release 1.3, whose sources are release 1.2's, and release 1.4's serves its change in metal, which ``make r14`` builds. ``make release_sources`` checks each copy against its checksums, and ``make signoff`` and CI run it. A copy is never edited. The change between two releases is kept beside the ECO that made it (``eco/functional/arbiter_queue.patch``, ``eco/spares/r4_5_fix.patch``) for reading, and no rule applies it.
+``rtl/`` and ``tb/`` hold the RTL and testbench of record, those of the latest release, 1.6. Every earlier release whose layouts are still built keeps its own sources as a frozen copy with the checksums of its files, ``releases/<release>/rtl``, ``releases/<release>/tb`` and ``releases/<release>/SHA256SUMS``, and the design files of that release list the copy. Release 1.1's copy builds the layouts from which every later release starts, release 1.2's serves its functional ECO and release 1.3, whose sources are release 1.2's, release 1.4's serves its change in metal, which ``make r14`` builds, and release 1.5's its directory, which ``make r15`` builds. ``make release_sources`` checks each copy against its checksums, and ``make signoff`` and CI run it. A copy is never edited. The change between two releases is kept beside the ECO that made it (``eco/functional/arbiter_queue.patch``, ``eco/spares/r4_5_fix.patch``) for reading, and no rule applies it.
 
 A release that changes the RTL first copies ``rtl/`` and ``tb/`` as they are into ``releases/<release of record>`` with their checksums, points that release's design files to the copy, and only then changes ``rtl/`` and ``tb/``. Each release so adds one folder and reads no other release's, however many releases follow.
 
