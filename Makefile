@@ -372,7 +372,7 @@ FORCE:
 # project's own sign-off checks, each with a bad input that shows it failing
 OWN_CHECKS := own_flat_timing own_slvt own_idle_power own_scan_shift own_floorplan
 
-# The checks read the final netlists of the 1.00 GHz revision of the release that RELEASE_DIR holds, release 1.4's
+# The checks read the final netlists of the 1.00 GHz revision of the release that RELEASE_DIR holds, release 1.6's
 # unless named. OWN_STAGE=placed tries them on the placed netlists of the frozen build, and every check that needs a
 # clock tree then fails.
 OWN_STAGE ?= final

@@ -315,10 +315,10 @@ The plan was reviewed against the requirements before design work, by working co
    * - R9-1
      - Drains came at most one every two cycles, the lowest entry first. With five entries of bank 0 at 124 pending decrements, evictions of entries 0, 63, 1, 63, 2, 63, 3 and 63 on consecutive cycles let entries 0 to 3 drain ahead of entry 63, which passed 127 and wrapped: ``OCCUPANCY`` of slice 28, class 7 read 128 with no line resident, and a write under an ``OCC_LIMIT`` of 64 was not allocated. Release 1.4's 5-bit entries had the same fault.
      - high
-     - Fixed in release 1.5: the entry being drained is left out of the next drain request, so drains follow each other in every cycle and no waiting entry passes 127.
-     - ``+test=drain_order``
+     - Fixed: the entries are 8 bits and ask for their drain at 128, so the seven bits below take the evictions that reach an entry while lower entries drain, at least every other cycle, ahead of it (plan, Directory bank). The entry being drained is left out of the next request.
+     - ``+test=drain_order``, ``+test=drain_share``
    * - R9-2
      - An entry that reaches 125 while the directory's clock is stopped gets its drain request only when the clock runs again. A line of the same entry then takes it first and applies the count, and the drain that follows applies nothing. The same happens when a line takes the entry in the cycle in which its count first reads 125. The Interface said that a drain applies at least 125 evictions and that no eviction costs a cycle while lines apply the count.
      - low
-     - Fixed in the Interface (Throughput and latency): a drain is requested only after 125 evictions of its entry, so the bound of one cycle for 125 evictions holds, and a drain can apply nothing. Checking the entry again in the drain cycle would put a 64-to-1 selection into the bank's take decision.
+     - Fixed in the Interface (Throughput and latency): a drain is requested only after 128 evictions of its entry, so the bound of one cycle for 128 evictions holds, and a drain can apply nothing. Checking the entry again in the drain cycle would put a 64-to-1 selection into the bank's take decision.
      - the review's directed simulation

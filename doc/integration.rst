@@ -146,17 +146,17 @@ Every level carries clusters of spare cells in its base layers, in both revision
 
 Every unused spare has its inputs tied and its output open, and is in no scan chain and on no clock net, so the unused spares appear in the netlists and views as cells with constant outputs that drive nothing. They are in the leakage of the power figures. A metal-only change cuts the chosen inputs from their tie net, joins them to signals, and joins the spare's output where the fix needs it. It may change M1 to M6 and the vias between them in a partition, and M1 to M7 and their vias in the top. Cells, wells, implants, gates and contacts are not changed, and M8 and M9 carry only the top's grid. A change inside a partition also changes that partition's abstract and timing views, which ``make handoff`` writes again. The steps and the checks of such a change are described in the ECO scripts' own document.
 
-Release 1.5's directory
+Release 1.6's directory
 -----------------------
 
-Release 1.5's directory is a new layout: every layer of it differs from release 1.4's, so it needs a full mask set, not a change of metal. Its outline, ports, pins (layer, place and size of each) and pin order are release 1.4's, which the sign-off's frozen table holds, so a parent that was routed to release 1.4's directory meets the same pins. A parent's wires that run inside the directory's outline near its pins, as the top's do within 2 um of its edge, must be checked against the new abstract, whose obstructions differ: the top's 1,524 such nets were routed again for this release (``eco/partition_wires.tcl``). The top's change is therefore in M2 to M7 and their vias at 1.00 GHz, and at 1.04 GHz also in the threshold implants of five swapped cells. The lanes' masks do not change.
+Release 1.6's directory is a new layout: every layer of it differs from release 1.5's, so it needs a full mask set, not a change of metal. Its outline, ports, pins (layer, place and size of each) and pin order are those of every earlier release, which the sign-off's frozen table holds, so a parent that was routed to an earlier directory meets the same pins. A parent's wires that run inside the directory's outline near its pins, as the top's do within 2 um of its edge, must be checked against the new abstract, whose obstructions differ: the top's 1,524 such nets were routed again for this release (``eco/partition_wires.tcl``). The top's change is therefore in M2 to M7 and their vias at 1.00 GHz, and at 1.04 GHz also in the threshold implants of three swapped cells. The lanes' masks do not change.
 
-Timing views of the new directory differ from release 1.4's. At 0.9615 ns its output ``cmd_data[14]`` leaves 413 ps after its clock pin at SS, and the top's path from there into its arbiter queue took the threshold swaps. Its spare cells are new (558 spares and 86 tie cells in 43 clusters, ``eco/spares/r15/ciu_directory.csv``), and none is used.
+Timing views of the new directory differ from release 1.5's, so a parent must take them again. Its spare cells are new (558 spares and 86 tie cells in 43 clusters, ``eco/spares/r16/ciu_directory.csv``), and none is used.
 
 Metal change of release 1.4
 ---------------------------
 
-Release 1.4 changes the directory's victim unit (design review, R4-5 and R8-3) in metal and vias alone, the same in both revisions. Release 1.5 carries the same function in its new layout and does not use this change. A writeback done of a line that a duplicate dirty eviction left in the spare entry and a table way, or in both ways, now ends every copy, so later writes to the line are no longer held until a core reset. The change takes three spares and moves two inputs of existing gates:
+Release 1.4 changes the directory's victim unit (design review, R4-5 and R8-3) in metal and vias alone, the same in both revisions. Later releases carry the same function in their new layouts and do not use this change. A writeback done of a line that a duplicate dirty eviction left in the spare entry and a table way, or in both ways, now ends every copy, so later writes to the line are no longer held until a core reset. The change takes three spares and moves two inputs of existing gates:
 
 .. list-table::
    :header-rows: 1

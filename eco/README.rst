@@ -204,3 +204,12 @@ The checks:
 
 Release 1.4's change in metal (``spares/metal.tcl``, ``spares/r4_5_fix.tcl``, ``spares/r4_5_fix.patch``) and its checks (``own_r14_*``, ``own_masks``, ``bench_netlist``) stay in the tree and run on release 1.4's layouts with ``make r14``. They run as released at commit 66c65f7, and ``make signoff`` and CI no longer build them.
 
+
+Release 1.6: the directory laid out again
+-----------------------------------------
+
+Release 1.6 changes the directory's drain slots, widens its pending-decrement entries to 8 bits and gives each entry's row a clock gate of its own (Interface specification, Occupancy and Throughput and latency). The directory is implemented again from the RTL of record by the steps of release 1.5, with the same pins. ``make r16`` builds ``build/r16`` as ``make r15`` builds ``build/r15``: the 1.00 GHz layout, one timing ECO round on it at 0.9615 ns, which resized 31 cells, the spares of both revisions from ``spares/r16/ciu_directory.csv`` (558 spares and 86 ties, none used), release 1.3's lanes linked, and release 1.3's top with its 1,524 nets near the directory routed again. The 1.04 GHz top read the new directory's views at -12.4 ps at SS in the flow's extraction and -15.4 ps after the rewiring, and its round of threshold swaps and sizes resized 3 cells, to +5.7 ps, and kept every wire.
+
+The checks of release 1.6 are those of release 1.5 under the names ``own_r16_proof``, ``own_r16_eco_qualify``, ``own_r16_unchanged``, ``own_spares_r16``, ``own_spare_maps_r16``, ``bench_netlist_r16`` and ``bench_netlist_r16_1g04``. ``bench_netlist_r16_bad`` runs ``drain_line`` and ``drain_register`` on release 1.5's routed directory, where both must fail.
+
+Release 1.5's layouts and their checks (``own_r15_*``, ``own_spares_r15``, ``bench_netlist_r15``) stay in the tree and build from release 1.5's frozen sources with ``make r15``. They run as released at commit 1b78249, and ``make signoff`` and CI no longer build them.

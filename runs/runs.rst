@@ -645,3 +645,14 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - ``r42_release_1_5_signoff.rst``
 
+   * - R43
+     - c32383e to 101949a
+     - ciu_directory RTL, testbench
+     - release 1.6's RTL: drains give the slot to a waiting line or register read, 8-bit pending entries drained at 128, a clock gate per row; three new cases, two failing on release 1.5's RTL and one on a 7-bit copy
+     - synthesis 31,091 cells
+     - 
+     - 
+     - 
+     - 
+     - 6,867 um2, placed 54.9%
+     - ``r43_release_1_6_rtl.rst``
