@@ -1516,17 +1516,20 @@ OWN_R15_CHECKS := own_r15_proof own_r15_eco_qualify own_r15_unchanged own_spares
 
 # release 1.6
 # The directory is implemented from the RTL of record as release 1.1's was, with its pins copied from release 1.1's
-# routed directory so that the top's wiring still meets them. Its 1.04 GHz revision is a timing ECO round of it, as
-# release 1.2's was, and both revisions get spare cells as release 1.3's did, from a map of their own. The lanes and
+# routed directory so that the top's wiring still meets them. The drivers of its output ports then take the super-low
+# threshold where the flow left a hold buffer, since the top's wires load them far beyond the partition budget's 4 fF.
+# Its 1.04 GHz revision is a timing ECO round of that layout, as release 1.2's was, and both revisions get spare cells
+# as release 1.3's did, from a map of their own. The lanes and
 # the top keep release 1.3's layouts; the top gets new timing views and GDS, because it holds the new directory.
 # Release 1.5's directory and top are not needed here, and the rules above build release 1.5 alone.
 R16_DIR := build/r16
 R16_JSON := designs/jawfish_ciu_r16.json
 R16_PINS := $(R16_DIR)/pins/ciu_directory.tcl
 R16_BASE := $(R16_DIR)/base/ciu_directory
+R16_PORTS := $(R16_DIR)/ports/ciu_directory
 R16_ECO := $(R16_DIR)/eco/ciu_directory
 R16_MAPS := eco/spares/r16
-R16_START_1g00 := $(R16_BASE)
+R16_START_1g00 := $(R16_PORTS)
 R16_START_1g04 := $(R16_ECO)
 R16_FINAL := 6_final.odb 6_final.def 6_final.v 6_final.spef
 R16_WIRED_1g00 := jawfish_ciu
@@ -1543,28 +1546,46 @@ $(addprefix $(R16_BASE)/,$(R16_FINAL) scan_chains.txt) &: $(R16_PINS) FORCE
 	  PIN_PLACEMENT=$(R16_PINS) THREADS=$(THREADS)
 endif
 
+# the output ports' drivers taken to the super-low threshold, on the 1.00 GHz layout (eco/ports_ciu_directory.tcl)
+$(R16_PORTS)/1_synth.sdc: $(R16_BASE)/1_synth.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R16_PORTS)/scan_chains.txt: $(R16_BASE)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R16_PORTS)/6_final.odb: $(R16_BASE)/6_final.odb $(R16_BASE)/6_final.spef $(R16_PORTS)/1_synth.sdc eco/ports_ciu_directory.tcl \
+	  eco/settings/ciu_directory.tcl flow/settings/ciu_directory.tcl flow/settings/ciu_directory_back.tcl $(ECO_FLOW)
+	@mkdir -p $(R16_PORTS)/logs
+	DESIGN=ciu_directory BUILD_DIR=$(R16_PORTS) THREADS=$(THREADS) ECO_ROUND=ports ECO_START=$(R16_BASE) \
+	$(PNR) eco/ports_ciu_directory.tcl > $(R16_PORTS)/logs/eco_ports.log 2>&1 || { tail -20 $(R16_PORTS)/logs/eco_ports.log; exit 1; }
+
+$(R16_PORTS)/6_final.def $(R16_PORTS)/6_final.v $(R16_PORTS)/6_final.spef: $(R16_PORTS)/6_final.odb
+	@test -f $@
+
 # 1.04 GHz layout, a timing ECO round on it
 $(R16_ECO)/1_synth.sdc: $(call SDC_1g04,ciu_directory,func)
 	@mkdir -p $(@D)
 	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 
-$(R16_ECO)/scan_chains.txt: $(R16_BASE)/scan_chains.txt
+$(R16_ECO)/scan_chains.txt: $(R16_PORTS)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(R16_ECO)/6_final.odb: $(R16_BASE)/6_final.odb $(R16_BASE)/6_final.spef $(R16_ECO)/1_synth.sdc eco/round1_ciu_directory.tcl \
+$(R16_ECO)/6_final.odb: $(R16_PORTS)/6_final.odb $(R16_PORTS)/6_final.spef $(R16_ECO)/1_synth.sdc eco/round1_ciu_directory.tcl \
 	  eco/settings/ciu_directory.tcl flow/settings/ciu_directory.tcl flow/settings/ciu_directory_back.tcl $(ECO_FLOW)
 	@mkdir -p $(R16_ECO)/logs
-	DESIGN=ciu_directory BUILD_DIR=$(R16_ECO) THREADS=$(THREADS) ECO_ROUND=1 ECO_START=$(R16_BASE) \
+	DESIGN=ciu_directory BUILD_DIR=$(R16_ECO) THREADS=$(THREADS) ECO_ROUND=1 ECO_START=$(R16_PORTS) \
 	$(PNR) eco/round1_ciu_directory.tcl > $(R16_ECO)/logs/eco_1.log 2>&1 || { tail -20 $(R16_ECO)/logs/eco_1.log; exit 1; }
 
 $(R16_ECO)/6_final.def $(R16_ECO)/6_final.v $(R16_ECO)/6_final.spef: $(R16_ECO)/6_final.odb
 	@test -f $@
 
 # spare map of the new directory, from both revisions' routed layouts (written into eco/spares/r16 and committed)
-r16_spare_map: $(R16_BASE)/6_final.def $(R16_ECO)/6_final.def
+r16_spare_map: $(R16_PORTS)/6_final.def $(R16_ECO)/6_final.def
 	$(MAKE) --no-print-directory spare_map_level DESIGN=ciu_directory SPARE_MAP_DIR=$(or $(R16_MAP_DIR),$(R16_MAPS)) \
-	  SPARE_START_1g00=$(R16_BASE) SPARE_START_1g04=$(R16_ECO) SPARE_USED=$(R16_MAPS)/used.json
+	  SPARE_START_1g00=$(R16_PORTS) SPARE_START_1g04=$(R16_ECO) SPARE_USED=$(R16_MAPS)/used.json
 
 $(foreach revision,$(REVISIONS),$(eval $(call spare_level,$(revision),ciu_directory,$(R16_DIR)/$(revision)/ciu_directory,$(R16_START_$(revision)),$(R16_MAPS)/ciu_directory.csv)))
 
@@ -1678,7 +1699,7 @@ own_r16_proof: $(foreach revision,$(REVISIONS),$(R16_DIR)/$(revision)/ciu_direct
 	@for log in $^; do echo "$$log: $$(grep -h Verdict $$log | tail -1)"; done
 
 # the timing ECO round of the new directory, qualified against the new 1.00 GHz layout at the new period
-R16_QUALIFY_baseline := $(R16_BASE)
+R16_QUALIFY_baseline := $(R16_PORTS)
 R16_QUALIFY_round := $(R16_ECO)
 $(foreach side,baseline round,$(foreach mode,$(MODES),$(foreach corner,$(ECO_CORNERS), \
 	$(eval $(call eco_measure,$(R16_DIR)/qualify/$(side),ciu_directory,$(mode),$(corner),$(R16_QUALIFY_$(side)),)))))
@@ -1687,9 +1708,9 @@ $(R16_DIR)/qualify/%/ciu_directory.tsv: $(call eco_views,$(R16_DIR)/qualify/%,ci
 	cat $^ > $@
 
 $(R16_DIR)/qualify/ciu_directory.rst: $(R16_DIR)/qualify/round/ciu_directory.tsv $(R16_DIR)/qualify/baseline/ciu_directory.tsv \
-	  $(R16_ECO)/6_final.def $(R16_BASE)/6_final.def eco/qualify.py
+	  $(R16_ECO)/6_final.def $(R16_PORTS)/6_final.def eco/qualify.py
 	python3 eco/qualify.py --level ciu_directory --round 1 --baseline $(R16_DIR)/qualify/baseline/ciu_directory.tsv \
-	  --figures $< --start-def $(R16_BASE)/6_final.def --final-def $(R16_ECO)/6_final.def \
+	  --figures $< --start-def $(R16_PORTS)/6_final.def --final-def $(R16_ECO)/6_final.def \
 	  --route-report $(R16_ECO)/reports/eco.rpt --placement-report $(R16_ECO)/reports/eco_placement.rpt \
 	  --out $@.new > $(R16_DIR)/qualify/ciu_directory.log; \
 	  status=$$?; cat $(R16_DIR)/qualify/ciu_directory.log; test $$status -eq 0 && mv $@.new $@

@@ -7,11 +7,11 @@ synth = "build/r16/base/ciu_directory/1_synth.v"
 def = "build/r16/1g04/ciu_directory/6_final.def"
 gds = "build/r16/1g04/ciu_directory/6_final.gds"
 
-# The 1.04 GHz revision is a timing ECO round on the new 1.00 GHz layout, before both got their spares. The start is
-# that layout: ports, logic, the clock tree, pins and their order and the outline are kept, and the spare cells, their
-# tie cells and nets are excepted. Release 1.3's and 1.4's directories hold the same pins.
+# The 1.04 GHz revision is a timing ECO round on the new 1.00 GHz layout with its port drivers swapped, before both got
+# their spares. The start is that layout: ports, logic, the clock tree, pins and their order and the outline are kept,
+# and the spare cells, their tie cells and nets are excepted. Release 1.3's and 1.4's directories hold the same pins.
 [frozen]
-start = "build/r16/base/ciu_directory/6_final.def"
+start = "build/r16/ports/ciu_directory/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["spare_*"]
 reason = "spare cells, their tie cells and tie nets are new and take no part in function, scan or the clock tree"
