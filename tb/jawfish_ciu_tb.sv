@@ -3276,7 +3276,9 @@ module jawfish_ciu_tb;
       worst = -1;
       worst_offset = 0;
       latencies = "";
-      for (int offset = -8; offset <= counts[v] + 10; offset++) begin
+      // every offset of the 8-entry burst, and for the longer ones every offset to their third drain, then every 8th
+      // to their end, to keep the gate-level runs within their time limit
+      for (int offset = -8; offset <= counts[v] + 10; offset += counts[v] == 8 || offset < 2 ? 1 : 8) begin
         drain_line_case(number, levels[l], entries, target, offset, used, latency);
         latencies = {latencies, $sformatf(" %0d", latency)};
         if (latency > worst) begin
