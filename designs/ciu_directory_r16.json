@@ -67,6 +67,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=hazard,drain_register",
+      "+test=drain_read",
       "+test=victim,duplicate_victim,spill_clear",
       "+test=idle",
       "+test=occupancy,eviction_rate,drain_order,drain_every,drain_share",

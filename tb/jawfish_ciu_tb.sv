@@ -3130,13 +3130,13 @@ module jawfish_ciu_tb;
   // drains against lines and register reads
 
   // Entry e of a bank is slice 4 (e / 8) + bank, class e % 8, and tag 32 class + slice steers to it.
-  localparam int DRAIN_BANK = 1;
+  int drain_bank = 1;
 
   logic [37:0] drain_lines_of [64][$];
   int drain_wanted [64];
 
   function automatic int entry_slice(int entry);
-    return 4 * (entry / 8) + DRAIN_BANK;
+    return 4 * (entry / 8) + drain_bank;
   endfunction
 
   function automatic int entry_tag(int entry);
@@ -3182,7 +3182,7 @@ module jawfish_ciu_tb;
       line = mesh.resident_lines[i];
       place = mesh.resident[line];
       entry = 8 * int'(place[4:2]) + int'(place[7:5]);
-      if (line >= base && line < base + 38'(4096 * 64) && place[1:0] == 2'(DRAIN_BANK)) drain_lines_of[entry].push_back(line);
+      if (line >= base && line < base + 38'(4096 * 64) && place[1:0] == 2'(drain_bank)) drain_lines_of[entry].push_back(line);
     end
     for (int e = 0; e < 64; e++)
       if (drain_lines_of[e].size() != drain_wanted[e])
@@ -3379,6 +3379,92 @@ module jawfish_ciu_tb;
     end
     $display("drain_register: %0d reads, latest reg_ack at reg_clk edge %0d, request sampled at t%s%0d", number, worst,
              worst_edge < 0 ? "" : "+", worst_edge);
+    evict_leftovers();
+    check_quiet_status();
+  endtask
+
+  // Entry 0 stands one eviction below level while an OCCUPANCY read of entry 40, which has two evictions pending, is
+  // requested. The eviction that takes entry 0 to level is sampled offset clk edges after the edge that samples the
+  // request, so that at one offset the read becomes pending at the bank in the first cycle of the drain.
+  task automatic drain_read_case(int number, int level, int offset, ref bit used [SLICES][CLASSES], output int edges);
+    logic [37:0] base;
+    int entries [$];
+    longint first;
+    longint last;
+    longint request_cycle;
+    int late_before;
+    string name;
+    name = $sformatf("bank %0d, level %0d, eviction at request edge + %0d", drain_bank, level, offset);
+    base = {2'd2, 1'b1, 8'(number), 27'd0};
+    for (int e = 0; e < 64; e++) drain_wanted[e] = 0;
+    drain_wanted[0] = level + 1;
+    drain_wanted[40] = 5;
+    entries.push_back(0);
+    drain_load(base, used);
+
+    late_before = mesh.timed_late;
+    first = cycle + 30;
+    evict_at_edge(40, first);
+    evict_at_edge(40, first + 1);
+    last = evict_round(entries, level - 1, first + 2);
+    while (cycle < last + 10) @(posedge clk);
+
+    edges = -1;
+    request_cycle = -1;
+    @(posedge reg_clk);
+    fork
+      check_occupancy(entry_slice(40), 0);
+      begin
+        @(posedge reg_clk iff reg_req === 1'b1);
+        request_cycle = cycle;
+        evict_at_edge(0, request_cycle + offset);
+        edges = 0;
+        do begin
+          @(posedge reg_clk);
+          edges++;
+        end while (reg_ack !== 1'b1 && edges < 40);
+      end
+    join
+    if (edges < 5 || edges > 6)
+      fail($sformatf("%s (cycle %0d): reg_ack sampled high at reg_clk edge %0d after the request", name, request_cycle,
+                     edges));
+    wait_cycles(40);
+    if (mesh.timed_late != late_before) not_reached($sformatf("%s: %0d evictions late", name, mesh.timed_late - late_before));
+    check_occupancy(entry_slice(0), 0);
+    check_occupancy(entry_slice(40), 0);
+  endtask
+
+  // The read reaches the bank only after its request has crossed a two-stage synchronizer and the configuration bus,
+  // and its core side must end before the 3rd reg_clk edge after the request edge, 30 cycles later, for reg_ack at the
+  // 6th. The drain follows its eviction by the notice's input registers once the directory's clock runs, so evictions
+  // 2 to 32 cycles after the request edge take the drain's first cycle across that span with a margin at both ends. An
+  // earlier eviction leaves the idle directory stopped, and its drain then takes the cycle in which the read arrives.
+  task automatic test_drain_read();
+    bit used [SLICES][CLASSES];
+    int levels [2] = '{125, 128};
+    int edges;
+    int earliest;
+    int latest;
+    int number;
+    drain_settings();
+    earliest = 40;
+    latest = -1;
+    number = 0;
+    // level 125 on bank 1, and level 128, where the 8-bit table drains, on every bank, since each bank has its own slot
+    foreach (levels[l])
+      for (int bank = 0; bank < 4; bank++) begin
+        if (levels[l] == 125 && bank != 1) continue;
+        drain_bank = bank;
+        for (int offset = 2; offset <= 32; offset++) begin
+          drain_read_case(number, levels[l], offset, used, edges);
+          if (edges < earliest) earliest = edges;
+          if (edges > latest) latest = edges;
+          number++;
+        end
+      end
+    drain_bank = 1;
+    $display("drain_read: %0d reads, level 125 on bank 1 and 128 on every bank, eviction 2 to 32 cycles after the request edge, reg_ack at reg_clk edge %0d to %0d",
+             number, earliest, latest);
     evict_leftovers();
     check_quiet_status();
   endtask
@@ -3652,6 +3738,7 @@ module jawfish_ciu_tb;
       "drain_every": test_drain_every();
       "drain_line": test_drain_line();
       "drain_register": test_drain_register();
+      "drain_read": test_drain_read();
       "drain_share": test_drain_share();
       "credits": test_credits();
       default: fail($sformatf("unknown test %s", name));
