@@ -76,9 +76,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,drain_read",
       "+test=hazard,drain_register",
-      "+test=drain_read",
       "+test=victim,duplicate_victim,spill_clear",
       "+test=idle",
       "+test=occupancy,eviction_rate,drain_order,drain_every,drain_share",
