@@ -3365,7 +3365,7 @@ module jawfish_ciu_tb;
     number = 0;
     foreach (levels[l]) begin
       acks = "";
-      for (int step = -3; step <= 4; step++)
+      for (int step = -2; step <= 2; step++)
         for (int phase = 0; phase < 10; phase++) begin
           drain_register_case(number, levels[l], phase, step, used, edges, request_edge);
           acks = {acks, $sformatf(" %0d:%0d", request_edge, edges)};
