@@ -103,6 +103,41 @@ ciu_directory_r15_1g04,setup_slack_ns,0.010029
 ciu_directory_r15_1g04,synth_cells,32487
 ciu_directory_r15_1g04,timed_endpoints,34982
 ciu_directory_r15_1g04,wire_length_um,312434
+ciu_directory_r16,bench_header_to_command_cycles,13
+ciu_directory_r16,bench_lane_lines_per_kcycle,992
+ciu_directory_r16,bench_shared_lines_per_kcycle,554
+ciu_directory_r16,bench_window_start_ns,4674
+ciu_directory_r16,bench_window_stop_ns,7174
+ciu_directory_r16,cell_area_um2,6027.9
+ciu_directory_r16,core_area_um2,14348.2
+ciu_directory_r16,die_area_um2,15020
+ciu_directory_r16,excepted_endpoints,0
+ciu_directory_r16,exceptions,2
+ciu_directory_r16,hold_slack_ns,0.006177
+ciu_directory_r16,period_ns,1
+ciu_directory_r16,power_mw,36.0976
+ciu_directory_r16,setup_slack_ns,0.024692
+ciu_directory_r16,synth_cells,31083
+ciu_directory_r16,timed_endpoints,36486
+ciu_directory_r16,wire_length_um,311409
+ciu_directory_r16_1g04,bench_header_to_command_cycles,13
+ciu_directory_r16_1g04,bench_lane_lines_per_kcycle,992
+ciu_directory_r16_1g04,bench_shared_lines_per_kcycle,554
+ciu_directory_r16_1g04,bench_window_start_ns,4674
+ciu_directory_r16_1g04,bench_window_stop_ns,7174
+ciu_directory_r16_1g04,cell_area_um2,6027.9
+ciu_directory_r16_1g04,core_area_um2,14348.2
+ciu_directory_r16_1g04,die_area_um2,15020
+ciu_directory_r16_1g04,eco_cells_pct,1.77714
+ciu_directory_r16_1g04,excepted_endpoints,0
+ciu_directory_r16_1g04,exceptions,2
+ciu_directory_r16_1g04,hold_slack_ns,0.006184
+ciu_directory_r16_1g04,period_ns,0.9615
+ciu_directory_r16_1g04,power_mw,36.6852
+ciu_directory_r16_1g04,setup_slack_ns,0.010076
+ciu_directory_r16_1g04,synth_cells,31083
+ciu_directory_r16_1g04,timed_endpoints,36486
+ciu_directory_r16_1g04,wire_length_um,311407
 ciu_directory_spares,bench_header_to_command_cycles,13
 ciu_directory_spares,bench_lane_lines_per_kcycle,990
 ciu_directory_spares,bench_shared_lines_per_kcycle,554
@@ -244,6 +279,42 @@ ciu_lane_r15_1g04,spare_cells_pct,1.45284
 ciu_lane_r15_1g04,synth_cells,21589
 ciu_lane_r15_1g04,timed_endpoints,25390
 ciu_lane_r15_1g04,wire_length_um,184753
+ciu_lane_r16,bench_header_to_command_cycles,13
+ciu_lane_r16,bench_lane_lines_per_kcycle,992
+ciu_lane_r16,bench_shared_lines_per_kcycle,554
+ciu_lane_r16,bench_window_start_ns,4674
+ciu_lane_r16,bench_window_stop_ns,7174
+ciu_lane_r16,cell_area_um2,4380.77
+ciu_lane_r16,core_area_um2,8187.19
+ciu_lane_r16,die_area_um2,8594.5
+ciu_lane_r16,excepted_endpoints,0
+ciu_lane_r16,exceptions,2
+ciu_lane_r16,hold_slack_ns,0.009247
+ciu_lane_r16,period_ns,1
+ciu_lane_r16,power_mw,6.2877
+ciu_lane_r16,setup_slack_ns,0.022424
+ciu_lane_r16,spare_cells_pct,1.45332
+ciu_lane_r16,synth_cells,21589
+ciu_lane_r16,timed_endpoints,25390
+ciu_lane_r16,wire_length_um,184741
+ciu_lane_r16_1g04,bench_header_to_command_cycles,13
+ciu_lane_r16_1g04,bench_lane_lines_per_kcycle,992
+ciu_lane_r16_1g04,bench_shared_lines_per_kcycle,554
+ciu_lane_r16_1g04,bench_window_start_ns,4674
+ciu_lane_r16_1g04,bench_window_stop_ns,7174
+ciu_lane_r16_1g04,cell_area_um2,4381.23
+ciu_lane_r16_1g04,core_area_um2,8187.19
+ciu_lane_r16_1g04,die_area_um2,8594.5
+ciu_lane_r16_1g04,excepted_endpoints,0
+ciu_lane_r16_1g04,exceptions,2
+ciu_lane_r16_1g04,hold_slack_ns,0.00944
+ciu_lane_r16_1g04,period_ns,0.9615
+ciu_lane_r16_1g04,power_mw,6.42729
+ciu_lane_r16_1g04,setup_slack_ns,0.012613
+ciu_lane_r16_1g04,spare_cells_pct,1.45284
+ciu_lane_r16_1g04,synth_cells,21589
+ciu_lane_r16_1g04,timed_endpoints,25390
+ciu_lane_r16_1g04,wire_length_um,184753
 ciu_lane_spares,bench_header_to_command_cycles,13
 ciu_lane_spares,bench_lane_lines_per_kcycle,990
 ciu_lane_spares,bench_shared_lines_per_kcycle,554
@@ -427,6 +498,42 @@ jawfish_ciu_r15_1g04,setup_slack_ns,0.026478
 jawfish_ciu_r15_1g04,synth_cells,19245
 jawfish_ciu_r15_1g04,timed_endpoints,36176
 jawfish_ciu_r15_1g04,wire_length_um,463602
+jawfish_ciu_r16,bench_header_to_command_cycles,13
+jawfish_ciu_r16,bench_lane_lines_per_kcycle,992
+jawfish_ciu_r16,bench_shared_lines_per_kcycle,554
+jawfish_ciu_r16,bench_window_start_ns,4674
+jawfish_ciu_r16,bench_window_stop_ns,7174
+jawfish_ciu_r16,cell_area_um2,5219.77
+jawfish_ciu_r16,core_area_um2,73348.9
+jawfish_ciu_r16,die_area_um2,74556.1
+jawfish_ciu_r16,excepted_endpoints,340
+jawfish_ciu_r16,exceptions,14
+jawfish_ciu_r16,hold_slack_ns,0.00402
+jawfish_ciu_r16,max_delays_ns,1
+jawfish_ciu_r16,period_ns,1
+jawfish_ciu_r16,power_mw,65.4745
+jawfish_ciu_r16,setup_slack_ns,0.048841
+jawfish_ciu_r16,synth_cells,19245
+jawfish_ciu_r16,timed_endpoints,36176
+jawfish_ciu_r16,wire_length_um,463504
+jawfish_ciu_r16_1g04,bench_header_to_command_cycles,13
+jawfish_ciu_r16_1g04,bench_lane_lines_per_kcycle,992
+jawfish_ciu_r16_1g04,bench_shared_lines_per_kcycle,554
+jawfish_ciu_r16_1g04,bench_window_start_ns,4674
+jawfish_ciu_r16_1g04,bench_window_stop_ns,7174
+jawfish_ciu_r16_1g04,cell_area_um2,5219.77
+jawfish_ciu_r16_1g04,core_area_um2,73348.9
+jawfish_ciu_r16_1g04,die_area_um2,74556.1
+jawfish_ciu_r16_1g04,excepted_endpoints,340
+jawfish_ciu_r16_1g04,exceptions,14
+jawfish_ciu_r16_1g04,hold_slack_ns,0.004296
+jawfish_ciu_r16_1g04,max_delays_ns,1
+jawfish_ciu_r16_1g04,period_ns,0.9615
+jawfish_ciu_r16_1g04,power_mw,66.7748
+jawfish_ciu_r16_1g04,setup_slack_ns,0.027852
+jawfish_ciu_r16_1g04,synth_cells,19245
+jawfish_ciu_r16_1g04,timed_endpoints,36176
+jawfish_ciu_r16_1g04,wire_length_um,463605
 jawfish_ciu_spares,bench_header_to_command_cycles,13
 jawfish_ciu_spares,bench_lane_lines_per_kcycle,990
 jawfish_ciu_spares,bench_shared_lines_per_kcycle,554
