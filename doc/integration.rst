@@ -3,7 +3,7 @@ Jawfish-CIU integration notes
 
 Jawfish-CIU is delivered as one hard block, ``jawfish_ciu``, in ASAP7. It contains four copies of the lane partition (``ciu_lane``), one directory partition (``ciu_directory``) and the top level's own logic. The die is 344.736 x 216.270 um (Jawfish-CIU plan, Outlines). Signals are routed on M1 to M7, the block's grid runs up to M9, and its supply pins are on M9.
 
-Two revisions of release 1.5 are handed over. They share the RTL, floorplan, pins, macros, power grid, clock tree and spare cells, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.5 lays the directory out again from its new RTL (wider pending-decrement entries, a new drain order and the clearing of overflow marks beside a new spill), with the same outline and pins as every earlier release, so its abstract has release 1.4's pins and its timing views and GDS are new. The top keeps release 1.3's cells and placement, and the wires of its nets that reach into the directory are routed again, so the top's GDS, parasitics and timing views are new too; at 1.04 GHz five of its cells take a faster threshold. The lanes are release 1.3's unchanged. Release 1.4 is release 1.3 with a change of metal and vias alone in the directory, which mends its dirty-victim table for a duplicate dirty eviction (Metal change of release 1.4, below). The lanes' and the top's layouts are release 1.3's unchanged, and the top's GDS and timing views hold the changed directory. Release 1.3 is release 1.2 with spare cells in the base layers of every level (Spare cells, below). Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
+Two revisions of release 1.6 are handed over. They share the RTL, floorplan, pins, macros, power grid, clock tree and spare cells, so their abstracts have the same outline and pins. They differ in the core clock period and in the cells that the timing ECO resized, changed or added. Release 1.6 lays the directory out again from its new RTL (drains that give way to a waiting line or register read, 8-bit pending-decrement entries and a clock gate per entry), with the same outline and pins as every earlier release, so its abstract has the earlier releases' pins and its timing views and GDS are new. The top keeps release 1.3's cells and placement, and the wires of its nets that reach into the directory are routed again, so the top's GDS, parasitics and timing views are new too. The lanes are release 1.3's unchanged. Release 1.5 laid the directory out again in the same way for wider pending-decrement entries and the clearing of overflow marks beside a new spill. Release 1.4 is release 1.3 with a change of metal and vias alone in the directory, which mends its dirty-victim table for a duplicate dirty eviction (Metal change of release 1.4, below). The lanes' and the top's layouts are release 1.3's unchanged, and the top's GDS and timing views hold the changed directory. Release 1.3 is release 1.2 with spare cells in the base layers of every level (Spare cells, below). Release 1.2's top is a functional ECO of release 1.1's routed top, whose arbiter queues issue their oldest line that no victim blocks (Jawfish-CIU plan, Crossbar and arbiter). Its partitions are release 1.1's, and its outline, pins and pin order, macros, power grid and clock tree are those of release 1.1, with 60 flops added to existing clock nets.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ Two revisions of release 1.5 are handed over. They share the RTL, floorplan, pin
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions of release 1.5, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. Each needs its revision's layouts and constraints first, and fails while they are missing. ``make handoff RELEASE_DIR=build/r14`` or ``RELEASE_DIR=build/spares`` writes release 1.4's or 1.3's instead, once ``make r14`` or ``make spares`` has built them. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
+``make handoff`` builds both revisions of release 1.6, and ``make handoff_1g00`` or ``make handoff_1g04`` one of them. Each needs its revision's layouts and constraints first, and fails while they are missing. ``make handoff RELEASE_DIR=build/r14`` or ``RELEASE_DIR=build/spares`` writes release 1.4's or 1.3's instead, once ``make r14`` or ``make spares`` has built them. Each revision folder holds one folder per level and a ``SHA256SUMS`` list of every file in it, which ``sha256sum -c SHA256SUMS`` checks.
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +149,9 @@ Every unused spare has its inputs tied and its output open, and is in no scan ch
 Release 1.6's directory
 -----------------------
 
-Release 1.6's directory is a new layout: every layer of it differs from release 1.5's, so it needs a full mask set, not a change of metal. Its outline, ports, pins (layer, place and size of each) and pin order are those of every earlier release, which the sign-off's frozen table holds, so a parent that was routed to an earlier directory meets the same pins. A parent's wires that run inside the directory's outline near its pins, as the top's do within 2 um of its edge, must be checked against the new abstract, whose obstructions differ: the top's 1,524 such nets were routed again for this release (``eco/partition_wires.tcl``). The top's change is therefore in M2 to M7 and their vias at 1.00 GHz, and at 1.04 GHz also in the threshold implants of three swapped cells. The lanes' masks do not change.
+Release 1.6's directory is a new layout: every layer of it differs from release 1.5's, so it needs a full mask set, not a change of metal. Its outline, ports, pins (layer, place and size of each) and pin order are those of every earlier release, which the sign-off's frozen table holds, so a parent that was routed to an earlier directory meets the same pins. A parent's wires that run inside the directory's outline near its pins, as the top's do within 2 um of its edge, must be checked against the new abstract, whose obstructions differ: the top's 1,524 such nets were routed again for this release (``eco/partition_wires.tcl``). The top's change is therefore in M2 to M7 and their vias in both revisions. The lanes' masks do not change.
 
-Timing views of the new directory differ from release 1.5's, so a parent must take them again. Its spare cells are new (558 spares and 86 tie cells in 43 clusters, ``eco/spares/r16/ciu_directory.csv``), and none is used.
+Timing views of the new directory differ from release 1.5's, so a parent must take them again. Its output ports are sized for the partition budget's load of 4 fF, and the drivers that are hold buffers (46 ``HB1xp67`` cells, on ``cmd_data`` and ``victim_overflow``) are of the super-low threshold, so that the top's longest wires from them keep their slew within 0.32 ns at SS. A parent that loads an output port more than the top does must check its slew with the directory's views. Its spare cells are new (558 spares and 86 tie cells in 43 clusters, ``eco/spares/r16/ciu_directory.csv``), and none is used.
 
 Metal change of release 1.4
 ---------------------------
@@ -350,9 +350,9 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Both revisions of release 1.5 were built on the working build and judged by the sign-off command on every level, once writing the record and once with the release bars (run R42); ``ciu_lane_r15``, ``ciu_directory_r15`` and ``jawfish_ciu_r15`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. Idle power is 11.98% and 11.99% of the workload's (R42).
+Release 1.6 was built from a clean checkout and judged by the sign-off command, and its directory's output drivers were then taken to the super-low threshold after the top failed its electrical check (runs R45 and R46). ``ciu_lane_r16`` and ``ciu_directory_r16`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns, the lanes in the clean checkout's build and the directory in the working build made from it. The tops pass every check but the gate-level simulation, whose longest testbench run passed the time limit; release 1.6 is therefore not signed off. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. Idle power is 11.74% and 11.75% of the workload's (R46).
 
-``make handoff`` wrote the views of each revision of release 1.5 from that build, 30 files a revision. ``make own_model_arcs`` compared every view of release 1.5 with flat timing of its own layout, and every arc lies within 3 ps on the optimistic side (Timing models against flat timing).
+``make handoff`` wrote the views of each revision of release 1.6 from that build, 30 files a revision. ``make own_model_arcs`` compared every view of release 1.6 with flat timing of its own layout: the directory's hold arc of ``scan_in[2]`` is optimistic by 3.75 ps at SS and TT in both revisions, beyond the 3 ps of Timing models against flat timing, and every other arc lies within it. A parent should add 1 ps of hold margin at that pin, or time its scan path flat.
 
 The following are not checked by any run:
 
@@ -363,7 +363,7 @@ The following are not checked by any run:
 Open items
 ----------
 
-No item of the sign-off command stands in the pending list. ``signoff/pending`` holds one row of the project's own: release 1.4's lanes and top carry no ``[frozen]`` table, because the sign-off's frozen check refuses a final layout that equals its start, and ``make own_r14_unchanged`` compares them with release 1.3's by checksum instead; release 1.5's configurations take earlier layouts as their start. These stay open:
+No item of the sign-off command stands in the pending list. ``signoff/pending`` holds one row of the project's own: release 1.4's lanes and top carry no ``[frozen]`` table, because the sign-off's frozen check refuses a final layout that equals its start, and ``make own_r14_unchanged`` compares them with release 1.3's by checksum instead; release 1.5's and 1.6's configurations take earlier layouts as their start. These stay open:
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,13 @@ No item of the sign-off command stands in the pending list. ``signoff/pending`` 
    * - item
      - state
    * - drains that apply nothing
-     - a drain can follow a line of its entry that has applied the count first, for instance when the directory's gated clock starts again, and then costs a line cycle for nothing; the bound of one cycle for 125 evictions holds (design review R9-2, Interface specification, Throughput and latency)
+     - a drain can follow a line of its entry that has applied the count first, for instance when the directory's gated clock starts again, and then costs a line cycle for nothing; the bound of one cycle for 128 evictions holds (design review R9-2, Interface specification, Throughput and latency)
+   * - the directory's timing model at ``scan_in[2]``
+     - its hold arc is optimistic by 3.75 ps against flat timing at SS and TT (the tolerance is 3 ps); the top's flat timing across the hierarchy meets hold in shift mode with +4.2 ps at FF and +24.9 ps at SS
+   * - a line behind a drain and a register read
+     - a drain gives way to a waiting line or register read, and a register read takes the slot ahead of a line, so a line that waits for both leaves in the 15th cycle after its header; a line that waits for drains alone leaves within 14 (Interface specification, Throughput and latency)
+   * - drains under evictions of entries that no line reads
+     - a lane alone on its bank gives up one line cycle for every 128 evictions of another slice and class of the bank, 1,985 lines in 2,000 cycles under one eviction a cycle (Interface specification, Throughput and latency)
    * - notice priority
      - a lane alone on bank 0 takes one line in two cycles at worst while dirty evictions into a full set alternate with their writeback dones, and none while up to 128 writeback dones arrive back to back with the notice queue full (design review R8-1, Interface specification, Throughput and latency)
    * - a second writeback done of one line

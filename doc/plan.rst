@@ -767,31 +767,31 @@ Targets and results
      - 990, the least of eight draws, and 991 at 0.9615 ns with the core clock started 700 ps late (R29, release 1.2, and R33, release 1.3); the same in both simulators since the bench draws one random value a statement (R28)
    * - header to command without contention
      - at most 14 cycles
-     - 13 (R33)
+     - 13, and 14 for a line that waits for a drain (R33, R43)
    * - lines per 1,000 cycles per lane, random steering
      - reported
      - 554 and 513, seeds 1 and 2 (R33)
    * - cells, lane, directory, top
      - 44,000, 44,000, 18,000
-     - 21,589, 32,487 (release 1.5's directory, R42; 30,288 before), 19,245 after synthesis (R33); the top is 6.9% over with release 1.2's queues
+     - 21,589, 31,091 (release 1.6's directory, R44), 19,245 after synthesis (R33); the top is 6.9% over with release 1.2's queues
    * - utilization, lane and directory
      - 54%, 52%
-     - 56.0%, and 54.8% for release 1.5's directory (52.2% before), in the routed layouts with their hold buffers at SRAM inputs (R21, R29, R42); the spares add 0.48, 0.50 and 0.08 points to the sign-off's routed figures (R33)
+     - 56.0%, and 54.9% for release 1.6's directory, in the routed layouts with their hold buffers at SRAM inputs (R21, R29, R46); the spares add 0.48, 0.50 and 0.08 points to the sign-off's routed figures (R33)
    * - channels between partitions
      - at most 12 um
      - 11.7 to 11.9 um (R33)
    * - core-clock skew over the hierarchy
      - at most 100 ps
-     - 79.6 ps at SS, 54.5 ps at FF (R33, as in R23)
+     - 79.4 ps at SS, 52.6 ps at FF (R46)
    * - SLVT share per level
      - at most 35%
-     - 2.21% over the hierarchy (R33), 2.32% (R34)
+     - 2.61% over the hierarchy, 2.72% at 1.04 GHz (R46)
    * - idle standard-cell power against the workload
      - at most 15%
-     - 11.98% (R33), the spares' leakage included
+     - 11.74% (R46), the spares' leakage included
    * - static IR drop, partition and top
      - 0.4%, 1.6%
-     - lane 0.26%, directory 0.30% in release 1.5 (0.18% before), top 0.97% (R33, R42)
+     - lane 0.26%, directory 0.18% in release 1.6, top 0.98% (R45, R46)
    * - hold buffers at SRAM inputs
      - none planned
-     - lane none at 42 SRAM inputs, directory 16 at 1,144 (R21, R23, unchanged in R33) and 8 in release 1.5 (R42)
+     - lane none at 42 SRAM inputs, directory 42 at 1,144 in release 1.6 (R21, R46)

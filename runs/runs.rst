@@ -656,3 +656,36 @@ Each run that decided something is listed here, with its record beside this file
      - 
      - 6,867 um2, placed 54.9%
      - ``r43_release_1_6_rtl.rst``
+   * - R44
+     - b0fe336
+     - ciu_directory, jawfish_ciu, both revisions
+     - release 1.6's first layouts: the directory from the RTL of record, its 1.04 GHz round (31 swaps), spares, the top rewired (3 swaps at 1.04 GHz)
+     - directory +4.8 at global route, +5.0 after the round; top +8.6 (1.04 GHz -15.4, then +5.7)
+     - 0
+     - top +4.2
+     - 0
+     - 0
+     - 
+     - ``r44_release_1_6_layout.rst``
+   * - R45
+     - d6de3fa
+     - all, both revisions
+     - ``make signoff`` of a clean checkout, stopped after the 1.00 GHz top failed its electrical check (slew of three directory outputs)
+     - lane +22.4, directory +24.7 (1.04 GHz lane +12.6)
+     - 0
+     - +9.2, +6.2 (+9.4)
+     - 0
+     - 0
+     - 
+     - ``r45_release_1_6_clean_signoff.rst``
+   * - R46
+     - 9905df6 (layouts), b124281 and d5f67a9 (bench)
+     - ciu_directory, jawfish_ciu, both revisions
+     - the directory's output drivers to the super-low threshold; sign-off of the directory and the tops on the working build; the own checks; ``drain_line`` shortened and ``drain_read`` added
+     - directory +24.7, top +48.8 (1.04 GHz: +10.1, +27.9)
+     - 0
+     - +6.2, +4.0 (+6.2, +4.3)
+     - 0
+     - 0
+     - 
+     - ``r46_release_1_6_signoff.rst``
