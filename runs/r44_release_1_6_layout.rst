@@ -1,7 +1,7 @@
 R44: release 1.6's layouts
 ==========================
 
-``make r16`` at commit b0fe336 laid out release 1.6's directory from the RTL of record (R43) by the steps of release 1.5 (R41), and rewired release 1.3's top against it. The figures below are the flow's own, in its extraction; the sign-off command's are in R45. A build of a clean checkout of commit d6de3fa wrote the same figures, and 65 of its release 1.6 files were compared with the working build's by checksum and were equal. The working build was lost with its machine; the sign-off of R45 is of another clean checkout's build, from which ``scripts/layout_picture.py`` drew the directory's picture equal byte for byte to ``doc/images/ciu_directory.png``, drawn from the working build.
+``make r16`` at commit b0fe336 laid out release 1.6's directory from the RTL of record (R43) by the steps of release 1.5 (R41), and rewired release 1.3's top against it. The figures below are the flow's own, in its extraction; the sign-off command's are in R45. A build of a clean checkout of commit d6de3fa wrote the same figures, and 65 of its release 1.6 files were compared with the working build's by checksum and were equal. The working build was lost with its machine; the sign-off of R45 is of another clean checkout's build, from which ``scripts/layout_picture.py`` drew the directory's picture equal byte for byte to the ``doc/images/ciu_directory.png`` then committed, drawn from the working build. R46 replaced the pictures.
 
 The directory
 -------------

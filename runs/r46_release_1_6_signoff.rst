@@ -122,7 +122,7 @@ The project's own checks, run one after another on the same build beside the sig
    * - ``bench_netlist_r16_bad``
      - release 1.5's routed 1.00 GHz directory, built for it with ``make r15``'s rules at commit 9905df6, fails ``drain_line`` and ``drain_register`` (24 errors, ``reg_ack`` at the 8th and 9th edge)
 
-``make handoff`` wrote 30 files a revision from these layouts, each list of checksums checking.
+``make handoff`` wrote 30 files a revision from these layouts, each list of checksums checking. The pictures in ``doc/images`` of the directory and the top, with and without spares marked, were drawn again from these 1.00 GHz layouts with ``scripts/layout_picture.py`` and the options of the picture rules; each differs from R44's.
 
 The tops
 --------
