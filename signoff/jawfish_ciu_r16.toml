@@ -1,6 +1,10 @@
 include = "signoff/jawfish_ciu.limits.toml"
 design = "designs/jawfish_ciu_r16.json"
 
+# The flat top's gate-level runs of the longest bench runs take about 16 of the command's 20 minutes alone, and
+# longer beside the other checks; the command's patience doubles its time-outs for a design of this size.
+patience = 2
+
 # release 1.6's 1.00 GHz revision
 # The synthesized netlist is that of release 1.2's RTL, whose top-level modules release 1.6 keeps; the layout's netlist
 # must equal it.
