@@ -1541,7 +1541,7 @@ $(R16_PINS): build/ciu_directory/6_final.def scripts/pin_placement.py
 
 # 1.00 GHz layout of the directory
 ifneq ($(BUILD_DIR),$(R16_BASE))
-$(addprefix $(R16_BASE)/,$(R16_FINAL) scan_chains.txt) &: $(R16_PINS) FORCE
+$(addprefix $(R16_BASE)/,$(R16_FINAL) scan_chains.txt 1_synth.sdc) &: $(R16_PINS) FORCE
 	$(MAKE) $(R16_BASE)/6_final.def DESIGN=ciu_directory DESIGN_JSON=designs/ciu_directory_r16.json BUILD_DIR=$(R16_BASE) \
 	  PIN_PLACEMENT=$(R16_PINS) THREADS=$(THREADS)
 endif
