@@ -277,12 +277,14 @@ bench:
 	  signoff run signoff/$$level.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_$${level}_bench || status=1; \
 	done; exit $$status
 
-# Both revisions are judged from one build. Under make -j 3 the partitions' runs go side by side, the ECOs run
-# beside the 1.00 GHz runs, and each top's run starts after its partitions', because its power and drop checks read
-# their reports. The two tops' runs may meet, which fits the memory at 4 jobs each. Every run records its figures
+# Both revisions are judged from one build. Under make -j 4 the partitions' runs go side by side, and each top's
+# run starts after its partitions', because its power and drop checks read their reports. The tops' runs take
+# SIGNOFF_TOP_JOBS workers each, since they meet once the partitions' runs are done. Every run records its figures
 # and leaves its log and exit status beside its folder, also when another one fails. The project's own checks of
-# both revisions follow.
+# both revisions, which read the layouts and no sign-off report, run one after another beside the sign-off runs
+# once both revisions are built.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_TOP_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?= --record
 # Release 1.6 is judged: every level of both revisions, the directory laid out again. The 1.00 GHz levels start once
@@ -293,7 +295,7 @@ SIGNOFF_TOPS := jawfish_ciu_r16
 SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(addsuffix _1g04,$(SIGNOFF_LEVELS))
 
 .PHONY: signoff_build signoff_fix_build signoff_spares_build signoff_r16_build signoff_eco_build signoff_r16_1g04_build \
-	$(addprefix signoff_,$(SIGNOFF_RUNS))
+	signoff_own $(addprefix signoff_,$(SIGNOFF_RUNS))
 
 signoff_build:
 	$(MAKE) gds DESIGN=jawfish_ciu THREADS=$(THREADS)
@@ -316,7 +318,7 @@ signoff_r16_1g04_build: signoff_eco_build
 	$(MAKE) r16_1g04 THREADS=$(THREADS)
 
 $(addprefix signoff_,$(SIGNOFF_RUNS)): signoff_%:
-	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff_$* > build/signoff_$*.log 2>&1; \
+	-signoff run signoff/$*.toml -j $(if $(filter jawfish_ciu%,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS)) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff_$* > build/signoff_$*.log 2>&1; \
 	  echo $$? > build/signoff_$*.status; tail -3 build/signoff_$*.log
 
 $(addprefix signoff_,$(addsuffix _r16,$(PARTITIONS_jawfish_ciu))): signoff_r16_build
@@ -324,10 +326,15 @@ signoff_jawfish_ciu_r16: $(addprefix signoff_,$(addsuffix _r16,$(PARTITIONS_jawf
 $(addprefix signoff_,$(addsuffix _r16_1g04,$(PARTITIONS_jawfish_ciu))): signoff_r16_1g04_build
 signoff_jawfish_ciu_r16_1g04: $(addprefix signoff_,$(addsuffix _r16_1g04,$(PARTITIONS_jawfish_ciu)))
 
-signoff: signoff_jawfish_ciu_r16 signoff_jawfish_ciu_r16_1g04
-	@status=0; for run in $(SIGNOFF_RUNS); do test "$$(cat build/signoff_$$run.status)" = 0 || status=1; done; \
-	for check in release_sources xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) $(OWN_R16_CHECKS); do \
-	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
+signoff_own: signoff_r16_1g04_build
+	@status=0; for check in release_sources xstate $(OWN_CHECKS) $(OWN_FIX_CHECKS) $(OWN_ECO_CHECKS) $(OWN_R16_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) || { status=1; echo "signoff_own: $$check FAILED"; }; \
+	done; \
+	echo $$status > build/signoff_own.status
+
+signoff: signoff_jawfish_ciu_r16 signoff_jawfish_ciu_r16_1g04 signoff_own
+	@status=0; for run in $(SIGNOFF_RUNS) own; do \
+	  test "$$(cat build/signoff_$$run.status)" = 0 || { status=1; echo "signoff: $$run FAILED"; }; \
 	done; \
 	exit $$status
 
