@@ -108,36 +108,36 @@ ciu_directory_r16,bench_lane_lines_per_kcycle,992
 ciu_directory_r16,bench_shared_lines_per_kcycle,554
 ciu_directory_r16,bench_window_start_ns,4674
 ciu_directory_r16,bench_window_stop_ns,7174
-ciu_directory_r16,cell_area_um2,6027.9
+ciu_directory_r16,cell_area_um2,6028.31
 ciu_directory_r16,core_area_um2,14348.2
 ciu_directory_r16,die_area_um2,15020
 ciu_directory_r16,excepted_endpoints,0
 ciu_directory_r16,exceptions,2
-ciu_directory_r16,hold_slack_ns,0.006177
+ciu_directory_r16,hold_slack_ns,0.009436
 ciu_directory_r16,period_ns,1
-ciu_directory_r16,power_mw,36.0976
+ciu_directory_r16,power_mw,36.0977
 ciu_directory_r16,setup_slack_ns,0.024692
 ciu_directory_r16,synth_cells,31083
 ciu_directory_r16,timed_endpoints,36486
-ciu_directory_r16,wire_length_um,311409
+ciu_directory_r16,wire_length_um,311412
 ciu_directory_r16_1g04,bench_header_to_command_cycles,13
 ciu_directory_r16_1g04,bench_lane_lines_per_kcycle,992
 ciu_directory_r16_1g04,bench_shared_lines_per_kcycle,554
 ciu_directory_r16_1g04,bench_window_start_ns,4674
 ciu_directory_r16_1g04,bench_window_stop_ns,7174
-ciu_directory_r16_1g04,cell_area_um2,6027.9
+ciu_directory_r16_1g04,cell_area_um2,6028.31
 ciu_directory_r16_1g04,core_area_um2,14348.2
 ciu_directory_r16_1g04,die_area_um2,15020
-ciu_directory_r16_1g04,eco_cells_pct,1.77714
+ciu_directory_r16_1g04,eco_cells_pct,1.77694
 ciu_directory_r16_1g04,excepted_endpoints,0
 ciu_directory_r16_1g04,exceptions,2
-ciu_directory_r16_1g04,hold_slack_ns,0.006184
+ciu_directory_r16_1g04,hold_slack_ns,0.009436
 ciu_directory_r16_1g04,period_ns,0.9615
 ciu_directory_r16_1g04,power_mw,36.6852
 ciu_directory_r16_1g04,setup_slack_ns,0.010076
 ciu_directory_r16_1g04,synth_cells,31083
 ciu_directory_r16_1g04,timed_endpoints,36486
-ciu_directory_r16_1g04,wire_length_um,311407
+ciu_directory_r16_1g04,wire_length_um,311410
 ciu_directory_spares,bench_header_to_command_cycles,13
 ciu_directory_spares,bench_lane_lines_per_kcycle,990
 ciu_directory_spares,bench_shared_lines_per_kcycle,554
