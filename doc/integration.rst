@@ -151,7 +151,7 @@ Release 1.6's directory
 
 Release 1.6's directory is a new layout: every layer of it differs from release 1.5's, so it needs a full mask set, not a change of metal. Its outline, ports, pins (layer, place and size of each) and pin order are those of every earlier release, which the sign-off's frozen table holds, so a parent that was routed to an earlier directory meets the same pins. A parent's wires that run inside the directory's outline near its pins, as the top's do within 2 um of its edge, must be checked against the new abstract, whose obstructions differ: the top's 1,524 such nets were routed again for this release (``eco/partition_wires.tcl``). The top's change is therefore in M2 to M7 and their vias in both revisions. The lanes' masks do not change.
 
-Timing views of the new directory differ from release 1.5's, so a parent must take them again. Its output ports are sized for the partition budget's load of 4 fF, and the drivers that are hold buffers (46 ``HB1xp67`` cells, on ``cmd_data`` and ``victim_overflow``) are of the super-low threshold, so that the top's longest wires from them keep their slew within 0.32 ns at SS. A parent that loads an output port more than the top does must check its slew with the directory's views. Its spare cells are new (558 spares and 86 tie cells in 43 clusters, ``eco/spares/r16/ciu_directory.csv``), and none is used.
+Timing views of the new directory differ from release 1.5's, so a parent must take them again. Its output ports are sized for the partition budget's load of 4 fF, and the drivers that are hold buffers (46 ``HB1xp67`` cells, on ``cmd_data`` and ``victim_overflow``) are of the super-low threshold, so that the top's longest wires from them keep their slew within 0.32 ns at SS. A parent that loads an output port more than the top does must check its slew with the directory's views. Each scan input has a port buffer (``BUFx4``) at its pin, as every other input has, so a scan input's pin capacitance is that buffer's input and its wire into the chain lies behind it. Its spare cells are new (558 spares and 86 tie cells in 43 clusters, ``eco/spares/r16/ciu_directory.csv``), and none is used.
 
 Metal change of release 1.4
 ---------------------------
@@ -350,9 +350,9 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Release 1.6 was built from a clean checkout and judged by the sign-off command, and its directory's output drivers were then taken to the super-low threshold after the top failed its electrical check (runs R45 and R46). ``ciu_lane_r16`` and ``ciu_directory_r16`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns, the lanes in the clean checkout's build and the directory in the working build made from it. The tops pass every check but the gate-level simulation, whose longest testbench run passed the time limit; release 1.6 is therefore not signed off. The project's own checks pass on the netlists of both revisions: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. Idle power is 11.74% and 11.75% of the workload's (R46).
+Release 1.6 was built from a clean checkout of commit c573101 and judged by the sign-off command (run R47). ``ciu_lane_r16`` and ``ciu_directory_r16`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The tops' runs passed every check that had ended, but their gate-level simulation, mutation and DRC checks had not ended, so release 1.6 is not signed off. The project's own checks pass on the netlists of both revisions in that build: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. Idle power is 11.75% of the workload's in both revisions.
 
-``make handoff`` wrote the views of each revision of release 1.6 from that build, 30 files a revision. ``make own_model_arcs`` compared every view of release 1.6 with flat timing of its own layout: the directory's hold arc of ``scan_in[2]`` is optimistic by 3.75 ps at SS and TT in both revisions, beyond the 3 ps of Timing models against flat timing, and every other arc lies within it. A parent should add 1 ps of hold margin at that pin, or time its scan path flat.
+``make handoff`` wrote the views of each revision of release 1.6 from that build, 30 files a revision. ``make own_model_arcs`` compared every view of release 1.6 with flat timing of its own layout: every arc lies within the 3 ps of Timing models against flat timing, the directory's hold arcs within 0.6 ps.
 
 The following are not checked by any run:
 
@@ -372,8 +372,6 @@ No item of the sign-off command stands in the pending list. ``signoff/pending`` 
      - state
    * - drains that apply nothing
      - a drain can follow a line of its entry that has applied the count first, for instance when the directory's gated clock starts again, and then costs a line cycle for nothing; the bound of one cycle for 128 evictions holds (design review R9-2, Interface specification, Throughput and latency)
-   * - the directory's timing model at ``scan_in[2]``
-     - its hold arc is optimistic by 3.75 ps against flat timing at SS and TT (the tolerance is 3 ps); the top's flat timing across the hierarchy meets hold in shift mode with +4.2 ps at FF and +24.9 ps at SS
    * - a line behind a drain and a register read
      - a drain gives way to a waiting line or register read, and a register read takes the slot ahead of a line, so a line that waits for both leaves in the 15th cycle after its header; a line that waits for drains alone leaves within 14 (Interface specification, Throughput and latency)
    * - drains under evictions of entries that no line reads

@@ -211,9 +211,9 @@ Release 1.6: the directory laid out again
 Release 1.6 changes the directory's drain slots, widens its pending-decrement entries to 8 bits and gives each entry's row a clock gate of its own (Interface specification, Occupancy and Throughput and latency). The directory is implemented again from the RTL of record by the steps of release 1.5, with the same pins. ``make r16`` builds ``build/r16`` as ``make r15`` builds ``build/r15``:
 
 * ``build/r16/base``: the 1.00 GHz layout from the RTL of record.
-* ``build/r16/ports``: the drivers of the output ports taken to the super-low threshold (``ports_ciu_directory.tcl``). The flow sizes the output ports' buffers for the partition budget's load of 4 fF, and left 46 of them as hold buffers of the regular or low threshold (``HB1xp67``). The top's wires from ``cmd_data[39]``, ``[52]`` and ``[72]`` took their slew to 0.339 ns and the next buffer's to 0.344 ns at SS, over the limit of 0.32 ns. Each of the 46 takes the same cell of the super-low threshold, which has the same size and pins, so no cell moves and every wire is kept.
+* ``build/r16/ports``: the drivers of the output ports taken to the super-low threshold (``ports_ciu_directory.tcl``). The flow sizes the output ports' buffers for the partition budget's load of 4 fF, and left 46 of them as hold buffers of the regular or low threshold (``HB1xp67``). The top's wires from ``cmd_data[39]``, ``[52]`` and ``[72]`` took their slew to 0.339 ns and the next buffer's to 0.344 ns at SS, over the limit of 0.32 ns. Each of the 46 takes the same cell of the super-low threshold, which has the same size and pins, so no cell moves and every wire is kept. The same step gives each of the four scan inputs a port buffer (``BUFx4``) at its pin, in the decap fill along the north edge: the scan stitch had joined each scan input straight to the head of its chain, and the timing view then gave the top a pin that carried the whole wire inside, 13.9 fF and some 110 um to the first cell on ``scan_in[2]``, whose hold arc read 3.75 ps early against the layout's own timing at SS and TT. Only the four buffers are placed and only their eight nets are routed again.
 * ``build/r16/eco``: one timing ECO round on that layout at 0.9615 ns, which swapped 31 cells to a faster threshold, qualified against that layout as its baseline.
-* ``build/r16/<revision>/<level>``: the spares of both revisions from ``spares/r16/ciu_directory.csv`` (558 spares and 86 ties, none used), release 1.3's lanes linked, and release 1.3's top with its 1,524 nets near the directory routed again. The 1.04 GHz top's round then finds setup met (+11.6 ps at SS in the flow's extraction) and changes nothing.
+* ``build/r16/<revision>/<level>``: the spares of both revisions from ``spares/r16/ciu_directory.csv`` (558 spares and 86 ties, none used), release 1.3's lanes linked, and release 1.3's top with its 1,524 nets near the directory routed again. The 1.04 GHz top's round then finds setup met (+7.5 ps at SS in the flow's extraction, R47) and changes nothing.
 
 The checks of release 1.6 are those of release 1.5 under the names ``own_r16_proof``, ``own_r16_eco_qualify``, ``own_r16_unchanged``, ``own_spares_r16``, ``own_spare_maps_r16``, ``bench_netlist_r16`` and ``bench_netlist_r16_1g04``. ``bench_netlist_r16_bad`` runs ``drain_line`` and ``drain_register`` on release 1.5's routed directory, where both must fail.
 

@@ -689,3 +689,14 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 
      - ``r46_release_1_6_signoff.rst``
+   * - R47
+     - c573101
+     - all, both revisions
+     - the directory's scan inputs buffered; ``make signoff`` of a clean checkout: the four partitions SIGNOFF PASS; the tops' runs unfinished when the run was stopped (25 checks each PASS, none failed); the own checks PASS in its build
+     - lane +22.4, directory +24.7, top +46.2 (1.04 GHz: +12.6, +10.1, +23.5)
+     - 0
+     - +9.2, +9.4, +4.0 (+9.4, +9.4, +4.2)
+     - 0
+     - 0
+     - 
+     - ``r47_release_1_6_clean_signoff.rst``
