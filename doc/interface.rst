@@ -463,7 +463,7 @@ The four banks' victim tables always hold the same victims, because every dirty 
 Register port
 -------------
 
-The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The handshake relies on the stated clocks: a ``reg_clk`` cycle (10 ns) is longer than the few ``clk`` cycles that the core side takes to see the request fall and drop its acknowledge, and a reset lasts at least ``RESET_MIN`` cycles. A core reset can make the core side carry out again an access that the front end has already completed, which is harmless because no register has a side effect on read and a repeated write writes the same value. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers. The core side's part ends within one ``reg_clk`` cycle, so ``reg_ack`` is sampled high at the 5th or 6th ``reg_clk`` edge after the edge that samples the request, by the access and the phase between the clocks. Writes of ``OCC_LIMIT``, ``METER_RATE`` and ``METER_BURST``, which are copied into the directory or the lanes, some tag-map writes and some directory reads can take the 6th. It takes longer when the request is sampled in the cycle of the previous acknowledge, which must fall first, when it reaches a tag map during the lane's initialization sweep, which it waits for, and across a reset (Resets).
+The host raises ``reg_req`` for one ``reg_clk`` cycle with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and then waits for ``reg_ack``, which is high for one ``reg_clk`` cycle with ``reg_rdata``. One access is outstanding at a time, and ``reg_req`` is ignored while one is. The handshake relies on the stated clocks: a ``reg_clk`` cycle (10 ns) is longer than the few ``clk`` cycles that the core side takes to see the request fall and drop its acknowledge, and a reset lasts at least ``RESET_MIN`` cycles. A core reset can make the core side carry out again an access that the front end has already completed, which is harmless because no register has a side effect on read and a repeated write writes the same value. The access crosses to ``clk`` by a four-phase handshake through two-stage synchronizers. The core side's part ends within one ``reg_clk`` cycle, so ``reg_ack`` is sampled high at the 5th or 6th ``reg_clk`` edge after the edge that samples the request, by the access and the phase between the clocks. Accesses of a lane's or the directory's registers, and writes of ``OCC_LIMIT``, ``METER_RATE`` and ``METER_BURST``, which are copied into the directory or the lanes, can take the 6th. It takes longer when the request is sampled in the cycle of the previous acknowledge, which must fall first, when it reaches a tag map during the lane's initialization sweep, which it waits for, and across a reset (Resets).
 
 Resets
 ------
