@@ -700,3 +700,14 @@ Each run that decided something is listed here, with its record beside this file
      - 0
      - 
      - ``r47_release_1_6_clean_signoff.rst``
+   * - R48
+     - 2b67628
+     - all, both revisions
+     - ``make signoff`` of a clean checkout, with the own checks beside the sign-off runs: all six levels SIGNOFF PASS and the own checks PASS; release 1.6 signed off; layouts equal to R47's
+     - lane +22.4, directory +24.7, top +46.2 (1.04 GHz: +12.6, +10.1, +23.5)
+     - 0
+     - +9.2, +9.4, +4.0 (+9.4, +9.4, +4.2)
+     - 0
+     - 0
+     - 
+     - ``r48_release_1_6_signoff.rst``

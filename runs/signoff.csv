@@ -508,14 +508,14 @@ jawfish_ciu_r16,core_area_um2,73348.9
 jawfish_ciu_r16,die_area_um2,74556.1
 jawfish_ciu_r16,excepted_endpoints,340
 jawfish_ciu_r16,exceptions,14
-jawfish_ciu_r16,hold_slack_ns,0.00402
+jawfish_ciu_r16,hold_slack_ns,0.004018
 jawfish_ciu_r16,max_delays_ns,1
 jawfish_ciu_r16,period_ns,1
-jawfish_ciu_r16,power_mw,65.4745
-jawfish_ciu_r16,setup_slack_ns,0.048841
+jawfish_ciu_r16,power_mw,65.4739
+jawfish_ciu_r16,setup_slack_ns,0.046181
 jawfish_ciu_r16,synth_cells,19245
 jawfish_ciu_r16,timed_endpoints,36176
-jawfish_ciu_r16,wire_length_um,463504
+jawfish_ciu_r16,wire_length_um,463670
 jawfish_ciu_r16_1g04,bench_header_to_command_cycles,13
 jawfish_ciu_r16_1g04,bench_lane_lines_per_kcycle,992
 jawfish_ciu_r16_1g04,bench_shared_lines_per_kcycle,554
@@ -526,14 +526,14 @@ jawfish_ciu_r16_1g04,core_area_um2,73348.9
 jawfish_ciu_r16_1g04,die_area_um2,74556.1
 jawfish_ciu_r16_1g04,excepted_endpoints,340
 jawfish_ciu_r16_1g04,exceptions,14
-jawfish_ciu_r16_1g04,hold_slack_ns,0.004296
+jawfish_ciu_r16_1g04,hold_slack_ns,0.00415
 jawfish_ciu_r16_1g04,max_delays_ns,1
 jawfish_ciu_r16_1g04,period_ns,0.9615
-jawfish_ciu_r16_1g04,power_mw,66.7748
-jawfish_ciu_r16_1g04,setup_slack_ns,0.027852
+jawfish_ciu_r16_1g04,power_mw,66.7753
+jawfish_ciu_r16_1g04,setup_slack_ns,0.023462
 jawfish_ciu_r16_1g04,synth_cells,19245
 jawfish_ciu_r16_1g04,timed_endpoints,36176
-jawfish_ciu_r16_1g04,wire_length_um,463605
+jawfish_ciu_r16_1g04,wire_length_um,463530
 jawfish_ciu_spares,bench_header_to_command_cycles,13
 jawfish_ciu_spares,bench_lane_lines_per_kcycle,990
 jawfish_ciu_spares,bench_shared_lines_per_kcycle,554
