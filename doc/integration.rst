@@ -350,7 +350,7 @@ The drop outside the block, from the bumps to the M9 straps, is not in this budg
 What was run
 ------------
 
-Release 1.6 was built from a clean checkout of commit c573101 and judged by the sign-off command (run R47). ``ciu_lane_r16`` and ``ciu_directory_r16`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The tops' runs passed every check that had ended, but their gate-level simulation, mutation and DRC checks had not ended, so release 1.6 is not signed off. The project's own checks pass on the netlists of both revisions in that build: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. Idle power is 11.75% of the workload's in both revisions.
+Release 1.6 was built from a clean checkout of commit 2b67628 and judged by the sign-off command in one ``make signoff`` (run R48). ``ciu_lane_r16``, ``ciu_directory_r16`` and ``jawfish_ciu_r16`` give SIGNOFF PASS at 1.00 GHz and, with ``_1g04``, at 0.9615 ns. The project's own checks, run by the same make, pass on the netlists of both revisions in that build: flat timing and core-clock skew across the hierarchy, the floorplan check with the chains traced in the routed layouts, SLVT share, the scan shift through every chain, the four-state reset simulation of the RTL and of the routed netlists, the proof of the new directory, its timing ECO's qualification, the spare check, the lanes unchanged from release 1.3, and the testbench on the routed directory of each revision. Idle power is 11.75% of the workload's in both revisions.
 
 ``make handoff`` wrote the views of each revision of release 1.6 from that build, 30 files a revision. ``make own_model_arcs`` compared every view of release 1.6 with flat timing of its own layout: every arc lies within the 3 ps of Timing models against flat timing, the directory's hold arcs within 0.6 ps.
 

@@ -75,7 +75,7 @@ Sign-off
 
 ``runs/signoff.csv`` takes the tops' rows of this run; its partition rows are equal to R47's. The tops' figures differ from R46's, which the record held until now, as the layouts do: setup +46.2 ps (+48.8 in R46) and +23.5 ps (+27.9), hold +4.0 ps and +4.2 ps (+4.3 at 1.04 GHz). The top's surviving mutant is 30 (a stage of the core reset synchronizer stuck at 1), the directory's 2 and 109, the lane's 8, 94, 102, 107 and 108, as before. The top's uncovered lines are ``ciu_top_reg_handler.sv`` lines 198 and 199.
 
-The tops' gate-level simulations passed 24 of 24 items in 4,547 s and 4,528 s with ``patience = 2``; their mutation checks took 5,540 s and their DRC 4,942 s and 4,898 s. Each run notes that its bench runs took about 250 s in all, over the 40 s at which the command warns that gate-level simulation and mutants get slow.
+The tops' gate-level simulation checks passed 24 of 24 items each with ``patience = 2``; the command's report gives each check's end in seconds after its run's start: gate-level simulation 4,547 s and 4,528 s, DRC 4,942 s and 4,898 s, mutants 5,540 s and 5,542 s. The partitions' gate-level simulation checks ended 4,388 to 4,968 s and their mutation checks 5,721 to 5,828 s after their runs' start. Each run notes that its bench runs took about 250 s in all, over the 40 s at which the command warns that gate-level simulation and mutants get slow.
 
 The project's own checks
 ------------------------
