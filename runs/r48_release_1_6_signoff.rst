@@ -114,6 +114,8 @@ The project's own checks
 
 ``make own_model_arcs`` and ``make handoff``, which ``make signoff`` does not run, were run afterwards in the same clone and build folder. ``own_model_arcs`` passed: no arc of any level, corner or revision is more than 3.0 ps optimistic, the worst the top's hold at ``cpl_entry[23]``, 2.7 ps at SS and TT. ``make handoff`` wrote 30 files a revision, and both checksum lists check.
 
+The pictures in ``doc/images`` (the top, with and without spares marked and small, the directory and the lane, with and without spares marked) were drawn again from this run's 1.00 GHz layouts with ``scripts/layout_picture.py`` and the options of the picture rules, into a scratch folder: all seven are byte for byte the committed ones.
+
 Not run
 -------
 
